@@ -1,0 +1,233 @@
+.. ============================================================================
+.. plan.rst
+.. Implementation plan: units, clocks, floorplan and budgets
+.. ============================================================================
+
+================================
+Abergele-LDL implementation plan
+================================
+
+1 Design
+========
+
+Abergele-LDL factors the 4x4 interference-plus-noise covariance of every
+resource block in division-free LDL form and applies the four layer channel
+vectors of each tone to that factor as rank-one updates. It is built in ASAP7
+as one top level, ``ldl_top``, that places eight copies of one hardened lane
+partition, ``ldl_lane``. The base revision runs the main clock at
+952.32 MHz. The ECO revision reaches 983.04 MHz by timing ECO rounds on the
+routed base, with function, floorplan, pins, macro placement and clock tree
+structure frozen.
+
+Ports, number format, behaviour and registers are given in the interface
+specification. This document gives the implementation: units, clocks,
+floorplan and budgets.
+
+2 Clocks and modes
+==================
+
+The design has two clocks and two modes. Clock names in the constraints
+equal the port names. The periods and uncertainties are listed in the
+following table. Setup uncertainty is 3% of the period and hold
+uncertainty is 10 ps.
+
+=========  ======  ===========  ===========  ==========  =================
+Clock      Port    Base         ECO          Shift mode  Setup uncertainty
+=========  ======  ===========  ===========  ==========  =================
+Main       clk     1.050 ns     1.017 ns     10 ns       31.5 / 30.5 ps
+APB        pclk    10 ns        10 ns        10 ns       300 ps
+=========  ======  ===========  ===========  ==========  =================
+
+``pclk`` is asynchronous to ``clk``. Timing is signed off at SS (0.63 V,
+100 C) for setup and hold and at FF for hold, with 5% on-chip variation and
+extracted parasitics. The modes are ``func`` and ``shift``. In ``shift``,
+``scan_en`` is held at 1 by case analysis and both clocks run at 100 MHz.
+
+Both resets are synchronized on their own clock at assertion and at release.
+The ``clk`` domain has no asynchronous reset. Its synchronized reset is
+distributed through two registered stages of equal depth, so every lane and
+the top's own logic leave reset in the same cycle. The reset synchronizer
+flops are left out of the scan chains, and each reset wrapper holds its
+synchronized reset inactive while ``scan_en`` is 1.
+
+3 Units
+=======
+
+3.1 Top level
+-------------
+
+The top holds the units listed in the following table.
+
+==================  ======  ===================================================
+Unit                Clock   Function
+==================  ======  ===================================================
+Input distributor   clk     Pin registers, skid buffer, registered
+                            ``est_ready``, tone framing, credits for each
+                            lane's staging buffer, two register stages towards
+                            the lanes, order buffer writes
+Order buffer        clk     128 lane numbers, one for each tone between the
+                            distributor and the merge
+Output merge        clk     Pipelined 8-to-1 merge in order of the order
+                            buffer, output register slice at the east pins
+Register file       pclk    ``ID``, ``STATUS``, ``RBSEL``, and the request
+                            and acknowledge handshake to the ``clk`` domain
+Register block      clk     ``CTRL``, counters and the readback window
+Reset synchronizers clk,    Two-stage synchronizers with the scan override
+                    pclk
+==================  ======  ===================================================
+
+3.2 Lane partition
+------------------
+
+Each lane owns 256 RBs and keeps four tones in flight. Its units are listed
+in data-flow order in the following table.
+
+==================  ===========================================================
+Unit                Function
+==================  ===========================================================
+Staging buffer      12 beat slots, each clock-gated by its write enable, in
+                    arrival order, one credit returned for each freed slot
+Store               Four ``fakeram_256x128`` macros: covariance words 0 and
+                    1, factor words 0 and 1. Registered inputs, read
+                    registers, RB loaded and faulty bits
+Tone contexts       Working factor, layer vectors, update vector and weight
+                    of four tones
+Weight recurrence   The column step as a pipeline of six stages
+Multiplier array    ``LANE_MULTS`` complex 16-bit multipliers in three
+                    stages, performing row operations and the products of
+                    factoring
+Output stage        Buffer of four factors, reserved when a tone starts,
+                    ``out_*`` towards the merge
+==================  ===========================================================
+
+4 Throughput and buffer sizes
+=============================
+
+The requirement of 105 million tones per second is 0.1103 tones per cycle at
+952.32 MHz and 0.1068 at 983.04 MHz, so the engine must complete at least
+110.3 tones per 1000 cycles in the base revision.
+
+A tone takes 16 column steps and 24 row operations. With two complex
+multipliers a lane performs one row operation per cycle, so the array is
+busy for 24 cycles per tone. A column step of one tone waits for the
+recurrence to produce ``U`` and ``Q`` and for the row operation of the next
+row to return its update-vector entry, so one tone takes about nine cycles a
+column and 150 cycles in all. Four tones in flight then give about 38
+cycles a tone in each lane, or 0.21 tones per cycle for the engine, almost
+twice the requirement. The measured figure is given in the run records.
+
+The order buffer needs an entry for every tone between the distributor and
+the merge. A lane holds at most 6 tones in its staging buffer and 4 in its
+output buffer, because the distributor sends a beat only with a staging
+credit and a tone starts only with output space reserved. Eight lanes
+therefore hold 80 tones, and the merge pipeline holds a few more. The order
+buffer has 128 entries, and a tone is forwarded only with a free entry, so it
+cannot overflow whatever the detector does.
+
+The staging buffer covers the credit loop. A credit returns through the
+lane's output register, two register stages and the distributor's counter,
+and the next beat travels back through two register stages, so the loop is
+about six cycles. The 12 slots hold that loop plus the six beats of three
+queued tones.
+
+5 Port budgets
+==============
+
+Port budgets count from the mean clock arrival at the port registers, so the
+insertion delay of the clock tree is not charged to them. Every top port is
+driven by a ``BUFx4_ASAP7_75t_R`` and every output drives 4 fF, in both
+modes. The budgets at the top ports are listed in the following table, for
+the base revision.
+
+================  ================  =================================
+Port group        Outside share     Left inside
+================  ================  =================================
+``est_*``         65% of ``clk``    367 ps less 31.5 ps uncertainty
+``det_*``         40% of ``clk``    630 ps less 31.5 ps uncertainty
+APB               50% of ``pclk``   5 ns
+Every port,       50% of 10 ns      5 ns
+shift mode
+================  ================  =================================
+
+The lane's ports connect to top registers in the channel beside the lane.
+Each lane input goes straight into a register at the pin and each lane output
+comes straight from a register, except ``out_ready``, which feeds a short
+path. Half the period is given to each side of the boundary.
+
+6 Floorplan
+===========
+
+6.1 Lane
+--------
+
+The lane outline is about 2:1 with the long side west to east, sized for 54%
+utilization. Utilization counts standard cells (taps and repair buffers
+included, fill excluded) and macros over the core, on the routed lane.
+
+The four macros (16.72 x 84 um, pins on the west edge in R0, on M4) stand as
+two back-to-back pairs flush with the south core edge. Data flows west to
+east as follows:
+
+.. code-block:: text
+
+   west pins | staging | Cov0 R0 : Fac0 MY | array and recurrence | Fac1 R0 : Cov1 MY | output | east pins
+
+Both factor macros face the array, so the factor read into the tone contexts
+is short. ``Cov0`` faces the staging buffer, which writes it. ``Cov1`` is
+written over the macros on M5 and M6. The macro clock pins are fed from
+their own early branch of the tree, sized at FF, so that the macros' input
+hold is met with few delay cells.
+
+The lane grid has M1 and M2 rails and M5 vertical and M6 horizontal straps,
+and its M6 straps are its supply pins. Lane signals route up to M6.
+
+6.2 Top
+-------
+
+The top stacks the eight lanes in one column, lane 0 at the north, each in
+R0, with 12 um channels between them. A west strip holds the distributor and
+an east strip the merge. The APB register file stands at the north end.
+Estimator pins sit at the middle of the west edge and detector pins at the
+middle of the east edge. The top routes signals up to M7. M7 also carries
+power straps that join the lanes' M6 pins, and M8 and M9 carry the top grid.
+
+7 Budgets
+=========
+
+7.1 Static IR drop
+------------------
+
+The limit of 3% per rail is shared as 1.5% inside a lane and 1.5% in the top
+grid, with 2.5 mW for each SRAM macro.
+
+7.2 Threshold voltage and margin
+--------------------------------
+
+SLVT cells are at most 28% of cells at each level in both revisions.
+Synthesis maps to RVT first (registers and clock buffers), then LVT, and SLVT
+is used only in timing repair. The base is held at 25% or less, so that the
+ECO's swaps fit under 28%.
+
+Both levels are repaired with a setup margin of 25 ps at SS and signed off at
+1.050 ns. The move to 1.017 ns takes 33 ps of period and gives back 1 ps of
+uncertainty, so it removes 32 ps from every register path. At base sign-off
+a script counts the endpoints and instances on paths with less than 32 ps of
+slack. If the ECO would need more than 3% of a level's instances, the base
+margin is raised before the routed base is frozen.
+
+7.3 Scan
+--------
+
+Every register is replaced by an ASAP7 scan flop. The lane has four chains
+and the top four of its own, stitched by location. Clock gates take
+``scan_en`` on their test enable. In shift mode every port is held to half
+the shift period.
+
+8 Sign-off levels
+=================
+
+The levels are ``ldl_lane`` and ``ldl_top``, each with its limits from the
+specification, at the base revision. The ECO revision has its own
+configurations, ``ldl_lane_eco`` and ``ldl_top_eco``, with the same limits
+at 1.017 ns and a frozen table. The sizing parameter is ``LANE_MULTS``. The
+top's sustained workload prints ``FIGURE tones_per_kcycle N``.
