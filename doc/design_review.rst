@@ -3,9 +3,9 @@
 .. Faults found in the architecture plan and their fixes
 .. ============================================================================
 
-=======================
+=========================
 Design review of the plan
-=======================
+=========================
 
 The plan was read against the requirements along three lines: ordinary
 operation, limits and mode changes, and budgets. A second reading added the

@@ -118,7 +118,7 @@ leading entry ``p`` of the update vector, the pivot ``D`` before the update
 
 .. code-block:: text
 
-   M2  = pr*pr + pi*pi                          exact, below 2^31
+   M2  = pr*pr + pi*pi                          exact, at most 2^31
    M2r = (M2 + 128) >> 8                        LSB 2^-16
    E   = (T * M2r + 2^18) >> 19                 LSB 2^-12
    D'  = D + E, clamped to 32767 (overflow)
@@ -129,7 +129,8 @@ leading entry ``p`` of the update vector, the pivot ``D`` before the update
    Q   = scale(p, Y, n)
 
 ``U`` is ``T * conj(p)`` and ``Q`` is ``p / D``. The new pivot is ``D'`` and
-the weight of the next column is ``T'``.
+the weight of the next column is ``T'``. A saturation of ``U`` or ``Q`` counts
+even in the last column, where no row operation uses them.
 
 2.5 Row operation
 -----------------
@@ -179,16 +180,18 @@ steps and 24 row operations (48 complex products).
 
 For ``r = s`` the operation uses ``S[r][r]`` with a zero imaginary part and
 keeps only the real part of the result. A saturation during factoring also
-marks the covariance faulty. Factoring takes 4 reciprocals, 6 scalings and
+marks the covariance faulty, including one of the discarded imaginary part. Factoring takes 4 reciprocals, 6 scalings and
 10 complex products.
 
 2.8 Accuracy
 ------------
 
 The reference model compares these rules with a floating-point LDL and
-floating-point updates. The bound holds for covariances whose pivots are at
-least 0.125 and channel entries whose parts are below 0.5 in magnitude, when
-no overflow is flagged.
+floating-point updates (``make model-check``, 2,000 random cases). For
+covariances whose pivots are at least 0.125 and channel entries whose parts
+are below 0.5 in magnitude, the largest error of any factor entry is
+16 LSB (2^-8). In that run the largest errors were 2.2 LSB after factoring
+and 4.5 LSB after the four updates of a tone, and no overflow was flagged.
 
 3 Top-level ports
 =================
@@ -359,10 +362,10 @@ Reset         Minimum length                Effect
 ``rst_n``     16 ``clk`` cycles             Clears the lanes (every RB becomes
                                             unloaded), the input framing, the
                                             order of tones, the output, every
-                                            counter and ``CTRL``. The stored
-                                            covariances and factors in the
-                                            macros are kept but unreadable
-                                            until reloaded.
+                                            counter and ``CTRL``. The words in
+                                            the macros are kept, and
+                                            ``RBVALID`` shows every RB unloaded
+                                            until its next covariance.
 ``presetn``   4 ``pclk`` cycles             Clears the APB side. An access in
                                             progress is abandoned. The datapath
                                             is not affected.
@@ -461,41 +464,45 @@ below.
 The ports of ``ldl_lane`` are listed in the following table. The lane has
 one clock and a synchronous reset from the top's reset stages.
 
-=================  ====  =====  ================================================
-Port               Dir   Width  Function
-=================  ====  =====  ================================================
-``clk``            in    1      Main clock
-``rst_n``          in    1      Synchronous reset, active low
-``in_valid``       in    1      Beat from the distributor
-``in_kind``        in    1      0 covariance, 1 layer pair
-``in_last``        in    1      Second beat of a tone
-``in_rb``          in    8      RB address in the lane
-``in_tag``         in    16     Tag
-``in_data``        in    256    Covariance or layer pair
-``in_credit``      out   1      One staging slot freed (a pulse each)
-``dbg_req``        in    1      Readback request, held until acknowledged
-``dbg_store``      in    2      Store of the readback
-``dbg_rb``         in    8      RB address of the readback
-``dbg_word``       in    2      32-bit word of the 128-bit store word
-``dbg_ack``        out   1      Readback done (one cycle)
-``dbg_rdata``      out   32     Word read, valid with ``dbg_ack``
-``dbg_flags``      out   2      Loaded and faulty bits of the RB
-``stat_tone``      out   1      A factor left the lane (second beat)
-``stat_cov``       out   1      A covariance was factored
-``stat_cov_fault`` out   1      The covariance was faulty
-``stat_unloaded``  out   1      A tone of an unloaded RB was started
-``stat_faulty``    out   1      A tone of an RB with a faulty covariance
-``stat_overflow``  out   1      A tone with an overflow finished
-``out_valid``      out   1      Factor beat valid
-``out_ready``      in    1      Merge accepts a beat
-``out_last``       out   1      Second beat of a factor
-``out_tag``        out   16     Tag
-``out_err``        out   1      Invalid factor
-``out_data``       out   128    Factor beat
-``scan_en``        in    1      Scan shift enable
-``scan_in``        in    4      Scan chain inputs
-``scan_out``       out   4      Scan chain outputs
-=================  ====  =====  ================================================
+====================  ====  =====  ================================================
+Port                  Dir   Width  Function
+====================  ====  =====  ================================================
+``clk``               in    1      Main clock
+``rst_n``             in    1      Synchronous reset, active low
+``in_valid``          in    1      Beat from the distributor
+``in_kind``           in    1      0 covariance, 1 layer pair
+``in_last``           in    1      Second beat of a tone
+``in_rb``             in    8      RB address in the lane
+``in_tag``            in    16     Tag
+``in_data``           in    256    Covariance or layer pair
+``in_credit``         out   1      One staging slot freed (a pulse each)
+``dbg_req``           in    1      Readback request, held until acknowledged
+``dbg_store``         in    2      Store of the readback
+``dbg_rb``            in    8      RB address of the readback
+``dbg_word``          in    2      32-bit word of the 128-bit store word
+``dbg_ack``           out   1      Readback done (one cycle)
+``dbg_rdata``         out   32     Word read, valid with ``dbg_ack``
+``dbg_flags``         out   2      Loaded and faulty bits of the RB
+``stat_tone``         out   1      A factor left the lane (second beat)
+``stat_cov``          out   1      A covariance was factored
+``stat_cov_fault``    out   1      The covariance was faulty
+``stat_unloaded``     out   1      A tone of an unloaded RB was started
+``stat_faulty``       out   1      A tone of an RB with a faulty covariance
+                                   was started
+``stat_overflow``     out   1      A tone with an overflow finished
+``out_valid``         out   1      Factor beat valid
+``out_ready``         in    1      Merge accepts a beat
+``out_last``          out   1      Second beat of a factor
+``out_tag``           out   16     Tag
+``out_err``           out   1      Invalid factor
+``out_data``          out   128    Factor beat
+``scan_en``           in    1      Scan shift enable
+``scan_in``           in    4      Scan chain inputs
+``scan_out``          out   4      Scan chain outputs
+====================  ====  =====  ================================================
+
+``dbg_req`` falls, or carries a new request, in the cycle after ``dbg_ack``.
+The lane ignores ``dbg_req`` in the cycle of ``dbg_ack``.
 
 The staging buffer holds 12 beats. The distributor starts with 12 credits for
 each lane and sends a beat only with a credit in hand, so ``in_valid`` has no

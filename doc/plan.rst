@@ -72,7 +72,7 @@ Output merge        clk     Pipelined 8-to-1 merge in order of the order
 Register file       pclk    ``ID``, ``STATUS``, ``RBSEL``, and the request
                             and acknowledge handshake to the ``clk`` domain
 Register block      clk     ``CTRL``, counters and the readback window
-Reset synchronizers clk,    Two-stage synchronizers with the scan override
+Reset synchronizer  clk,    Two-stage synchronizers with the scan override
                     pclk
 ==================  ======  ===================================================
 
