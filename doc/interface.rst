@@ -264,13 +264,13 @@ The estimator must send RBs in groups of eight consecutive RBs ``8g`` to
 ``8g+7``, one for each lane. Within a group the covariance beats come first,
 when they are refreshed, followed by the tones in tone-interleaved order:
 tone 0 of each of the eight RBs, then tone 1 of each, and so on. In this
-order all lanes work at once and the engine completes at least 110 tones per
-1000 ``clk`` cycles, which is 105 million tones per second at 952.32 MHz.
+order all lanes work at once and the engine completes at least 111 tones per
+1000 ``clk`` cycles, which is 105.7 million tones per second at 952.32 MHz.
 
 Any other order is processed correctly and in order, but at a lower rate,
 because the output is delivered in input order and a lane holds only a few
 tones. With all tones of one RB sent before the next RB (frequency order),
-one lane works at a time and the engine completes about 25 tones per 1000
+few lanes work at a time and the engine completes about 40 tones per 1000
 cycles.
 
 4.2 Tone framing
@@ -373,13 +373,17 @@ Reset         Minimum length                Effect
 
 While the ``clk`` domain is in reset, ``est_ready`` and ``det_valid`` are 0,
 and an APB access to a ``clk``-domain register completes with
-``pslverr = 1`` and ``prdata = 0``. ``est_ready`` rises no earlier than the
-fifth ``clk`` edge after ``rst_n`` rises. ``pready`` stays 0 until the
+``pslverr = 1`` and ``prdata = 0``. ``est_ready`` and ``det_valid`` are 0 from
+the sixth rising ``clk`` edge after ``rst_n`` falls. A beat transferred at an
+earlier edge is transferred, and its effect is cleared by the reset.
+``est_ready`` is 0 at the first five rising ``clk`` edges after ``rst_n``
+rises, so the first beat can be accepted at the sixth. ``pready`` stays 0 until the
 ``pclk`` domain has left reset, so the first access after ``presetn`` rises
 completes only when the register file can take it.
 
-An APB access that overlaps a ``rst_n`` reset either completes before the
-reset, and its effect is then cleared, or is carried out after the reset.
+An APB access that overlaps a ``rst_n`` reset completes before the reset
+(its effect is then cleared), completes during it with ``pslverr = 1`` and
+``prdata = 0`` and has no effect, or is carried out after it.
 A write abandoned by ``presetn`` is either carried out completely or not at
 all.
 
@@ -397,7 +401,10 @@ The APB interface follows AMBA APB with wait states. ``ID``, ``STATUS`` and
 Every other register is in the ``clk`` domain and is reached through a
 request and acknowledge handshake, which takes about four ``pclk`` cycles.
 An access to an address that is not listed completes with ``pslverr = 1``
-and reads 0. Writes to read-only registers are ignored without an error.
+and reads 0. ``paddr[1:0]`` is ignored. Writes to read-only registers are
+ignored without an error. Bits that are not listed read 0 and ignore writes.
+``presetn`` clears ``RBSEL`` to 0. A window read completes within 64
+``pclk`` cycles under any traffic.
 
 6.2 Register map
 ----------------
@@ -449,12 +456,16 @@ below.
   returns a mix of two writes. Reads of ``WINDOW0`` to ``WINDOW3`` are
   separate accesses, and a covariance can arrive between them. The order is
   free.
-* A window read of an RB that has never been written since power-up returns
-  an undefined value.
+* A window read of an RB that has not been loaded since ``rst_n`` returns an
+  undefined value, and ``RBVALID`` bit 0 reads 0.
 * A counter read and an event in the same cycle return the value before the
   event. A ``CLEAR`` and an event in the same cycle leave the counter at 0.
-* ``HOLD`` written during traffic takes effect at the next beat boundary that
-  is not inside a tone. A tone whose first beat was accepted is completed.
+* ``HOLD`` written during traffic takes effect no later than 8 ``clk`` cycles
+  after the ``CTRL`` write completes. While ``HOLD`` is 1, ``est_ready`` is 1
+  only for the beat that follows an accepted first beat, so a tone whose
+  first beat was accepted is completed.
+* A counter counts an event no later than 4 ``clk`` cycles after the port
+  transfer that completes it.
 * ``RBSEL`` written while a window read is in progress does not affect that
   read.
 
