@@ -1,0 +1,105 @@
+# ==============================================================================
+# ldl_lane.tcl : flow settings of the lane partition
+# ==============================================================================
+
+set design_top           ldl_lane
+set design_macros        {fakeram_256x128}
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+set synth_period_ps      1050
+set synth_flavors        {R L}
+set synth_dont_use       {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_R}
+set synth_blackboxes     {}
+set synth_gate_min_flops 4
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+# The core is sized from the synthesized netlist by floorplan.tcl:
+#   standard cells after synthesis, with scan flops      A
+#   on the routed lane, with taps and all buffers        A x 1.12
+#   macros (4 x 16.72 x 84 um)                           5,618 um2
+#   core                                                 (1.12 A + 5,618) / 0.54, at 2:1
+# The first placed lane (82,462 cells, A = 11,117 um2) grew 4.7% through
+# placement, taps 1.1% and port buffers 0.3% of it. Clock tree, hold and
+# timing repair take it to about 12%. That lane gives (12,451 + 5,618) / 0.54
+# = 33,460 um2, so 258.2 x 129.6 um, and 51.6% after placement.
+set floor_utilization    0.54
+set floor_aspect         2.0
+set floor_growth         0.12
+# A margin of 2.16 um puts the macro pins, flush with the south core edge, on M4 tracks
+set floor_margin         2.160
+set floor_site           asap7sc7p5t
+set floor_tracks         $kit_dir/openRoad/make_tracks.tcl
+
+# Macro columns from west to east, one back-to-back pair each. The pins of an
+# R0 macro face west and those of an MY macro face east.
+set floor_staging_width  60.0
+set floor_array_width    80.0
+set floor_macro_pairs    {{u_cov0 R0 u_fac0 MY} {u_fac1 R0 u_cov1 MY}}
+set floor_macro_halo     2.0
+set floor_row_min_width  14.0
+
+set floor_tap_cell       TAPCELL_ASAP7_75t_R
+set floor_tap_distance   25
+
+# Pins, in order from north to south on the west and east edges
+set pins_west {
+  rst_n
+  in_valid in_kind in_last in_rb in_tag in_data in_credit
+  dbg_req dbg_store dbg_rb dbg_word dbg_ack dbg_rdata dbg_flags
+  stat_tone stat_cov stat_cov_fault stat_unloaded stat_faulty stat_overflow
+  scan_en scan_in scan_out
+}
+set pins_east            {out_valid out_last out_tag out_err out_data out_ready}
+set pins_north           {clk}
+set pins_layer_side      M4
+set pins_layer_north     M5
+set pins_length          0.200
+
+set scan_enable_port     scan_en
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+# M5 straps at 5.4 um put three on each 16.72 um macro, where they meet the
+# macro's M4 supply bars. M6 straps every 20 rows are the lane's supply pins,
+# which the top's M7 straps cross.
+set pdn_rail_width       0.018
+set pdn_m5_width         0.120
+set pdn_m5_spacing       0.072
+set pdn_m5_pitch         5.400
+set pdn_m5_offset        1.080
+set pdn_m6_width         0.288
+set pdn_m6_spacing       0.096
+set pdn_m6_pitch         5.400
+set pdn_m6_offset        2.700
+set pdn_pin_layer        M6
+set pdn_macro_halo       2.0
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+set place_flavors        {R L SL}
+# SLVT is kept for timing repair after the clock tree
+set place_dont_use       {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_R *_ASAP7_75t_SL}
+set place_signal_layers  M2-M6
+set place_clock_layers   M4-M6
+set place_density        0.62
+set place_routability    1
+# Scan enable reaches 11,000 pins. Without a fanout bound, repair drives such
+# nets through long chains of load buffers.
+set place_max_fanout     24
+set place_padding        1
+set place_setup_target   -53
+set scan_in_port         scan_in
+set scan_out_port        scan_out
+set scan_chains          4
+
+# ------------------------------------------------------------------------------
+# Floorplan targets, held by check_floorplan.tcl
+# ------------------------------------------------------------------------------
+set target_util_pct      {50.0 58.0}
+set target_aspect        {1.8 2.2}

@@ -1,0 +1,305 @@
+// ============================================================================
+// ldl_distributor.sv
+// Input framing, lane routing and staging credits
+// ============================================================================
+
+module ldl_distributor (
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  // Estimator stream
+  input  logic                  est_valid,
+  output logic                  est_ready,
+  input  logic [255:0]          est_data,
+  input  logic                  est_kind,
+  input  logic                  est_last,
+  input  logic [10:0]           est_rb,
+  input  logic [15:0]           est_tag,
+
+  // Control and events
+  input  logic                  hold,
+  output logic                  tone_event,
+  output logic                  dropped_event,
+
+  // Order FIFO
+  output logic                  order_push,
+  output logic [2:0]            order_lane,
+  input  logic                  order_full,
+
+  // Lanes, data shared by lanes 0 to 3 (group 0) and 4 to 7 (group 1)
+  output logic [7:0]            lane_valid,
+  output logic [1:0]            group_kind,
+  output logic [1:0]            group_last,
+  output logic [1:0][7:0]       group_rb,
+  output logic [1:0][15:0]      group_tag,
+  output logic [1:0][255:0]     group_data,
+  input  logic [7:0]            lane_credit
+);
+
+  localparam int SKID_DEPTH = 5;
+  localparam int CREDITS    = 12;
+  localparam int BEAT_WIDTH = 285;
+
+  typedef struct packed {
+    logic         kind;
+    logic         last;
+    logic [10:0]  rb;
+    logic [15:0]  tag;
+    logic [255:0] data;
+  } beat_t;
+
+  // --------------------------------------------------------------------------
+  // Pin registers
+  // --------------------------------------------------------------------------
+
+  beat_t pin_beat;
+  logic  pin_valid;
+
+  always_ff @(posedge clk) begin
+    pin_beat.kind <= est_kind;
+    pin_beat.last <= est_last;
+    pin_beat.rb   <= est_rb;
+    pin_beat.tag  <= est_tag;
+    pin_beat.data <= est_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pin_valid <= 1'b0;
+    end else begin
+      pin_valid <= est_valid & est_ready;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Skid buffer
+  // --------------------------------------------------------------------------
+
+  logic [SKID_DEPTH-1:0] skid_valid;
+  beat_t                 head;
+  beat_t                 second;
+  logic                  pop;
+
+  ldl_shift_fifo #(
+    .WIDTH      (BEAT_WIDTH),
+    .DEPTH      (SKID_DEPTH),
+    .RESET_BITS (0)
+  ) u_skid (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .push       (pin_valid),
+    .push_data  (pin_beat),
+    .pop        (pop),
+    .valid      (skid_valid),
+    .head       (head),
+    .second     (second)
+  );
+
+  // --------------------------------------------------------------------------
+  // Ready
+  // --------------------------------------------------------------------------
+
+  // est_ready is decided a cycle ahead without looking at est_valid, so the
+  // space check reserves room for the pin beat, a beat taken at this edge and
+  // one more at the next.
+  logic space;
+  logic within_tone;
+  logic within_tone_next;
+
+  always_comb begin
+    if (pin_valid && est_ready) begin
+      space = ~skid_valid[SKID_DEPTH-3];
+    end else if (pin_valid || est_ready) begin
+      space = ~skid_valid[SKID_DEPTH-2];
+    end else begin
+      space = ~skid_valid[SKID_DEPTH-1];
+    end
+  end
+
+  assign within_tone_next = pin_valid ? (pin_beat.kind & ~pin_beat.last) : within_tone;
+
+  // Under HOLD ready is only raised to finish a tone, and never for two
+  // cycles in a row, because a beat taken in the cycle before is not yet seen.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      within_tone <= 1'b0;
+      est_ready   <= 1'b0;
+    end else begin
+      within_tone <= within_tone_next;
+      est_ready   <= space & (~hold | (~est_ready & within_tone_next));
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Framing and lane selection
+  // --------------------------------------------------------------------------
+
+  logic [3:0] credit [8];
+  logic [2:0] head_lane;
+  logic       head_present;
+  logic       second_present;
+  logic       credit_one;
+  logic       credit_two;
+  logic       pair_matches;
+  logic       second_forward;
+  logic       forward;
+  logic       drop;
+  logic       start_tone;
+  logic       start_covariance;
+
+  assign head_lane      = head.rb[2:0];
+  assign head_present   = skid_valid[0];
+  assign second_present = skid_valid[1];
+  assign credit_one     = credit[head_lane] != 4'd0;
+  assign credit_two     = credit[head_lane] > 4'd1;
+  assign pair_matches   = second.kind & second.last & (second.rb == head.rb);
+
+  always_comb begin
+    forward          = 1'b0;
+    drop             = 1'b0;
+    start_tone       = 1'b0;
+    start_covariance = 1'b0;
+    if (second_forward) begin
+      forward = 1'b1;
+    end else if (head_present) begin
+      if (!head.kind) begin
+        start_covariance = credit_one;
+        forward          = credit_one;
+      end else if (head.last) begin
+        drop = 1'b1;
+      end else if (second_present) begin
+        if (pair_matches) begin
+          start_tone = credit_two & ~order_full;
+          forward    = credit_two & ~order_full;
+        end else begin
+          drop = 1'b1;
+        end
+      end
+    end
+  end
+
+  assign pop        = forward | drop;
+  assign order_push = start_tone;
+  assign order_lane = head_lane;
+
+  // A tone's second beat follows its first in the next cycle on credits
+  // taken for both. The second beat of a broken pair is dropped in the next
+  // cycle as a lone second beat.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      second_forward <= 1'b0;
+      tone_event     <= 1'b0;
+      dropped_event  <= 1'b0;
+    end else begin
+      second_forward <= start_tone;
+      tone_event     <= start_tone;
+      dropped_event  <= drop;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Credits
+  // --------------------------------------------------------------------------
+
+  logic [7:0] credit_return;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_return <= '0;
+    end else begin
+      credit_return <= lane_credit;
+    end
+  end
+
+  for (genvar lane = 0; lane < 8; lane++) begin : g_credit
+    logic [3:0] taken;
+
+    always_comb begin
+      taken = 4'd0;
+      if (head_lane == 3'(lane)) begin
+        if (start_tone) begin
+          taken = 4'd2;
+        end else if (start_covariance) begin
+          taken = 4'd1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        credit[lane] <= 4'(CREDITS);
+      end else begin
+        credit[lane] <= credit[lane] - taken + {3'd0, credit_return[lane]};
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Dispatch stage
+  // --------------------------------------------------------------------------
+
+  logic [7:0]   dispatch_valid;
+  logic         dispatch_kind;
+  logic         dispatch_last;
+  logic [7:0]   dispatch_rb;
+  logic [15:0]  dispatch_tag;
+  logic [255:0] dispatch_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dispatch_valid <= '0;
+    end else begin
+      dispatch_valid <= forward ? 8'(1) << head_lane : 8'd0;
+    end
+  end
+
+  // The second beat carries the tag of the first, which names the tone
+  always_ff @(posedge clk) begin
+    dispatch_kind <= head.kind;
+    dispatch_last <= head.kind & head.last;
+    dispatch_rb   <= head.rb[10:3];
+    dispatch_data <= head.data;
+    if (!second_forward) begin
+      dispatch_tag <= head.tag;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Lane stage
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_valid <= '0;
+    end else begin
+      lane_valid <= dispatch_valid;
+    end
+  end
+
+  for (genvar group = 0; group < 2; group++) begin : g_group
+    always_ff @(posedge clk) begin
+      if (|dispatch_valid[4*group +: 4]) begin
+        group_kind[group] <= dispatch_kind;
+        group_last[group] <= dispatch_last;
+        group_rb[group]   <= dispatch_rb;
+        group_tag[group]  <= dispatch_tag;
+        group_data[group] <= dispatch_data;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(pin_valid && skid_valid[SKID_DEPTH-1] && !pop));
+      assert (!(order_push && order_full));
+      for (int lane = 0; lane < 8; lane++) begin
+        assert (credit[lane] <= 4'(CREDITS));
+      end
+    end
+  end
+
+endmodule

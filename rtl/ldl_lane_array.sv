@@ -1,0 +1,182 @@
+// ============================================================================
+// ldl_lane_array.sv
+// Operand registers and complex multiplier array
+// ============================================================================
+
+module ldl_lane_array #(
+  parameter int LANE_MULTS = 2,
+  parameter int TAG        = 8
+) (
+  input  logic           clk,
+  input  logic           rst_n,
+
+  // Operation: job 0 and an optional job 1. Job 0 subtracts and job 1 adds.
+  // A factoring product conjugates b and takes the c loaded before it.
+  input  logic           op_valid,
+  input  logic           op_second,
+  input  logic           op_factoring,
+  input  logic           target_valid,
+  input  logic [31:0]    op_a0,
+  input  logic [31:0]    op_b0,
+  input  logic [31:0]    op_c0,
+  input  logic [TAG-1:0] op_tag0,
+  input  logic [31:0]    op_a1,
+  input  logic [31:0]    op_b1,
+  input  logic [31:0]    op_c1,
+  input  logic [TAG-1:0] op_tag1,
+
+  // Tags of the results one cycle ahead
+  output logic           result0_ahead_valid,
+  output logic [TAG-1:0] result0_ahead_tag,
+  output logic           result1_ahead_valid,
+  output logic [TAG-1:0] result1_ahead_tag,
+
+  // Results of job 0 and job 1
+  output logic           result0_valid,
+  output logic [31:0]    result0,
+  output logic           result0_overflow,
+  output logic [TAG-1:0] result0_tag,
+  output logic           result1_valid,
+  output logic [31:0]    result1,
+  output logic           result1_overflow,
+  output logic [TAG-1:0] result1_tag
+);
+
+  // ==========================================================================
+  // Operand registers
+  // ==========================================================================
+
+  logic           first_valid;
+  logic [31:0]    first_a;
+  logic [31:0]    first_b;
+  logic [31:0]    first_c;
+  logic           first_factoring;
+  logic [TAG-1:0] first_tag;
+  logic           second_valid;
+  logic [31:0]    second_a;
+  logic [31:0]    second_b;
+  logic [31:0]    second_c;
+  logic [TAG-1:0] second_tag;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_valid <= 1'b0;
+      second_valid <= 1'b0;
+    end else begin
+      first_valid <= op_valid;
+      second_valid <= op_valid & op_second;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (op_valid) begin
+      first_a <= op_a0;
+      first_b <= op_b0;
+      first_factoring <= op_factoring;
+      first_tag <= op_tag0;
+      second_a <= op_a1;
+      second_b <= op_b1;
+      second_c <= op_c1;
+      second_tag <= op_tag1;
+    end
+    if (target_valid || (op_valid && !op_factoring)) begin
+      first_c <= op_c0;
+    end
+  end
+
+  if (LANE_MULTS == 2) begin : two_lanes
+
+    // Both jobs in the same cycle
+    ldl_lane_multiplier #(.TAG(TAG)) u_lane0 (
+      .clk             (clk),
+      .rst_n           (rst_n),
+      .valid           (first_valid),
+      .a               (first_a),
+      .b               (first_b),
+      .c               (first_c),
+      .subtract        (1'b1),
+      .conjugate       (first_factoring),
+      .tag             (first_tag),
+      .ahead_valid     (result0_ahead_valid),
+      .ahead_tag       (result0_ahead_tag),
+      .result_valid    (result0_valid),
+      .result          (result0),
+      .result_overflow (result0_overflow),
+      .result_tag      (result0_tag)
+    );
+
+    ldl_lane_multiplier #(.TAG(TAG)) u_lane1 (
+      .clk             (clk),
+      .rst_n           (rst_n),
+      .valid           (second_valid),
+      .a               (second_a),
+      .b               (second_b),
+      .c               (second_c),
+      .subtract        (1'b0),
+      .conjugate       (1'b0),
+      .tag             (second_tag),
+      .ahead_valid     (result1_ahead_valid),
+      .ahead_tag       (result1_ahead_tag),
+      .result_valid    (result1_valid),
+      .result          (result1),
+      .result_overflow (result1_overflow),
+      .result_tag      (result1_tag)
+    );
+
+  end else if (LANE_MULTS == 1) begin : one_lane
+
+    // Job 1 follows job 0 one cycle later. The scheduler leaves that cycle
+    // free.
+    logic           phase;
+    logic           lane_valid;
+    logic           ahead_valid;
+    logic [TAG:0]   ahead_tag;
+    logic           result_valid;
+    logic [31:0]    result;
+    logic           result_overflow;
+    logic [TAG:0]   result_tag;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        phase <= 1'b0;
+      end else begin
+        phase <= first_valid & second_valid;
+      end
+    end
+
+    assign lane_valid = first_valid | phase;
+
+    ldl_lane_multiplier #(.TAG(TAG + 1)) u_lane0 (
+      .clk             (clk),
+      .rst_n           (rst_n),
+      .valid           (lane_valid),
+      .a               (phase ? second_a : first_a),
+      .b               (phase ? second_b : first_b),
+      .c               (phase ? second_c : first_c),
+      .subtract        (!phase),
+      .conjugate       (!phase && first_factoring),
+      .tag             (phase ? {1'b1, second_tag} : {1'b0, first_tag}),
+      .ahead_valid     (ahead_valid),
+      .ahead_tag       (ahead_tag),
+      .result_valid    (result_valid),
+      .result          (result),
+      .result_overflow (result_overflow),
+      .result_tag      (result_tag)
+    );
+
+    assign result0_ahead_valid = ahead_valid & ~ahead_tag[TAG];
+    assign result0_ahead_tag = ahead_tag[TAG-1:0];
+    assign result1_ahead_valid = ahead_valid & ahead_tag[TAG];
+    assign result1_ahead_tag = ahead_tag[TAG-1:0];
+    assign result0_valid = result_valid & ~result_tag[TAG];
+    assign result0 = result;
+    assign result0_overflow = result_overflow;
+    assign result0_tag = result_tag[TAG-1:0];
+    assign result1_valid = result_valid & result_tag[TAG];
+    assign result1 = result;
+    assign result1_overflow = result_overflow;
+    assign result1_tag = result_tag[TAG-1:0];
+
+  end
+
+endmodule

@@ -1,0 +1,30 @@
+// ============================================================================
+// fakeram_256x128.sv
+// Simulation model of the 256x128 SRAM macro
+// ============================================================================
+
+module fakeram_256x128 (
+  output logic [127:0] rd_out,
+  input  logic [7:0]   addr_in,
+  input  logic         we_in,
+  input  logic [127:0] wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+
+  logic [127:0] memory [256];
+
+  // A read during a write returns the old word. Without ce_in the output
+  // goes unknown, as in the kit's model, so a read is only valid after ce_in.
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+      rd_out <= memory[addr_in];
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
