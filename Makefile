@@ -9,6 +9,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 YOSYS        ?= yosys
 OPENROAD     ?= openroad
 PYTHON       ?= python3
+PYTHON_EXE   ?= python3
 
 # ------------------------------------------------------------------------------
 # Levels
@@ -99,3 +100,22 @@ ci-flow:
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# ------------------------------------------------------------------------------
+# Tests and records
+# ------------------------------------------------------------------------------
+.PHONY: ci model-check picture
+
+# Integration checks, as .ci/run runs them
+ci:
+	tests/run_ci.sh
+
+# Fixed-point model against a floating-point LDL, 16 LSB bound
+model-check:
+	$(PYTHON) model/check_accuracy.py --cases 2000 --seed 1
+
+# Layout picture of the placed lane for the README
+picture: build/ldl_lane/5_place.odb
+	echo "read_db build/ldl_lane/5_place.odb; write_def build/ldl_lane/5_place.def" > build/ldl_lane/write_def.tcl
+	$(OPENROAD_RUN) build/ldl_lane/write_def.tcl > build/ldl_lane/write_def.log 2>&1
+	$(PYTHON_EXE) flow/layout_picture.py build/ldl_lane/5_place.def runs/ldl_lane_place.png 900

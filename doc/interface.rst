@@ -295,7 +295,9 @@ second beat    covariance                   Held beat dropped, covariance
                                             forwarded, state "first beat"
 =============  ===========================  ====================================
 
-Each dropped beat adds one to the ``DROPPED`` counter. A dropped beat
+Each dropped beat adds one to the ``DROPPED`` counter, so a broken pair adds
+two. A first beat waits at the input until the next beat arrives. A beat that
+has no staging credit for its lane stops every beat behind it. A dropped beat
 produces no output. A tone whose first beat was accepted before a ``rst_n``
 reset therefore loses its second beat after the reset.
 
@@ -404,7 +406,11 @@ An access to an address that is not listed completes with ``pslverr = 1``
 and reads 0. ``paddr[1:0]`` is ignored. Writes to read-only registers are
 ignored without an error. Bits that are not listed read 0 and ignore writes.
 ``presetn`` clears ``RBSEL`` to 0. A window read completes within 64
-``pclk`` cycles under any traffic.
+``pclk`` cycles under any traffic. Addresses at or above 0x080 are not
+listed. ``prdata`` is 0 on writes. An access to a ``clk``-domain register
+completes with ``pslverr = 1`` only if ``STATUS`` bit 0 is set when the
+access starts. ``STATUS`` bit 0 follows the ``clk`` domain's reset through a
+two-stage synchronizer on ``pclk``.
 
 6.2 Register map
 ----------------
@@ -425,7 +431,8 @@ Offset  Name              Access  Domain   Contents
                                            1 covariance word 1, 2 factor word 0,
                                            3 factor word 1)
 0x010   ``TONES_IN``      RO      clk      Tones forwarded to the lanes
-0x014   ``TONES_OUT``     RO      clk      Factors sent (second beats)
+0x014   ``TONES_OUT``     RO      clk      Factors whose second beat left
+                                           its lane
 0x018   ``COVS``          RO      clk      Covariances factored
 0x01C   ``DROPPED``       RO      clk      Beats dropped by framing
 0x020   ``ERR_UNLOADED``  RO      clk      Tones of unloaded RBs
@@ -460,6 +467,8 @@ below.
   undefined value, and ``RBVALID`` bit 0 reads 0.
 * A counter read and an event in the same cycle return the value before the
   event. A ``CLEAR`` and an event in the same cycle leave the counter at 0.
+  Writing ``CTRL`` sets ``HOLD`` to bit 0 of the written value, also when
+  ``CLEAR`` is set.
 * ``HOLD`` written during traffic takes effect no later than 8 ``clk`` cycles
   after the ``CTRL`` write completes. While ``HOLD`` is 1, ``est_ready`` is 1
   only for the beat that follows an accepted first beat, so a tone whose
@@ -517,4 +526,5 @@ The lane ignores ``dbg_req`` in the cycle of ``dbg_ack``.
 
 The staging buffer holds 12 beats. The distributor starts with 12 credits for
 each lane and sends a beat only with a credit in hand, so ``in_valid`` has no
-ready. A tone's two beats arrive in consecutive cycles.
+ready. A tone's two beats arrive in consecutive cycles, both carrying the tag of
+the tone's first beat on ``in_tag``. A covariance arrives with ``in_last = 0``.
