@@ -23,7 +23,7 @@ DESIGN_JSON   = designs/$(LEVEL).json
 SETTINGS      = flow/settings/$(LEVEL).tcl
 SDC_FILE      = constraints/$(LEVEL).sdc
 LIMITS        = signoff/$(LEVEL).limits.toml
-VERILOG_FILES ?= $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+VERILOG_FILES  = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 COMMON        = flow/libraries.tcl $(SETTINGS) Makefile
 
 export LEVEL THREADS PLATFORM_DIR BUILD_DIR SDC_FILE VERILOG_FILES
