@@ -3,9 +3,9 @@
 .. Record of the lane placement after the timing changes
 .. ============================================================================
 
-===================================
-Lane placement, second RTL (P3, T1)
-===================================
+=======================================
+Lane placement, second RTL (P3, P4, T1)
+=======================================
 
 1 Result
 ========
@@ -46,9 +46,22 @@ finds the leading one, and fans out through a buffer tree to the shift:
    u_recurrence/u_reciprocal/normalized_used[10]/D  1002.2 ps
    slack                                    -26.1 ps
 
-The next step is to move the pivot select one stage earlier, so that the
-leading-one search starts from a register. Timing repair with SLVT has not
-been run, so these endpoints are also within reach of repair.
+The RTL was changed once more: the leading-one search and the shift of the
+reciprocal now span two register stages. Run P4, the flow of ``make ci`` on a
+clean clone of that RTL, meets the period at placement without timing
+repair:
+
+.. code-block:: text
+
+   56569 1.34E+04 cells
+   Design area 14448 um^2 51% utilization.
+   worst slack max 15.67
+   tns max 0.00
+   worst slack min -10.43
+
+The worst endpoint is the recurrence's overflow flag. The lane core is
+237.2 x 119.1 um in P4. Of 57,268 placed cells 2,186 are LVT and none is
+SLVT. Global placement took 850 s.
 
 3 Not run
 =========

@@ -63,6 +63,17 @@ produce.
      - 56,481 (synthesis)
      - 14,398
      - `Lane placement, second RTL <lane_place_2.rst>`_
+   * - P4
+     - ldl_lane
+     - Detailed placement
+     - +15.7
+     - 0.00
+     - -10.4
+     - \-
+     - \-
+     - 56,569 (synthesis)
+     - 14,448
+     - `Lane placement, second RTL <lane_place_2.rst>`_
    * - T1
      - ldl_top
      - Synthesis, lanes as black boxes
@@ -88,4 +99,5 @@ produce.
 
 Hold is read before the clock tree and before hold repair, so it is given
 only to show the size of the repair to come. Run P2 was a placement of an
-intermediate RTL and decided nothing, so it is not listed.
+intermediate RTL and decided nothing, so it is not listed. Run P4 is the
+flow of ``make ci`` on a clean clone of the committed RTL.

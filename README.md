@@ -16,7 +16,7 @@ hardened lane partition `ldl_lane`, each with four `fakeram_256x128` macros.
 
 ![ldl_lane after detailed placement](runs/ldl_lane_place.png)
 
-The picture shows `ldl_lane` after detailed placement (run P3 in
+The picture shows `ldl_lane` after detailed placement (run P4 in
 [runs/runs.rst](runs/runs.rst)): the two macro pairs flush with the south
 edge, the staging buffer at the west, the multiplier array and recurrence
 between the pairs.
@@ -25,7 +25,8 @@ between the pairs.
 
 The design is **not signed off**. The RTL of both levels is complete and
 passes its testbench. `ldl_lane` is synthesized and placed on its designed
-floorplan, 26 ps short of the period at SS before timing repair, and
+floorplan and meets the period at SS after placement with ideal clocks
+and no timing repair, and
 `ldl_top` is synthesized with the eight lanes as black boxes. Clock tree, routing, GDS, views and the
 full `signoff` run of both levels are not done yet. The open items are listed
 in [signoff/pending](signoff/pending).
@@ -36,13 +37,13 @@ results. Each figure names the run that made it (see
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock, base revision | 1.050 ns (952.32 MHz) | lane WNS -26.1 ps after placement, SS, ideal clock, no repair | P3 |
+| Main clock, base revision | 1.050 ns (952.32 MHz) | lane WNS +15.7 ps after placement, SS, ideal clock, no repair | P4 |
 | Main clock, ECO revision | 1.017 ns (983.04 MHz) | not run | |
 | Throughput, tone-interleaved order | at least 105 M tones/s | 166 tones per 1000 cycles, 158 M tones/s at 1.050 ns | B1 |
-| Cells per lane (planned 24,000, limit 48,000) | synthesized netlist at most 72,000 logic cells | 56,481 cells incl. buffers | P3 |
-| Lane outline | about 2:1 at 54% | core 237.0 x 118.8 um (2.0:1), 51% after placement | P3 |
+| Cells per lane (planned 24,000, limit 48,000) | synthesized netlist at most 72,000 logic cells | 56,569 cells incl. buffers | P4 |
+| Lane outline | about 2:1 at 54% | core 237.2 x 119.1 um (2.0:1), 51% after placement | P4 |
 | Channels between lanes | at most 12 um | not built | |
-| SLVT share | at most 28% (25% base) | 0% (no timing repair yet) | P3 |
+| SLVT share | at most 28% (25% base) | 0 of 57,268 cells (no timing repair yet) | P4 |
 | Static IR drop | 1.5% per level | not run | |
 | Sign-off | SIGNOFF PASS at every level | lock, design and bench pass; the rest not run | B1 |
 
