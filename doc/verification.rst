@@ -117,3 +117,9 @@ Scan is held at 0 in the testbench, and no scan shift simulation through
 the chains exists yet. Unaligned APB addresses, an ``RBSEL`` write during a
 window read and window values of unloaded RBs are not tested. Gate-level
 simulation and coverage have not been run.
+
+The flow's own constraint mode gives paths from ``scan_en`` a multicycle of
+ten periods, because the tester changes it only between shift cycles. No
+proof or testbench assertion covers that exception yet. The ``func`` and
+``shift`` modes of sign-off hold ``scan_en`` by case analysis and do not use
+it.
