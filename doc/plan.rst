@@ -164,6 +164,14 @@ The lane outline is about 2:1 with the long side west to east, sized for 54%
 utilization. Utilization counts standard cells (taps and repair buffers
 included, fill excluded) and macros over the core, on the routed lane.
 
+The floorplan script sizes the core from the synthesized netlist. It allows
+12% of cell growth from the scan netlist to routing, so with 8,598 um2 of
+cells after the scan swap and 5,618 um2 of macros the core needs
+(1.12 x 8,598 + 5,618) / 0.54 = 28,240 um2. At 2:1 and on the row and site
+grid this gives a core of 237.2 x 119.1 um, and a margin of 2.16 um gives a
+die of 241.5 x 123.4 um. Placement reaches 51% (run P4), which leaves the
+growth of the clock tree and repair to reach 54%.
+
 The four macros (16.72 x 84 um, pins on the west edge in R0, on M4) stand as
 two back-to-back pairs flush with the south core edge. Data flows west to
 east as follows:
@@ -185,7 +193,9 @@ and its M6 straps are its supply pins. Lane signals route up to M6.
 -------
 
 The top stacks the eight lanes in one column, lane 0 at the north, each in
-R0, with 12 um channels between them. A west strip holds the distributor and
+R0, with 12 um channels between them. The column is
+8 x 123.4 + 7 x 12 = 1,071 um tall, more than the first estimate of 820 um,
+because the lane holds about 57,000 cells instead of the planned 24,000. A west strip holds the distributor and
 an east strip the merge. The APB register file stands at the north end.
 Estimator pins sit at the middle of the west edge and detector pins at the
 middle of the east edge. The top routes signals up to M7. M7 also carries

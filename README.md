@@ -61,7 +61,8 @@ The test command is
 It runs the reference model's accuracy check, `signoff run --only
 lock,design,bench,mutants` on both levels, the flow of `ldl_lane` through
 placement with its constraint and floorplan checks, and `signoff run
---early` on both levels. `.ci/run` calls it.
+--early` on both levels, side by side, in about 25 minutes on 15 cores. It
+ends with a line `ci: N passed, N failed`. `.ci/run` calls it.
 
 Other targets:
 
