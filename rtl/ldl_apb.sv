@@ -58,17 +58,17 @@ module ldl_apb (
   // --------------------------------------------------------------------------
 
   logic [4:0] index;
-  logic       aligned;
+  logic       in_map;
   logic       local_register;
   logic       clk_register;
 
   assign index   = paddr[6:2];
-  assign aligned = (paddr[11:7] == 5'd0) & (paddr[1:0] == 2'd0);
+  assign in_map  = paddr[11:7] == 5'd0;
 
   always_comb begin
     local_register = 1'b0;
     clk_register   = 1'b0;
-    if (aligned) begin
+    if (in_map) begin
       case (index)
         5'd0, 5'd1, 5'd3: begin
           local_register = 1'b1;

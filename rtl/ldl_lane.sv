@@ -4,7 +4,7 @@
 // ============================================================================
 
 module ldl_lane #(
-  parameter int LANE_MULTS = 2
+  parameter int LANE_MULTS = 1
 ) (
   input  logic         clk,
   input  logic         rst_n,
