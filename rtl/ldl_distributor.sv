@@ -75,24 +75,50 @@ module ldl_distributor (
   // Skid buffer
   // --------------------------------------------------------------------------
 
+  // Each entry carries a flag that its beat is the second beat of a tone
+  // whose first beat was pushed just before it. Entries leave in push order,
+  // so the flag of the second entry tells whether it pairs with the head,
+  // without a compare of the two RB numbers on the path to pop.
   logic [SKID_DEPTH-1:0] skid_valid;
   beat_t                 head;
   beat_t                 second;
+  logic                  head_pairs;
+  logic                  second_pairs;
   logic                  pop;
+  beat_t                 pushed;
+  logic                  pushed_valid;
+  logic                  pin_pairs;
+
+  assign pin_pairs = pushed_valid & pushed.kind & ~pushed.last
+                   & pin_beat.kind & pin_beat.last & (pin_beat.rb == pushed.rb);
+
+  always_ff @(posedge clk) begin
+    if (pin_valid) begin
+      pushed <= pin_beat;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pushed_valid <= 1'b0;
+    end else if (pin_valid) begin
+      pushed_valid <= 1'b1;
+    end
+  end
 
   ldl_shift_fifo #(
-    .WIDTH      (BEAT_WIDTH),
+    .WIDTH      (BEAT_WIDTH + 1),
     .DEPTH      (SKID_DEPTH),
     .RESET_BITS (0)
   ) u_skid (
     .clk        (clk),
     .rst_n      (rst_n),
     .push       (pin_valid),
-    .push_data  (pin_beat),
+    .push_data  ({pin_pairs, pin_beat}),
     .pop        (pop),
     .valid      (skid_valid),
-    .head       (head),
-    .second     (second)
+    .head       ({head_pairs, head}),
+    .second     ({second_pairs, second})
   );
 
   // --------------------------------------------------------------------------
@@ -135,6 +161,8 @@ module ldl_distributor (
   // --------------------------------------------------------------------------
 
   logic [3:0] credit [8];
+  logic [7:0] lane_has_one;
+  logic [7:0] lane_has_two;
   logic [2:0] head_lane;
   logic       head_present;
   logic       second_present;
@@ -150,9 +178,9 @@ module ldl_distributor (
   assign head_lane      = head.rb[2:0];
   assign head_present   = skid_valid[0];
   assign second_present = skid_valid[1];
-  assign credit_one     = credit[head_lane] != 4'd0;
-  assign credit_two     = credit[head_lane] > 4'd1;
-  assign pair_matches   = second.kind & second.last & (second.rb == head.rb);
+  assign credit_one     = lane_has_one[head_lane];
+  assign credit_two     = lane_has_two[head_lane];
+  assign pair_matches   = second_pairs;
 
   always_comb begin
     forward          = 1'b0;
@@ -211,8 +239,11 @@ module ldl_distributor (
     end
   end
 
+  // The credit flags are registered with the counters, so that the head's
+  // decision reads one bit of one lane.
   for (genvar lane = 0; lane < 8; lane++) begin : g_credit
     logic [3:0] taken;
+    logic [3:0] credit_next;
 
     always_comb begin
       taken = 4'd0;
@@ -225,11 +256,17 @@ module ldl_distributor (
       end
     end
 
+    assign credit_next = credit[lane] - taken + {3'd0, credit_return[lane]};
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        credit[lane] <= 4'(CREDITS);
+        credit[lane]       <= 4'(CREDITS);
+        lane_has_one[lane] <= 1'b1;
+        lane_has_two[lane] <= 1'b1;
       end else begin
-        credit[lane] <= credit[lane] - taken + {3'd0, credit_return[lane]};
+        credit[lane]       <= credit_next;
+        lane_has_one[lane] <= credit_next != 4'd0;
+        lane_has_two[lane] <= credit_next > 4'd1;
       end
     end
   end
