@@ -73,7 +73,7 @@
       "+test=framing +seed=3",
       "+test=backpressure +seed=4",
       "+test=covariance +seed=5",
-      "+test=registers +seed=6"
+      "+test=registers +seed=6 +clk_ns=4"
     ]
   },
   "spec": "doc/interface.rst",

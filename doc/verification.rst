@@ -31,7 +31,7 @@ Run               Checks
 ================  ==============================================================
 workload          12 groups of 8 RBs with 12 tones each in the tone-interleaved
                   order, ``est_valid`` always 1, ``det_ready`` 97%. Prints
-                  ``FIGURE tones_per_kcycle``
+                  ``FIGURE tones_per_kcycle`` and fails below 111
 frequency         8 RBs of 12 tones in frequency order. Prints its rate
 framing           Every row of the framing table, 60 random fragments, and
                   ``rst_n`` at 7 points around a tone. ``DROPPED`` and the
@@ -44,79 +44,189 @@ resets            Each reset alone during traffic, both at minimum length,
 backpressure      ``det_ready`` at 0 for 3,000 cycles under full traffic, then
                   random and bursty. No loss, duplicate or reordering
 covariance        A covariance replaced twice behind queued and in-flight tones
-                  of its RB, unloaded RBs, faulty covariances, overflow tones
+                  of its RB, covariances factored while finished tones of the
+                  lane wait for ``det_ready`` (released at 20 delays, 40 to 78
+                  cycles after the covariance), unloaded RBs, faulty
+                  covariances, overflow tones
 registers         Readback of all four stores in every lane, reads racing a
-                  reload, counters during traffic, ``CLEAR`` and ``HOLD`` in
-                  traffic, 8 lone second beats in consecutive cycles,
-                  unlisted addresses, writes to read-only registers
+                  reload, counters during traffic, back-to-back accesses,
+                  ``CLEAR`` and ``HOLD`` in traffic, 8 lone second beats in
+                  consecutive cycles, unlisted addresses, writes to read-only
+                  registers, ``ID``, ``RBSEL``, ``WINDOW``, ``RBVALID`` and
+                  ``DROPPED`` at byte offsets 1 to 3
 ================  ==============================================================
 
 The runs ``resets``, ``framing``, ``backpressure``, ``covariance`` and
 ``registers`` run a second time with another seed, so the bench has twelve
-runs. Every run also checks that the detector beat holds while
+runs. The second ``registers`` run sets ``clk`` to 4 ns (``+clk_ns=4``), so
+that the acknowledge of one ``clk``-domain access is still high when the
+next access starts. Every run also checks that the detector beat holds while
 ``det_ready`` is 0 and that ``est_ready`` and ``det_valid`` change only just
 after a rising ``clk`` edge.
+
+The frequency run prints 27 tones per 1000 cycles with ``LANE_MULTS`` at 1,
+below the figure of about 40 in the interface specification, section 4.1.
+The run does not judge it, because the specification gives no bound for
+that order.
 
 3 Faults and mutants
 ====================
 
+3.1 Planted faults
+------------------
+
 Faults planted by hand in copies of the RTL were each caught by at least one
 run: two factor parts swapped at the merge, a lost tone, a counter that
 ignores lane 0, the distributor released from the first reset synchronizer
-stage, and a missing ``pslverr`` for an unlisted address.
-
-The mutant draw of ``signoff`` passes at both levels, but eleven mutants
-survive. They are listed in the following table and each needs a better
-test.
+stage, and a missing ``pslverr`` for an unlisted address. The faults in the
+following table exercise the newer checks, and each is caught by the runs
+named.
 
 .. list-table::
    :header-rows: 1
+   :widths: 70 30
+
+   * - Fault
+     - Caught by
+   * - ``pslverr`` for ``paddr[1:0]`` other than 0 (the address decode
+       before its fix)
+     - registers, both seeds
+   * - Two wait states for a ``pclk``-domain register at a byte offset
+       other than 0
+     - registers, both seeds
+   * - Factor word port free for tone beats in the two store cycles of
+       factoring
+     - covariance, both seeds
+   * - A lane that runs only two tones at a time
+     - workload (92 tones per 1000 cycles)
+   * - An access that starts while the last acknowledge is high completes
+       at once with ``prdata`` 0
+     - registers with ``clk_ns=4``
+
+3.2 Mutants
+-----------
+
+The mutant draw of ``signoff`` (``signoff run --only mutants``, default
+seed, ``LANE_MULTS`` 1) passes at both levels. Its figures before and after
+the detector sweep of the covariance run are listed in the following table.
+At the lane level two further mutants were proved to change no output, and
+at the top level one control mutant was set aside as a change of idle RAM
+pins and redrawn.
+
+==========  ========  ==============  ==============  ===========
+Level       Draw      Before          After           Bar
+==========  ========  ==============  ==============  ===========
+ldl_lane    all       26 of 30        26 of 30        26 of 30
+ldl_lane    control   16 of 20        17 of 20        14 of 20
+ldl_top     all       28 of 30        28 of 30        26 of 30
+ldl_top     control   20 of 20        20 of 20        14 of 20
+==========  ========  ==============  ==============  ===========
+
+The lane mutant that left the factor word port open to tone beats during
+the store cycles of factoring (number 98, ``word_store`` stuck at 0) was
+caught once the covariance run held finished tones in the lane across a
+factoring. The survivors that remain are listed in the following table with
+the reason that no test drawn from the interface specification can catch
+them. Each was also planted by hand and run through all twelve runs with a
+monitor on every lane output, which showed the effect given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 6 30 56
 
    * - Level
-     - Place
+     - No.
      - Mutant
+     - Reason
    * - ldl_lane
-     - reciprocal, leading-one window
-     - one input bit stuck at 1
+     - 9
+     - Reciprocal of ``D``, leading-one window, ``value[0]`` stuck at 1
+     - Changes the reciprocal of a pivot of 0 only. Every issued step
+       carries a pivot of at least 1, because factoring clamps it
+       (interface specification, section 2.7) and ``D'`` is never below
+       ``D``. Only the unused reciprocal of idle cycles changes, and no
+       output changed.
    * - ldl_lane
-     - scheduler, pivot clamp state
-     - state compare stuck at 1
+     - 14
+     - Pivot clamp enabled outside the ``PIVOT_FIX`` state
+     - Sets a pivot of 0 or below to 1 in the cycle after a factoring
+       product reads it as ``S[r][r]``. The product has already taken the
+       value and its own result overwrites the register before the next
+       read. Only ``out_data`` of the lane changes, while ``out_valid`` is
+       0, and the merge never takes such a beat.
    * - ldl_lane
-     - scheduler, row operation pointer
-     - bit 0 inverted
+     - 17
+     - Row operation pointer, bit 0 inverted
+     - Changes the round-robin order among the slots, so only the timing
+       of tones changes (123 instead of 127 tones per 1000 cycles in the
+       workload run). Factors are bit-exact.
    * - ldl_lane
-     - scheduler, factor wait on tone start
-     - loaded flag stuck at 0
+     - 23
+     - Factor wait of a tone start cleared
+     - The factor words of a tone are written three cycles after its
+       start, in the earliest cycle in which its layer read and second beat
+       let it leave the load state. Without the wait the tone leaves that
+       state one cycle sooner, still after the words are written, so only
+       its latency changes.
    * - ldl_lane
-     - scheduler, readback store select
-     - stuck at 0
+     - 103
+     - Factoring tags accepted as a tone finish
+     - A factoring step has ``j`` at most 2, so its tag never matches the
+       finish pattern of ``j = k = 3``. No output changed.
    * - ldl_lane
-     - scheduler, tone finish
-     - tag bit compare stuck at 1
-   * - ldl_lane
-     - scheduler, products left in factoring
-     - two mutants, one bit of the count each
+     - 104, 107
+     - Count of products left in factoring, one bit each
+     - The products of factoring return at fixed times, and the miscount
+       only moves the end of a column. The entries that a column still
+       waits for are written before the next column reads them, so only
+       the length of factoring changes.
    * - ldl_top
-     - staging slot clock gate
-     - clock inverted
+     - 21
+     - Staging slot 4 of lane 0 clocked on the falling edge
+     - The slot takes its beat half a cycle early. Only the head
+       registers of an empty buffer can see it sooner, while ``head_valid``
+       is still 0, and no output changed.
    * - ldl_top
-     - scheduler issue valid of lane 2
-     - reset stuck inactive
-   * - ldl_top
-     - store enable register of lane 1
-     - reset stuck inactive
+     - 24
+     - Step issue valid of lane 2 without reset
+     - Differs only in the first cycle of a reset. The recurrence stages
+       behind it are reset, and a reset lasts at least 16 cycles
+       (interface specification, section 5), so the pulse never leaves the
+       lane.
 
-The reset survivors change only the first cycles after reset. The others
-point at factoring and readback sequences that the bench exercises too
-little.
+Mutants 17, 23, 104 and 107 change only latency, which the interface
+specification leaves free (section 4.6), and the workload rate stays above
+its bound.
 
-4 Not tested
+4 Coverage
+==========
+
+Line and branch coverage of all twelve runs together (``signoff run
+--only coverage``, ``LANE_MULTS`` 1) is listed in the following table,
+before and after the bench changes of sections 2 and 3. No exclusion is
+needed at either level.
+
+==========  ==================  ==================  ==================
+Level       Measure             Before              After
+==========  ==================  ==================  ==================
+ldl_lane    lines               718 of 718          718 of 718
+ldl_lane    branches            269 of 269          269 of 269
+ldl_top     lines               1094 of 1094        1094 of 1094
+ldl_top     branches            422 of 423          423 of 423
+==========  ==================  ==================  ==================
+
+The branch that was missing at the top level is an access to a
+``clk``-domain register that starts while the acknowledge of the last one
+is still high (``ldl_apb``). It is reached by the back-to-back accesses of
+the second ``registers`` run, where ``clk`` is slower.
+
+5 Not tested
 ============
 
 Scan is held at 0 in the testbench, and no scan shift simulation through
-the chains exists yet. Unaligned APB addresses, an ``RBSEL`` write during a
-window read and window values of unloaded RBs are not tested. Gate-level
-simulation and coverage have not been run.
+the chains exists yet. An ``RBSEL`` write during a window read and window
+values of unloaded RBs are not tested. Gate-level simulation has not been
+run.
 
 The flow's own constraint mode gives paths from ``scan_en`` a multicycle of
 ten periods, because the tester changes it only between shift cycles. No

@@ -25,6 +25,11 @@ module ldl_tb;
   localparam int COUNT_SLACK = 4;
   localparam int HOLD_SLACK = 8;
   localparam int ORDER_ENTRIES = 128;
+  localparam int MIN_TONES_PER_KCYCLE = 111;
+  localparam int SWEEP_ROUNDS = 20;
+  localparam int SWEEP_TONES = 6;
+  localparam int SWEEP_START = 40;
+  localparam int SWEEP_STEP = 2;
 
   // ==========================================================================
   // Design under test
@@ -719,10 +724,12 @@ module ldl_tb;
   localparam int APB_ABANDONED = 1;
   localparam int APB_TIMED_OUT = 2;
 
-  longint apb_first = 0;
-  longint apb_last = 0;
-  int     apb_waits = 0;
-  bit     apb_strict = 1'b1;
+  longint  apb_first = 0;
+  longint  apb_last = 0;
+  int      apb_waits = 0;
+  bit      apb_strict = 1'b1;
+  bit      apb_chained = 1'b0;
+  realtime apb_done_time = -1.0;
 
   // Outputs are latched by an always block at the pclk edge, and inputs change a moment after
   // the edge: a task woken by the edge runs before the design's own processes at that edge.
@@ -749,11 +756,13 @@ module ldl_tb;
 
   task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                               output logic [31:0] rdata, output logic slverr, output int status);
+    logic [11:0] word_address;
     rdata = '0;
     slverr = 1'b0;
     status = APB_DONE;
     apb_waits = 0;
-    pclk_step();
+    if (!apb_chained || $realtime != apb_done_time)
+      pclk_step();
     presetn_fell = !presetn;
     apb_first = cycle;
     psel = 1'b1;
@@ -787,8 +796,10 @@ module ldl_tb;
     pwrite = 1'b0;
     paddr = 12'($urandom);
     pwdata = $urandom;
-    if (status == APB_DONE && apb_strict && (address == REG_ID || address == REG_STATUS || address == REG_RBSEL)
-        && apb_waits != 1)
+    apb_done_time = $realtime;
+    word_address = {address[11:2], 2'b00};
+    if (status == APB_DONE && apb_strict && (word_address == REG_ID || word_address == REG_STATUS
+        || word_address == REG_RBSEL) && apb_waits != 1)
       fail($sformatf("APB access to %03h took %0d wait states, not 1", address, apb_waits));
   endtask
 
@@ -847,10 +858,10 @@ module ldl_tb;
   // Counter checks
   // ==========================================================================
 
-  task automatic check_counter(int index, string where);
+  task automatic check_counter(int index, string where, logic [1:0] offset = 2'd0);
     logic [31:0] value;
     longint low, high;
-    apb_read(counter_address(index), value);
+    apb_read(counter_address(index) | 12'(offset), value);
     counter_bounds(index, apb_first, apb_last, low, high);
     if (value < low || value > high) begin
       if (low == high)
@@ -926,6 +937,7 @@ module ldl_tb;
     int first_group = random_group();
     longint start, stop;
     int count;
+    int rate;
 
     ready_percent = 97;
     for (int g = 0; g < groups; g++)
@@ -939,10 +951,14 @@ module ldl_tb;
     foreach (delivered_at[i])
       if (delivered_at[i] > start && delivered_at[i] <= stop)
         count++;
-    if (stop - start < 500)
+    if (stop - start < 500) begin
       fail("workload: steady window too short");
-    else
-      $display("FIGURE tones_per_kcycle %0d", count * 1000 / (stop - start));
+    end else begin
+      rate = count * 1000 / (stop - start);
+      $display("FIGURE tones_per_kcycle %0d", rate);
+      if (rate < MIN_TONES_PER_KCYCLE)
+        fail($sformatf("workload: %0d tones per 1000 cycles, fewer than %0d", rate, MIN_TONES_PER_KCYCLE));
+    end
     $display("workload: %0d tones, %0d in the steady window of %0d cycles", tones_checked, count, stop - start);
   endtask
 
@@ -1358,6 +1374,27 @@ module ldl_tb;
     wait_idle("covariance behind stalled tones");
     check_counters("covariance replaced");
 
+    // Covariances of one lane factored while finished tones of the lane wait for the detector.
+    // Six tones fill the path to the detector and leave three finished in the lane, so the
+    // covariance still finds a free slot. det_ready returns at a delay swept over the rounds,
+    // so that the held tones leave in every cycle of the factoring, its store cycles included.
+    for (int m = 0; m < 3; m++)
+      push_cov(base + 1 + 8 * m, random_clean());
+    wait_idle("loads before the detector sweep");
+    for (int round = 0; round < SWEEP_ROUNDS; round++) begin
+      ready_percent = 0;
+      for (int k = 0; k < SWEEP_TONES; k++)
+        push_tone(base + 1 + 8 * ((round + k) % 3), round + k);
+      wait_stream();
+      wait_cycles(400);
+      push_cov(base + 1 + 8 * (round % 3), random_clean());
+      wait_stream();
+      wait_cycles(SWEEP_START + SWEEP_STEP * round);
+      ready_percent = 100;
+      wait_idle("detector sweep", 2000);
+    end
+    check_counters("detector sweep");
+
     // tones of unloaded RBs
     for (int k = 0; k < 3; k++)
       for (int lane = 0; lane < LANES; lane++)
@@ -1433,6 +1470,7 @@ module ldl_tb;
     int base = 8 * random_group();
     int readback[$];
     logic [31:0] value;
+    logic [127:0] chained_word;
     logic [11:0] unlisted [12] = '{12'h030, 12'h034, 12'h038, 12'h03C, 12'h054, 12'h058,
                                   12'h07C, 12'h080, 12'h100, 12'h400, 12'h800, 12'hFFC};
     logic [11:0] read_only [15] = '{REG_ID, REG_STATUS, REG_TONES_IN, REG_TONES_OUT, REG_COVS, REG_DROPPED,
@@ -1494,6 +1532,15 @@ module ldl_tb;
     check_counters("counters during traffic");
     wait_idle("counters during traffic");
 
+    // back-to-back accesses, each setup phase in the cycle after pready
+    apb_chained = 1'b1;
+    check_counters("back-to-back reads");
+    apb_write(REG_RBSEL, 32'h2000 | 32'(base + 3));
+    chained_word = store_word(base + 3, 2);
+    for (int w = 0; w < 4; w++)
+      expect_read(REG_WINDOW0 + 12'(4 * w), chained_word[32*w +: 32]);
+    apb_chained = 1'b0;
+
     // CLEAR during tone traffic
     push_group(base / 8, 12, 1'b0);
     wait_cycles(150 + $urandom_range(0, 150));
@@ -1542,6 +1589,20 @@ module ldl_tb;
     expect_read(REG_RBSEL, 32'h2000 | 32'(base + 2), 32'h0000_37FF);
     check_window(base + 2);
     check_counters("read-only writes");
+
+    // byte offsets 1 to 3 reach the register of the word
+    for (int offset = 1; offset < 4; offset++) begin
+      int rb = base + offset;
+      logic [127:0] want;
+      want = store_word(rb, offset);
+      expect_read(REG_ID + 12'(offset), ID_VALUE);
+      apb_write(REG_RBSEL + 12'(offset), 32'(offset) << 12 | 32'(rb));
+      expect_read(REG_RBSEL + 12'(4 - offset), 32'(offset) << 12 | 32'(rb), 32'h0000_37FF);
+      expect_read(REG_WINDOW0 + 12'(5 * offset), want[32*offset +: 32]);
+      expect_read(REG_RBVALID + 12'(offset), {30'h0, cov_flags[plan_cov[rb]][0], 1'b1}, 32'h3);
+      check_counter(C_DROPPED, $sformatf("DROPPED read at byte offset %0d", offset), 2'(offset));
+    end
+
     write_ctrl(CTRL_HOLD | CTRL_CLEAR);
     expect_read(REG_CTRL, CTRL_HOLD);
     check_counters("HOLD and CLEAR together");
@@ -1581,6 +1642,8 @@ module ldl_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+    // A run may slow clk down with +clk_ns, which overrides the period_ns given by the flow
+    void'($value$plusargs("clk_ns=%f", period_ns));
     if (period_ns < 0.1 || period_ns > 100.0) begin
       $display("ERROR period_ns %f out of range", period_ns);
       $display("BENCH FAIL");
