@@ -14,9 +14,17 @@ PYTHON_EXE   ?= python3
 # ------------------------------------------------------------------------------
 # Levels
 # ------------------------------------------------------------------------------
-# The last stage that the flow builds for each level
+# The stage that CI builds for each level and holds to the floorplan targets
 ldl_lane_LAST = place
 ldl_top_LAST  = synth
+
+# Stage scripts that differ by level
+ldl_lane_FLOORPLAN = flow/floorplan.tcl
+ldl_top_FLOORPLAN  = flow/floorplan_top.tcl
+ldl_lane_PDN       = flow/pdn.tcl
+ldl_top_PDN        = flow/pdn_top.tcl
+LANE_LEF          ?= build/ldl_lane/ldl_lane.lef
+export LANE_LEF
 
 BUILD_DIR     = build/$(LEVEL)
 DESIGN_JSON   = designs/$(LEVEL).json
@@ -24,7 +32,6 @@ SETTINGS      = flow/settings/$(LEVEL).tcl
 SDC_FILE      = constraints/$(LEVEL).sdc
 LIMITS        = signoff/$(LEVEL).limits.toml
 VERILOG_FILES  = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
-COMMON        = flow/libraries.tcl $(SETTINGS) Makefile
 
 export LEVEL THREADS PLATFORM_DIR BUILD_DIR SDC_FILE VERILOG_FILES
 export FLOW_DIR = flow
@@ -40,10 +47,10 @@ endef
 
 OPENROAD_RUN = $(OPENROAD) -no_init -exit
 
-.PHONY: all synth floorplan pdn gplace place check-flow check-floorplan ci-flow clean
+.PHONY: all synth floorplan pdn gplace place cts groute route eco final gds views check-flow check-floorplan ci-flow clean
 all:
-	$(MAKE) $(ldl_lane_LAST) LEVEL=ldl_lane
-	$(MAKE) $(ldl_top_LAST) LEVEL=ldl_top
+	$(MAKE) gds views LEVEL=ldl_lane
+	$(MAKE) gds LEVEL=ldl_top
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -53,21 +60,108 @@ floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn:       $(BUILD_DIR)/3_pdn.odb
 gplace:    $(BUILD_DIR)/4_gplace.odb
 place:     $(BUILD_DIR)/5_place.odb
+cts:       $(BUILD_DIR)/6_cts.odb
+groute:    $(BUILD_DIR)/7_groute.odb
+route:     $(BUILD_DIR)/8_route.odb
+eco:       $(BUILD_DIR)/8_eco.odb
+final:     $(BUILD_DIR)/9_final.odb
+gds:       $(BUILD_DIR)/9_final.gds
+views:     $(BUILD_DIR)/$(LEVEL)_ff.lib
 
-$(BUILD_DIR)/1_synth.v: flow/synth.tcl $(COMMON) $(DESIGN_JSON) $(VERILOG_FILES)
+# A stage reruns when the content of its scripts, settings or sources changes
+STAMPS = $(BUILD_DIR)/stamps
+STAMP  = flow/stamp.sh $@ $(SETTINGS)
+
+$(STAMPS)/synth: FORCE
+	@$(STAMP) Floorplan flow/synth.tcl flow/libraries.tcl $(DESIGN_JSON) $(VERILOG_FILES)
+$(STAMPS)/floorplan: FORCE
+	@$(STAMP) "Power grid" $($(LEVEL)_FLOORPLAN) flow/scan.tcl flow/libraries.tcl $($(LEVEL)_LEFS)
+$(STAMPS)/pdn: FORCE
+	@$(STAMP) Placement $($(LEVEL)_PDN) flow/libraries.tcl
+$(STAMPS)/gplace: FORCE
+	@$(STAMP) "Clock tree and repair" flow/global_place.tcl flow/scan.tcl flow/libraries.tcl $(SDC_FILE)
+$(STAMPS)/place: FORCE
+	@$(STAMP) "Clock tree and repair" flow/place.tcl flow/libraries.tcl $(SDC_FILE)
+$(STAMPS)/cts: FORCE
+	@$(STAMP) Routing flow/cts.tcl flow/libraries.tcl $(SDC_FILE)
+$(STAMPS)/groute: FORCE
+	@$(STAMP) Finish flow/global_route.tcl flow/libraries.tcl $(SDC_FILE)
+$(STAMPS)/route: FORCE
+	@$(STAMP) Finish flow/detail_route.tcl flow/libraries.tcl
+$(STAMPS)/eco: FORCE
+	@$(STAMP) Finish flow/eco.tcl flow/scan.tcl flow/libraries.tcl $(SDC_FILE)
+$(STAMPS)/final: FORCE
+	@$(STAMP) "Floorplan targets" flow/finish.tcl flow/libraries.tcl
+$(STAMPS)/views: FORCE
+	@$(STAMP) "Floorplan targets" flow/views.tcl flow/libraries.tcl $(SDC_FILE)
+
+FORCE:
+
+$(BUILD_DIR)/1_synth.v: $(STAMPS)/synth
 	$(call run,$(YOSYS) -c flow/synth.tcl,$(BUILD_DIR)/1_synth.log)
 
-$(BUILD_DIR)/2_floorplan.odb: flow/floorplan.tcl flow/scan.tcl $(COMMON) $(BUILD_DIR)/1_synth.v
-	$(call run,$(OPENROAD_RUN) flow/floorplan.tcl,$(BUILD_DIR)/2_floorplan.log)
+$(BUILD_DIR)/2_floorplan.odb: $(STAMPS)/floorplan $(BUILD_DIR)/1_synth.v $($(LEVEL)_LEFS)
+	$(call run,$(OPENROAD_RUN) $($(LEVEL)_FLOORPLAN),$(BUILD_DIR)/2_floorplan.log)
 
-$(BUILD_DIR)/3_pdn.odb: flow/pdn.tcl $(COMMON) $(BUILD_DIR)/2_floorplan.odb
-	$(call run,$(OPENROAD_RUN) flow/pdn.tcl,$(BUILD_DIR)/3_pdn.log)
+$(BUILD_DIR)/3_pdn.odb: $(STAMPS)/pdn $(BUILD_DIR)/2_floorplan.odb
+	$(call run,$(OPENROAD_RUN) $($(LEVEL)_PDN),$(BUILD_DIR)/3_pdn.log)
 
-$(BUILD_DIR)/4_gplace.odb: flow/global_place.tcl flow/scan.tcl $(COMMON) $(SDC_FILE) $(BUILD_DIR)/3_pdn.odb
+$(BUILD_DIR)/4_gplace.odb: $(STAMPS)/gplace $(BUILD_DIR)/3_pdn.odb
 	$(call run,$(OPENROAD_RUN) flow/global_place.tcl,$(BUILD_DIR)/4_gplace.log)
 
-$(BUILD_DIR)/5_place.odb: flow/place.tcl $(COMMON) $(SDC_FILE) $(BUILD_DIR)/4_gplace.odb
+$(BUILD_DIR)/5_place.odb: $(STAMPS)/place $(BUILD_DIR)/4_gplace.odb
 	$(call run,$(OPENROAD_RUN) flow/place.tcl,$(BUILD_DIR)/5_place.log)
+
+$(BUILD_DIR)/6_cts.odb: $(STAMPS)/cts $(BUILD_DIR)/5_place.odb
+	$(call run,$(OPENROAD_RUN) flow/cts.tcl,$(BUILD_DIR)/6_cts.log)
+	REPORT_STAGE=6_cts $(OPENROAD_RUN) flow/report.tcl > $(BUILD_DIR)/6_cts_report.log 2>&1
+
+$(BUILD_DIR)/7_groute.odb: $(STAMPS)/groute $(BUILD_DIR)/6_cts.odb
+	$(call run,$(OPENROAD_RUN) flow/global_route.tcl,$(BUILD_DIR)/7_groute.log)
+	REPORT_STAGE=7_groute $(OPENROAD_RUN) flow/report.tcl > $(BUILD_DIR)/7_groute_report.log 2>&1
+
+$(BUILD_DIR)/8_route.odb: $(STAMPS)/route $(BUILD_DIR)/7_groute.odb
+	$(call run,$(OPENROAD_RUN) flow/detail_route.tcl,$(BUILD_DIR)/8_route.log)
+
+$(BUILD_DIR)/8_eco.odb: $(STAMPS)/eco $(BUILD_DIR)/8_route.odb
+	$(call run,$(OPENROAD_RUN) flow/eco.tcl,$(BUILD_DIR)/8_eco.log)
+
+$(BUILD_DIR)/9_final.odb: $(STAMPS)/final $(BUILD_DIR)/8_eco.odb
+	$(call run,$(OPENROAD_RUN) flow/finish.tcl,$(BUILD_DIR)/9_final.log)
+	REPORT_STAGE=9_final $(OPENROAD_RUN) flow/report.tcl > $(BUILD_DIR)/9_final_report.log 2>&1
+
+# GDS: the routed DEF merged with the kit's cell layouts (and the lanes' at the
+# top) by the platform's KLayout technology. The SRAM macros have no layout.
+KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+           $(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+           $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+KIT_GDS  = $(foreach flavor,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+ldl_top_LEFS = build/ldl_lane/ldl_lane.lef
+ldl_top_GDS  = build/ldl_lane/9_final.gds
+
+# The top reads the lane's views and GDS, which the lane's own run makes
+ifeq ($(LEVEL),ldl_top)
+$(ldl_top_LEFS) $(ldl_top_GDS):
+	$(MAKE) gds views LEVEL=ldl_lane
+endif
+
+$(BUILD_DIR)/9_final.gds: $(BUILD_DIR)/9_final.odb $($(LEVEL)_GDS)
+	@echo "$(LEVEL): 9_final.gds"
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(BUILD_DIR)/klayout.lyt \
+	  --lef-files $(KIT_LEFS) $($(LEVEL)_LEFS) --reference-dir $(BUILD_DIR) > $(BUILD_DIR)/9_final_gds.log 2>&1
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(LEVEL) -rd in_def=$(BUILD_DIR)/9_final.def \
+	  -rd in_files="$(KIT_GDS) $($(LEVEL)_GDS)" -rd seal_file="" -rd out_file=$@ \
+	  -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py >> $(BUILD_DIR)/9_final_gds.log 2>&1 || { tail -20 $(BUILD_DIR)/9_final_gds.log; exit 1; }
+
+# Views: abstract LEF with the SS run, then one Liberty a corner, each alone
+$(BUILD_DIR)/$(LEVEL)_ss.lib: $(STAMPS)/views $(BUILD_DIR)/9_final.odb
+	$(call run,VIEW_CORNER=SS $(OPENROAD_RUN) flow/views.tcl,$(BUILD_DIR)/views_ss.log)
+$(BUILD_DIR)/$(LEVEL)_tt.lib: $(BUILD_DIR)/$(LEVEL)_ss.lib
+	$(call run,VIEW_CORNER=TT $(OPENROAD_RUN) flow/views.tcl,$(BUILD_DIR)/views_tt.log)
+$(BUILD_DIR)/$(LEVEL)_ff.lib: $(BUILD_DIR)/$(LEVEL)_tt.lib
+	$(call run,VIEW_CORNER=FF $(OPENROAD_RUN) flow/views.tcl,$(BUILD_DIR)/views_ff.log)
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -75,7 +169,7 @@ $(BUILD_DIR)/5_place.odb: flow/place.tcl $(COMMON) $(SDC_FILE) $(BUILD_DIR)/4_gp
 # CHECK_STAGE names the checkpoint. A level that the flow does not place yet is
 # held to its settings alone.
 CHECK_STAGE ?= 5_place
-CHECK_MODES ?= flow func shift
+CHECK_MODES ?= func shift
 CHECK_ODB    = $(if $(filter synth,$($(LEVEL)_LAST)),,$(BUILD_DIR)/$(CHECK_STAGE).odb)
 
 # Each SDC mode is read in a session of its own
@@ -102,13 +196,42 @@ clean:
 	rm -rf $(BUILD_DIR)
 
 # ------------------------------------------------------------------------------
+# Target checks on the routed levels, after signoff has extracted them
+# ------------------------------------------------------------------------------
+.PHONY: check-targets check-clock-slew flat-timing
+
+check-targets: $(BUILD_DIR)/9_final.odb
+	@CHECK_ODB=$< THREADS=2 $(OPENROAD_RUN) flow/check_targets.tcl > $(BUILD_DIR)/check_targets.log 2>&1; \
+	  status=$$?; grep "^check\|^note\|rror" $(BUILD_DIR)/check_targets.log; exit $$status
+
+check-clock-slew: $(BUILD_DIR)/9_final.odb
+	@status=0; for mode in func shift; do \
+	  CHECK_ODB=$< SIGNOFF_MODE=$$mode THREADS=2 $(OPENROAD_RUN) flow/check_clock_slew.tcl \
+	    > $(BUILD_DIR)/check_clock_slew_$$mode.log 2>&1 || status=1; \
+	  grep "^check\|^note\|rror" $(BUILD_DIR)/check_clock_slew_$$mode.log; \
+	done; exit $$status
+
+# One corner a session. The flat netlist takes about 7 GB and ten minutes a
+# corner, and sta runs it on one thread, since two crashed.
+flat-timing:
+	@status=0; for corner in SS FF; do \
+	  CORNER=$$corner SIGNOFF_MODE=func sta -no_splash -threads 1 -exit flow/flat_timing.tcl \
+	    > build/ldl_top/flat_timing_$$corner.log 2>&1 || status=1; \
+	  grep "^check\|^  \|rror" build/ldl_top/flat_timing_$$corner.log; \
+	done; exit $$status
+
+# ------------------------------------------------------------------------------
 # Tests and records
 # ------------------------------------------------------------------------------
-.PHONY: ci model-check picture
+.PHONY: ci model-check picture signoff
 
 # Integration checks, as .ci/run runs them
 ci:
 	tests/run_ci.sh
+
+# Every level to GDS, sign-off and the own checks. Takes hours.
+signoff:
+	THREADS=$(THREADS) flow/signoff.sh
 
 # Fixed-point model against a floating-point LDL, 16 LSB bound
 model-check:

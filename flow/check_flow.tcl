@@ -7,7 +7,7 @@ source $::env(FLOW_DIR)/settings/$::env(LEVEL).tcl
 set_thread_count $::env(THREADS)
 
 set mode $::env(CHECK_MODE)
-if {$mode ne "flow"} { set ::env(SIGNOFF_MODE) $mode }
+set ::env(SIGNOFF_MODE) $mode
 set failures 0
 
 proc fail {what text} {

@@ -27,7 +27,7 @@ global_placement {*}$modes \
 # ------------------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------------------
-scan_stitch $scan_in_port $scan_out_port $scan_chains
+scan_stitch $scan_in_port $scan_out_port $scan_first_chain $scan_chains
 
 # Buffers from the timing-driven repair need their supplies
 global_connect

@@ -45,10 +45,19 @@ proc read_timing_views {flavors macros} {
   suppress_message STA 1140
   define_corners ss ff
   foreach {corner kit_corner} {ss SS ff FF} {
-    foreach lib [concat [kit_liberty $kit_corner $flavors] [macro_liberty $macros]] {
+    foreach lib [concat [kit_liberty $kit_corner $flavors] [macro_liberty $macros] [block_liberty $corner]] {
       read_liberty -corner $corner $lib
     }
   }
+}
+
+# Views of the hardened blocks that a level places, from their own runs
+proc block_liberty {corner} {
+  set files {}
+  if {[info exists ::design_blocks]} {
+    foreach {name dir} $::design_blocks { lappend files $dir/${name}_$corner.lib }
+  }
+  return $files
 }
 
 # Wire RC from the platform, clock wires on M5 where the tree is routed

@@ -18,9 +18,13 @@ set_max_fanout $place_max_fanout [current_design]
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
+# Both modes hold scan_en by case analysis, and repair skips a constant net,
+# so the case comes off while its 9,600-pin net gets its buffer tree.
+unset_case_analysis [get_ports $scan_enable_port]
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
+read_sdc $::env(SDC_FILE)
 
 # ------------------------------------------------------------------------------
 # Detailed placement

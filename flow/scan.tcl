@@ -73,8 +73,9 @@ proc scan_drop_tie {net} {
 # ------------------------------------------------------------------------------
 # The flops are split into bands by height, one chain each. A chain runs east
 # through the upper half of its band and back west through the lower half, so
-# both of its ends lie near the west pins.
-proc scan_stitch {in_port out_port count} {
+# both of its ends lie near the west pins. Chains take the port bits from
+# first upwards.
+proc scan_stitch {in_port out_port first count} {
   set block [ord::get_db_block]
   set flops {}
   foreach inst [$block getInsts] {
@@ -88,15 +89,16 @@ proc scan_stitch {in_port out_port count} {
 
   set flops [lsort -integer -decreasing -index 2 $flops]
   for {set chain 0} {$chain < $count} {incr chain} {
-    set first [expr {$chain * $total / $count}]
-    set last [expr {($chain + 1) * $total / $count - 1}]
-    set band [lrange $flops $first $last]
+    set low [expr {$chain * $total / $count}]
+    set high [expr {($chain + 1) * $total / $count - 1}]
+    set band [lrange $flops $low $high]
     set middle [expr {[llength $band] / 2}]
     set order [concat \
       [lsort -integer -increasing -index 1 [lrange $band 0 [expr {$middle - 1}]]] \
       [lsort -integer -decreasing -index 1 [lrange $band $middle end]]]
 
-    set previous [[$block findBTerm "$in_port\[$chain\]"] getNet]
+    set bit [expr {$first + $chain}]
+    set previous [[$block findBTerm "$in_port\[$bit\]"] getNet]
     foreach entry $order {
       set inst [lindex $entry 0]
       set pin [$inst findITerm SI]
@@ -109,12 +111,36 @@ proc scan_stitch {in_port out_port count} {
       set previous [$output getNet]
     }
 
-    # The output port leaves its tie cell for the last flop's net
-    set port [$block findBTerm "$out_port\[$chain\]"]
-    set old [$port getNet]
-    $port disconnect
-    $port connect $previous
-    if {$old ne "NULL"} { scan_drop_tie $old }
-    utl::report "scan: chain $chain has [llength $order] flops"
+    set port [$block findBTerm "$out_port\[$bit\]"]
+    scan_gate_output $port $previous [lindex $order end 0]
+    utl::report "scan: chain $bit has [llength $order] flops"
   }
+}
+
+# ------------------------------------------------------------------------------
+# Gate a chain's output with the scan enable
+# ------------------------------------------------------------------------------
+# In functional mode the port then stays at 0, so the path from the chain's
+# last flop, which can lie at the far end of the block, is not timed at the
+# functional clock. The port leaves its tie cell for the gate's output.
+proc scan_gate_output {port chain_net last_flop} {
+  set block [ord::get_db_block]
+  set old [$port getNet]
+  if {$old ne "NULL"} {
+    set driver [$old getFirstOutput]
+    if {$driver ne "NULL" && [string match scan_out_gate* [[$driver getInst] getName]]} { return 0 }
+  }
+  set name [regsub -all {[^A-Za-z0-9]} [$port getName] _]
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_out_gate] scan_out_gate_$name]
+  set net [odb::dbNet_create $block scan_out_gated_$name]
+  [$gate findITerm A] connect $chain_net
+  [$gate findITerm B] connect [[$block findBTerm $::scan_enable_port] getNet]
+  [$gate findITerm Y] connect $net
+  lassign [$last_flop getLocation] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  $port disconnect
+  $port connect $net
+  if {$old ne "NULL"} { scan_drop_tie $old }
+  return 1
 }

@@ -96,7 +96,52 @@ set place_padding        1
 set place_setup_target   -53
 set scan_in_port         scan_in
 set scan_out_port        scan_out
+set scan_first_chain     0
 set scan_chains          4
+set scan_out_gate        AND2x2_ASAP7_75t_R
+
+# ------------------------------------------------------------------------------
+# Clock tree and repair
+# ------------------------------------------------------------------------------
+# LVT clock buffers keep the insertion delay near 300 ps at SS. SLVT is free
+# from here on, for setup repair.
+set cts_flavors          {R L SL}
+set cts_dont_use         {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_R}
+set cts_root_buffer      BUFx12_ASAP7_75t_L
+set cts_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_branch_macros    {fakeram_256x128}
+set cts_macro_clock_pin  clk
+set cts_macro_trunk_buffer BUFx12_ASAP7_75t_L
+set cts_macro_leaf_buffer  BUFx8_ASAP7_75t_L
+# Lead of the macro clock at FF, and the branch's own delay there
+set cts_macro_lead_ps    75.0
+set cts_macro_lead_tolerance_ps 10.0
+set cts_macro_branch_ps  40.0
+set cts_macro_distance_ps_per_um 0.5
+set cts_setup_margin     25.0
+# Flat timing reads hold inside a block 4 to 6 ps worse than the block alone
+set cts_hold_margin      8.0
+set cts_hold_buffer_percent 10
+set cts_hold_cells       {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+set route_signal_layers  M2-M6
+set route_clock_layers   M4-M6
+set route_adjustments    {M2-M6 0.25}
+set route_macro_extension 2
+set route_congestion_iterations 50
+set route_antenna_iterations 5
+set route_antenna_margin 30
+set route_antenna_rounds 3
+set route_end_iteration  64
+
+# ------------------------------------------------------------------------------
+# Finish
+# ------------------------------------------------------------------------------
+set finish_fill_cells    {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
+                          DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 
 # ------------------------------------------------------------------------------
 # Floorplan targets, held by check_floorplan.tcl

@@ -1,0 +1,117 @@
+# ==============================================================================
+# eco.tcl : timing repair and scan gates on the routed database
+# ==============================================================================
+
+source $::env(FLOW_DIR)/libraries.tcl
+source $::env(FLOW_DIR)/settings/$::env(LEVEL).tcl
+source $::env(FLOW_DIR)/scan.tcl
+set_thread_count $::env(THREADS)
+set out $::env(BUILD_DIR)
+
+read_db $out/8_route.odb
+read_timing_views $cts_flavors $design_macros
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_flow_rc
+set_dont_use $cts_dont_use
+set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
+
+set block [ord::get_db_block]
+proc cell_count {} { return [llength [[ord::get_db_block] getInsts]] }
+set start_cells [cell_count]
+
+# Pins and their places of every routed net, to find the nets that change
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]"
+  }
+  return [lsort $pins]
+}
+set signatures [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} { continue }
+  dict set signatures [$net getName] [net_signature $net]
+}
+
+# Cells that were placed before the round stay where they are
+set placed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend placed [$inst getName]
+  }
+}
+
+global_route -start_incremental
+
+# ------------------------------------------------------------------------------
+# Scan output gates
+# ------------------------------------------------------------------------------
+# Stitching gates each chain's output. A database stitched before the gates
+# existed gets them here, next to the chain's last flop.
+set gated 0
+for {set bit $scan_first_chain} {$bit < $scan_first_chain + $scan_chains} {incr bit} {
+  set port [$block findBTerm "$scan_out_port\[$bit\]"]
+  set net [$port getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { error "eco: $scan_out_port\[$bit\] has no driver" }
+  incr gated [scan_gate_output $port $net [$driver getInst]]
+}
+utl::report "eco: $gated scan outputs gated"
+
+# ------------------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------------------
+# scan_en is constant in both modes, and repair skips a constant net
+unset_case_analysis [get_ports $scan_enable_port]
+estimate_parasitics -placement
+repair_design
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $cts_setup_margin
+unset_dont_use $cts_hold_cells
+repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $cts_hold_buffer_percent
+unset_case_analysis [get_ports $scan_enable_port]
+set ::SIGNOFF_MODE shift
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $cts_hold_buffer_percent
+unset_case_analysis [get_ports $scan_enable_port]
+set ::SIGNOFF_MODE func
+read_sdc $::env(SDC_FILE)
+set_dont_use $cts_hold_cells
+
+# ------------------------------------------------------------------------------
+# Legalize the new cells and route the changed nets
+# ------------------------------------------------------------------------------
+foreach name $placed {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} { $inst setPlacementStatus LOCKED }
+}
+detailed_placement
+foreach name $placed {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} { $inst setPlacementStatus PLACED }
+}
+check_placement -verbose
+global_connect
+
+# The router keeps the wires of a net, so a net whose pins changed or moved
+# loses its wires and is routed again
+set rerouted 0
+dict for {name signature} $signatures {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} { continue }
+  if {[net_signature $net] ne $signature} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+utl::report "eco: $rerouted routed nets changed"
+global_route -end_incremental -congestion_report_file $out/8_eco_congestion.rpt
+
+detailed_route -output_drc $out/8_eco_drc.rpt -droute_end_iter $route_end_iteration -or_seed 1 -verbose 1
+check_antennas -report_file $out/8_eco_antennas.rpt
+utl::report "eco: [expr {[cell_count] - $start_cells}] cells added, $start_cells before"
+write_db $out/8_eco.odb

@@ -1,0 +1,49 @@
+# ==============================================================================
+# global_route.tcl : global route, repair on routed parasitics, antennas
+# ==============================================================================
+
+source $::env(FLOW_DIR)/libraries.tcl
+source $::env(FLOW_DIR)/settings/$::env(LEVEL).tcl
+set_thread_count $::env(THREADS)
+set out $::env(BUILD_DIR)
+
+read_db $out/6_cts.odb
+read_timing_views $cts_flavors $design_macros
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_flow_rc
+set_dont_use $cts_dont_use
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
+foreach {layers adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+set_macro_extension $route_macro_extension
+global_route -congestion_iterations $route_congestion_iterations \
+  -congestion_report_file $out/7_groute_congestion.rpt -verbose
+
+# ------------------------------------------------------------------------------
+# Repair on global-route parasitics
+# ------------------------------------------------------------------------------
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $cts_setup_margin
+unset_dont_use $cts_hold_cells
+repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $cts_hold_buffer_percent
+set_dont_use $cts_hold_cells
+
+detailed_placement
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $out/7_groute_congestion_2.rpt
+
+# ------------------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------------------
+repair_antennas -iterations $route_antenna_iterations -ratio_margin $route_antenna_margin
+check_placement -verbose
+global_connect
+write_db $out/7_groute.odb
