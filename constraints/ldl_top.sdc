@@ -1,9 +1,9 @@
 # ==============================================================================
 # ldl_top.sdc : engine top-level constraints, functional and shift modes
 # ==============================================================================
-# Units are ps and fF. SIGNOFF_MODE selects the mode (func or shift). Without
-# it the flow's mode applies: functional timing with scan_en left free, so the
-# shift paths also get hold repair.
+# Units are ps and fF. SIGNOFF_MODE selects the mode (func or shift), and
+# func applies without it. The flow repairs hold in shift mode in a pass of
+# its own after the clock tree.
 
 source /opt/signoff/sdc.tcl
 
@@ -12,9 +12,9 @@ if {[info exists ::SIGNOFF_MODE]} {
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 } else {
-  set mode flow
+  set mode func
 }
-if {$mode ni {func shift flow}} { error "ldl_top.sdc: unknown mode $mode" }
+if {$mode ni {func shift}} { error "ldl_top.sdc: unknown mode $mode" }
 
 # ------------------------------------------------------------------------------
 # Clock clk
@@ -49,16 +49,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
 }
-# Functional sign-off holds the scan enable low, as the system drives it in operation
+# Functional sign-off holds the scan enable low, as the system drives it in
+# operation. The scan inputs are held low too: with scan_en low no flop reads
+# them, but the lanes' timing views keep the checks of their scan_in pins.
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
-}
-# In the flow the scan enable stays free for hold repair of the shift paths. It
-# changes only between shift cycles, which are ten clk periods long, so its
-# setup paths get those ten periods while hold stays on the launch edge.
-if {$mode eq "flow"} {
-  set_multicycle_path -setup 10 -from [get_ports scan_en]
-  set_multicycle_path -hold 9 -from [get_ports scan_en]
+  set_case_analysis 0 [get_ports scan_in*]
 }
 
 # ------------------------------------------------------------------------------

@@ -4,8 +4,8 @@ design = "designs/ldl_lane.json"
 
 [files]
 synth = "build/ldl_lane/1_synth.v"
-odb = "build/ldl_lane/6_final.odb"
-gds = "build/ldl_lane/6_final.gds"
+odb = "build/ldl_lane/9_final.odb"
+gds = "build/ldl_lane/9_final.gds"
 
 [[mode]]
 name = "func"

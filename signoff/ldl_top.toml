@@ -4,8 +4,8 @@ design = "designs/ldl_top.json"
 
 [files]
 synth = "build/ldl_top/1_synth.v"
-odb = "build/ldl_top/6_final.odb"
-gds = "build/ldl_top/6_final.gds"
+odb = "build/ldl_top/9_final.odb"
+gds = "build/ldl_top/9_final.gds"
 
 [[mode]]
 name = "func"
@@ -22,7 +22,7 @@ model = ["tb/models/fakeram_256x128.sv"]
 [[macro]]
 name = "ldl_lane"
 lef = "build/ldl_lane/ldl_lane.lef"
-gds = "build/ldl_lane/6_final.gds"
+gds = "build/ldl_lane/9_final.gds"
 lib = { slow = "build/ldl_lane/ldl_lane_ss.lib", typical = "build/ldl_lane/ldl_lane_tt.lib", fast = "build/ldl_lane/ldl_lane_ff.lib" }
 
 [[inserted]]
@@ -37,3 +37,31 @@ name = ["scan_en", "scan_in*", "scan_out*"]
 modes = ["func"]
 input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
+
+# Clock-domain crossings between clk and pclk, and the reset inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clk_reset_sync.sync_first_n"]
+reason = "asserted asynchronously, released through the two-stage reset synchronizer of the clk domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_pclk_reset_sync.sync_first_n"]
+reason = "asserted asynchronously, released through the two-stage reset synchronizer of the pclk domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request", "u_regs.acknowledge", "regs_reset_n"]
+reason = "request and acknowledge levels of the four-phase handshake, and the clk domain's reset state read by the APB file"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.request_index", "u_apb.request_write", "u_apb.request_wdata", "u_apb.request_rb", "u_apb.request_store"]
+reason = "held while request is high and taken in clk only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_data"]
+reason = "held while acknowledge is high and taken in pclk only after the synchronized acknowledge"
