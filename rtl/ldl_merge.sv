@@ -181,8 +181,25 @@ module ldl_merge (
   // Checks
   // --------------------------------------------------------------------------
 
+  // A random start state is not held to the checks. The reset stages can
+  // start low for a cycle or two while the lanes run on, so the checks start
+  // only after four cycles in reset.
+  logic [2:0] reset_cycles = 3'd0;
+  logic       checks_armed = 1'b0;
+
   always @(posedge clk) begin
     if (rst_n) begin
+      reset_cycles <= 3'd0;
+    end else if (reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+    if (!rst_n && reset_cycles == 3'd3) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       assert ((out_ready & (out_ready - 8'd1)) == 8'd0);
       assert (!(capture_valid && output_valid[OUTPUT_DEPTH-1] && !(det_valid && det_ready)));
     end

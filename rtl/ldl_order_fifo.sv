@@ -47,8 +47,25 @@ module ldl_order_fifo (
   // Checks
   // --------------------------------------------------------------------------
 
+  // A random start state is not held to the checks. The reset stages can
+  // start low for a cycle or two while the lanes run on, so the checks start
+  // only after four cycles in reset.
+  logic [2:0] reset_cycles = 3'd0;
+  logic       checks_armed = 1'b0;
+
   always @(posedge clk) begin
     if (rst_n) begin
+      reset_cycles <= 3'd0;
+    end else if (reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+    if (!rst_n && reset_cycles == 3'd3) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       assert (!(push && full));
       assert (!(pop && !head_valid));
     end
