@@ -237,8 +237,8 @@ signoff:
 model-check:
 	$(PYTHON) model/check_accuracy.py --cases 2000 --seed 1
 
-# Layout picture of the placed lane for the README
-picture: build/ldl_lane/5_place.odb
-	echo "read_db build/ldl_lane/5_place.odb; write_def build/ldl_lane/5_place.def" > build/ldl_lane/write_def.tcl
+# Layout picture of the routed lane, before fill, for the README
+picture: build/ldl_lane/8_route.odb
+	echo "read_db build/ldl_lane/8_route.odb; write_def build/ldl_lane/8_route.def" > build/ldl_lane/write_def.tcl
 	$(OPENROAD_RUN) build/ldl_lane/write_def.tcl > build/ldl_lane/write_def.log 2>&1
-	$(PYTHON_EXE) flow/layout_picture.py build/ldl_lane/5_place.def runs/ldl_lane_place.png 900
+	$(PYTHON_EXE) flow/layout_picture.py build/ldl_lane/8_route.def runs/ldl_lane.png 900

@@ -252,7 +252,8 @@ proc scan_ports {net} {
   foreach pin [$net getITerms] {
     if {[$pin isOutputSignal]} continue
     set inst [$pin getInst]
-    if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    # The scan enable gates each chain's output
+    if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] || [string match scan_out_gate* [$inst getName]]} {
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend found {*}[scan_ports [$out getNet]] }
       }

@@ -81,11 +81,11 @@ proc add_buffer {master name x y input output} {
   return $inst
 }
 
-proc tap_net {target x y weight} {
+proc tap_net {candidates target x y weight} {
   set best ""
   set best_score 1e9
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK" || [string match clk_macro* [$net getName]]} { continue }
+  foreach name $candidates {
+    set net [[ord::get_db_block] findNet $name]
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} { continue }
     set inst [$driver getInst]
@@ -104,30 +104,72 @@ proc tap_net {target x y weight} {
   return $best
 }
 
+# Nets of one clock's tree from its port through buffers, so that no branch
+# taps a net behind a clock gate
+proc tree_nets {port} {
+  set block [ord::get_db_block]
+  set found {}
+  set pending [list [[$block findBTerm $port] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    lappend found [$net getName]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} { continue }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+      }
+    }
+  }
+  return $found
+}
+
 if {[llength $macro_pins]} {
-  set register_clocks [all_registers -edge_triggered -clock_pins]
+  set register_clocks [all_registers -clock [get_clocks $cts_branch_clock] -edge_triggered -clock_pins]
   set register_early [mean_arrival $register_clocks arrival_min_rise]
   set register_late [mean_arrival $register_clocks arrival_max_rise]
+  set candidates [tree_nets $cts_branch_clock]
 
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $macro_pins {
-    lassign [pin_center $iterm] x y
-    incr sum_x $x
-    incr sum_y $y
+  # One group shares a trunk buffer, or each pin is a group of its own
+  if {$cts_macro_trunk_buffer ne ""} {
+    set groups [list $macro_pins]
+  } else {
+    set groups {}
+    foreach iterm $macro_pins { lappend groups [list $iterm] }
   }
-  set trunk_x [expr {$sum_x / [llength $macro_pins]}]
-  set trunk_y [expr {$sum_y / [llength $macro_pins]}]
 
-  set trunk [add_buffer $cts_macro_trunk_buffer clk_macro_trunk $trunk_x $trunk_y "" clk_macro]
   set index 0
-  set macro_clocks {}
-  foreach iterm $macro_pins {
-    lassign [pin_center $iterm] x y
-    set leaf [add_buffer $cts_macro_leaf_buffer clk_macro_leaf$index $x $y [$block findNet clk_macro] clk_macro$index]
-    $iterm connect [$block findNet clk_macro$index]
-    lappend macro_clocks [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    incr index
+  set branches {}
+  foreach group $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $group {
+      lassign [pin_center $iterm] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set group_x [expr {$sum_x / [llength $group]}]
+    set group_y [expr {$sum_y / [llength $group]}]
+    if {$cts_macro_trunk_buffer ne ""} {
+      set trunk [add_buffer $cts_macro_trunk_buffer clk_macro_trunk$index $group_x $group_y "" clk_macro_trunk$index]
+      set input [$trunk findITerm A]
+      set source [$block findNet clk_macro_trunk$index]
+    } else {
+      set input ""
+      set source ""
+    }
+    set clocks {}
+    foreach iterm $group {
+      lassign [pin_center $iterm] x y
+      set leaf [add_buffer $cts_macro_leaf_buffer clk_macro_leaf$index $x $y $source clk_macro$index]
+      if {$input eq ""} { set input [$leaf findITerm A] }
+      $iterm connect [$block findNet clk_macro$index]
+      lappend clocks [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      incr index
+    }
+    lappend branches [list $input $clocks $group_x $group_y]
   }
   global_connect
   detailed_placement
@@ -137,17 +179,34 @@ if {[llength $macro_pins]} {
   repair_clock_nets
   detailed_placement
 
-  set target [expr {$register_early - $cts_macro_lead_ps - $cts_macro_branch_ps}]
-  for {set attempt 1} {$attempt <= 4} {incr attempt} {
-    set tap [tap_net $target $trunk_x $trunk_y $cts_macro_distance_ps_per_um]
-    [$trunk findITerm A] connect $tap
-    estimate_parasitics -placement
-    set macro_early [mean_arrival $macro_clocks arrival_min_rise]
-    set lead [expr {$register_early - $macro_early}]
-    utl::report [format "cts: macro branch on %s, lead %.1f ps at FF" [$tap getName] $lead]
-    if {abs($lead - $cts_macro_lead_ps) <= $cts_macro_lead_tolerance_ps} { break }
-    set target [expr {$target + $lead - $cts_macro_lead_ps}]
+  set macro_clocks {}
+  foreach branch $branches {
+    lassign $branch input clocks x y
+    set target [expr {$register_early - $cts_macro_lead_ps - $cts_macro_branch_ps}]
+    set best_error 1e9
+    for {set attempt 1} {$attempt <= 4} {incr attempt} {
+      set tap [tap_net $candidates $target $x $y $cts_macro_distance_ps_per_um]
+      $input connect $tap
+      estimate_parasitics -placement
+      set lead [expr {$register_early - [mean_arrival $clocks arrival_min_rise]}]
+      utl::report [format "cts: branch of %s on %s, lead %.1f ps at FF" \
+        [get_full_name [lindex $clocks 0]] [$tap getName] $lead]
+      if {abs($lead - $cts_macro_lead_ps) < $best_error} {
+        set best_error [expr {abs($lead - $cts_macro_lead_ps)}]
+        set best_tap $tap
+      }
+      if {$best_error <= $cts_macro_lead_tolerance_ps} { break }
+      set target [expr {$target + $lead - $cts_macro_lead_ps}]
+    }
+    $input connect $best_tap
+    lappend macro_clocks {*}$clocks
   }
+  estimate_parasitics -placement
+  repair_clock_nets
+  detailed_placement
+  estimate_parasitics -placement
+
+  set macro_early [mean_arrival $macro_clocks arrival_min_rise]
   set macro_late [mean_arrival $macro_clocks arrival_max_rise]
   utl::report [format "cts: registers' mean arrival %.1f ps early, %.1f ps late; macros %.1f ps early, %.1f ps late" \
     $register_early $register_late $macro_early $macro_late]

@@ -25,7 +25,7 @@ proc net_signature {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]"
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[[$inst getMaster] getName]"
   }
   return [lsort $pins]
 }
@@ -111,7 +111,28 @@ dict for {name signature} $signatures {
 utl::report "eco: $rerouted routed nets changed"
 global_route -end_incremental -congestion_report_file $out/8_eco_congestion.rpt
 
-detailed_route -output_drc $out/8_eco_drc.rpt -droute_end_iter $route_end_iteration -or_seed 1 -verbose 1
+# A routed block can stop the router with DRT-1231, a pin without an access
+# point, on a net that the round did not touch. That net loses its wires too
+# and the router runs again.
+set changed [expr {$rerouted > 0 || [cell_count] != $start_cells}]
+set routed [expr {!$changed}]
+for {set round 1} {!$routed && $round <= 3} {incr round} {
+  utl::teeFileBegin $out/8_eco_route_$round.log
+  set failed [catch {detailed_route -output_drc $out/8_eco_drc.rpt -droute_end_iter $route_end_iteration -or_seed 1 -verbose 1}]
+  utl::teeFileEnd
+  if {!$failed} {
+    set routed 1
+    break
+  }
+  set log [read [open $out/8_eco_route_$round.log]]
+  if {![regexp {Pin (\S+) does not have access point} $log -> pin_name]} { error "eco: detailed route failed" }
+  set iterm [$block findITerm [string map {\\ {}} $pin_name]]
+  if {$iterm eq "NULL"} { error "eco: no pin $pin_name" }
+  set net [$iterm getNet]
+  utl::report "eco: [$net getName] loses its wires for the pin without access"
+  odb::dbWire_destroy [$net getWire]
+}
+if {!$routed} { error "eco: detailed route failed in three rounds" }
 check_antennas -report_file $out/8_eco_antennas.rpt
 utl::report "eco: [expr {[cell_count] - $start_cells}] cells added, $start_cells before"
 write_db $out/8_eco.odb

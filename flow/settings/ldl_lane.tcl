@@ -110,6 +110,7 @@ set cts_dont_use         {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_R
 set cts_root_buffer      BUFx12_ASAP7_75t_L
 set cts_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_branch_macros    {fakeram_256x128}
+set cts_branch_clock     clk
 set cts_macro_clock_pin  clk
 set cts_macro_trunk_buffer BUFx12_ASAP7_75t_L
 set cts_macro_leaf_buffer  BUFx8_ASAP7_75t_L
@@ -140,8 +141,14 @@ set route_end_iteration  64
 # ------------------------------------------------------------------------------
 # Finish
 # ------------------------------------------------------------------------------
-set finish_fill_cells    {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
-                          DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Each flavor's own fill, since a gap between two cells of one flavor
+# continues their implant
+set finish_fill_cells    {}
+foreach flavor {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend finish_fill_cells ${cell}_ASAP7_75t_$flavor
+  }
+}
 
 # ------------------------------------------------------------------------------
 # Floorplan targets, held by check_floorplan.tcl

@@ -144,20 +144,22 @@ set scan_out_gate        AND2x2_ASAP7_75t_R
 # ------------------------------------------------------------------------------
 # Clock tree and repair
 # ------------------------------------------------------------------------------
-# The lanes' clock pins get their own branch, ahead of the top's registers by
-# the lanes' insertion delay at FF (174 ps, registers' mean early arrival in
-# the lane's tree run), so that the lanes' flops and the top's come out
+# The lanes' clock pins get their own branches, ahead of the top's registers
+# by the lanes' insertion delay at FF (174 ps, registers' mean early arrival
+# in the lane's tree run), so that the lanes' flops and the top's come out
 # together. The stock tree, which balances the lanes by their timing views,
 # spread the top's registers over 1.3 ns.
 set cts_flavors          {R L SL}
 set cts_branch_macros    {ldl_lane}
+set cts_branch_clock     clk
 set cts_macro_clock_pin  clk
-set cts_macro_trunk_buffer BUFx12_ASAP7_75t_L
+# Each lane's pin has its own leaf buffer and tap, near the lane
+set cts_macro_trunk_buffer {}
 set cts_macro_leaf_buffer  BUFx12_ASAP7_75t_L
 set cts_macro_lead_ps    174.0
 set cts_macro_lead_tolerance_ps 15.0
-set cts_macro_branch_ps  80.0
-set cts_macro_distance_ps_per_um 0.05
+set cts_macro_branch_ps  20.0
+set cts_macro_distance_ps_per_um 1.0
 set cts_dont_use         {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_R}
 set cts_root_buffer      BUFx12_ASAP7_75t_L
 set cts_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
@@ -182,5 +184,11 @@ set route_end_iteration  64
 # ------------------------------------------------------------------------------
 # Finish
 # ------------------------------------------------------------------------------
-set finish_fill_cells    {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
-                          DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Each flavor's own fill, since a gap between two cells of one flavor
+# continues their implant
+set finish_fill_cells    {}
+foreach flavor {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend finish_fill_cells ${cell}_ASAP7_75t_$flavor
+  }
+}

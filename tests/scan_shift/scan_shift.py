@@ -225,6 +225,23 @@ class Cell:
         table = tuple(evaluate(tree, {pin: value}) for value in (0, 1))
         return {(0, 1): (pin, output, 0), (1, 0): (pin, output, 1)}.get(table)
 
+    # Gate view: two inputs, one of which, held at 1 by the scan enable,
+    # leaves the output a copy or inversion of the other (the chain's output
+    # gate)
+    def enabled_paths(self):
+        if self.storage or self.gate or len(self.inputs) != 2 or len(self.outputs) != 1:
+            return None
+        (output, function), = self.outputs.items()
+        tree = parse_function(function)
+        paths = {}
+        for enable in self.inputs:
+            pin = [name for name in self.inputs if name != enable][0]
+            table = tuple(evaluate(tree, {pin: value, enable: 1}) for value in (0, 1))
+            path = {(0, 1): (pin, output, 0), (1, 0): (pin, output, 1)}.get(table)
+            if path:
+                paths[enable] = path
+        return paths or None
+
     def flop_lines(self, attributes):
         clock = parse_function(attributes["clocked_on"])
         if isinstance(clock, str):
@@ -566,6 +583,7 @@ class Design:
         self.models = models
         self.scan = {name: cell.scan_paths() for name, cell in cells.items()}
         self.buffers = {name: cell.buffer_paths() for name, cell in cells.items()}
+        self.enabled = {name: cell.enabled_paths() for name, cell in cells.items()}
         self.loads = {}
         self.traced = {}
 
@@ -574,6 +592,17 @@ class Design:
         if module.name in self.loads:
             return self.loads[module.name]
         loads = {}
+        # Nets that carry scan_en, through non-inverting buffers
+        enables = {"scan_en"}
+        grown = True
+        while grown:
+            grown = False
+            for kind, instance, pins in module.instances:
+                buffer = self.buffers.get(kind)
+                if buffer and not buffer[2] and pins.get(buffer[0]) and pins[buffer[0]][0] in enables \
+                        and pins.get(buffer[1]) and pins[buffer[1]][0] not in enables:
+                    enables.add(pins[buffer[1]][0])
+                    grown = True
         for kind, instance, pins in module.instances:
             if kind in self.modules:
                 connections = block_connections(self.modules[kind], instance, pins)
@@ -588,6 +617,10 @@ class Design:
             buffer = self.buffers.get(kind)
             if buffer and pins.get(buffer[0]):
                 loads.setdefault(pins[buffer[0]][0], []).append(("buffer", kind, instance, buffer, pins))
+            # A gate passes the chain only where its other input is scan_en
+            for enable, path in (self.enabled.get(kind) or {}).items():
+                if pins.get(enable) and pins[enable][0] in enables and pins.get(path[0]):
+                    loads.setdefault(pins[path[0]][0], []).append(("buffer", kind, instance, path, pins))
         for left, right in module.assigns:
             loads.setdefault(right, []).append(("assign", left))
         self.loads[module.name] = loads
