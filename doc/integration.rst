@@ -11,7 +11,9 @@ Abergele-LDL integration
 ================
 
 The block is delivered as one hard macro, ``ldl_top``, with the views listed
-in the following table. ``make views`` builds them from a clean checkout.
+in the following table. ``make gds views LEVEL=ldl_top`` builds them from a
+clean checkout, after the lane's own views. The lane's views of the same
+names under ``build/ldl_lane/`` are what the top reads.
 
 .. list-table::
    :header-rows: 1
@@ -20,23 +22,31 @@ in the following table. ``make views`` builds them from a clean checkout.
      - File
      - Content
    * - Layout
-     - ``build/ldl_top/final.gds``
+     - ``build/ldl_top/9_final.gds``
      - Top with the eight lanes merged
    * - Abstract
      - ``build/ldl_top/ldl_top.lef``
      - Outline, pins and blockages
    * - Timing
-     - ``build/ldl_top/ldl_top_CORNER.lib``
-     - SS, TT and FF, each written in its own session
+     - ``build/ldl_top/ldl_top_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - Functional mode, each corner written in its own session
    * - Netlist
-     - ``build/ldl_top/final.v``
+     - ``build/ldl_top/9_final.v``
      - Top netlist, lanes as instances
    * - Parasitics
-     - ``build/ldl_top/final_CORNER.spef``
+     - ``build/ldl_top/9_final.spef``
      - Extracted top wiring
    * - Constraints
      - ``constraints/ldl_top.sdc``
      - Both modes
+
+The timing views are of functional mode, with ``scan_en`` at 0. They keep
+the checks of the scan inputs, which no flop reads in that mode, so a level
+above holds ``scan_in`` at 0 by case analysis in functional mode, as
+``constraints/ldl_top.sdc`` does. A chain's output is gated by ``scan_en``,
+so the views have no arc to ``scan_out``. Shift-mode timing across the
+boundary rests on the block's own sign-off in shift mode and the 5 ns
+budget at each scan port.
 
 2 Clocks and resets
 ===================

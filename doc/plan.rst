@@ -107,14 +107,14 @@ The requirement of 105 million tones per second is 0.1103 tones per cycle at
 952.32 MHz and 0.1068 at 983.04 MHz, so the engine must complete at least
 110.3 tones per 1000 cycles in the base revision.
 
-A tone takes 16 column steps and 24 row operations. With two complex
-multipliers a lane performs one row operation per cycle, so the array is
-busy for 24 cycles per tone. A column step of one tone waits for the
-recurrence to produce ``U`` and ``Q`` and for the row operation of the next
-row to return its update-vector entry, so one tone takes about nine cycles a
-column and 150 cycles in all. Four tones in flight then give about 38
-cycles a tone in each lane, or 0.21 tones per cycle for the engine, almost
-twice the requirement. The measured figure is given in the run records.
+A tone takes 16 column steps and 24 row operations. ``LANE_MULTS`` is 1,
+the value within the accepted range of 1 to 3 that comes nearest the
+planned 24,000 cells a lane (51,828 cells at synthesis against 56,569 with
+2). With one complex multiplier a row operation takes two cycles, so the
+array is busy for 48 cycles per tone and a lane completes at most one tone
+every 48 cycles. Eight lanes then give at most 0.167 tones per cycle. The
+sustained workload measures 127 tones per 1000 cycles, which is 121 million
+tones per second at 952.32 MHz, 15% above the requirement.
 
 The order buffer needs an entry for every tone between the distributor and
 the merge. A lane holds at most 6 tones in its staging buffer and 4 in its
@@ -165,11 +165,11 @@ utilization. Utilization counts standard cells (taps and repair buffers
 included, fill excluded) and macros over the core, on the routed lane.
 
 The floorplan script sizes the core from the synthesized netlist. It allows
-12% of cell growth from the scan netlist to routing, so with 8,598 um2 of
+12% of cell growth from the scan netlist to routing, so with 7,922 um2 of
 cells after the scan swap and 5,618 um2 of macros the core needs
-(1.12 x 8,598 + 5,618) / 0.54 = 28,240 um2. At 2:1 and on the row and site
-grid this gives a core of 237.2 x 119.1 um, and a margin of 2.16 um gives a
-die of 241.5 x 123.4 um. Placement reaches 51% (run P4), which leaves the
+(1.12 x 7,922 + 5,618) / 0.54 = 26,835 um2. At 2:1 and on the row and site
+grid this gives a core of 231.2 x 116.1 um, and a margin of 2.16 um gives a
+die of 235.5 x 120.4 um. Placement reaches 51% (run P5), which leaves the
 growth of the clock tree and repair to reach 54%.
 
 The four macros (16.72 x 84 um, pins on the west edge in R0, on M4) stand as
@@ -193,13 +193,25 @@ and its M6 straps are its supply pins. Lane signals route up to M6.
 -------
 
 The top stacks the eight lanes in one column, lane 0 at the north, each in
-R0, with 12 um channels between them. The column is
-8 x 123.4 + 7 x 12 = 1,071 um tall, more than the first estimate of 820 um,
-because the lane holds about 57,000 cells instead of the planned 24,000. A west strip holds the distributor and
-an east strip the merge. The APB register file stands at the north end.
+R0. A channel is the largest multiple of the row height and the M4 track
+pitch below 12 um, 11.34 um, so that every lane pin stays on the top's
+tracks. The column is 8 x 120.42 + 7 x 11.34 = 1,042.7 um tall, more than
+the first estimate of 820 um, because the lane holds about 52,000 cells
+instead of the planned 24,000.
+
+A west strip holds the distributor and an east strip the merge. The APB
+register file stands in a band at the north end. The top's own cells take
+only about 2,700 um2, so wiring and not cell area sets the strips. The 543
+nets between the distributor and the lanes' west pins need 17 um at 32
+vertical tracks per um (half of M3, M5 and M7), and the merge's 592 nets
+need 18.5 um. The strips are 17.28 um and 18.52 um wide, and the band is one
+channel high. The die is 275.6 x 1,058.4 um.
+
 Estimator pins sit at the middle of the west edge and detector pins at the
-middle of the east edge. The top routes signals up to M7. M7 also carries
-power straps that join the lanes' M6 pins, and M8 and M9 carry the top grid.
+middle of the east edge. The ``clk`` pin stands over the lanes' ``clk``
+pins, with the scan pins and ``rst_n`` west of it and the APB pins east of
+it. The top routes signals up to M7. M7 also carries power straps that join
+the lanes' M6 pins, and M8 and M9 carry the top grid.
 
 7 Budgets
 =========

@@ -96,8 +96,92 @@ produce.
      - \-
      - \-
      - `Testbench <bench_1.rst>`_
+   * - P5
+     - ldl_lane
+     - Detailed placement, ``LANE_MULTS`` 1
+     - -21.9
+     - -0.12
+     - -9.7
+     - \-
+     - \-
+     - 51,828 (synthesis)
+     - 13,727
+     - `Lane to GDS, first pass <lane_route_1.rst>`_
+   * - C1
+     - ldl_lane
+     - Clock tree, setup and hold repair
+     - +23.6
+     - 0.00
+     - +2.3
+     - \-
+     - \-
+     - 60,268
+     - 14,331
+     - `Lane to GDS, first pass <lane_route_1.rst>`_
+   * - G1
+     - ldl_lane
+     - Global route and repair
+     - +20.2
+     - 0.00
+     - -24.0
+     - 0
+     - \-
+     - 60,426
+     - 14,348
+     - `Lane to GDS, first pass <lane_route_1.rst>`_
+   * - R1
+     - ldl_lane
+     - Detailed route, fill, GDS, views
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 (router)
+     - 60,426
+     - 14,348
+     - `Lane to GDS, first pass <lane_route_1.rst>`_
+   * - L1
+     - ldl_lane
+     - ``signoff run``, all checks
+     - +34.4
+     - 0.00
+     - +3.0
+     - \-
+     - clean (stock classes only)
+     - 60,426
+     - 8,630 (cells only)
+     - `Sign-off of the lane and the top <signoff_1.rst>`_
+   * - T2
+     - ldl_top
+     - Clock tree, repair; global route stopped
+     - -741.9
+     - -366.6
+     - +3.6
+     - not converged
+     - \-
+     - 42,939
+     - 231,204 (with lanes)
+     - `Top placement and clock tree, first pass <top_place_1.rst>`_
 
-Hold is read before the clock tree and before hold repair, so it is given
-only to show the size of the repair to come. Run P2 was a placement of an
+Before run C1, hold is read before the clock tree and before hold repair, so
+it is given only to show the size of the repair to come. Slack up to run G1
+and in run T2 uses the flow's estimated parasitics at SS and FF; run L1 is
+``signoff``'s own extraction at every corner and mode. Run P2 was a placement of an
 intermediate RTL and decided nothing, so it is not listed. Run P4 is the
 flow of ``make ci`` on a clean clone of the committed RTL.
+
+2 RTL freeze
+============
+
+The RTL is frozen from the commit that adds this section. Coverage runs in
+CI from then on, at 100% of lines and branches on both levels without
+exclusions. An RTL change after the freeze needs a reason from a report, a
+review finding or a failing test, and is listed here.
+
+The RTL at the freeze holds two changes made for the reasons below:
+
+- The distributor's head decision, after the first top placement missed by
+  340 ps (run T2).
+- The checks in the merge, the distributor and the order buffer start only
+  after four cycles in reset, after they fired from a random start state in
+  the gate-level runs of ``signoff`` (run L1).

@@ -13,8 +13,8 @@ threads=${THREADS:-4}
 
 # One check per line: name, then command
 checks_parallel=(
-  "lane_function|signoff run signoff/ldl_lane.toml --only lock,design,bench,mutants -j $threads --out $out/lane_function"
-  "top_function|signoff run signoff/ldl_top.toml --only lock,design,bench,mutants -j $threads --out $out/top_function"
+  "lane_function|signoff run signoff/ldl_lane.toml --only lock,design,bench,coverage,mutants -j $threads --out $out/lane_function"
+  "top_function|signoff run signoff/ldl_top.toml --only lock,design,bench,coverage,mutants -j $threads --out $out/top_function"
   "lane_flow|make ci-flow THREADS=$threads && signoff run signoff/ldl_lane.toml --early build/ldl_lane/5_place.odb -j 2 --out $out/lane_early"
   "top_synthesis|make synth LEVEL=ldl_top THREADS=$threads && signoff run signoff/ldl_top.toml --early build/ldl_top/1_synth.v -j 2 --out $out/top_early"
 )

@@ -14,22 +14,23 @@ detector. The top level `ldl_top` holds the input distributor, the in-order
 output merge and the APB register file, and places eight copies of the
 hardened lane partition `ldl_lane`, each with four `fakeram_256x128` macros.
 
-![ldl_lane after detailed placement](runs/ldl_lane_place.png)
+![ldl_lane after detailed route](runs/ldl_lane.png)
 
-The picture shows `ldl_lane` after detailed placement (run P4 in
+The picture shows `ldl_lane` after detailed route, before fill (run R1 in
 [runs/runs.rst](runs/runs.rst)): the two macro pairs flush with the south
-edge, the staging buffer at the west, the multiplier array and recurrence
-between the pairs.
+edge, the staging buffer at the west, the multiplier and recurrence between
+the pairs and the output stage at the east.
 
 ## Status
 
-The design is **not signed off**. The RTL of both levels is complete and
-passes its testbench. `ldl_lane` is synthesized and placed on its designed
-floorplan and meets the period at SS after placement with ideal clocks
-and no timing repair, and
-`ldl_top` is synthesized with the eight lanes as black boxes. Clock tree, routing, GDS, views and the
-full `signoff` run of both levels are not done yet. The open items are listed
-in [signoff/pending](signoff/pending).
+The design is **not signed off**. The RTL of both levels is complete, passes
+its testbench with 100% line and branch coverage, and is frozen (see
+[runs/runs.rst](runs/runs.rst), section 2). `ldl_lane` is routed with GDS,
+LEF and Liberty views, and its full `signoff` run (run L1) fails only on
+the scan enable's slew, the gate-level runs and the missing run record.
+`ldl_top` is placed and has a clock tree, but its timing is far off and its
+global route did not converge (run T2), so it has no routed database, GDS or
+`signoff` run yet. Every open item stands in [signoff/pending](signoff/pending).
 
 The table compares the targets of the specification with the measured
 results. Each figure names the run that made it (see
@@ -37,15 +38,19 @@ results. Each figure names the run that made it (see
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock, base revision | 1.050 ns (952.32 MHz) | lane WNS +15.7 ps after placement, SS, ideal clock, no repair | P4 |
+| Main clock, base revision | 1.050 ns (952.32 MHz) | lane: setup +34.4 ps at SS, hold +3.0 ps at FF, extracted; top: -742 ps after the clock tree, estimated | L1, T2 |
 | Main clock, ECO revision | 1.017 ns (983.04 MHz) | not run | |
-| Throughput, tone-interleaved order | at least 105 M tones/s | 166 tones per 1000 cycles, 158 M tones/s at 1.050 ns | B1 |
-| Cells per lane (planned 24,000, limit 48,000) | synthesized netlist at most 72,000 logic cells | 56,569 cells incl. buffers | P4 |
-| Lane outline | about 2:1 at 54% | core 237.2 x 119.1 um (2.0:1), 51% after placement | P4 |
-| Channels between lanes | at most 12 um | not built | |
-| SLVT share | at most 28% (25% base) | 0 of 57,268 cells (no timing repair yet) | P4 |
-| Static IR drop | 1.5% per level | not run | |
-| Sign-off | SIGNOFF PASS at every level | lock, design and bench pass; the rest not run | B1 |
+| Throughput, tone-interleaved order | at least 105 M tones/s | 127 tones per 1000 cycles, 121 M tones/s at 1.050 ns | L1 |
+| Cells per lane (planned 24,000, limit 48,000) | synthesized netlist at most 72,000 logic cells | 51,824 cells at synthesis, 48,148 logic cells | L1 |
+| Lane outline | about 2:1 at 54% | core 231.2 x 116.1 um, die 235.5 x 120.4 um (1.96:1), 53.5% | L1 |
+| Channels between lanes | at most 12 um | 11.34 um | T2 |
+| Pin edges | as planned | lane: 0 of 497 ports off their edge; top: placed by edge, not measured | L1 |
+| SLVT share | at most 28% (25% base) | lane 0.3%; top 2.2% before routing | L1, T2 |
+| Endpoints below 32 ps of setup slack | at most 3% of instances | lane: 0 | L1 |
+| Clock slew | 60 ps | lane: 43 pins over at SS, worst 138 ps | L1 |
+| Static IR drop | 1.5% per level | lane 0.38% | L1 |
+| Power, sustained workload | none | lane 38.8 mW at TT | L1 |
+| Sign-off | SIGNOFF PASS at every level | lane SIGNOFF FAIL (electrical, gatesim, record); top not run | L1 |
 
 ## Building and testing
 
@@ -59,21 +64,30 @@ The test command is
     make ci
 
 It runs the reference model's accuracy check, `signoff run --only
-lock,design,bench,mutants` on both levels, the flow of `ldl_lane` through
-placement with its constraint and floorplan checks, and `signoff run
+lock,design,bench,coverage,mutants` on both levels, the flow of `ldl_lane`
+through placement with its constraint and floorplan checks, and `signoff run
 --early` on both levels, side by side, in about 25 minutes on 15 cores. It
 ends with a line `ci: N passed, N failed`. `.ci/run` calls it.
+
+`make signoff` builds both levels to GDS and views and runs `signoff` on
+each, then the project's own checks: the scan shift simulation through every
+chain with both resets high and low, the four-state simulation of the top,
+the targets that `signoff` does not measure, the clock slew at every tree
+pin and flat timing of the top with its eight lanes. It takes hours and ends
+with a line `signoff: N passed, N failed`.
 
 Other targets:
 
 | Target | Result |
 |---|---|
-| `make synth LEVEL=ldl_lane` | `build/ldl_lane/1_synth.v` |
-| `make place LEVEL=ldl_lane` | floorplan, power grid, scan, placement checkpoints in `build/ldl_lane/` |
-| `make synth LEVEL=ldl_top` | top netlist with the lanes as black boxes |
+| `make gds views LEVEL=ldl_lane` | routed lane, `9_final.gds`, `ldl_lane.lef` and `ldl_lane_{ss,tt,ff}.lib` in `build/ldl_lane/` |
+| `make cts LEVEL=ldl_top` | the top placed and with its clock tree |
+| `make STAGE LEVEL=...` | one stage and those before it: `synth floorplan pdn gplace place cts groute route eco final gds views` |
+| `make check-targets check-clock-slew LEVEL=...` | the own target and clock slew checks on a routed level |
 | `make model-check` | fixed-point model against a floating-point LDL |
-| `make picture` | `runs/ldl_lane_place.png` from the placed lane |
+| `make picture` | `runs/ldl_lane.png` from the routed lane |
 
+A stage reruns when the content of its scripts, settings or inputs changes.
 `build/` may be a link to a folder elsewhere. Every result is rebuilt from
 the committed files.
 
@@ -85,7 +99,7 @@ the committed files.
 | `model/` | Bit-exact reference model and its accuracy check |
 | `rtl/` | SystemVerilog of both levels, one module per file |
 | `tb/` | Top-level testbench and the SRAM simulation model |
-| `tests/` | Vector generator and the vectors it writes |
+| `tests/` | Vector generator and its vectors, the scan shift and four-state simulations |
 | `constraints/` | SDC of both levels, both modes in one file each |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and settings per level |
 | `designs/`, `signoff/` | Design descriptions and `signoff` configurations, with the locked limits |
