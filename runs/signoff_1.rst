@@ -65,10 +65,12 @@ Two checks fail:
   the session.
 - ``gatesim``: the top's RTL checks in the merge, the distributor and the
   order buffer fire in the first cycles of a random start state, before
-  the reset has reached the lanes. The checks now start only after four
-  cycles in reset. A ``--only gatesim`` run with that change still failed 4
-  of 24 items (the ``resets`` runs, in the distributor's credit check); the
-  result of the version that waits for four cycles is in the pending list.
+  the reset has reached the lanes. Starting them once the unit has been in
+  reset was not enough (4 of 24 items still failed in the distributor's
+  credit check, since a reset stage can start low for a cycle while the
+  lanes run on), so they now start after four cycles in reset. With that,
+  ``signoff run signoff/ldl_lane.toml --only gatesim`` passed 24 of 24
+  items on the same netlists.
 
 The ``record`` check needs ``runs/signoff.csv``, which only a full run with
 ``--record`` writes. That run was not made.
