@@ -270,7 +270,7 @@ order all lanes work at once and the engine completes at least 111 tones per
 Any other order is processed correctly and in order, but at a lower rate,
 because the output is delivered in input order and a lane holds only a few
 tones. With all tones of one RB sent before the next RB (frequency order),
-few lanes work at a time and the engine completes about 40 tones per 1000
+few lanes work at a time and the engine completes about 27 tones per 1000
 cycles.
 
 4.2 Tone framing
