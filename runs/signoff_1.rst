@@ -72,6 +72,13 @@ Two checks fail:
   ``signoff run signoff/ldl_lane.toml --only gatesim`` passed 24 of 24
   items on the same netlists.
 
+The own clock slew check fails too: 43 clock pins are over 60 ps at SS, the
+worst 138 ps at the clock pin of a clock gate. The tree builder clustered
+the few clock gates on the upper tree by arrival, so one ``BUFx8`` leaf at
+x = 105 um drives gates at x = 30 um and x = 223 um through 37 fF of wire.
+The tree needs a bound on the clusters' diameter there, or a clock slew
+limit in the constraints that repair honours.
+
 The ``record`` check needs ``runs/signoff.csv``, which only a full run with
 ``--record`` writes. That run was not made.
 
