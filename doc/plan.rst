@@ -184,7 +184,10 @@ Both factor macros face the array, so the factor read into the tone contexts
 is short. ``Cov0`` faces the staging buffer, which writes it. ``Cov1`` is
 written over the macros on M5 and M6. The macro clock pins are fed from
 their own early branch of the tree, sized at FF, so that the macros' input
-hold is met with few delay cells.
+hold is met with few delay cells. The branch is a ``BUFx12`` trunk between
+the macros and a ``BUFx8`` at each macro's clock pin, because each pin loads
+25 fF. It taps the tree net whose early arrival comes nearest the registers'
+mean arrival less a lead of 75 ps at FF, which is 139 ps at SS.
 
 The lane grid has M1 and M2 rails and M5 vertical and M6 horizontal straps,
 and its M6 straps are its supply pins. Lane signals route up to M6.
@@ -212,6 +215,11 @@ middle of the east edge. The ``clk`` pin stands over the lanes' ``clk``
 pins, with the scan pins and ``rst_n`` west of it and the APB pins east of
 it. The top routes signals up to M7. M7 also carries power straps that join
 the lanes' M6 pins, and M8 and M9 carry the top grid.
+
+A lane's registers are clocked 174 ps after its ``clk`` pin at FF (340 ps at
+SS). Each lane's pin therefore has a leaf buffer of its own that taps the
+top's tree that much ahead of the top's registers, so that both sides of the
+lane's boundary are clocked together.
 
 7 Budgets
 =========
@@ -242,8 +250,12 @@ margin is raised before the routed base is frozen.
 
 Every register is replaced by an ASAP7 scan flop. The lane has four chains
 and the top four of its own, stitched by location. Clock gates take
-``scan_en`` on their test enable. In shift mode every port is held to half
-the shift period.
+``scan_en`` on their test enable. Each chain's output is gated by
+``scan_en``, so that in functional mode it is 0 and its path from the far
+end of the chain is not timed at the functional clock. In functional mode
+the top also holds ``scan_in`` at 0 by case analysis, since no flop reads it
+while ``scan_en`` is 0. In shift mode every port is held to half the shift
+period.
 
 8 Sign-off levels
 =================
