@@ -126,7 +126,11 @@ for {set round 1} {!$routed && $round <= 3} {incr round} {
   }
   set log [read [open $out/8_eco_route_$round.log]]
   if {![regexp {Pin (\S+) does not have access point} $log -> pin_name]} { error "eco: detailed route failed" }
-  set iterm [$block findITerm [string map {\\ {}} $pin_name]]
+  # The router prints the name escaped, the database may keep some escapes
+  set iterm NULL
+  foreach name [list $pin_name [string map {\\/ /} $pin_name] [string map {\\ {}} $pin_name]] {
+    if {$iterm eq "NULL"} { set iterm [$block findITerm $name] }
+  }
   if {$iterm eq "NULL"} { error "eco: no pin $pin_name" }
   set net [$iterm getNet]
   utl::report "eco: [$net getName] loses its wires for the pin without access"

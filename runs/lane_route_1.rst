@@ -110,3 +110,15 @@ that follows detailed route:
   chain's output is now gated by ``scan_en``, so that it is 0 in functional
   mode. Stitching adds the gates, and the ECO adds them to a database that
   was stitched before, as this one was.
+
+The ECO stage did not finish in the session. Its detailed route works on
+the whole lane, about 17 minutes an iteration on 8 threads, and both
+attempts stopped with DRT-1231 (a pin without an access point on a net that
+the round did not touch) after two iterations with 437 and 288 violations.
+The stage now removes that net's wires and routes again; in the second
+attempt that step failed to find the pin by the escaped name that the
+router prints, which is mended and seen to find it on this database, but
+the stage has not run to the end. The lane of runs R1 and L1 was therefore
+finished from the routed database: its ``8_eco.odb`` is a copy of
+``8_route.odb``, its scan outputs are not gated and the scan enable's slew
+is not repaired.
