@@ -23,10 +23,12 @@ ldl_lane_FLOORPLAN = flow/floorplan.tcl
 ldl_top_FLOORPLAN  = flow/floorplan_top.tcl
 ldl_lane_PDN       = flow/pdn.tcl
 ldl_top_PDN        = flow/pdn_top.tcl
+# The top's own upper clock tree
+ldl_top_TREE       = flow/cts_top_tree.tcl
 LANE_LEF          ?= build/ldl_lane/ldl_lane.lef
 export LANE_LEF
 
-BUILD_DIR     = build/$(LEVEL)
+BUILD_DIR    ?= build/$(LEVEL)
 DESIGN_JSON   = designs/$(LEVEL).json
 SETTINGS      = flow/settings/$(LEVEL).tcl
 SDC_FILE      = constraints/$(LEVEL).sdc
@@ -83,7 +85,7 @@ $(STAMPS)/gplace: FORCE
 $(STAMPS)/place: FORCE
 	@$(STAMP) "Clock tree and repair" flow/place.tcl flow/libraries.tcl $(SDC_FILE)
 $(STAMPS)/cts: FORCE
-	@$(STAMP) Routing flow/cts.tcl flow/libraries.tcl $(SDC_FILE)
+	@$(STAMP) Routing flow/cts.tcl flow/libraries.tcl $(SDC_FILE) $($(LEVEL)_TREE)
 $(STAMPS)/groute: FORCE
 	@$(STAMP) Finish flow/global_route.tcl flow/libraries.tcl $(SDC_FILE)
 $(STAMPS)/route: FORCE

@@ -203,12 +203,17 @@ the first estimate of 820 um, because the lane holds about 52,000 cells
 instead of the planned 24,000.
 
 A west strip holds the distributor and an east strip the merge. The APB
-register file stands in a band at the north end. The top's own cells take
-only about 2,700 um2, so wiring and not cell area sets the strips. The 543
-nets between the distributor and the lanes' west pins need 17 um at 32
+register file stands in a band at the north end. A strip carries the wires
+to the lane pins of its edge and, beside them, the cells of its units. The
+543 nets between the distributor and the lanes' west pins need 17 um at 32
 vertical tracks per um (half of M3, M5 and M7), and the merge's 592 nets
-need 18.5 um. The strips are 17.28 um and 18.52 um wide, and the band is one
-channel high. The die is 275.6 x 1,058.4 um.
+need 18.5 um. The units gather near their stream pins rather than along the
+whole column: in the first top placement, whose strips were the wire width
+alone, the distributor's cells filled the west strip from 550 to 750 um and
+global route overflowed there. Each strip therefore adds its cell area at
+55% over a height of 240 um, twice the stream pins' span: 18.8 um in the
+west and 7.3 um in the east. The strips are 35.86 um and 25.87 um wide, the
+band is one channel high, and the die is 301.5 x 1,058.4 um.
 
 Estimator pins sit at the middle of the west edge and detector pins at the
 middle of the east edge. The ``clk`` pin stands over the lanes' ``clk``
@@ -216,10 +221,38 @@ pins, with the scan pins and ``rst_n`` west of it and the APB pins east of
 it. The top routes signals up to M7. M7 also carries power straps that join
 the lanes' M6 pins, and M8 and M9 carry the top grid.
 
+6.3 Top clock tree
+------------------
+
 A lane's registers are clocked 174 ps after its ``clk`` pin at FF (340 ps at
-SS). Each lane's pin therefore has a leaf buffer of its own that taps the
-top's tree that much ahead of the top's registers, so that both sides of the
-lane's boundary are clocked together.
+SS). The top's registers lie in the strips beside every lane, and paths run
+the length of the column, so the whole top is balanced to one arrival. The
+tree is built by a script of its own (``flow/cts_top_tree.tcl``):
+
+- A trunk runs from the ``clk`` pin along the band to the east strip and
+  down it to the middle of the column. From there a binary tree runs down
+  the east strip to a node in the channel north of each lane, straight over
+  the lane's ``clk`` pin. The edges of one level have the same length and
+  shape, and repeaters stand 80 um apart on every edge, so the eight nodes
+  come out together.
+- Each node drives its lane's ``clk`` pin.
+- Each node also drives a rib to the registers of its row in the west strip
+  and one in the east strip; the band counts with row 0. A rib starts with a
+  chain of delay buffers at the node, runs along the channel to the middle
+  of its registers, and ends in a buffer below which the tree builder builds
+  the rib's own tree. The chains are sized in rounds so that each rib's
+  registers come out the lane's insertion delay at FF after the lane's pin.
+
+The top has no clock gates. Its 4,700 flops lie along the whole column, and
+in the first top tree the gated groups came out 450 ps ahead of the free
+registers, so that the gates' enables missed by up to 397 ps. A gate would
+need a rib of its own. The registers' enables are multiplexers instead,
+which took the top from 17,129 to 21,222 cells at synthesis.
+
+After every tree, at both levels, a repair times the tree at SS and mends
+each net whose slowest sink is over 50 ps: sinks further than 40 um from
+the driver get a chain of repeaters, and a driver with none takes the next
+larger buffer or clock gate.
 
 7 Budgets
 =========

@@ -35,9 +35,166 @@ foreach inst [$block getInsts] {
 }
 utl::report "cts: [llength $macro_pins] macro clock pins taken off the tree"
 
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
-  -sink_clustering_enable -balance_levels -dont_use_dummy_load
+# A level may design its own upper tree (cts_tree_script). That script builds
+# the tree and hangs the macros' clock pins on it, and sets cts_macros_done.
+if {[info exists cts_tree_script]} {
+  source $::env(FLOW_DIR)/$cts_tree_script
+} else {
+  clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+    -sink_clustering_enable -balance_levels -dont_use_dummy_load
+}
 repair_clock_nets
+
+# ------------------------------------------------------------------------------
+# Clock slew repair
+# ------------------------------------------------------------------------------
+# The tree builder leaves nets whose slew is over the limit: in the lane's
+# first tree one BUFx8 leaf drove two clock gates 190 um apart (138 ps at SS),
+# a clock gate drove its registers alone, and upper nets reached leaf buffers
+# up to 80 um away. Each round times the tree at SS and mends every net whose
+# slowest sink is over cts_slew_target_ps:
+#   sinks further than cts_slew_step_um from the driver get, in groups, a
+#     chain of repeaters at most that far apart, the last at the group;
+#   a driver with no far sink takes the next larger clock gate or buffer.
+proc clock_tree_nets {port} {
+  set block [ord::get_db_block]
+  set found {}
+  set pending [list [[$block findBTerm $port] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {$net in $found} { continue }
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      set master [[$iterm getInst] getMaster]
+      if {![string match BUF* [$master getName]] && !([string match ICG* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK")} { continue }
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+      }
+    }
+  }
+  return $found
+}
+
+proc iterm_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc timing_slew {pin} {
+  set value [get_property $pin slew_max]
+  if {$value eq ""} { return 0.0 }
+  return $value
+}
+
+set clock_repair_index 0
+proc clock_repeater {master net x y} {
+  global clock_repair_index
+  set block [ord::get_db_block]
+  set name "clk_repeater$clock_repair_index"
+  incr clock_repair_index
+  set inst [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block "${name}_net"]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $output
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  return $output
+}
+
+proc next_master {name sizes} {
+  set index [lsearch $sizes $name]
+  if {$index < 0 || $index == [llength $sizes] - 1} { return "" }
+  return [lindex $sizes [expr {$index + 1}]]
+}
+
+proc repair_clock_slew {port target_ps step_um rounds repeater gate_sizes buffer_sizes} {
+  set db [ord::get_db]
+  set step [ord::microns_to_dbu $step_um]
+  set master [$db findMaster $repeater]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    estimate_parasitics -placement
+    set over 0
+    set gates 0
+    set chains 0
+    set sized 0
+    foreach net [clock_tree_nets $port] {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} { continue }
+      set worst 0.0
+      foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]]] {
+        if {[get_property $pin direction] eq "input"} { set worst [expr {max($worst, [timing_slew $pin])}] }
+      }
+      if {$worst <= $target_ps} { continue }
+      incr over
+      set inst [$driver getInst]
+      set name [[$inst getMaster] getName]
+      lassign [iterm_center $driver] driver_x driver_y
+      set far {}
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} { continue }
+        lassign [iterm_center $iterm] x y
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {$distance > $step} { lappend far [list $distance $x $y $iterm] }
+      }
+      if {![llength $far]} {
+        if {[string match ICG* $name]} {
+          set larger [next_master $name $gate_sizes]
+          if {$larger ne ""} { incr gates }
+        } else {
+          set larger [next_master $name $buffer_sizes]
+          if {$larger ne ""} { incr sized }
+        }
+        if {$larger ne ""} { $inst swapMaster [$db findMaster $larger] }
+        continue
+      }
+      set far [lsort -integer -decreasing -index 0 $far]
+      while {[llength $far]} {
+        lassign [lindex $far 0] - seed_x seed_y
+        set group {}
+        set rest {}
+        foreach entry $far {
+          lassign $entry - x y
+          if {abs($x - $seed_x) + abs($y - $seed_y) <= $step / 2} { lappend group $entry } else { lappend rest $entry }
+        }
+        set far $rest
+        set sum_x 0
+        set sum_y 0
+        foreach entry $group {
+          incr sum_x [lindex $entry 1]
+          incr sum_y [lindex $entry 2]
+        }
+        set group_x [expr {$sum_x / [llength $group]}]
+        set group_y [expr {$sum_y / [llength $group]}]
+        # Repeaters along the straight line from the driver, the last at the group
+        set length [expr {abs($group_x - $driver_x) + abs($group_y - $driver_y)}]
+        set count [expr {max(1, int(ceil(double($length) / $step)))}]
+        set chain_net $net
+        for {set index 1} {$index <= $count} {incr index} {
+          set x [expr {$driver_x + ($group_x - $driver_x) * $index / $count}]
+          set y [expr {$driver_y + ($group_y - $driver_y) * $index / $count}]
+          set chain_net [clock_repeater $master $chain_net $x $y]
+        }
+        foreach entry $group {
+          set iterm [lindex $entry 3]
+          $iterm disconnect
+          $iterm connect $chain_net
+        }
+        incr chains
+      }
+    }
+    utl::report "cts: slew round $round, $over nets over $target_ps ps at SS: $gates gates and $sized buffers sized up, $chains repeater chains"
+    if {!$over || !($gates + $sized + $chains)} { break }
+    global_connect
+    detailed_placement
+  }
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+repair_clock_slew $cts_branch_clock $cts_slew_target_ps $cts_slew_step_um $cts_slew_rounds \
+  $cts_slew_repeater $cts_slew_gate_sizes $cts_slew_buffer_sizes
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -126,7 +283,7 @@ proc tree_nets {port} {
   return $found
 }
 
-if {[llength $macro_pins]} {
+if {[llength $macro_pins] && ![info exists cts_macros_done]} {
   set register_clocks [all_registers -clock [get_clocks $cts_branch_clock] -edge_triggered -clock_pins]
   set register_early [mean_arrival $register_clocks arrival_min_rise]
   set register_late [mean_arrival $register_clocks arrival_max_rise]
@@ -187,6 +344,9 @@ if {[llength $macro_pins]} {
     for {set attempt 1} {$attempt <= 4} {incr attempt} {
       set tap [tap_net $candidates $target $x $y $cts_macro_distance_ps_per_um]
       $input connect $tap
+      # The branch's own wires meet the slew target before the lead is read
+      repair_clock_slew $cts_branch_clock $cts_slew_target_ps $cts_slew_step_um $cts_slew_rounds \
+        $cts_slew_repeater $cts_slew_gate_sizes $cts_slew_buffer_sizes
       estimate_parasitics -placement
       set lead [expr {$register_early - [mean_arrival $clocks arrival_min_rise]}]
       utl::report [format "cts: branch of %s on %s, lead %.1f ps at FF" \

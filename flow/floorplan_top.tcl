@@ -135,14 +135,16 @@ foreach edge {west east} {
 # ------------------------------------------------------------------------------
 # Outline
 # ------------------------------------------------------------------------------
+# A strip's units gather near their stream pins rather than along the whole
+# column, so its cells stand beside its wires over floor_cluster_height
 set row_floor [expr {$floor_row_min_width + $floor_lane_halo_x}]
 foreach edge {west east} {
-  set cells [expr {[dict get $area $edge] / ($floor_utilization * $column_height)}]
+  set cells [expr {[dict get $area $edge] / ($floor_utilization * $floor_cluster_height)}]
   set wires [expr {[dict get $wire_nets $edge] / $floor_tracks_per_um}]
-  set width [ceil_to [expr {max($cells, $wires, $row_floor)}] [expr {$edge eq "west" ? $grid_x : $site_width}]]
+  set width [ceil_to [expr {max($cells + $wires, $row_floor)}] [expr {$edge eq "west" ? $grid_x : $site_width}]]
   dict set strip $edge $width
-  utl::report [format "floorplan: %s strip %.3f um (cells %.1f um at %.0f%%, %d nets %.1f um, rows %.1f um)" \
-    $edge $width $cells [expr {100 * $floor_utilization}] [dict get $wire_nets $edge] $wires $row_floor]
+  utl::report [format "floorplan: %s strip %.3f um (cells %.1f um at %.0f%% over %.0f um, %d nets %.1f um, rows %.1f um)" \
+    $edge $width $cells [expr {100 * $floor_utilization}] $floor_cluster_height [dict get $wire_nets $edge] $wires $row_floor]
 }
 set core_width [expr {[dict get $strip west] + $lane_width + [dict get $strip east]}]
 set band_cells [expr {[dict get $area band] / ($floor_utilization * $core_width)}]

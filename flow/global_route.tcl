@@ -29,7 +29,13 @@ global_route -congestion_iterations $route_congestion_iterations \
 # Repair on global-route parasitics
 # ------------------------------------------------------------------------------
 estimate_parasitics -global_routing
+# Both modes hold scan_en by case analysis and repair skips a constant net,
+# so the case comes off while repair_design buffers its tree (run L1 had 25
+# pins at 365 ps against the 320 ps limit after this stage)
+unset_case_analysis [get_ports $scan_enable_port]
 repair_design
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $cts_setup_margin
 unset_dont_use $cts_hold_cells
 repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $cts_hold_buffer_percent

@@ -35,7 +35,10 @@ delete t:\$print
 # ------------------------------------------------------------------------------
 # Clock gates and register names
 # ------------------------------------------------------------------------------
-clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size $synth_gate_min_flops
+# A level without clock gates sets synth_gate_min_flops to 0
+if {$synth_gate_min_flops > 0} {
+  clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size $synth_gate_min_flops
+}
 splitnets
 yosys rename -wire
 opt -purge

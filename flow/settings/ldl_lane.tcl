@@ -119,6 +119,16 @@ set cts_macro_lead_ps    75.0
 set cts_macro_lead_tolerance_ps 10.0
 set cts_macro_branch_ps  40.0
 set cts_macro_distance_ps_per_um 0.5
+# Clock slew repair after the tree (cts.tcl): nets over the target at SS
+# with placement parasitics, 10 ps under the 60 ps limit for routing, get
+# repeaters every step toward far sinks or a larger driver. In run L1 the
+# worst clock pin, 138 ps at SS, lay 118 um from its BUFx8 driver.
+set cts_slew_target_ps   50.0
+set cts_slew_step_um     40.0
+set cts_slew_rounds      4
+set cts_slew_repeater    BUFx8_ASAP7_75t_L
+set cts_slew_gate_sizes  {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
+set cts_slew_buffer_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set cts_setup_margin     25.0
 # Flat timing reads hold inside a block 4 to 6 ps worse than the block alone
 set cts_hold_margin      8.0

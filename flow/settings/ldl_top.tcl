@@ -6,7 +6,8 @@ set design_top           ldl_top
 # The lanes hold the SRAM macros, so synthesis needs their cells too
 set design_macros        {fakeram_256x128}
 # The lanes' timing views, by name and build folder
-set design_blocks        {ldl_lane build/ldl_lane}
+# LANE_VIEWS names another folder of lane views for a trial run
+set design_blocks        [list ldl_lane [expr {[info exists ::env(LANE_VIEWS)] ? $::env(LANE_VIEWS) : "build/ldl_lane"}]]
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -16,7 +17,12 @@ set synth_period_ps      1050
 set synth_flavors        {R L}
 set synth_dont_use       {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_R}
 set synth_blackboxes     {ldl_lane}
-set synth_gate_min_flops 4
+# No clock gates at the top. Its 4,700 flops lie along the whole column, and
+# in run T2 the tree builder clocked the 24 gated groups 450 ps ahead of the
+# free registers, so that the gates' enables missed by up to 397 ps. The top's
+# designed tree (cts.tcl, top tree) has a branch for each strip beside each
+# lane and none for a gate. The registers' enables become multiplexers.
+set synth_gate_min_flops 0
 
 # ------------------------------------------------------------------------------
 # Floorplan
@@ -25,17 +31,21 @@ set synth_gate_min_flops 4
 # a west strip, the merge in an east strip and the register file in a band
 # north of lane 0. floorplan_top.tcl sizes each region from its share of the
 # cell area (flops by unit, each at the size of its scan twin):
-#   strip width   share x A x 1.12 / (0.55 x column height), or the wire floor
+#   strip width   share x A x 1.12 / (0.55 x cluster height) + wire floor
 #   wire floor    nets on the lane pins of one half column / 32 tracks per um
 #   band height   share x A x 1.12 / (0.55 x core width), at least one channel
-# The top's 17,100 cells take about 2,730 um2 with scan flops, so the cell
-# terms give strips of a few um and the wire floor decides both strips. Its
-# track figure is half of the vertical tracks on M3, M5 and M7 (28, 21 and
-# 16 a um), leaving the rest to pin access, the power straps and the clock.
+# The track figure is half of the vertical tracks on M3, M5 and M7 (28, 21
+# and 16 a um), leaving the rest to pin access, the power straps and the
+# clock. In run T2 the strips were the wire floor alone (17.3 and 18.5 um),
+# and global route overflowed in the west strip from 550 to 750 um, where
+# the distributor's cells gathered at the estimator pins and filled the
+# strip. The cells now stand beside the wires over a cluster height of twice
+# the stream pins' span.
 set floor_lane_master    ldl_lane
 set floor_utilization    0.55
 set floor_growth         0.12
 set floor_tracks_per_um  32.0
+set floor_cluster_height 240.0
 set floor_margin         2.160
 set floor_site           asap7sc7p5t
 set floor_tracks         $kit_dir/openRoad/make_tracks.tcl
@@ -144,22 +154,45 @@ set scan_out_gate        AND2x2_ASAP7_75t_R
 # ------------------------------------------------------------------------------
 # Clock tree and repair
 # ------------------------------------------------------------------------------
-# The lanes' clock pins get their own branches, ahead of the top's registers
-# by the lanes' insertion delay at FF (174 ps, registers' mean early arrival
-# in the lane's tree run), so that the lanes' flops and the top's come out
-# together. The stock tree, which balances the lanes by their timing views,
-# spread the top's registers over 1.3 ns.
+# The top designs its upper tree (cts_top_tree.tcl): a trunk to a node over
+# each lane's clk pin, and from each node a rib to the registers of that row
+# in each strip, whose delay chain holds them the lane's insertion delay at FF
+# (174 ps, registers' mean early arrival in the lane's tree run) behind the
+# lane's pin. In run T2 the stock tree spread the top's registers over 450 ps
+# and buffered its branches over the lanes 300 ps long.
 set cts_flavors          {R L SL}
 set cts_branch_macros    {ldl_lane}
 set cts_branch_clock     clk
 set cts_macro_clock_pin  clk
-# Each lane's pin has its own leaf buffer and tap, near the lane
-set cts_macro_trunk_buffer {}
-set cts_macro_leaf_buffer  BUFx12_ASAP7_75t_L
 set cts_macro_lead_ps    174.0
-set cts_macro_lead_tolerance_ps 15.0
-set cts_macro_branch_ps  20.0
-set cts_macro_distance_ps_per_um 1.0
+set cts_macro_lead_tolerance_ps 8.0
+# Clock slew repair after the tree (cts.tcl): nets over the target at SS
+# with placement parasitics, 10 ps under the 60 ps limit for routing, get
+# repeaters every step toward far sinks or a larger driver. In run L1 the
+# worst clock pin, 138 ps at SS, lay 118 um from its BUFx8 driver.
+set cts_slew_target_ps   50.0
+set cts_slew_step_um     40.0
+set cts_slew_rounds      4
+set cts_slew_repeater    BUFx8_ASAP7_75t_L
+set cts_slew_gate_sizes  {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
+set cts_slew_buffer_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
+# The top's own upper tree (cts_top_tree.tcl). Port paths carry the 5%
+# derate on the whole insertion delay, so the tree is kept short: trunk
+# repeaters 40 um apart took 34 ps a stage at SS and put the lanes' pins
+# 1.1 ns behind the port; 100 um apart, 0.80 ns, but 44 trunk nets were over
+# the 50 ps slew target and took repeaters again. At 80 um with BUFx16f the
+# pins came 0.75 ns behind the port at SS. Delay chains at the head of each
+# rib are sized in rounds by the lead at FF.
+set cts_tree_script      cts_top_tree.tcl
+set cts_tree_buffer      BUFx16f_ASAP7_75t_L
+set cts_tree_branch_um   40.0
+set cts_tree_repeater_um 80.0
+set cts_tree_chain_buffer BUFx2_ASAP7_75t_L
+set cts_tree_chain_stages 8
+set cts_tree_chain_stage_ps 12.0
+set cts_tree_rounds      4
+set cts_other_clocks     {pclk}
 set cts_dont_use         {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_R}
 set cts_root_buffer      BUFx12_ASAP7_75t_L
 set cts_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
