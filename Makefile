@@ -52,7 +52,7 @@ OPENROAD_RUN = $(OPENROAD) -no_init -exit
 .PHONY: all synth floorplan pdn gplace place cts groute route eco final gds views check-flow check-floorplan ci-flow clean
 all:
 	$(MAKE) gds views LEVEL=ldl_lane
-	$(MAKE) gds LEVEL=ldl_top
+	$(MAKE) gds views LEVEL=ldl_top
 
 # ------------------------------------------------------------------------------
 # Stages

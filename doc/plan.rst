@@ -216,9 +216,11 @@ west and 7.3 um in the east. The strips are 35.86 um and 25.87 um wide, the
 band is one channel high, and the die is 301.5 x 1,058.4 um.
 
 Estimator pins sit at the middle of the west edge and detector pins at the
-middle of the east edge. The ``clk`` pin stands over the lanes' ``clk``
-pins, with the scan pins and ``rst_n`` west of it and the APB pins east of
-it. The top routes signals up to M7. M7 also carries power straps that join
+middle of the east edge. The ``clk`` pin stands at the middle of the east
+edge, between the two halves of the detector pins, next to the root of the
+top's clock tree (section 6.3). The other north pins stand over the lane
+column, the scan pins and ``rst_n`` west of the lanes' ``clk`` pins and the
+APB pins east of them. The top routes signals up to M7. M7 also carries power straps that join
 the lanes' M6 pins, and M8 and M9 carry the top grid.
 
 6.3 Top clock tree
@@ -229,12 +231,12 @@ SS). The top's registers lie in the strips beside every lane, and paths run
 the length of the column, so the whole top is balanced to one arrival. The
 tree is built by a script of its own (``flow/cts_top_tree.tcl``):
 
-- A trunk runs from the ``clk`` pin along the band to the east strip and
-  down it to the middle of the column. From there a binary tree runs down
-  the east strip to a node in the channel north of each lane, straight over
-  the lane's ``clk`` pin. The edges of one level have the same length and
-  shape, and repeaters stand 80 um apart on every edge, so the eight nodes
-  come out together.
+- The ``clk`` pin feeds the root in the east strip at the middle of the
+  column. From there a binary tree runs up and down the east strip to a
+  node in the channel north of each lane, straight over the lane's ``clk``
+  pin. The edges of one level have the same length and shape, and repeaters
+  (``BUFx16f``) stand 80 um apart on every edge, so the eight nodes come out
+  together.
 - Each node drives its lane's ``clk`` pin.
 - Each node also drives a rib to the registers of its row in the west strip
   and one in the east strip; the band counts with row 0. A rib starts with a
@@ -242,6 +244,18 @@ tree is built by a script of its own (``flow/cts_top_tree.tcl``):
   of its registers, and ends in a buffer below which the tree builder builds
   the rib's own tree. The chains are sized in rounds so that each rib's
   registers come out the lane's insertion delay at FF after the lane's pin.
+
+Port budgets count from the mean clock arrival at the port registers, but
+the 5% derate acts on the whole insertion delay of both the reference and
+the capturing register, with no common path removed, so every port path
+loses about a tenth of the insertion delay, at setup and at hold. The plan's
+first placement of ``clk`` at the north edge over the lanes put the lanes'
+pins 0.75 ns behind the port at SS (run T4): the estimator inputs then missed
+setup by 220 ps, because the hold repair at FF needed about 100 ps of delay
+that costs two to three times as much at SS. With ``clk`` at the middle of
+the east edge the lanes' pins are 0.45 ns behind the port at SS and 0.26 ns
+at FF (run T6). For the same reason the top repairs hold with plain
+buffers, whose delay grows less from FF to SS than the kit's delay cells'.
 
 The top has no clock gates. Its 4,700 flops lie along the whole column, and
 in the first top tree the gated groups came out 450 ps ahead of the free

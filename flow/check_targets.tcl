@@ -131,8 +131,8 @@ if {$level eq "ldl_lane"} {
 } else {
   set planned_edges {
     west  {est_*}
-    east  {det_*}
-    north {clk pclk rst_n presetn paddr psel penable pwrite pwdata prdata pready pslverr scan_*}
+    east  {det_* clk}
+    north {pclk rst_n presetn paddr psel penable pwrite pwdata prdata pready pslverr scan_*}
   }
 }
 set port_count 0

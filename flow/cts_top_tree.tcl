@@ -161,7 +161,13 @@ proc tree_level {net from children} {
 
 set root_y [expr {([lindex $node_points 0 1] + [lindex $node_points end 1]) / 2}]
 set root_point [list $hub_x $root_y]
-set port_point [list $port_x [lindex $node_points 0 1]]
+# The entry buffer stands inside the core next to the port: in the band under
+# a north port, in the east strip beside an east port
+if {$port_y >= [$core yMax]} {
+  set port_point [list $port_x [lindex $node_points 0 1]]
+} else {
+  set port_point [list $hub_x $port_y]
+}
 set entry_net [tree_buffer $tree_buffer {*}$port_point $port_net]
 set root_net [tree_buffer $tree_buffer {*}$root_point [tree_edge $entry_net $port_point $root_point]]
 set node_nets {}

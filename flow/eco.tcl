@@ -61,26 +61,39 @@ for {set bit $scan_first_chain} {$bit < $scan_first_chain + $scan_chains} {incr 
 utl::report "eco: $gated scan outputs gated"
 
 # ------------------------------------------------------------------------------
-# Timing repair
+# Electrical and timing repair
 # ------------------------------------------------------------------------------
+# The round times the routed wires as extracted, not as estimated.
+define_process_corner -ext_model_index 0 X
+proc routed_parasitics {} {
+  extract_parasitics -ext_model_file $::kit_dir/rcx_patterns.rules
+}
 # scan_en is constant in both modes, and repair skips a constant net
 unset_case_analysis [get_ports $scan_enable_port]
-estimate_parasitics -placement
+routed_parasitics
 repair_design
 read_sdc $::env(SDC_FILE)
-estimate_parasitics -placement
-repair_timing -setup -setup_margin $cts_setup_margin
-unset_dont_use $cts_hold_cells
-repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $cts_hold_buffer_percent
-unset_case_analysis [get_ports $scan_enable_port]
-set ::SIGNOFF_MODE shift
-read_sdc $::env(SDC_FILE)
-estimate_parasitics -placement
-repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $cts_hold_buffer_percent
-unset_case_analysis [get_ports $scan_enable_port]
-set ::SIGNOFF_MODE func
-read_sdc $::env(SDC_FILE)
-set_dont_use $cts_hold_cells
+
+# Timing repair here reads one extraction for both corners and the port
+# budgets as this session computes them. On run L1's routed lane that read a
+# hold miss of 38.9 ps where sign-off, with its own extraction at each
+# corner, read +3.0 ps, so a level repairs timing here only where its
+# settings ask for it (eco_repair_timing, off unless set).
+if {[info exists eco_repair_timing] && $eco_repair_timing} {
+  routed_parasitics
+  repair_timing -setup -setup_margin $cts_setup_margin
+  unset_dont_use $cts_hold_cells
+  repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $cts_hold_buffer_percent
+  unset_case_analysis [get_ports $scan_enable_port]
+  set ::SIGNOFF_MODE shift
+  read_sdc $::env(SDC_FILE)
+  routed_parasitics
+  repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $cts_hold_buffer_percent
+  unset_case_analysis [get_ports $scan_enable_port]
+  set ::SIGNOFF_MODE func
+  read_sdc $::env(SDC_FILE)
+  set_dont_use $cts_hold_cells
+}
 
 # ------------------------------------------------------------------------------
 # Legalize the new cells and route the changed nets

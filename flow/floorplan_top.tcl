@@ -273,7 +273,22 @@ set high [expr {$middle + $pins_stream_span / 2}]
 set west [lreverse [ports_in_order $block $pins_west]]
 set east [lreverse [ports_in_order $block $pins_east]]
 place_edge $block $west west $pins_layer_side $pins_length $low $high
-place_edge $block $east east $pins_layer_side $pins_length $low $high
+if {$pins_clock_edge eq "east"} {
+  # clk at the middle of the east edge, the detector pins either side of it
+  set half [expr {[llength $east] / 2}]
+  place_edge $block [lrange $east 0 $half-1] east $pins_layer_side $pins_length $low [expr {$middle - $pins_clock_gap}]
+  place_edge $block [lrange $east $half end] east $pins_layer_side $pins_length [expr {$middle + $pins_clock_gap}] $high
+  set grid [$block findTrackGrid [$tech findLayer $pins_layer_side]]
+  set lines [$grid getGridY]
+  set origin [lindex $lines 0]
+  set pitch [expr {[lindex $lines 1] - $origin}]
+  set clock_y [um [expr {$origin + (([ord::microns_to_dbu $middle] - $origin) / $pitch) * $pitch}]]
+  set width [um [[$tech findLayer $pins_layer_side] getWidth]]
+  place_pin -pin_name clk -layer $pins_layer_side -location [list [expr {$die_ux - $pins_length / 2}] $clock_y] \
+    -pin_size [list $pins_length $width] -placed_status
+} else {
+  place_edge $block $east east $pins_layer_side $pins_length $low $high
+}
 
 # clk stands straight over the lanes' clk pins, the other north pins beside it
 set clock_pin [[lindex $lanes 0] findITerm clk]
@@ -282,9 +297,11 @@ set north_west [ports_in_order $block $pins_north_west]
 set north_east [ports_in_order $block $pins_north_east]
 place_edge $block $north_west north $pins_layer_north $pins_length $lane_x [expr {$clock_x - $pins_clock_gap}]
 place_edge $block $north_east north $pins_layer_north $pins_length [expr {$clock_x + $pins_clock_gap}] [expr {$lane_x + $lane_width}]
-set width [um [[$tech findLayer $pins_layer_north] getWidth]]
-place_pin -pin_name clk -layer $pins_layer_north -location [list $clock_x [expr {$die_uy - $pins_length / 2}]] \
-  -pin_size [list $width $pins_length] -placed_status
+if {$pins_clock_edge eq "north"} {
+  set width [um [[$tech findLayer $pins_layer_north] getWidth]]
+  place_pin -pin_name clk -layer $pins_layer_north -location [list $clock_x [expr {$die_uy - $pins_length / 2}]] \
+    -pin_size [list $width $pins_length] -placed_status
+}
 
 set placed [llength [concat $west $east $north_west clk $north_east]]
 if {$placed != [llength [$block getBTerms]]} {

@@ -32,7 +32,7 @@ step() {
 # ------------------------------------------------------------------------------
 # The top needs the lane's GDS and views, so a failed lane stops here
 make gds views LEVEL=ldl_lane THREADS="$threads" || { echo "signoff: ldl_lane did not build"; exit 1; }
-make gds LEVEL=ldl_top THREADS="$threads" || { echo "signoff: ldl_top did not build"; exit 1; }
+make gds views LEVEL=ldl_top THREADS="$threads" || { echo "signoff: ldl_top did not build"; exit 1; }
 
 # ------------------------------------------------------------------------------
 # Sign-off, one level after the other

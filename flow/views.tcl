@@ -23,7 +23,8 @@ if {$corner eq "SS"} {
 # slow clock-to-output. The SDC is read without its driving cell, which
 # write_timing_model would count into every arc. The view is of functional
 # mode, so it has no arcs from scan_in or to the gated scan_out.
-foreach lib [concat [kit_liberty $corner $cts_flavors] [macro_liberty $design_macros]] {
+# The top reads its lanes' view of the same corner
+foreach lib [concat [kit_liberty $corner $cts_flavors] [macro_liberty $design_macros] [block_liberty [string tolower $corner]]] {
   read_liberty $lib
 }
 set sdc_text [read [open $::env(SDC_FILE)]]

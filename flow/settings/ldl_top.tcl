@@ -78,7 +78,12 @@ set pins_west            {est_valid est_ready est_kind est_last est_rb est_tag e
 set pins_east            {det_valid det_ready det_last det_err det_tag det_data}
 set pins_north_west      {scan_en scan_in scan_out rst_n}
 set pins_north_east      {presetn pclk psel penable pwrite paddr pwdata pready pslverr prdata}
-set pins_north           [concat $pins_north_west clk $pins_north_east]
+set pins_north           [concat $pins_north_west $pins_north_east]
+# clk enters at the middle of the east edge, beside the root of the top's
+# tree (doc/plan.rst, section 6.3): entering at the north put the lanes' pins
+# 0.75 ns behind the port at SS, and the derate on that delay closed the
+# estimator and detector port paths (run T4)
+set pins_clock_edge      east
 set pins_stream_span     120.0
 set pins_clock_gap       5.400
 set pins_layer_side      M4
@@ -199,7 +204,13 @@ set cts_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 set cts_setup_margin     25.0
 set cts_hold_margin      8.0
 set cts_hold_buffer_percent 10
-set cts_hold_cells       {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+# Hold is repaired with plain buffers at the top. Most of its hold misses
+# are on port paths, where the 5% derate on the whole insertion delay opens
+# a window of about 100 ps at FF, and a delay cell that closes it at FF
+# costs about three times as much at SS: with the kit's delay cells the
+# estimator inputs missed setup by 220 ps after the tree, with buffers by
+# 166 ps, and det_ready by 246 and 29 ps (runs T4 and T5)
+set cts_hold_cells       {BUFx2_ASAP7_75t_R}
 
 # ------------------------------------------------------------------------------
 # Routing
