@@ -163,9 +163,77 @@ produce.
      - 231,204 (with lanes)
      - `Top placement and clock tree, first pass <top_place_1.rst>`_
 
+   * - C2
+     - ldl_lane
+     - Clock tree with slew repair, setup and hold repair
+     - +23.6
+     - 0.00
+     - +7.9
+     - \-
+     - \-
+     - 60,041
+     - 14,310
+     - `Lane to GDS, second pass <lane_route_2.rst>`_
+   * - G2
+     - ldl_lane
+     - Global route and repair
+     - +25.6
+     - 0.00
+     - -36.7
+     - 0
+     - \-
+     - 60,183
+     - 14,326
+     - `Lane to GDS, second pass <lane_route_2.rst>`_
+   * - T3
+     - ldl_top
+     - Clock tree trials, ``clk`` at the north
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 21,222 (synthesis)
+     - \-
+     - `Top to GDS, first pass <top_route_1.rst>`_
+   * - T4
+     - ldl_top
+     - Clock tree, global route, ``clk`` at the north
+     - -548.9 (after tree), -501.0
+     - -170.8, -30.3
+     - +8.1, -127.2
+     - 0
+     - \-
+     - 46,389
+     - 231,349 (with lanes)
+     - `Top to GDS, first pass <top_route_1.rst>`_
+   * - T5
+     - ldl_top
+     - Clock tree, hold by buffers
+     - -166.1 (without ``scan_out``)
+     - \-
+     - +6.3
+     - \-
+     - \-
+     - \-
+     - \-
+     - `Top to GDS, first pass <top_route_1.rst>`_
+   * - T6
+     - ldl_top
+     - Clock tree, global route, ``clk`` at the east
+     - -533.1 (after tree), -490.7
+     - -15.4, -4.8
+     - +8.0, -11.9
+     - 0
+     - \-
+     - 49,245
+     - 231,532 (with lanes)
+     - `Top to GDS, first pass <top_route_1.rst>`_
+
 Before run C1, hold is read before the clock tree and before hold repair, so
-it is given only to show the size of the repair to come. Slack up to run G1
-and in run T2 uses the flow's estimated parasitics at SS and FF; run L1 is
+it is given only to show the size of the repair to come. Slack up to run G1,
+in runs C2 and G2 and in runs T2 to T6 uses the flow's estimated parasitics
+at SS and FF, and global-route figures are the stage report's; run L1 is
 ``signoff``'s own extraction at every corner and mode. Run P2 was a placement of an
 intermediate RTL and decided nothing, so it is not listed. Run P4 is the
 flow of ``make ci`` on a clean clone of the committed RTL.

@@ -85,7 +85,7 @@ Other targets:
 | `make STAGE LEVEL=...` | one stage and those before it: `synth floorplan pdn gplace place cts groute route eco final gds views` |
 | `make check-targets check-clock-slew LEVEL=...` | the own target and clock slew checks on a routed level |
 | `make model-check` | fixed-point model against a floating-point LDL |
-| `make picture` | `runs/ldl_lane.png` from the routed lane |
+| `make picture LEVEL=...` | `runs/LEVEL.png` from the routed level |
 
 A stage reruns when the content of its scripts, settings or inputs changes.
 `build/` may be a link to a folder elsewhere. Every result is rebuilt from
