@@ -28,7 +28,7 @@ ldl_top_TREE       = flow/cts_top_tree.tcl
 LANE_LEF          ?= build/ldl_lane/ldl_lane.lef
 export LANE_LEF
 
-BUILD_DIR    ?= build/$(LEVEL)
+BUILD_DIR     = build/$(LEVEL)
 DESIGN_JSON   = designs/$(LEVEL).json
 SETTINGS      = flow/settings/$(LEVEL).tcl
 SDC_FILE      = constraints/$(LEVEL).sdc

@@ -43,6 +43,21 @@ foreach inst [$block getInsts] {
   }
 }
 
+# ------------------------------------------------------------------------------
+# Net names
+# ------------------------------------------------------------------------------
+# A net named as an instance breaks the final netlist for Yosys ("Cannot add
+# cell ... a signal with the same name") and its parasitics for sign-off, as
+# the macro branch's trunk net did in run L2. Such a net takes a suffix.
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+utl::report "eco: $renamed nets renamed apart from instances"
+
 global_route -start_incremental
 
 # ------------------------------------------------------------------------------
@@ -50,12 +65,26 @@ global_route -start_incremental
 # ------------------------------------------------------------------------------
 # Stitching gates each chain's output. A database stitched before the gates
 # existed gets them here, next to the chain's last flop.
+# Port buffers may stand between a chain's gate and its port, so the search
+# for the gate runs up through buffers.
+proc chain_gated {net} {
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return 0 }
+    set inst [$driver getInst]
+    if {[string match scan_out_gate* [$inst getName]]} { return 1 }
+    if {![string match BUF* [[$inst getMaster] getName]]} { return 0 }
+    set net [[$inst findITerm A] getNet]
+  }
+  return 0
+}
 set gated 0
 for {set bit $scan_first_chain} {$bit < $scan_first_chain + $scan_chains} {incr bit} {
   set port [$block findBTerm "$scan_out_port\[$bit\]"]
   set net [$port getNet]
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} { error "eco: $scan_out_port\[$bit\] has no driver" }
+  if {[chain_gated $net]} { continue }
   incr gated [scan_gate_output $port $net [$driver getInst]]
 }
 utl::report "eco: $gated scan outputs gated"

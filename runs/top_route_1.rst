@@ -8,8 +8,11 @@ Top to GDS, first pass (T3, T4, T5, T6)
 ==================================================
 
 All runs of this record were placed and given their tree against the lane's
-views from run R1 (LEF, and Liberty for SS, TT and FF), whose pins are those
-of the rebuilt lane of run L2. Slack before detailed route uses the flow's
+views from run R1 (LEF, and Liberty for SS, TT and FF). The abstract of the
+rebuilt lane (run R2) differs from run R1's only in the obstructions of the
+six threshold-voltage implant layers (lower edge 0.901 um instead of 0.445
+um), which no stage of the top reads, so the top's stages were kept and the
+floorplan's content stamp was renewed. Slack before detailed route uses the flow's
 estimated parasitics at SS for setup and FF for hold, with the 5% derates.
 
 1 What run T2 left

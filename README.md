@@ -16,7 +16,7 @@ hardened lane partition `ldl_lane`, each with four `fakeram_256x128` macros.
 
 ![ldl_lane after detailed route](runs/ldl_lane.png)
 
-The picture shows `ldl_lane` after detailed route, before fill (run R1 in
+The picture shows `ldl_lane` after detailed route, before fill (run R2 in
 [runs/runs.rst](runs/runs.rst)): the two macro pairs flush with the south
 edge, the staging buffer at the west, the multiplier and recurrence between
 the pairs and the output stage at the east.
@@ -25,12 +25,13 @@ the pairs and the output stage at the east.
 
 The design is **not signed off**. The RTL of both levels is complete, passes
 its testbench with 100% line and branch coverage, and is frozen (see
-[runs/runs.rst](runs/runs.rst), section 2). `ldl_lane` is routed with GDS,
-LEF and Liberty views, and its full `signoff` run (run L1) fails only on
-the scan enable's slew, the gate-level runs and the missing run record.
-`ldl_top` is placed and has a clock tree, but its timing is far off and its
-global route did not converge (run T2), so it has no routed database, GDS or
-`signoff` run yet. Every open item stands in [signoff/pending](signoff/pending).
+[runs/runs.rst](runs/runs.rst), section 2). `ldl_lane` was rebuilt from
+synthesis with the committed scripts (runs C2 to R2) and is routed with GDS,
+LEF and Liberty views; the results of its `signoff` run L2 are in
+[runs/signoff_2.rst](runs/signoff_2.rst). `ldl_top` has its designed clock
+tree and a converged global route (run T6); its detailed route was still
+running when this record was written, so it has no GDS or `signoff` run.
+Every open item stands in [signoff/pending](signoff/pending).
 
 The table compares the targets of the specification with the measured
 results. Each figure names the run that made it (see
@@ -38,19 +39,20 @@ results. Each figure names the run that made it (see
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock, base revision | 1.050 ns (952.32 MHz) | lane: setup +34.4 ps at SS, hold +3.0 ps at FF, extracted; top: -742 ps after the clock tree, estimated | L1, T2 |
+| Main clock, base revision | 1.050 ns (952.32 MHz) | lane: see run L2; top: -27.9 ps at global route without the lane views' `scan_out` arcs, estimated | L2, T6 |
 | Main clock, ECO revision | 1.017 ns (983.04 MHz) | not run | |
 | Throughput, tone-interleaved order | at least 105 M tones/s | 127 tones per 1000 cycles, 121 M tones/s at 1.050 ns | L1 |
-| Cells per lane (planned 24,000, limit 48,000) | synthesized netlist at most 72,000 logic cells | 51,824 cells at synthesis, 48,148 logic cells | L1 |
-| Lane outline | about 2:1 at 54% | core 231.2 x 116.1 um, die 235.5 x 120.4 um (1.96:1), 53.5% | L1 |
-| Channels between lanes | at most 12 um | 11.34 um | T2 |
-| Pin edges | as planned | lane: 0 of 497 ports off their edge; top: placed by edge, not measured | L1 |
-| SLVT share | at most 28% (25% base) | lane 0.3%; top 2.2% before routing | L1, T2 |
-| Endpoints below 32 ps of setup slack | at most 3% of instances | lane: 0 | L1 |
-| Clock slew | 60 ps | lane: 43 pins over at SS, worst 138 ps | L1 |
+| Cells per lane (planned 24,000, limit 48,000) | synthesized netlist at most 72,000 logic cells | 51,824 cells at synthesis | C2 |
+| Cells of the top (planned 12,000, limit 24,000) | synthesized netlist at most 36,000 cells | 21,222 cells at synthesis | T6 |
+| Lane outline | about 2:1 at 54% | core 231.2 x 116.1 um, die 235.5 x 120.4 um (1.956:1), 53.4% | R2 |
+| Channels between lanes | at most 12 um | 11.34 um | T6 |
+| Pin edges | as planned | lane: 0 of 497 ports off their edge; top: placed by edge, not measured | R2 |
+| SLVT share | at most 28% (25% base) | lane 0.3%; top 5.5% at global route | R2, T6 |
+| Endpoints below 32 ps of setup slack | at most 3% of instances | lane: 2 endpoints, 25 instances | R2 |
+| Clock slew | 60 ps | lane: see run L2 | L2 |
 | Static IR drop | 1.5% per level | lane 0.38% | L1 |
 | Power, sustained workload | none | lane 38.8 mW at TT | L1 |
-| Sign-off | SIGNOFF PASS at every level | lane SIGNOFF FAIL (electrical, gatesim, record); top not run | L1 |
+| Sign-off | SIGNOFF PASS at every level | lane: see run L2; top not run | L2 |
 
 ## Building and testing
 
