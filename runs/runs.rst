@@ -185,6 +185,28 @@ produce.
      - 60,183
      - 14,326
      - `Lane to GDS, second pass <lane_route_2.rst>`_
+   * - R2
+     - ldl_lane
+     - Detailed route, ECO, fill, GDS, views
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 (router)
+     - 60,187
+     - 14,326
+     - `Lane to GDS, second pass <lane_route_2.rst>`_
+   * - L2
+     - ldl_lane
+     - ``signoff run``, all checks
+     - see record
+     - \-
+     - see record
+     - \-
+     - see record
+     - 60,187
+     - see record
+     - `Sign-off of the rebuilt lane <signoff_2.rst>`_
    * - T3
      - ldl_top
      - Clock tree trials, ``clk`` at the north

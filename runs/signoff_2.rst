@@ -1,0 +1,62 @@
+.. ============================================================================
+.. signoff_2.rst
+.. Record of the sign-off run of the rebuilt lane
+.. ============================================================================
+
+=============================================
+Sign-off of the rebuilt lane (L2)
+=============================================
+
+1 Run
+=====
+
+``signoff run signoff/ldl_lane.toml --record -j 10`` ran every check on the
+lane of runs C2 to R2 (``lane_route_2.rst``). A first start of the same run
+stopped early: the final netlist held a net and an instance both named
+``clk_macro_trunk0`` (the macro branch's trunk), which Yosys refused
+("Cannot add cell"), so the checks that read the netlist ended in errors and
+the net had no parasitics. The ECO stage now renames such a net, and the
+lane was finished again from its routed database.
+
+2 Results
+=========
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed
+   PASS  crossings    2 of 2 items passed
+   PASS  parasitics   3 of 3 items passed
+   FAIL  electrical   13 of 14 items passed
+           fail pending/*: nothing fails under the pending row ldl_lane:electrical: remove the row
+   PASS  slack        36 of 36 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  macros       7 of 7 items passed
+   FAIL  lvs          6 of 7 items passed
+           fail gds/wires: 13 wires, vias or pins of the database are missing from the GDS:
+                on M2 at 9.114 27.963 um, on M2 at 2.856 32.283 um, on M2 at 9.114 35.523 um,
+                on M2 at 46.734 37.683 um, on M2 at 56.994 47.097 um and 8 more
+   PASS  bench        15 of 15 items passed
+   FAIL  clocks       7 of 10 items passed
+           fail port_skew/func/SS/clk: 0.084674 ns (at most 0.0525), u_store/request_rb[7]$_DFF_P_/CLK
+                at 0.4024, mean 0.3177; 17 of 3605 port registers over
+           fail port_skew/func/TT/clk: 0.067197 ns (at most 0.0525)
+           fail port_skew/func/FF/clk: 0.05746 ns (at most 0.0525)
+   PASS  sdc          20 of 20 items passed
+
+The electrical check passes on its own items: the scan enable's tree, which
+failed in run L1, is repaired at global route, and only the pending row
+that run L1 needed is left, so the row is removed.
+
+3 Faults found
+==============
+
+- LVS: the five listed spots lie on the pins of the staging buffer's data
+  flops (``SDFHx1``) of slots 2, 3, 4, 9 and 10. Run L1's GDS, made by the
+  same stream step, passed this item. The cause was not found in the
+  session; the row ``ldl_lane:lvs`` stands in the pending list.
+- Port skew: 17 port registers are clocked more than 52.5 ps from the mean
+  of the port registers. The clock slew repair after the tree adds
+  repeaters in front of leaf groups that were far from their driver, and
+  the tree is not balanced again after it; run L1, without the repair,
+  passed the item and failed the own clock slew check instead. The row
+  ``ldl_lane:clocks`` stands in the pending list.

@@ -48,8 +48,8 @@ results. Each figure names the run that made it (see
 | Channels between lanes | at most 12 um | 11.34 um | T6 |
 | Pin edges | as planned | lane: 0 of 497 ports off their edge; top: placed by edge, not measured | R2 |
 | SLVT share | at most 28% (25% base) | lane 0.3%; top 5.5% at global route | R2, T6 |
-| Endpoints below 32 ps of setup slack | at most 3% of instances | lane: 2 endpoints, 25 instances | R2 |
-| Clock slew | 60 ps | lane: see run L2 | L2 |
+| Endpoints below 32 ps of setup slack | at most 3% of instances | lane: 2 endpoints, 25 instances (first finish of run R2) | R2 |
+| Clock slew | 60 ps | lane: worst 55.9 ps at SS, 46.9 ps at TT, func mode, extracted | L2 |
 | Static IR drop | 1.5% per level | lane 0.38% | L1 |
 | Power, sustained workload | none | lane 38.8 mW at TT | L1 |
 | Sign-off | SIGNOFF PASS at every level | lane: see run L2; top not run | L2 |
