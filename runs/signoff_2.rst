@@ -42,6 +42,21 @@ lane was finished again from its routed database.
            fail port_skew/func/TT/clk: 0.067197 ns (at most 0.0525)
            fail port_skew/func/FF/clk: 0.05746 ns (at most 0.0525)
    PASS  sdc          20 of 20 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  power        3 of 3 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  gatesim      24 of 24 items passed
+   FAIL  drc          2 of 8 items passed
+           fail gds/wires: the same 13 shapes as in lvs
+           fail rule/M2.S.2: 1 at (137.62, 76.31)
+           fail rule/M2.S.6: 260 at (149.32, 41.72) and 259 more
+           fail rule/M3.S.6: 1490 at (156.38, 38.55) and 1489 more
+           fail rule/V1.M2.EN.2: 14689 at (153.98, 42.04) and 14688 more
+           fail rule/V1.S.3: 6 at (146.08, 51.74) and 5 more
+           note: the deck ran on 63 of the die's 312 windows
+
+The checks ir, mutants, routing and record had not reported when this
+record was written.
 
 The electrical check passes on its own items: the scan enable's tree, which
 failed in run L1, is repaired at global route, and only the pending row
@@ -54,6 +69,9 @@ that run L1 needed is left, so the row is removed.
   flops (``SDFHx1``) of slots 2, 3, 4, 9 and 10. Run L1's GDS, made by the
   same stream step, passed this item. The cause was not found in the
   session; the row ``ldl_lane:lvs`` stands in the pending list.
+- DRC: outside the stock classes the markers lie near 137 to 157 um by 37
+  to 51 um, between the macro pairs. Run L1's GDS had none. The cause was not
+  found in the session; the row ``ldl_lane:drc`` stands in the pending list.
 - Port skew: 17 port registers are clocked more than 52.5 ps from the mean
   of the port registers. The clock slew repair after the tree adds
   repeaters in front of leaf groups that were far from their driver, and
