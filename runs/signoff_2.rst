@@ -55,8 +55,22 @@ lane was finished again from its routed database.
            fail rule/V1.S.3: 6 at (146.08, 51.74) and 5 more
            note: the deck ran on 63 of the die's 312 windows
 
-The checks ir, mutants, routing and record had not reported when this
-record was written.
+   PASS  ir           2 of 2 items passed
+   PASS  mutants      2 of 2 items passed
+   FAIL  routing      5 of 17 items passed
+           fail rules/Corner_Spacing/M2: 636, M3: 4684, M4: 814, M5: 36, M6: 2
+           fail rules/Lef58EolKeepOut/M3: 6
+   FAIL  record       0 of 1 items passed
+           fail pending/*: nothing fails under the pending row ldl_lane:record: remove the row
+           note: 13 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL ldl_lane (not signed off): 22 passed; failed: routing, drc, lvs, clocks,
+           electrical, record
+
+The run took 37 minutes. Its main figures, which ``--record`` wrote to
+``runs/signoff.csv``: setup slack +14.0 ps and hold slack +1.2 ps (worst over
+corners and modes), 127 tones per 1000 cycles, 51,824 cells at synthesis,
+8,607 um2 of cells, 38.9 mW. The rows ``ldl_lane:electrical`` and
+``ldl_lane:record`` are removed from the pending list.
 
 The electrical check passes on its own items: the scan enable's tree, which
 failed in run L1, is repaired at global route, and only the pending row
@@ -72,6 +86,12 @@ that run L1 needed is left, so the row is removed.
 - DRC: outside the stock classes the markers lie near 137 to 157 um by 37
   to 51 um, between the macro pairs. Run L1's GDS had none. The cause was not
   found in the session; the row ``ldl_lane:drc`` stands in the pending list.
+- Routing: the final database breaks corner spacing more than 6,000 times,
+  although its detailed route ended with 0 violations. Run L1 finished
+  from the routed database without the ECO stage; run L2 passed it through
+  the ECO stage, which runs an incremental global route and a placement
+  step even when it changes nothing. That is the suspected cause of this
+  and of the DRC markers, and it has not been tested.
 - Port skew: 17 port registers are clocked more than 52.5 ps from the mean
   of the port registers. The clock slew repair after the tree adds
   repeaters in front of leaf groups that were far from their driver, and

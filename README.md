@@ -39,7 +39,7 @@ results. Each figure names the run that made it (see
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock, base revision | 1.050 ns (952.32 MHz) | lane: see run L2; top: -27.9 ps at global route without the lane views' `scan_out` arcs, estimated | L2, T6 |
+| Main clock, base revision | 1.050 ns (952.32 MHz) | lane: setup +14.0 ps, hold +1.2 ps, extracted, every corner and mode; top: -27.9 ps at global route without the lane views' `scan_out` arcs, estimated | L2, T6 |
 | Main clock, ECO revision | 1.017 ns (983.04 MHz) | not run | |
 | Throughput, tone-interleaved order | at least 105 M tones/s | 127 tones per 1000 cycles, 121 M tones/s at 1.050 ns | L1 |
 | Cells per lane (planned 24,000, limit 48,000) | synthesized netlist at most 72,000 logic cells | 51,824 cells at synthesis | C2 |
@@ -51,8 +51,8 @@ results. Each figure names the run that made it (see
 | Endpoints below 32 ps of setup slack | at most 3% of instances | lane: 2 endpoints, 25 instances (first finish of run R2) | R2 |
 | Clock slew | 60 ps | lane: worst 55.9 ps at SS, 46.9 ps at TT, func mode, extracted | L2 |
 | Static IR drop | 1.5% per level | lane 0.38% | L1 |
-| Power, sustained workload | none | lane 38.8 mW at TT | L1 |
-| Sign-off | SIGNOFF PASS at every level | lane: see run L2; top not run | L2 |
+| Power, sustained workload | none | lane 38.9 mW at TT | L2 |
+| Sign-off | SIGNOFF PASS at every level | lane SIGNOFF FAIL (routing, drc, lvs, clocks; electrical and record only for rows now removed); top not run | L2 |
 
 ## Building and testing
 
