@@ -57,6 +57,7 @@ foreach net [$block getNets] {
   }
 }
 utl::report "eco: $renamed nets renamed apart from instances"
+write_db $out/8_eco.odb
 
 global_route -start_incremental
 
@@ -122,6 +123,23 @@ if {[info exists eco_repair_timing] && $eco_repair_timing} {
   set ::SIGNOFF_MODE func
   read_sdc $::env(SDC_FILE)
   set_dont_use $cts_hold_cells
+}
+
+# ------------------------------------------------------------------------------
+# A round that changed nothing
+# ------------------------------------------------------------------------------
+# keeps the routed database as written above. Run L2 went on through the
+# placement and incremental global route steps below with nothing changed,
+# and its final database broke corner spacing more than 6,000 times where the
+# detailed route had ended with none.
+set changed_nets 0
+dict for {name signature} $signatures {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [net_signature $net] ne $signature} { incr changed_nets }
+}
+if {[cell_count] == $start_cells && !$changed_nets} {
+  utl::report "eco: nothing changed, the routed database is kept"
+  exit
 }
 
 # ------------------------------------------------------------------------------
