@@ -207,6 +207,17 @@ produce.
      - 60,187
      - see record
      - `Sign-off of the rebuilt lane <signoff_2.rst>`_
+   * - L3
+     - ldl_lane
+     - ``signoff run`` again, ECO stage keeps the routed database
+     - +14.0
+     - 0.00
+     - +1.2
+     - \-
+     - clean (stock classes only)
+     - 60,187
+     - 8,607 (cells only)
+     - `Sign-off of the rebuilt lane <signoff_2.rst>`_
    * - T3
      - ldl_top
      - Clock tree trials, ``clk`` at the north

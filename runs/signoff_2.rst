@@ -4,7 +4,7 @@
 .. ============================================================================
 
 =============================================
-Sign-off of the rebuilt lane (L2)
+Sign-off of the rebuilt lane (L2, L3)
 =============================================
 
 1 Run
@@ -98,3 +98,36 @@ that run L1 needed is left, so the row is removed.
   the tree is not balanced again after it; run L1, without the repair,
   passed the item and failed the own clock slew check instead. The row
   ``ldl_lane:clocks`` stands in the pending list.
+
+4 Run L3
+========
+
+The ECO stage now writes the routed database as soon as the nets are
+renamed and stops there when its repairs change nothing, so the detailed
+placement and incremental global route steps no longer touch a routed
+database that the round leaves alone. The lane was finished again from the
+ECO stage (``eco: nothing changed, the routed database is kept``), and
+``signoff run signoff/ldl_lane.toml --record -j 6`` ran every check again.
+It took 41 minutes:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   FAIL  lvs          7 of 8 items passed
+           fail pending/*: nothing fails under the pending row ldl_lane:lvs: remove the row
+   FAIL  routing      6 of 7 items passed
+           fail pending/*: nothing fails under the pending row ldl_lane:routing: remove the row
+   FAIL  drc          3 of 4 items passed
+           fail pending/*: nothing fails under the pending row ldl_lane:drc: remove the row
+           note: 21693 markers lie in 13 rules that stock blocks break too, and are not judged
+   OPEN  clocks       7 of 10 items passed
+           fail port_skew/func/SS/clk: 0.084674 ns (at most 0.0525), 17 of 3605 port registers over
+   SIGNOFF FAIL ldl_lane (not signed off): 23 passed; failed: routing, drc, lvs; open: clocks
+
+The routing, DRC and LVS faults of run L2 are gone, which confirms that the
+ECO stage's placement and global route steps caused them. Those three
+checks now fail only on their pending rows, which are removed. The figures
+written to ``runs/signoff.csv`` are those of run L2. With the rows removed,
+the one failing item is the port skew of 84.7 ps, an open row of the pending
+list.

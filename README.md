@@ -27,8 +27,9 @@ The design is **not signed off**. The RTL of both levels is complete, passes
 its testbench with 100% line and branch coverage, and is frozen (see
 [runs/runs.rst](runs/runs.rst), section 2). `ldl_lane` was rebuilt from
 synthesis with the committed scripts (runs C2 to R2) and is routed with GDS,
-LEF and Liberty views; the results of its `signoff` run L2 are in
-[runs/signoff_2.rst](runs/signoff_2.rst). `ldl_top` has its designed clock
+LEF and Liberty views; the results of its `signoff` runs L2 and L3 are in
+[runs/signoff_2.rst](runs/signoff_2.rst). In run L3 every check passes but
+the port skew (84.7 ps against 52.5 ps), which is open. `ldl_top` has its designed clock
 tree and a converged global route (run T6); its detailed route was still
 running when this record was written, so it has no GDS or `signoff` run.
 Every open item stands in [signoff/pending](signoff/pending).
@@ -52,7 +53,7 @@ results. Each figure names the run that made it (see
 | Clock slew | 60 ps | lane: worst 55.9 ps at SS, 46.9 ps at TT, func mode, extracted | L2 |
 | Static IR drop | 1.5% per level | lane 0.38% | L1 |
 | Power, sustained workload | none | lane 38.9 mW at TT | L2 |
-| Sign-off | SIGNOFF PASS at every level | lane SIGNOFF FAIL (routing, drc, lvs, clocks; electrical and record only for rows now removed); top not run | L2 |
+| Sign-off | SIGNOFF PASS at every level | lane: 23 checks pass; port skew 84.7 ps against 52.5 ps open; routing, drc and lvs failed only on pending rows now removed; top not run | L3 |
 
 ## Building and testing
 
