@@ -130,3 +130,33 @@ no overflow. Run T6 is the top of record from here on: its stages were run
 by the committed scripts, whose settings then differed from the
 repository's only in comments, and were taken into ``build/ldl_top`` with
 their content stamps.
+
+7 Detailed route and GDS (T6)
+=============================
+
+Detailed route of run T6 on 10 threads ended with no violation after five
+iterations (10,264, 1,615, then a few, then 0 violations). Two earlier
+starts of the same stage were killed when the machine ran out of memory
+beside the lane's router and the lane's sign-off run. The ECO stage changed
+nothing and kept the routed database; fill, the final netlist, SPEF and the
+GDS with the eight lanes' GDS merged followed. The flow's own report of the
+final database, with one extraction for both corners and the lane views of
+run R2:
+
+.. code-block:: text
+
+   worst slack max  46.05   tns max    0.00
+   worst slack min -42.27   tns min -744.92
+
+The flow's extraction read a 39 ps hold miss on the lane where sign-off
+read +3.0 ps (see the ECO stage), so these hold figures are not sign-off's.
+A ``signoff`` run of the top had started when this record was written; see
+the pending list for what it has judged.
+
+.. image:: ldl_top.png
+   :width: 200
+
+The picture (``make picture LEVEL=ldl_top``) shows the routed top: the
+lanes' grid of M7 to M9 over the column, the west strip with the
+distributor's cells gathered at the estimator pins, and the east strip
+with the merge at the detector pins.

@@ -30,8 +30,9 @@ synthesis with the committed scripts (runs C2 to R2) and is routed with GDS,
 LEF and Liberty views; the results of its `signoff` runs L2 and L3 are in
 [runs/signoff_2.rst](runs/signoff_2.rst). In run L3 every check passes but
 the port skew (84.7 ps against 52.5 ps), which is open. `ldl_top` has its designed clock
-tree and a converged global route (run T6); its detailed route was still
-running when this record was written, so it has no GDS or `signoff` run.
+tree and is routed with no router violation and streamed to GDS with its
+lanes (run T6, picture in [runs/top_route_1.rst](runs/top_route_1.rst));
+its `signoff` run had not finished when this record was written.
 Every open item stands in [signoff/pending](signoff/pending).
 
 The table compares the targets of the specification with the measured
