@@ -134,8 +134,8 @@ their content stamps.
 7 Detailed route and GDS (T6)
 =============================
 
-Detailed route of run T6 on 10 threads ended with no violation after five
-iterations (10,264, 1,615, then a few, then 0 violations). Two earlier
+Detailed route of run T6 on 10 threads ended with no violation after seven
+iterations (10,264, 1,615, 974, 35, 3, 3 and 0 violations; 70 minutes). Two earlier
 starts of the same stage were killed when the machine ran out of memory
 beside the lane's router and the lane's sign-off run. The ECO stage changed
 nothing and kept the routed database; fill, the final netlist, SPEF and the
