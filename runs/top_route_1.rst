@@ -150,8 +150,46 @@ run R2:
 
 The flow's extraction read a 39 ps hold miss on the lane where sign-off
 read +3.0 ps (see the ECO stage), so these hold figures are not sign-off's.
-A ``signoff`` run of the top had started when this record was written; see
-the pending list for what it has judged.
+8 Sign-off, first checks (T6)
+=============================
+
+``signoff run signoff/ldl_top.toml --only placement,parasitics,corners,
+slack,clocks,electrical,routing,lvs`` ran on the routed top with the lanes'
+views of run R2. The checks that had reported when this record was written:
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed
+   PASS  corners      11 of 11 items passed
+   FAIL  placement    4 of 5 items passed
+           fail pending/*: nothing fails under the pending row ldl_top:placement: remove the row
+   FAIL  electrical   3 of 13 items passed
+           fail slew/func/SS: 204 pins over; worst u_distributor/pin_beat[178]$_DFF_P_/SI 1.625 ns (at most 0.32)
+           fail capacitance/shift/SS: 7 pins over; worst scan_in[30] 237.4 fF (at most 184.3)
+           fail port_buffers: 36 ports meet logic with no buffer or pad between: scan_in[0] ... and 31 more
+   FAIL  slack        25 of 30 items passed
+           fail setup/func/SS: -0.15492 ns, u_lane7/stat_tone to u_regs/stat_first[7]$_SDFF_PN0_/D;
+                105 of 11832 endpoints miss
+           fail hold/func/FF: -0.004852 ns, u_merge/u_output/entry[1][213] to entry[1][225]/SI; 8 endpoints
+           fail hold/shift/SS: -0.69786 ns, u_apb/prdata[31]$_SDFFE_PN0P_/QN to reset_trunk_n$_DFF_P_/SI;
+                26 of 11867 endpoints miss
+
+The estimator and detector port paths, which decided the clock entry, pass
+at every corner. What fails is:
+
+- The scan inputs of the top's chains: the top's placement repairs
+  ``scan_en``'s tree with its case taken off but not the chains' own
+  connections from the ports, which the functional case holds at 0, so the
+  long scan nets from the north ports are unbuffered.
+- A status path from lane 7 to the register block at the north end of the
+  column, which crosses the whole column in one cycle.
+- Hold in shift mode where a chain passes from a ``pclk`` register to a
+  ``clk`` register: the ``pclk`` tree is the tree builder's own, about
+  0.7 ns shorter than the ``clk`` tree at SS, and the hold repair in shift
+  mode did not close it.
+
+These stand in the pending list. The clocks, routing and LVS checks of the
+same run had not reported.
 
 .. image:: ldl_top.png
    :width: 200
