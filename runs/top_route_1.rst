@@ -177,16 +177,16 @@ views of run R2. The checks that had reported when this record was written:
 The estimator and detector port paths, which decided the clock entry, pass
 at every corner. What fails is:
 
-- The scan inputs of the top's chains: the top's placement repairs
-  ``scan_en``'s tree with its case taken off but not the chains' own
-  connections from the ports, which the functional case holds at 0, so the
-  long scan nets from the north ports are unbuffered.
+- The scan inputs of the top's chains. The likely cause, read from the
+  scripts and not yet tested: the constraints hold ``scan_in`` at 0 by case
+  in functional mode, and placement takes only ``scan_en``'s case off for
+  its repair, so the nets from the ``scan_in`` ports were never buffered.
 - A status path from lane 7 to the register block at the north end of the
   column, which crosses the whole column in one cycle.
 - Hold in shift mode where a chain passes from a ``pclk`` register to a
-  ``clk`` register: the ``pclk`` tree is the tree builder's own, about
-  0.7 ns shorter than the ``clk`` tree at SS, and the hold repair in shift
-  mode did not close it.
+  ``clk`` register. The ``pclk`` tree is the tree builder's own and much
+  shorter than the ``clk`` tree, whose registers sit behind the trunk and
+  the ribs; the hold repair in shift mode did not close the difference.
 
 These stand in the pending list. The clocks, routing and LVS checks of the
 same run had not reported.
