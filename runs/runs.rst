@@ -263,6 +263,18 @@ produce.
      - 231,532 (with lanes)
      - `Top to GDS, first pass <top_route_1.rst>`_
 
+   * - T6 (route)
+     - ldl_top
+     - Detailed route, fill, GDS; ``signoff --only`` in part
+     - -154.9 (sign-off, SS)
+     - \-
+     - -4.9 (sign-off, FF); -698 in shift mode
+     - \-
+     - 0 (router)
+     - 49,245 without fill
+     - 231,532 (with lanes)
+     - `Top to GDS, first pass <top_route_1.rst>`_
+
 Before run C1, hold is read before the clock tree and before hold repair, so
 it is given only to show the size of the repair to come. Slack up to run G1,
 in runs C2 and G2 and in runs T2 to T6 uses the flow's estimated parasitics

@@ -32,7 +32,10 @@ LEF and Liberty views; the results of its `signoff` runs L2 and L3 are in
 the port skew (84.7 ps against 52.5 ps), which is open. `ldl_top` has its designed clock
 tree and is routed with no router violation and streamed to GDS with its
 lanes (run T6, picture in [runs/top_route_1.rst](runs/top_route_1.rst));
-its `signoff` run had not finished when this record was written.
+a first `signoff --only` run of it passes parasitics, corners and the
+stream port paths, and fails on unbuffered scan inputs, a status path
+across the column and hold in shift mode between the clocks (see the
+record).
 Every open item stands in [signoff/pending](signoff/pending).
 
 The table compares the targets of the specification with the measured
@@ -47,14 +50,14 @@ results. Each figure names the run that made it (see
 | Cells per lane (planned 24,000, limit 48,000) | synthesized netlist at most 72,000 logic cells | 51,824 cells at synthesis | C2 |
 | Cells of the top (planned 12,000, limit 24,000) | synthesized netlist at most 36,000 cells | 21,222 cells at synthesis | T6 |
 | Lane outline | about 2:1 at 54% | core 231.2 x 116.1 um, die 235.5 x 120.4 um (1.956:1), 53.4% | R2 |
-| Channels between lanes | at most 12 um | 11.34 um | T6 |
-| Pin edges | as planned | lane: 0 of 497 ports off their edge; top: placed by edge, not measured | R2 |
-| SLVT share | at most 28% (25% base) | lane 0.3%; top 5.5% at global route | R2, T6 |
+| Channels between lanes | at most 12 um | 11.34 um (own check on the routed top) | T6 |
+| Pin edges | as planned | lane: 0 of 497 ports off their edge; top: 0 of 593 | R2, T6 |
+| SLVT share | at most 28% (25% base) | lane 0.3%; top 5.5% | R2, T6 |
 | Endpoints below 32 ps of setup slack | at most 3% of instances | lane: 2 endpoints, 25 instances (first finish of run R2) | R2 |
 | Clock slew | 60 ps | lane: worst 55.9 ps at SS, 46.9 ps at TT, func mode, extracted | L2 |
 | Static IR drop | 1.5% per level | lane 0.38% | L1 |
 | Power, sustained workload | none | lane 38.9 mW at TT | L2 |
-| Sign-off | SIGNOFF PASS at every level | lane: 23 checks pass; port skew 84.7 ps against 52.5 ps open; routing, drc and lvs failed only on pending rows now removed; top not run | L3 |
+| Sign-off | SIGNOFF PASS at every level | lane: 23 checks pass; port skew 84.7 ps against 52.5 ps open; routing, drc and lvs failed only on pending rows now removed; top: partial run, setup -154.9 ps, shift hold -698 ps, scan input slew 1.6 ns | L3, T6 |
 
 ## Building and testing
 
