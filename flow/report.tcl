@@ -18,8 +18,7 @@ switch -glob $stage {
   6_* { estimate_parasitics -placement }
   7_* { estimate_parasitics -global_routing }
   default {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+    foreach corner {ss ff} { read_spef -corner $corner $out/$stage.spef }
   }
 }
 
