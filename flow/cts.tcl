@@ -390,8 +390,9 @@ set before [llength [get_cells -hierarchical *]]
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $cts_hold_buffer_percent
 
-# Shift mode replaces the clock, the case on scan_en and the port budgets
-unset_case_analysis [get_ports $scan_enable_port]
+# Shift mode replaces the clock, the case on scan_en and the port budgets.
+# A case that only functional mode sets, as on the scan inputs, would stay.
+unset_case_analysis [get_ports [list $scan_enable_port $scan_in_port*]]
 set ::SIGNOFF_MODE shift
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement

@@ -93,28 +93,33 @@ utl::report "eco: $gated scan outputs gated"
 # ------------------------------------------------------------------------------
 # Electrical and timing repair
 # ------------------------------------------------------------------------------
-# The round times the routed wires as extracted, not as estimated.
+# The round times the routed wires as extracted. Extracted in a session with
+# both corners loaded, the slow corner's wires kept almost no delay (run T6:
+# +451.8 ps on a path that sign-off read at -154.9 ps), so the extraction is
+# written out and read back for each corner.
 define_process_corner -ext_model_index 0 X
 proc routed_parasitics {} {
   extract_parasitics -ext_model_file $::kit_dir/rcx_patterns.rules
+  write_spef $::out/8_eco.spef
+  foreach corner {ss ff} { read_spef -corner $corner $::out/8_eco.spef }
 }
-# scan_en is constant in both modes, and repair skips a constant net
-unset_case_analysis [get_ports $scan_enable_port]
+# scan_en is constant in both modes and the scan inputs in functional mode,
+# and repair skips a constant net
+unset_case_analysis [get_ports [list $scan_enable_port $scan_in_port*]]
 routed_parasitics
 repair_design
 read_sdc $::env(SDC_FILE)
 
-# Timing repair here reads one extraction for both corners and the port
-# budgets as this session computes them. On run L1's routed lane that read a
-# hold miss of 38.9 ps where sign-off, with its own extraction at each
-# corner, read +3.0 ps, so a level repairs timing here only where its
-# settings ask for it (eco_repair_timing, off unless set).
+# A level repairs timing here only where its settings ask for it
+# (eco_repair_timing, off unless set). Run L1's lane, timed with the
+# in-session extraction, read a hold miss of 38.9 ps where sign-off read
+# +3.0 ps.
 if {[info exists eco_repair_timing] && $eco_repair_timing} {
   routed_parasitics
   repair_timing -setup -setup_margin $cts_setup_margin
   unset_dont_use $cts_hold_cells
   repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $cts_hold_buffer_percent
-  unset_case_analysis [get_ports $scan_enable_port]
+  unset_case_analysis [get_ports [list $scan_enable_port $scan_in_port*]]
   set ::SIGNOFF_MODE shift
   read_sdc $::env(SDC_FILE)
   routed_parasitics

@@ -29,10 +29,11 @@ global_route -congestion_iterations $route_congestion_iterations \
 # Repair on global-route parasitics
 # ------------------------------------------------------------------------------
 estimate_parasitics -global_routing
-# Both modes hold scan_en by case analysis and repair skips a constant net,
-# so the case comes off while repair_design buffers its tree (run L1 had 25
-# pins at 365 ps against the 320 ps limit after this stage)
-unset_case_analysis [get_ports $scan_enable_port]
+# Both modes hold scan_en by case analysis, functional mode the scan inputs
+# too, and repair skips a constant net, so the case comes off while
+# repair_design buffers them (run L1 had 25 pins at 365 ps against the 320 ps
+# limit after this stage)
+unset_case_analysis [get_ports [list $scan_enable_port $scan_in_port*]]
 repair_design
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -global_routing

@@ -18,9 +18,11 @@ set_max_fanout $place_max_fanout [current_design]
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
-# Both modes hold scan_en by case analysis, and repair skips a constant net,
-# so the case comes off while its 9,600-pin net gets its buffer tree.
-unset_case_analysis [get_ports $scan_enable_port]
+# Both modes hold scan_en by case analysis, and functional mode the scan
+# inputs too. Repair and port buffering skip a constant net, so the case comes
+# off while scan_en's 9,600-pin net gets its buffer tree and the scan inputs
+# their buffers (run T6 left 36 scan inputs unbuffered, up to 1.6 ns of slew).
+unset_case_analysis [get_ports [list $scan_enable_port $scan_in_port*]]
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
