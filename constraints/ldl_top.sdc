@@ -139,25 +139,27 @@ if {$mode eq "shift"} {
   set_input_delay  {*}$clk_outside -min 0.0     $scan_in
   set_output_delay {*}$clk_outside -max $budget $scan_out
   set_output_delay {*}$clk_outside -min 0.0     $scan_out
-
-  # ----------------------------------------------------------------------------
-  # Asynchronous resets
-  # ----------------------------------------------------------------------------
-  # Both resets are asserted asynchronously and released through synchronizers,
-  # so each is bounded to one period of its own clock and has no hold check
-  set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
-  set_false_path -hold -from [get_ports rst_n]
-  set_max_delay $pclk_period -ignore_clock_latency -from [get_ports presetn]
-  set_false_path -hold -from [get_ports presetn]
-
-  # ----------------------------------------------------------------------------
-  # APB and clk crossings
-  # ----------------------------------------------------------------------------
-  # Every crossing passes a synchronizer or is held by the request and
-  # acknowledge handshake, so each path is bounded to one period of the
-  # destination clock, and hold between the unrelated clocks has no meaning
-  set_max_delay $clk_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-  set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
-  set_max_delay $pclk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-  set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 }
+
+# ------------------------------------------------------------------------------
+# Asynchronous resets
+# ------------------------------------------------------------------------------
+# Both resets are asserted asynchronously and released through synchronizers,
+# so each is bounded to one period of its own clock and has no hold check
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay $pclk_period -ignore_clock_latency -from [get_ports presetn]
+set_false_path -hold -from [get_ports presetn]
+
+# ------------------------------------------------------------------------------
+# APB and clk crossings
+# ------------------------------------------------------------------------------
+# Every crossing passes a synchronizer or is held by the request and
+# acknowledge handshake, so each path is bounded to one period of the
+# destination clock, and hold between the unrelated clocks has no meaning.
+# Shift mode keeps these bounds, since each clock has scan chains of its own
+# and no chain crosses between the two.
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $pclk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

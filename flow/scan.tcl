@@ -74,47 +74,99 @@ proc scan_drop_tie {net} {
 # The flops are split into bands by height, one chain each. A chain runs east
 # through the upper half of its band and back west through the lower half, so
 # both of its ends lie near the west pins. Chains take the port bits from
-# first upwards.
+# first upwards. Where the settings give scan_domains (clock port and chain
+# count, in turn), each clock's flops get chains of their own, so that no
+# chain crosses from one clock tree to another. Where they give
+# scan_column_um, a half band runs in columns of that width, up and down in
+# turn, and not straight along x, which suits a tall, narrow half band.
 proc scan_stitch {in_port out_port first count} {
   set block [ord::get_db_block]
+  set domains [list * $count]
+  if {[info exists ::scan_domains]} { set domains $::scan_domains }
   set flops {}
   foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
       lassign [$inst getLocation] x y
-      lappend flops [list $inst $x $y]
+      set clock *
+      if {[info exists ::scan_domains]} { set clock [scan_clock $inst] }
+      lappend flops [list $inst $x $y $clock]
     }
   }
-  set total [llength $flops]
-  if {$total < $count} { error "scan: $total scan flops for $count chains" }
-
   set flops [lsort -integer -decreasing -index 2 $flops]
-  for {set chain 0} {$chain < $count} {incr chain} {
-    set low [expr {$chain * $total / $count}]
-    set high [expr {($chain + 1) * $total / $count - 1}]
-    set band [lrange $flops $low $high]
-    set middle [expr {[llength $band] / 2}]
-    set order [concat \
-      [lsort -integer -increasing -index 1 [lrange $band 0 [expr {$middle - 1}]]] \
-      [lsort -integer -decreasing -index 1 [lrange $band $middle end]]]
 
-    set bit [expr {$first + $chain}]
-    set previous [[$block findBTerm "$in_port\[$bit\]"] getNet]
-    foreach entry $order {
-      set inst [lindex $entry 0]
-      set pin [$inst findITerm SI]
-      if {[$pin getNet] ne "NULL"} { $pin disconnect }
-      $pin connect $previous
-      set output [$inst findITerm QN]
-      if {[$output getNet] eq "NULL"} {
-        $output connect [odb::dbNet_create $block "[$inst getName]_scan"]
-      }
-      set previous [$output getNet]
+  set chain 0
+  foreach {clock chains} $domains {
+    set group {}
+    foreach entry $flops {
+      if {$clock eq "*" || [lindex $entry 3] eq $clock} { lappend group $entry }
     }
-
-    set port [$block findBTerm "$out_port\[$bit\]"]
-    scan_gate_output $port $previous [lindex $order end 0]
-    utl::report "scan: chain $bit has [llength $order] flops"
+    set total [llength $group]
+    if {$total < $chains} { error "scan: $total scan flops on clock $clock for $chains chains" }
+    for {set band_index 0} {$band_index < $chains} {incr band_index} {
+      set low [expr {$band_index * $total / $chains}]
+      set high [expr {($band_index + 1) * $total / $chains - 1}]
+      set band [lrange $group $low $high]
+      set middle [expr {[llength $band] / 2}]
+      set order [concat \
+        [scan_order [lrange $band 0 [expr {$middle - 1}]] -increasing] \
+        [scan_order [lrange $band $middle end] -decreasing]]
+      scan_connect $in_port $out_port [expr {$first + $chain}] $order
+      incr chain
+    }
   }
+  if {$chain != $count} { error "scan: $chain chains stitched, $count expected" }
+}
+
+# Clock port that drives a flop, through clock gates and buffers
+proc scan_clock {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { break }
+    set gate [$driver getInst]
+    set input [$gate findITerm CLK]
+    if {$input eq "NULL"} { set input [$gate findITerm A] }
+    if {$input eq "NULL"} { break }
+    set net [$input getNet]
+  }
+  error "scan: no clock port found for [$inst getName]"
+}
+
+proc scan_order {entries direction} {
+  if {![info exists ::scan_column_um]} {
+    return [lsort -integer $direction -index 1 $entries]
+  }
+  set width [expr {round($::scan_column_um * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set span 1000000000
+  set keyed {}
+  foreach entry $entries {
+    lassign $entry inst x y
+    set column [expr {$x / $width}]
+    set along [expr {$column % 2 ? $span - $y : $y}]
+    lappend keyed [list [expr {wide($column) * $span + $along}] $entry]
+  }
+  return [lmap item [lsort -integer $direction -index 0 $keyed] { lindex $item 1 }]
+}
+
+proc scan_connect {in_port out_port bit order} {
+  set block [ord::get_db_block]
+  set previous [[$block findBTerm "$in_port\[$bit\]"] getNet]
+  foreach entry $order {
+    set inst [lindex $entry 0]
+    set pin [$inst findITerm SI]
+    if {[$pin getNet] ne "NULL"} { $pin disconnect }
+    $pin connect $previous
+    set output [$inst findITerm QN]
+    if {[$output getNet] eq "NULL"} {
+      $output connect [odb::dbNet_create $block "[$inst getName]_scan"]
+    }
+    set previous [$output getNet]
+  }
+
+  set port [$block findBTerm "$out_port\[$bit\]"]
+  scan_gate_output $port $previous [lindex $order end 0]
+  utl::report "scan: chain $bit has [llength $order] flops"
 }
 
 # ------------------------------------------------------------------------------

@@ -151,9 +151,14 @@ set place_padding        1
 set place_setup_target   -53
 set scan_in_port         scan_in
 set scan_out_port        scan_out
-# Chains 0 to 31 run through the lanes, four each
+# Chains 0 to 31 run through the lanes, four each. The top's own chains are
+# split by clock: a chain from pclk to clk flops missed hold by 698 ps in
+# shift mode (run T6), and the pclk chain of 76 flops is still shorter than a
+# lane's. Its half bands are 175 um tall and run in columns.
 set scan_first_chain     32
 set scan_chains          4
+set scan_domains         {clk 3 pclk 1}
+set scan_column_um       5.0
 set scan_out_gate        AND2x2_ASAP7_75t_R
 
 # ------------------------------------------------------------------------------
@@ -187,12 +192,13 @@ set cts_slew_buffer_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_
 # repeaters 40 um apart took 34 ps a stage at SS and put the lanes' pins
 # 1.1 ns behind the port; 100 um apart, 0.80 ns, but 44 trunk nets were over
 # the 50 ps slew target and took repeaters again. At 80 um with BUFx16f the
-# pins came 0.75 ns behind the port at SS. Delay chains at the head of each
-# rib are sized in rounds by the lead at FF.
+# pins came 0.75 ns behind the port at SS. At 80 um, routed trunk inputs
+# reached 70.7 ps of slew at SS (run T6), so they stand 60 um apart. Delay
+# chains at the head of each rib are sized in rounds by the lead at FF.
 set cts_tree_script      cts_top_tree.tcl
 set cts_tree_buffer      BUFx16f_ASAP7_75t_L
 set cts_tree_branch_um   40.0
-set cts_tree_repeater_um 80.0
+set cts_tree_repeater_um 60.0
 set cts_tree_chain_buffer BUFx2_ASAP7_75t_L
 set cts_tree_chain_stages 8
 set cts_tree_chain_stage_ps 12.0
@@ -224,6 +230,10 @@ set route_antenna_iterations 5
 set route_antenna_margin 30
 set route_antenna_rounds 3
 set route_end_iteration  64
+# Timing repair on the routed database, with its own extraction at each
+# corner. Run T6 met setup after global route and missed it by 154.9 ps at
+# sign-off on paths across the column.
+set eco_repair_timing    1
 
 # ------------------------------------------------------------------------------
 # Finish
