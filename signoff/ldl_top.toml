@@ -1,6 +1,8 @@
 # ldl_top: the engine top level with eight lane partitions
 include = "signoff/ldl_top.limits.toml"
 design = "designs/ldl_top.json"
+# The top holds eight lanes, so every tool gets four times its time-out
+patience = 4
 
 [files]
 synth = "build/ldl_top/1_synth.v"
