@@ -49,6 +49,10 @@ endef
 
 OPENROAD_RUN = $(OPENROAD) -no_init -exit
 
+# A stage that fails leaves no output behind, since some write a first
+# database before their last step
+.DELETE_ON_ERROR:
+
 .PHONY: all synth floorplan pdn gplace place cts groute route eco final gds views check-flow check-floorplan ci-flow clean
 all:
 	$(MAKE) gds views LEVEL=ldl_lane

@@ -35,11 +35,12 @@ foreach net [$block getNets] {
   dict set signatures [$net getName] [net_signature $net]
 }
 
-# Cells that were placed before the round stay where they are
+# Cells that were placed before the round, and that it does not resize, stay
+# where they are
 set placed {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend placed [$inst getName]
+    dict set placed [$inst getName] [[$inst getMaster] getName]
   }
 }
 
@@ -58,8 +59,6 @@ foreach net [$block getNets] {
 }
 utl::report "eco: $renamed nets renamed apart from instances"
 write_db $out/8_eco.odb
-
-global_route -start_incremental
 
 # ------------------------------------------------------------------------------
 # Scan output gates
@@ -134,7 +133,7 @@ if {[info exists eco_repair_timing] && $eco_repair_timing} {
 # A round that changed nothing
 # ------------------------------------------------------------------------------
 # keeps the routed database as written above. Run L2 went on through the
-# placement and incremental global route steps below with nothing changed,
+# placement and route steps below with nothing changed,
 # and its final database broke corner spacing more than 6,000 times where the
 # detailed route had ended with none.
 set changed_nets 0
@@ -148,39 +147,44 @@ if {[cell_count] == $start_cells && !$changed_nets} {
 }
 
 # ------------------------------------------------------------------------------
-# Legalize the new cells and route the changed nets
+# Legalize the new and resized cells
 # ------------------------------------------------------------------------------
-foreach name $placed {
+# A resized cell moves with the new ones, since locked in place it overlapped
+# its neighbours (run T7: 296 cells)
+set locked {}
+dict for {name master} $placed {
   set inst [$block findInst $name]
-  if {$inst ne "NULL"} { $inst setPlacementStatus LOCKED }
+  if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
 }
 detailed_placement
-foreach name $placed {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL"} { $inst setPlacementStatus PLACED }
-}
+foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 global_connect
 
-# The router keeps the wires of a net, so a net whose pins changed or moved
-# loses its wires and is routed again
-set rerouted 0
-dict for {name signature} $signatures {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net getWire] eq "NULL"} { continue }
-  if {[net_signature $net] ne $signature} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
+# ------------------------------------------------------------------------------
+# Route again
+# ------------------------------------------------------------------------------
+# Given incremental guides, the router routed every net again over the old
+# wires and stood at a million violations after 15 minutes (run T7), so a
+# round that changed anything is routed anew, as the route stage does.
+utl::report "eco: $changed_nets routed nets changed before legalization"
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-utl::report "eco: $rerouted routed nets changed"
-global_route -end_incremental -congestion_report_file $out/8_eco_congestion.rpt
+foreach {layers adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+set_macro_extension $route_macro_extension
+global_route -congestion_iterations $route_congestion_iterations \
+  -congestion_report_file $out/8_eco_congestion.rpt -verbose
 
 # A routed block can stop the router with DRT-1231, a pin without an access
 # point, on a net that the round did not touch. That net loses its wires too
 # and the router runs again.
-set changed [expr {$rerouted > 0 || [cell_count] != $start_cells}]
-set routed [expr {!$changed}]
+set routed 0
 for {set round 1} {!$routed && $round <= 3} {incr round} {
   utl::teeFileBegin $out/8_eco_route_$round.log
   set failed [catch {detailed_route -output_drc $out/8_eco_drc.rpt -droute_end_iter $route_end_iteration -or_seed 1 -verbose 1}]
@@ -202,6 +206,11 @@ for {set round 1} {!$routed && $round <= 3} {incr round} {
   odb::dbWire_destroy [$net getWire]
 }
 if {!$routed} { error "eco: detailed route failed in three rounds" }
+for {set round 1} {$round <= $route_antenna_rounds} {incr round} {
+  if {![check_antennas]} { break }
+  repair_antennas -ratio_margin $route_antenna_margin
+  detailed_route -output_drc $out/8_eco_drc.rpt -droute_end_iter $route_end_iteration -or_seed 1 -verbose 1
+}
 check_antennas -report_file $out/8_eco_antennas.rpt
 utl::report "eco: [expr {[cell_count] - $start_cells}] cells added, $start_cells before"
 write_db $out/8_eco.odb
