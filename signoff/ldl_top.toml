@@ -27,6 +27,12 @@ lef = "build/ldl_lane/ldl_lane.lef"
 gds = "build/ldl_lane/9_final.gds"
 lib = { slow = "build/ldl_lane/ldl_lane_ss.lib", typical = "build/ldl_lane/ldl_lane_tt.lib", fast = "build/ldl_lane/ldl_lane_ff.lib" }
 
+# APB inputs that no register reads
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]", "pwdata[11]", "pwdata[14]", "pwdata[15]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "accesses are word-aligned, so the byte offset is ignored, and no register field lies at pwdata bit 11 or above bit 13"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
