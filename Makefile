@@ -243,10 +243,10 @@ signoff:
 model-check:
 	$(PYTHON) model/check_accuracy.py --cases 2000 --seed 1
 
-# Layout picture of the routed lane, before fill, for the README
+# Layout picture of the routed level after its ECO round, before fill
 ldl_lane_PICTURE_WIDTH = 900
 ldl_top_PICTURE_WIDTH  = 300
-picture: $(BUILD_DIR)/8_route.odb
-	echo "read_db $(BUILD_DIR)/8_route.odb; write_def $(BUILD_DIR)/8_route.def" > $(BUILD_DIR)/write_def.tcl
+picture: $(BUILD_DIR)/8_eco.odb
+	echo "read_db $(BUILD_DIR)/8_eco.odb; write_def $(BUILD_DIR)/8_eco.def" > $(BUILD_DIR)/write_def.tcl
 	$(OPENROAD_RUN) $(BUILD_DIR)/write_def.tcl > $(BUILD_DIR)/write_def.log 2>&1
-	$(PYTHON_EXE) flow/layout_picture.py $(BUILD_DIR)/8_route.def runs/$(LEVEL).png $($(LEVEL)_PICTURE_WIDTH) $($(LEVEL)_LEFS)
+	$(PYTHON_EXE) flow/layout_picture.py $(BUILD_DIR)/8_eco.def runs/$(LEVEL).png $($(LEVEL)_PICTURE_WIDTH) $($(LEVEL)_LEFS)

@@ -218,6 +218,17 @@ produce.
      - 60,187
      - 8,607 (cells only)
      - `Sign-off of the rebuilt lane <signoff_2.rst>`_
+   * - L4
+     - ldl_lane
+     - ``signoff run`` after the ECO stage ran again and kept the database
+     - +14.0
+     - 0.00
+     - +1.2
+     - \-
+     - clean (stock classes only)
+     - 60,187
+     - 8,607 (cells only)
+     - `Top to GDS, second pass <top_route_2.rst>`_ (section 6)
    * - T3
      - ldl_top
      - Clock tree trials, ``clk`` at the north
@@ -274,6 +285,28 @@ produce.
      - 49,245 without fill
      - 231,532 (with lanes)
      - `Top to GDS, first pass <top_route_1.rst>`_
+   * - T7 (route)
+     - ldl_top
+     - Placement to GDS again, ECO round with timing repair, routed anew
+     - -130.6 (final report, SS)
+     - -1.10
+     - -0.8 (final report, FF)
+     - 0
+     - 0 (router)
+     - 47,401 without fill
+     - 231,391 (with lanes)
+     - `Top to GDS, second pass <top_route_2.rst>`_
+   * - T7 (sign-off)
+     - ldl_top
+     - ``signoff run`` in full
+     - -130.6 (sign-off, SS)
+     - \-
+     - -0.2 (sign-off, FF, both modes)
+     - \-
+     - see record
+     - 47,401 without fill
+     - 231,391 (with lanes)
+     - `Top to GDS, second pass <top_route_2.rst>`_
 
 Before run C1, hold is read before the clock tree and before hold repair, so
 it is given only to show the size of the repair to come. Slack up to run G1,
@@ -281,7 +314,9 @@ in runs C2 and G2 and in runs T2 to T6 uses the flow's estimated parasitics
 at SS and FF, and global-route figures are the stage report's; run L1 is
 ``signoff``'s own extraction at every corner and mode. Run P2 was a placement of an
 intermediate RTL and decided nothing, so it is not listed. Run P4 is the
-flow of ``make ci`` on a clean clone of the committed RTL.
+flow of ``make ci`` on a clean clone of the committed RTL. The final report
+of run T7 reads the routed SPEF once for each corner, which gave sign-off's
+setup figure.
 
 2 RTL freeze
 ============

@@ -25,17 +25,17 @@ the pairs and the output stage at the east.
 
 The design is **not signed off**. The RTL of both levels is complete, passes
 its testbench with 100% line and branch coverage, and is frozen (see
-[runs/runs.rst](runs/runs.rst), section 2). `ldl_lane` was rebuilt from
-synthesis with the committed scripts (runs C2 to R2) and is routed with GDS,
-LEF and Liberty views; the results of its `signoff` runs L2 and L3 are in
-[runs/signoff_2.rst](runs/signoff_2.rst). In run L3 every check passes but
-the port skew (84.7 ps against 52.5 ps), which is open. `ldl_top` has its designed clock
-tree and is routed with no router violation and streamed to GDS with its
-lanes (run T6, picture in [runs/top_route_1.rst](runs/top_route_1.rst));
-a first `signoff --only` run of it passes parasitics, corners and the
-stream port paths, and fails on unbuffered scan inputs, a status path
-across the column and hold in shift mode between the clocks (see the
-record).
+[runs/runs.rst](runs/runs.rst), section 2). `ldl_lane` is routed with GDS,
+LEF and Liberty views (runs C2 to R2). Its last `signoff` run, L4, ends
+SIGNOFF OPEN: every check passes but the port skew (84.7 ps against 52.5
+ps), which is open ([runs/top_route_2.rst](runs/top_route_2.rst), section 6).
+`ldl_top` was taken to GDS a second time with its lanes (run T7, picture
+and record in [runs/top_route_2.rst](runs/top_route_2.rst)) and had its
+first full `signoff` run. It passes 19 checks, among them
+LVS, routing, clocks, power, gatesim and mutants, and hold in shift mode now
+passes at SS and TT. It is open on setup across the column (-130.6 ps),
+slew on repair buffers, the untimed lane chain outputs, VSS drop at the
+north edge and the level check, which waits for the lane (see the record).
 Every open item stands in [signoff/pending](signoff/pending).
 
 The table compares the targets of the specification with the measured
@@ -44,20 +44,20 @@ results. Each figure names the run that made it (see
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock, base revision | 1.050 ns (952.32 MHz) | lane: setup +14.0 ps, hold +1.2 ps, extracted, every corner and mode; top: -27.9 ps at global route without the lane views' `scan_out` arcs, estimated | L2, T6 |
+| Main clock, base revision | 1.050 ns (952.32 MHz) | lane: setup +14.0 ps, hold +1.2 ps, extracted, every corner and mode; top: setup -130.6 ps (99 endpoints), hold -0.2 ps, sign-off | L4, T7 |
 | Main clock, ECO revision | 1.017 ns (983.04 MHz) | not run | |
 | Throughput, tone-interleaved order | at least 105 M tones/s | 127 tones per 1000 cycles, 121 M tones/s at 1.050 ns | L1 |
 | Cells per lane (planned 24,000, limit 48,000) | synthesized netlist at most 72,000 logic cells | 51,824 cells at synthesis | C2 |
 | Cells of the top (planned 12,000, limit 24,000) | synthesized netlist at most 36,000 cells | 21,222 cells at synthesis | T6 |
 | Lane outline | about 2:1 at 54% | core 231.2 x 116.1 um, die 235.5 x 120.4 um (1.956:1), 53.4% | R2 |
-| Channels between lanes | at most 12 um | 11.34 um (own check on the routed top) | T6 |
-| Pin edges | as planned | lane: 0 of 497 ports off their edge; top: 0 of 593 | R2, T6 |
-| SLVT share | at most 28% (25% base) | lane 0.3%; top 5.5% | R2, T6 |
-| Endpoints below 32 ps of setup slack | at most 3% of instances | lane: 2 endpoints, 25 instances (first finish of run R2) | R2 |
-| Clock slew | 60 ps | lane: worst 55.9 ps at SS, 46.9 ps at TT, func mode, extracted | L2 |
-| Static IR drop | 1.5% per level | lane 0.38% | L1 |
+| Channels between lanes | at most 12 um | 11.34 um (own check on the routed top) | T7 |
+| Pin edges | as planned | lane: 0 of 497 ports off their edge; top: 0 of 593 | R2, T7 |
+| SLVT share | at most 28% (25% base) | lane 0.3%; top 6.4% | R2, T7 |
+| Endpoints below 32 ps of setup slack | at most 3% of instances | lane: 2 endpoints, 25 instances (first finish of run R2); top: 356 endpoints, 3,325 instances, over the 1,422 allowed | R2, T7 |
+| Clock slew | 60 ps | lane: worst 55.9 ps at SS, 46.9 ps at TT; top: 66.1 ps at SS on a leaf buffer, 10 pins over, 58.4 ps at TT; extracted, both modes | L2, T7 |
+| Static IR drop | 1.5% per level | lane 0.38%; top VSS 2.61% at the north edge | L1, T7 |
 | Power, sustained workload | none | lane 38.9 mW at TT | L2 |
-| Sign-off | SIGNOFF PASS at every level | lane: 23 checks pass; port skew 84.7 ps against 52.5 ps open; routing, drc and lvs failed only on pending rows now removed; top: partial run, setup -154.9 ps, shift hold -698 ps, scan input slew 1.6 ns | L3, T6 |
+| Sign-off | SIGNOFF PASS at every level | lane: SIGNOFF OPEN, 26 checks pass, port skew open; top: 19 checks pass, slack, electrical, constrained, ir and levels open, structure and crossings failed on configuration now mended | L4, T7 |
 
 ## Building and testing
 
