@@ -159,8 +159,11 @@ Still open, each in ``signoff/pending``:
 
 The trunk no longer appears among the slow clock pins. Flat timing reads
 setup 320 ps worse on the lane 0 input path than the lane views do (-28.1
-ps on ``u_lane0/in_data[148]`` in the final report). The cause was not
-traced.
+ps on ``u_lane0/in_data[148]`` in the final report). The flat path shows
+why: the top's repair buffer ``place13202`` (BUFx3) drives 74.3 fF and
+reaches the lane pin with 401 ps of slew, and the lane's input hold buffer
+``u_lane0/hold8581`` (HB4xp67) takes 706 ps at that slew. The gap follows
+from the slew misses of the electrical check.
 
 6 Lane sign-off (L4)
 ====================
