@@ -303,7 +303,7 @@ produce.
      - \-
      - -0.2 (sign-off, FF, both modes)
      - \-
-     - see record
+     - clean (658 of 3,286 windows)
      - 47,401 without fill
      - 231,391 (with lanes)
      - `Top to GDS, second pass <top_route_2.rst>`_

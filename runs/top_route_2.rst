@@ -105,7 +105,7 @@ database, netlist and GDS of run T7:
 
    PASS  lock, size, design, equiv, placement, bench, parasitics, corners,
          coverage, grid, macros, gatesim, power, clocks, exceptions, sdc,
-         rtl, mutants, lvs
+         rtl, mutants, lvs, routing, drc, goals
    FAIL  structure    fail unread_input: 21 unread inputs not listed under [[allow]]
    FAIL  crossings    fail unlisted/func: 32 crossings with no [[crossing]] entry:
                       u_lane0.scan_out[3] (asynchronous) to scan_out[3] (clk) ...
@@ -116,6 +116,13 @@ database, netlist and GDS of run T7:
                       u_merge/capture[218]$_DFF_P_/SI; 1 of 11827 endpoints miss
    FAIL  constrained  fail endpoints/func: 32 endpoints are unconstrained: scan_out[0], scan_out[10] ...
    FAIL  ir           fail drop/VSS: 2.6139 % (at most 1.5), 18.3 mV at clk_repeater10 (114.75, 1045.98)
+   OPEN  levels       fail ldl_lane: build/signoff/ldl_lane/report.json says OPEN
+   SIGNOFF FAIL ldl_top (not signed off): 22 passed; failed: structure, crossings, ir, constrained;
+         open: slack, electrical, levels
+
+The run took 95 minutes at ``-j 12``, most of them in the rule deck, which
+ran on 658 of the die's 3,286 windows. The constrained and ir failures were
+added to ``signoff/pending`` after the run.
 
 Shift-mode hold passes at SS and TT, and misses by 0.2 ps at FF on the same
 chain path as functional mode. The scan inputs are buffered: capacitance

@@ -31,9 +31,9 @@ SIGNOFF OPEN: every check passes but the port skew (84.7 ps against 52.5
 ps), which is open ([runs/top_route_2.rst](runs/top_route_2.rst), section 6).
 `ldl_top` was taken to GDS a second time with its lanes (run T7, picture
 and record in [runs/top_route_2.rst](runs/top_route_2.rst)) and had its
-first full `signoff` run. It passes 19 checks, among them
-LVS, routing, clocks, power, gatesim and mutants, and hold in shift mode now
-passes at SS and TT. It is open on setup across the column (-130.6 ps),
+first full `signoff` run. It passes 22 checks, among them
+DRC, LVS, routing, clocks, power, gatesim and mutants, and hold in shift
+mode now passes at SS and TT. It is open on setup across the column (-130.6 ps),
 slew on repair buffers, the untimed lane chain outputs, VSS drop at the
 north edge and the level check, which waits for the lane (see the record).
 Every open item stands in [signoff/pending](signoff/pending).
@@ -57,7 +57,7 @@ results. Each figure names the run that made it (see
 | Clock slew | 60 ps | lane: worst 55.9 ps at SS, 46.9 ps at TT; top: 66.1 ps at SS on a leaf buffer, 10 pins over, 58.4 ps at TT; extracted, both modes | L2, T7 |
 | Static IR drop | 1.5% per level | lane 0.38%; top VSS 2.61% at the north edge | L1, T7 |
 | Power, sustained workload | none | lane 38.9 mW at TT | L2 |
-| Sign-off | SIGNOFF PASS at every level | lane: SIGNOFF OPEN, 26 checks pass, port skew open; top: 19 checks pass, slack, electrical, constrained, ir and levels open, structure and crossings failed on configuration now mended | L4, T7 |
+| Sign-off | SIGNOFF PASS at every level | lane: SIGNOFF OPEN, 26 checks pass, port skew open; top: SIGNOFF FAIL, 22 checks pass, slack, electrical, constrained, ir and levels open, structure and crossings failed on configuration now mended | L4, T7 |
 
 ## Building and testing
 
