@@ -235,8 +235,9 @@ tree is built by a script of its own (``flow/cts_top_tree.tcl``):
   column. From there a binary tree runs up and down the east strip to a
   node in the channel north of each lane, straight over the lane's ``clk``
   pin. The edges of one level have the same length and shape, and repeaters
-  (``BUFx16f``) stand 80 um apart on every edge, so the eight nodes come out
-  together.
+  (``BUFx16f``) stand 60 um apart on every edge, so the eight nodes come out
+  together. At 80 um the routed trunk inputs exceeded the clock slew limit
+  at SS.
 - Each node drives its lane's ``clk`` pin.
 - Each node also drives a rib to the registers of its row in the west strip
   and one in the east strip; the band counts with row 0. A rib starts with a
@@ -296,7 +297,10 @@ margin is raised before the routed base is frozen.
 --------
 
 Every register is replaced by an ASAP7 scan flop. The lane has four chains
-and the top four of its own, stitched by location. Clock gates take
+and the top four of its own, stitched by location. The top's chains are
+split by clock, three for the clk flops and one for the pclk flops of the
+APB file, so that no chain passes from one clock tree to the other and the
+clock crossings keep their bounds in shift mode too. Clock gates take
 ``scan_en`` on their test enable. Each chain's output is gated by
 ``scan_en``, so that in functional mode it is 0 and its path from the far
 end of the chain is not timed at the functional clock. In functional mode
