@@ -147,7 +147,11 @@ Still open, each in ``signoff/pending``:
 - The 32 lane chain outputs are untimed at the top, because the lanes'
   views are of functional mode. Views written without the case on
   ``scan_en`` would carry the chain arcs.
-- IR drop on VSS at the north edge, not traced.
+- IR drop on VSS at the north edge. It lies along one VSS rail at
+  y = 1045.98 um, lane 0's top edge plus its 1.08 um halo, where the core
+  grid stops. That rail has no vias to the M5 straps over the lane column
+  and is fed from the strips only: its drop rises from x = 30 um to 18.3 mV
+  at x = 110 um and falls to zero at x = 280 um (``ir/VSS.voltage.csv``).
 - The level check, which waits for the lane's own sign-off to pass.
 
 5 Own checks
