@@ -47,6 +47,10 @@ module ldl_merge (
   logic [2:0] next_lane;
   logic       tone_active;
   logic [2:0] tone_lane;
+  logic [7:0] lane_transfer;
+  logic [7:0] lane_done;
+  logic [7:0] transfer_seen;
+  logic [7:0] done_seen;
   logic       transfer;
   logic       tone_done;
   logic       tone_load;
@@ -54,8 +58,25 @@ module ldl_merge (
 
   // Only the lane of the current tone has out_ready, so at most one beat
   // moves in a cycle.
-  assign transfer   = |(out_valid & out_ready);
-  assign tone_done  = |(out_valid & out_ready & out_last);
+  assign lane_transfer = out_valid & out_ready;
+  assign lane_done     = out_valid & out_ready & out_last;
+
+  // A lane's beats reach the tone sequencer one cycle after they move, so
+  // that no path runs from one lane's outputs to another lane's ready. Each
+  // lane drops its own ready at its last beat (see below), and the next tone
+  // starts one cycle later.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      transfer_seen <= '0;
+      done_seen     <= '0;
+    end else begin
+      transfer_seen <= lane_transfer;
+      done_seen     <= lane_done;
+    end
+  end
+
+  assign transfer   = |transfer_seen;
+  assign tone_done  = |done_seen;
   assign tone_load  = ~tone_active | tone_done;
   assign next_taken = next_valid & tone_load;
 
@@ -88,18 +109,21 @@ module ldl_merge (
 
   logic [OUTPUT_DEPTH-1:0] output_valid;
   logic                    capture_valid;
+  logic                    asked;
   logic                    space;
   logic                    active_after;
   logic [2:0]              lane_after;
 
   // out_ready is a register, so a beat asked for now lands in the output
   // slice two cycles later. The check leaves room for the beat in capture,
-  // a beat moving at this edge and the one asked for, and ignores det_ready
-  // to keep the path from the detector short.
+  // a beat that may move at this edge and the one asked for, and ignores
+  // det_ready to keep the path from the detector short. A beat may move
+  // wherever a ready was asked for in the last cycle (asked), since the
+  // beats of this cycle are seen only in the next.
   always_comb begin
-    if (capture_valid && transfer) begin
+    if (capture_valid && asked) begin
       space = ~output_valid[OUTPUT_DEPTH-3];
-    end else if (capture_valid || transfer) begin
+    end else if (capture_valid || asked) begin
       space = ~output_valid[OUTPUT_DEPTH-2];
     end else begin
       space = ~output_valid[OUTPUT_DEPTH-1];
@@ -111,9 +135,11 @@ module ldl_merge (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      asked     <= 1'b0;
       out_ready <= '0;
     end else begin
-      out_ready <= (space && active_after) ? 8'(1) << lane_after : 8'd0;
+      asked     <= space && active_after;
+      out_ready <= ((space && active_after) ? 8'(1) << lane_after : 8'd0) & ~lane_done;
     end
   end
 
@@ -125,13 +151,7 @@ module ldl_merge (
   beat_t [1:0] capture;
   logic        capture_group;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      capture_valid <= 1'b0;
-    end else begin
-      capture_valid <= transfer;
-    end
-  end
+  assign capture_valid = transfer;
 
   for (genvar group = 0; group < 2; group++) begin : g_capture
     logic [2:0] lane;

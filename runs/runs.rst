@@ -333,3 +333,13 @@ The RTL at the freeze holds two changes made for the reasons below:
 - The checks in the merge, the distributor and the order buffer start only
   after four cycles in reset, after they fired from a random start state in
   the gate-level runs of ``signoff`` (run L1).
+
+Changes after the freeze:
+
+- The merge sees the lanes' beats one cycle after they move, and each lane's
+  ready falls at its own last beat. In run T7 the worst setup path at SS
+  (-130.6 ps) ran from ``u_lane0/out_valid`` across the lane column and the
+  tone sequencer to ``u_merge/out_ready[7]``. A tone now starts one cycle
+  after the one before it ends, so a tone of two beats takes three cycles at
+  the merge. The sustained workload of the testbench reaches 126 tones per
+  1,000 cycles (127 before the change) against the required 111.
