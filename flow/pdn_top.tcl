@@ -69,7 +69,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $pdn_m8_m9_cut_pitch
 # ------------------------------------------------------------------------------
 # The top's M7 straps cross the lanes' M6 supply pins
 define_pdn_grid -name lanes -voltage_domains CORE -macro -cells $floor_lane_master \
-  -halo [list $floor_lane_halo_x $floor_lane_halo_y $floor_lane_halo_x $floor_lane_halo_y]
+  -halo [list $pdn_lane_halo_x $pdn_lane_halo_y $pdn_lane_halo_x $pdn_lane_halo_y]
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch $pdn_m6_m7_cut_pitch
 
 # The lane's abstract leaves its south margin free, and channel straps would

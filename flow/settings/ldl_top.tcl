@@ -126,6 +126,12 @@ set pdn_m9_spacing       1.600
 set pdn_m9_pitch         21.600
 set pdn_pin_layer        M9
 set pdn_lane_layers      {M1 M2 M3 M4 M5 M6}
+# The grid's halo round the lanes is half the placement halo in y. At the
+# full 1.08 um the M5 straps ended on the last rail of each channel, which
+# then got no via (run T7: VSS dropped 2.61% along the rail at lane 0's
+# north edge, fed from the strips alone).
+set pdn_lane_halo_x      2.160
+set pdn_lane_halo_y      0.540
 
 # Via pitches that the rule deck accepts above M6
 set pdn_m6_m7_cut_pitch  {0.34 0.08}
