@@ -22,8 +22,13 @@ foreach {layers adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }
 set_macro_extension $route_macro_extension
+# Layers by resistance for the most critical nets, where a level asks for it
+set route_options {}
+if {[info exists route_critical_percent]} {
+  lappend route_options -resistance_aware -critical_nets_percentage $route_critical_percent
+}
 global_route -congestion_iterations $route_congestion_iterations \
-  -congestion_report_file $out/7_groute_congestion.rpt -verbose
+  -congestion_report_file $out/7_groute_congestion.rpt -verbose {*}$route_options
 
 # ------------------------------------------------------------------------------
 # Repair on global-route parasitics

@@ -236,6 +236,11 @@ set route_antenna_iterations 5
 set route_antenna_margin 30
 set route_antenna_rounds 3
 set route_end_iteration  64
+# Long nets in the strips ran mostly on M3, at up to 170 ps a repeater stage
+# (run T7). Resistance-aware layer assignment for the worst 10% of nets took
+# the routed tree of run T7 from -91.5 to -68.9 ps of setup at SS before
+# repair, with M7 demand up by a third and no overflow.
+set route_critical_percent 10
 # Timing repair on the routed database, with its own extraction at each
 # corner. Run T6 met setup after global route and missed it by 154.9 ps at
 # sign-off on paths across the column.
