@@ -113,8 +113,10 @@ planned 24,000 cells a lane (51,828 cells at synthesis against 56,569 with
 2). With one complex multiplier a row operation takes two cycles, so the
 array is busy for 48 cycles per tone and a lane completes at most one tone
 every 48 cycles. Eight lanes then give at most 0.167 tones per cycle. The
-sustained workload measures 127 tones per 1000 cycles, which is 121 million
-tones per second at 952.32 MHz, 15% above the requirement.
+merge passes a tone of two beats in three cycles, because a lane's beats
+reach its tone sequencer one cycle late, so it allows 0.333 tones per cycle.
+The sustained workload measures 126 tones per 1000 cycles, which is 120
+million tones per second at 952.32 MHz, 14% above the requirement.
 
 The order buffer needs an entry for every tone between the distributor and
 the merge. A lane holds at most 6 tones in its staging buffer and 4 in its
