@@ -95,7 +95,7 @@ $(STAMPS)/groute: FORCE
 $(STAMPS)/route: FORCE
 	@$(STAMP) Finish flow/detail_route.tcl flow/libraries.tcl
 $(STAMPS)/eco: FORCE
-	@$(STAMP) Finish flow/eco.tcl flow/scan.tcl flow/libraries.tcl $(SDC_FILE)
+	@$(STAMP) "Floorplan targets" flow/eco.tcl flow/scan.tcl flow/libraries.tcl $(SDC_FILE)
 $(STAMPS)/final: FORCE
 	@$(STAMP) "Floorplan targets" flow/finish.tcl flow/libraries.tcl
 $(STAMPS)/views: FORCE

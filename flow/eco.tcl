@@ -16,6 +16,9 @@ set_flow_rc
 set_dont_use $cts_dont_use
 set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
 
+if {![grt::have_routes]} { error "eco: the routed database has no global routes" }
+global_route -start_incremental
+
 set block [ord::get_db_block]
 proc cell_count {} { return [llength [[ord::get_db_block] getInsts]] }
 set start_cells [cell_count]
@@ -89,9 +92,6 @@ for {set bit $scan_first_chain} {$bit < $scan_first_chain + $scan_chains} {incr 
 }
 utl::report "eco: $gated scan outputs gated"
 
-# ------------------------------------------------------------------------------
-# Electrical and timing repair
-# ------------------------------------------------------------------------------
 # The round times the routed wires as extracted. Extracted in a session with
 # both corners loaded, the slow corner's wires kept almost no delay (run T6:
 # +451.8 ps on a path that sign-off read at -154.9 ps), so the extraction is
@@ -102,6 +102,211 @@ proc routed_parasitics {} {
   write_spef $::out/8_eco.spef
   foreach corner {ss ff} { read_spef -corner $corner $::out/8_eco.spef }
 }
+
+# ------------------------------------------------------------------------------
+# Late repeater chains
+# ------------------------------------------------------------------------------
+# The clock slew repair after the tree (cts.tcl) hangs far leaf groups on
+# chains of repeaters, which the tree builder never balanced. In run L4 three
+# repeaters put 17 port registers 85 ps behind the port registers' mean at SS,
+# against the port skew limit of 52.5 ps. A chain whose port registers come
+# out more than eco_chain_late_ps behind that mean is shortened until the
+# delay that it drops covers the excess: first its last repeater goes, where
+# the one before it stands within 1.25 steps of the slew repair of every
+# sink, and then its head moves up the tree one buffer at a time, two at most.
+proc iterm_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc chain_repeater {inst} { return [string match clk_repeater* [$inst getName]] }
+proc passes_through {inst} { return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] }
+proc net_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend sinks $iterm }
+  }
+  return $sinks
+}
+proc clock_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isClocked]} { return $iterm }
+  }
+  return NULL
+}
+
+# Pins that a net reaches forward through the cells that pass it on
+proc reached_pins {net passes} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    foreach iterm [net_sinks $net] {
+      set inst [$iterm getInst]
+      if {![$passes $inst]} {
+        lappend found $iterm
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+      }
+    }
+  }
+  return $found
+}
+
+# Registers at the ports, through buffers and inverters, leaving out the
+# ports that are held constant or timed as resets
+proc port_registers {skipped} {
+  set found [dict create]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} { continue }
+    set name [regsub {\[\d+\]$} [$bterm getName] {}]
+    if {$name in $skipped} { continue }
+    if {[$bterm getIoType] eq "INPUT"} {
+      foreach iterm [reached_pins $net passes_through] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isSequential]} { dict set found [$inst getName] $inst }
+      }
+    } else {
+      while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { break }
+        set inst [$driver getInst]
+        if {[[$inst getMaster] isSequential]} {
+          dict set found [$inst getName] $inst
+          break
+        }
+        if {![passes_through $inst]} { break }
+        set net NULL
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} { set net [$input getNet] }
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+proc late_arrival {iterm} {
+  set value [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+  return [expr {$value eq "" ? "" : $value}]
+}
+proc output_arrival {inst} { return [late_arrival [$inst findITerm Y]] }
+proc input_arrival {inst} { return [late_arrival [$inst findITerm A]] }
+proc mean_of {values} {
+  if {![llength $values]} { return 0.0 }
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# The chain's tail and the port registers behind it
+proc chain_of {head} {
+  set chain [list $head]
+  while {1} {
+    set next {}
+    foreach iterm [net_sinks [[[lindex $chain end] findITerm Y] getNet]] {
+      if {[chain_repeater [$iterm getInst]]} { lappend next [$iterm getInst] }
+    }
+    if {[llength $next] != 1} { break }
+    lappend chain [lindex $next 0]
+  }
+  return $chain
+}
+proc clock_buffer {inst} { return [string match BUF* [[$inst getMaster] getName]] }
+proc registers_behind {net} {
+  set found {}
+  foreach iterm [reached_pins $net clock_buffer] {
+    if {[$iterm isClocked]} { lappend found [[$iterm getInst] getName] }
+  }
+  return $found
+}
+
+proc port_skew_report {port_clocks label} {
+  set values {}
+  foreach iterm $port_clocks {
+    set value [late_arrival $iterm]
+    if {$value ne ""} { lappend values $value }
+  }
+  set mean [mean_of $values]
+  utl::report [format "eco: port registers %s, clock arrival at SS %.1f to %.1f ps, mean %.1f ps" \
+    $label [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $mean]
+  return $mean
+}
+
+if {[info exists eco_chain_late_ps]} {
+  routed_parasitics
+  set port_clocks {}
+  set port_names [dict create]
+  foreach inst [port_registers $eco_chain_skipped_ports] {
+    set iterm [clock_pin $inst]
+    if {$iterm ne "NULL"} {
+      lappend port_clocks $iterm
+      dict set port_names [$inst getName] 1
+    }
+  }
+  utl::report "eco: [llength $port_clocks] port registers"
+  set mean [port_skew_report $port_clocks before]
+  set limit [ord::microns_to_dbu [expr {1.25 * $cts_slew_step_um}]]
+  set heads {}
+  foreach inst [$block getInsts] {
+    if {![chain_repeater $inst]} { continue }
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver ne "NULL" && ![chain_repeater [$driver getInst]]} { lappend heads $inst }
+  }
+  foreach head $heads {
+    set chain [chain_of $head]
+    set tail [lindex $chain end]
+    set values {}
+    foreach name [registers_behind [[$tail findITerm Y] getNet]] {
+      if {![dict exists $port_names $name]} { continue }
+      set value [late_arrival [clock_pin [$block findInst $name]]]
+      if {$value ne ""} { lappend values $value }
+    }
+    if {![llength $values]} { continue }
+    set excess [expr {[tcl::mathfunc::max {*}$values] - $mean - $eco_chain_late_ps}]
+    if {$excess <= 0} { continue }
+    set moves {}
+    set gained 0.0
+    if {[llength $chain] > 1} {
+      lassign [iterm_center [[lindex $chain end-1] findITerm Y]] x y
+      set near 1
+      foreach iterm [net_sinks [[$tail findITerm Y] getNet]] {
+        lassign [iterm_center $iterm] sink_x sink_y
+        if {abs($sink_x - $x) + abs($sink_y - $y) > $limit} { set near 0 }
+      }
+      if {$near} {
+        set gained [expr {[output_arrival $tail] - [input_arrival $tail]}]
+        set input [[$tail findITerm A] getNet]
+        set output [[$tail findITerm Y] getNet]
+        foreach iterm [net_sinks $output] {
+          $iterm disconnect
+          $iterm connect $input
+        }
+        lappend moves "[$tail getName] removed"
+        odb::dbInst_destroy $tail
+        odb::dbNet_destroy $output
+      }
+    }
+    for {set level 1} {$level <= 2 && $gained < $excess} {incr level} {
+      set upper [[[$head findITerm A] getNet] getFirstOutput]
+      if {$upper eq "NULL"} { break }
+      set upper_inst [$upper getInst]
+      if {![string match BUF* [[$upper_inst getMaster] getName]]} { break }
+      set gained [expr {$gained + [output_arrival $upper_inst] - [input_arrival $upper_inst]}]
+      set upper_net [[$upper_inst findITerm A] getNet]
+      [$head findITerm A] disconnect
+      [$head findITerm A] connect $upper_net
+      lappend moves "head on [$upper_net getName]"
+    }
+    utl::report [format "eco: chain from %s, %d repeaters, %d port registers up to %.1f ps over the mean at SS, %.1f ps dropped: %s" \
+      [$head getName] [llength $chain] [llength $values] [expr {$excess + $eco_chain_late_ps}] $gained [join $moves ", "]]
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Electrical and timing repair
+# ------------------------------------------------------------------------------
 # scan_en is constant in both modes and the scan inputs in functional mode,
 # and repair skips a constant net
 unset_case_analysis [get_ports [list $scan_enable_port $scan_in_port*]]
@@ -110,12 +315,17 @@ repair_design
 read_sdc $::env(SDC_FILE)
 
 # A level repairs timing here only where its settings ask for it
-# (eco_repair_timing, off unless set). Run L1's lane, timed with the
-# in-session extraction, read a hold miss of 38.9 ps where sign-off read
-# +3.0 ps.
-if {[info exists eco_repair_timing] && $eco_repair_timing} {
+# (eco_repair_timing for setup and hold, eco_repair_hold for hold alone).
+# Run L1's lane, timed with the in-session extraction, read a hold miss of
+# 38.9 ps where sign-off read +3.0 ps.
+set repair_setup [expr {[info exists eco_repair_timing] && $eco_repair_timing}]
+set repair_hold [expr {$repair_setup || ([info exists eco_repair_hold] && $eco_repair_hold)}]
+if {$repair_setup} {
   routed_parasitics
   repair_timing -setup -setup_margin $cts_setup_margin
+}
+if {$repair_hold} {
+  routed_parasitics
   unset_dont_use $cts_hold_cells
   repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $cts_hold_buffer_percent
   unset_case_analysis [get_ports [list $scan_enable_port $scan_in_port*]]
@@ -167,22 +377,34 @@ global_connect
 # ------------------------------------------------------------------------------
 # Route again
 # ------------------------------------------------------------------------------
-# Given incremental guides, the router routed every net again over the old
-# wires and stood at a million violations after 15 minutes (run T7), so a
-# round that changed anything is routed anew, as the route stage does.
-utl::report "eco: $changed_nets routed nets changed before legalization"
+# The nets whose pins changed or moved get new guides, every other net keeps
+# the guides of the route stage, and the router routes them all again. The
+# router's first pass rips up every net in reach: given the old wires as
+# well, it stood at a million violations (run T7), and given the old wires
+# without their guides, it broke 1.2 million rules and crashed on the nets
+# it could not join again (run T8). Routed anew from a new global route, the
+# top of run T7 gave back most of the round's repair.
+set rerouted 0
+dict for {name signature} $signatures {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} { continue }
+  if {[net_signature $net] ne $signature} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+global_route -end_incremental -congestion_report_file $out/8_eco_congestion.rpt
+set kept 0
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr kept
+  }
 }
-foreach {layers adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layers $adjustment
-}
-set_macro_extension $route_macro_extension
-global_route -congestion_iterations $route_congestion_iterations \
-  -congestion_report_file $out/8_eco_congestion.rpt -verbose
+utl::report "eco: $rerouted nets changed, $kept more routed again on their own guides"
 
 # A routed block can stop the router with DRT-1231, a pin without an access
-# point, on a net that the round did not touch. That net loses its wires too
+# point, on a net that the round did not touch. That net loses its wires
 # and the router runs again.
 set routed 0
 for {set round 1} {!$routed && $round <= 3} {incr round} {

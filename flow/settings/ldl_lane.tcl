@@ -161,6 +161,15 @@ foreach flavor {R L SL} {
 }
 
 # ------------------------------------------------------------------------------
+# ECO
+# ------------------------------------------------------------------------------
+# Repeater chains whose registers come out this far behind the mean at SS
+# are shortened on the routed lane, and hold is repaired after them
+set eco_chain_late_ps    40.0
+set eco_chain_skipped_ports {rst_n scan_en scan_in}
+set eco_repair_hold      1
+
+# ------------------------------------------------------------------------------
 # Floorplan targets, held by check_floorplan.tcl
 # ------------------------------------------------------------------------------
 set target_util_pct      {50.0 58.0}
