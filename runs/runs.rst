@@ -307,6 +307,39 @@ produce.
      - 47,401 without fill
      - 231,391 (with lanes)
      - `Top to GDS, second pass <top_route_2.rst>`_
+   * - L5
+     - ldl_lane
+     - ECO round with the late-chain step, stopped in detailed route
+     - \-
+     - \-
+     - \-
+     - \-
+     - 867,251 (router, stopped)
+     - \-
+     - \-
+     - `Top to GDS, third pass <top_route_3.rst>`_
+   * - T8 (route)
+     - ldl_top
+     - Synthesis to GDS with the merge change, ECO round routed on its guides
+     - -133.4 (final report, SS)
+     - -1.11
+     - +7.5 (final report)
+     - 0
+     - 0 (router)
+     - 47,814 without fill
+     - 231,409 (with lanes)
+     - `Top to GDS, third pass <top_route_3.rst>`_
+   * - T8 (sign-off)
+     - ldl_top
+     - ``signoff run`` in full
+     - -133.4 (sign-off, SS)
+     - \-
+     - +7.1 (sign-off, both modes)
+     - \-
+     - clean (658 windows)
+     - 47,814 without fill
+     - 231,409 (with lanes)
+     - `Top to GDS, third pass <top_route_3.rst>`_
 
 Before run C1, hold is read before the clock tree and before hold repair, so
 it is given only to show the size of the repair to come. Slack up to run G1,

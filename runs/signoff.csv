@@ -12,18 +12,18 @@ ldl_lane,setup_slack_ns,0.014001
 ldl_lane,synth_cells,51824
 ldl_lane,timed_endpoints,40118
 ldl_lane,wire_length_um,459898
-ldl_top,bench_tones_per_kcycle,127
-ldl_top,cell_area_um2,3986.77
-ldl_top,core_area_um2,313289
-ldl_top,die_area_um2,319146
+ldl_top,bench_tones_per_kcycle,126
+ldl_top,cell_area_um2,4004.56
+ldl_top,core_area_um2,313403
+ldl_top,die_area_um2,319260
 ldl_top,excepted_endpoints,238
 ldl_top,exceptions,11
-ldl_top,hold_slack_ns,-0.000208
+ldl_top,hold_slack_ns,0.00712
 ldl_top,max_delays_ns,11.05
 ldl_top,period_ns,1.05
-ldl_top,power_mw,324.922
-ldl_top,setup_slack_ns,-0.130637
-ldl_top,synth_cells,21214
-ldl_top,throughput_mtones_per_s,120.952
-ldl_top,timed_endpoints,24067
-ldl_top,wire_length_um,788733
+ldl_top,power_mw,325.025
+ldl_top,setup_slack_ns,-0.133405
+ldl_top,synth_cells,21558
+ldl_top,throughput_mtones_per_s,120
+ldl_top,timed_endpoints,24131
+ldl_top,wire_length_um,766557
