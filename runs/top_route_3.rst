@@ -130,7 +130,7 @@ deck (658 windows):
 
 The ir check failed only on its pending row: VDD drops 1.12% and VSS
 1.05%, against 1.5%. The row was removed after the run, and ``signoff run
---only ir`` then IRRESULT. Hold passes in both modes (+7.1 ps), where run T7
+--only ir`` then passed (2 of 2 items). Hold passes in both modes (+7.1 ps), where run T7
 missed by 0.2 ps, and structure and crossings pass with the configuration
 mended after run T7. The sustained workload gives 126 tones per 1,000
 cycles, 120 M tones/s. The figures are in ``runs/signoff.csv``.
