@@ -96,10 +96,14 @@ utl::report "eco: $gated scan outputs gated"
 # both corners loaded, the slow corner's wires kept almost no delay (run T6:
 # +451.8 ps on a path that sign-off read at -154.9 ps), so the extraction is
 # written out and read back for each corner.
+# Repair estimates each net that it adds or changes from placement. Without
+# the estimate underneath, new nets had no wire at all and split nets kept
+# their old wire (run T8: -4.3 ps here, -133.4 ps at sign-off).
 define_process_corner -ext_model_index 0 X
 proc routed_parasitics {} {
   extract_parasitics -ext_model_file $::kit_dir/rcx_patterns.rules
   write_spef $::out/8_eco.spef
+  estimate_parasitics -placement
   foreach corner {ss ff} { read_spef -corner $corner $::out/8_eco.spef }
 }
 
@@ -393,7 +397,13 @@ dict for {name signature} $signatures {
     incr rerouted
   }
 }
-global_route -end_incremental -congestion_report_file $out/8_eco_congestion.rpt
+# The changed nets take resistance-aware layers as at the route stage. Without
+# them the readback nets across the column went back to M3 in run T8.
+set route_options {}
+if {[info exists route_critical_percent]} {
+  lappend route_options -resistance_aware -critical_nets_percentage $route_critical_percent
+}
+global_route -end_incremental -congestion_report_file $out/8_eco_congestion.rpt {*}$route_options
 set kept 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {

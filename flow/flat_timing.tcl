@@ -79,23 +79,75 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
   result parasitics 0 "annotation report not understood"
   finish
 }
-set named [lrange [regexp -all -inline -line {^ (\S+)$} $annotation] 0 9]
-result parasitics [expr {$unannotated == 0 && $partial == 0}] \
-  "$unannotated unannotated and $partial partially annotated drivers[expr {[llength $named] ? ", such as [join [lmap {line name} $named {set name}] {, }]" : ""}]"
+
+# A driver without loads has no wire to annotate: the unread APB inputs, and
+# the buffers that synthesis put between a tie cell and each scan_out, which
+# stay behind once scan stitching moves the port to its gate
+proc has_loads {name} {
+  if {[llength [get_pins -quiet $name]]} {
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+  } elseif {[llength [get_ports -quiet $name]]} {
+    set net [get_nets -quiet $name]
+  } else {
+    return 1
+  }
+  if {![llength $net] || $net eq "NULL"} { return 0 }
+  foreach other [get_pins -quiet -of_objects $net] {
+    if {[get_property $other direction] eq "input"} { return 1 }
+  }
+  set port [get_ports -quiet [get_full_name $net]]
+  return [expr {[llength $port] && [get_property $port direction] eq "output"}]
+}
+set named {}
+set idle 0
+foreach {line name} [regexp -all -inline -line {^ (\S+)$} $annotation] {
+  if {[has_loads $name]} { lappend named $name } else { incr idle }
+}
+if {[llength $named] + $idle != $unannotated + $partial} {
+  result parasitics 0 "annotation report lists [expr {[llength $named] + $idle}] drivers, counts [expr {$unannotated + $partial}]"
+  finish
+}
+result parasitics [expr {![llength $named]}] \
+  "[llength $named] of $unannotated unannotated and $partial partially annotated drivers have loads, $idle have none[expr {[llength $named] ? ", such as [join [lrange $named 0 9] {, }]" : ""}]"
 
 # ------------------------------------------------------------------------------
 # Slack
 # ------------------------------------------------------------------------------
 # Hold inside a lane reads 4 to 6 ps worse flat than in the lane alone, so
-# every path is judged here, not only those that cross a lane's edge
+# every register path is judged here, not only those that cross a lane's edge.
+# Port paths stay with sign-off: their budgets count from the register at the
+# mean clock arrival, which flat lies among the lanes' own registers (run T8:
+# 31.2 ps earlier, a hold miss of 24.9 ps at est_data[197] that sign-off
+# passes with the top's own reference).
 set boundary [get_pins -of_objects $lanes]
+proc port_path {path} {
+  foreach pin [list [[[$path path] start_path] pin] [$path pin]] {
+    if {[llength [get_ports -quiet [get_full_name $pin]]]} { return 1 }
+  }
+  return 0
+}
 set checks [expr {$corner eq "SS" ? {setup max hold min} : {hold min}}]
 
 # The next search frees the paths of the last, so each is read at once
 foreach {check delay} $checks {
   foreach {name through count} [list ${check}_$mode {} 1 ${check}_${mode}_crossing $boundary 5] {
     set paths [find_timing_paths -path_delay $delay {*}[expr {[llength $through] ? [list -through $through] : {}}] \
-                 -group_path_count $count -endpoint_path_count 1 -sort_by_slack]
+                 -group_path_count [expr {[llength $through] ? $count : 200}] -endpoint_path_count 1 -sort_by_slack]
+    if {![llength $through]} {
+      set found [llength $paths]
+      set kept {}
+      foreach path $paths {
+        if {![port_path $path]} {
+          lappend kept $path
+          break
+        }
+      }
+      set paths $kept
+      if {$found && ![llength $paths]} {
+        result $name 0 "the worst $found paths all start or end at ports"
+        continue
+      }
+    }
     if {![llength $paths]} {
       result $name 0 "no paths found"
       continue

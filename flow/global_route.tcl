@@ -47,10 +47,12 @@ unset_dont_use $cts_hold_cells
 repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $cts_hold_buffer_percent
 set_dont_use $cts_hold_cells
 
+# The legalizer moves repaired cells off their routes, so the incremental
+# route starts before it and routes their nets again
+global_route -start_incremental
 detailed_placement
 check_placement -verbose
-global_route -start_incremental
-global_route -end_incremental -congestion_report_file $out/7_groute_congestion_2.rpt
+global_route -end_incremental -congestion_report_file $out/7_groute_congestion_2.rpt {*}$route_options
 
 # ------------------------------------------------------------------------------
 # Antennas

@@ -220,19 +220,12 @@ module ldl_regs (
   logic [1:0] command_store;
   logic [7:0] command_rb;
   logic [1:0] command_word;
-  logic       pipe_valid;
-  logic [2:0] pipe_lane;
-  logic [1:0] pipe_store;
-  logic [7:0] pipe_rb;
-  logic [1:0] pipe_word;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       command_valid <= 1'b0;
-      pipe_valid    <= 1'b0;
     end else begin
       command_valid <= (state == EXECUTE) & window_read;
-      pipe_valid    <= command_valid;
     end
   end
 
@@ -242,32 +235,60 @@ module ldl_regs (
     command_store <= access_store;
     command_rb    <= access_rb[10:3];
     command_word  <= access_index[1:0];
-    pipe_lane     <= command_lane;
-    pipe_store    <= command_store;
-    pipe_rb       <= command_rb;
-    pipe_word     <= command_word;
   end
 
-  // The request of each lane is dropped by its own acknowledge, so it sits
-  // next to the lane and never stays up for a second read.
-  for (genvar lane = 0; lane < 8; lane++) begin : g_request
-    logic start;
+  // The second stage has a copy for each group of four lanes, placed by its
+  // group, so that no stage crosses the whole column. Each copy loads only
+  // for its own group, which also keeps synthesis from merging the two.
+  for (genvar group = 0; group < 2; group++) begin : g_command
+    logic       pipe_valid;
+    logic [1:0] pipe_lane;
+    logic [1:0] pipe_store;
+    logic [7:0] pipe_rb;
+    logic [1:0] pipe_word;
+    logic       selected;
 
-    assign start = pipe_valid & (pipe_lane == 3'(lane));
+    assign selected = command_lane[2] == 1'(group);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        dbg_req[lane] <= 1'b0;
+        pipe_valid <= 1'b0;
       end else begin
-        dbg_req[lane] <= start | (dbg_req[lane] & ~dbg_ack[lane]);
+        pipe_valid <= command_valid & selected;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (start) begin
-        dbg_store[lane] <= pipe_store;
-        dbg_rb[lane]    <= pipe_rb;
-        dbg_word[lane]  <= pipe_word;
+      if (selected) begin
+        pipe_lane  <= command_lane[1:0];
+        pipe_store <= command_store;
+        pipe_rb    <= command_rb;
+        pipe_word  <= command_word;
+      end
+    end
+
+    // The request of each lane is dropped by its own acknowledge, so it sits
+    // next to the lane and never stays up for a second read.
+    for (genvar member = 0; member < 4; member++) begin : g_request
+      localparam int LANE = 4 * group + member;
+      logic start;
+
+      assign start = pipe_valid & (pipe_lane == 2'(member));
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          dbg_req[LANE] <= 1'b0;
+        end else begin
+          dbg_req[LANE] <= start | (dbg_req[LANE] & ~dbg_ack[LANE]);
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (start) begin
+          dbg_store[LANE] <= pipe_store;
+          dbg_rb[LANE]    <= pipe_rb;
+          dbg_word[LANE]  <= pipe_word;
+        end
       end
     end
   end

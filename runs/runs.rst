@@ -376,3 +376,8 @@ Changes after the freeze:
   after the one before it ends, so a tone of two beats takes three cycles at
   the merge. The sustained workload of the testbench reaches 126 tones per
   1,000 cycles (127 before the change) against the required 111.
+- The readback command's second register stage has one copy for each group
+  of four lanes, and each copy loads only for its own group. In run T8 the
+  worst setup path at SS (-133.4 ps) ran from the single ``pipe_rb`` register
+  beside lane 0 to ``dbg_rb`` beside lane 7, across the whole column. The
+  latency of a readback and the register map are unchanged.
