@@ -340,6 +340,28 @@ produce.
      - 47,814 without fill
      - 231,409 (with lanes)
      - `Top to GDS, third pass <top_route_3.rst>`_
+   * - L6
+     - ldl_lane
+     - ECO round with the late-chain step, routed on its guides, views again
+     - +8.6 (final report, SS)
+     - 0.00
+     - -10.7 (final report, FF)
+     - \-
+     - 0 (router)
+     - 60,369
+     - 8,626 (cells only)
+     - `Lane ECO round, late clock chains <lane_route_3.rst>`_
+   * - L6 (sign-off)
+     - ldl_lane
+     - ``signoff run`` in full: SIGNOFF PASS
+     - +8.6 (sign-off, SS)
+     - \-
+     - +0.4 (sign-off, FF)
+     - \-
+     - clean (stock classes only)
+     - 60,369
+     - 8,626 (cells only)
+     - `Lane ECO round, late clock chains <lane_route_3.rst>`_
 
 Before run C1, hold is read before the clock tree and before hold repair, so
 it is given only to show the size of the repair to come. Slack up to run G1,
