@@ -55,6 +55,10 @@ if {$mode eq "shift"} {
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports scan_in*]
+  # Each lane ANDs its chain outputs with its scan_en, so they stay low while
+  # scan_en is. The lanes' views carry no function to pass the constant on,
+  # so it is stated at their pins. The ECO round lifts it while it buffers.
+  set_case_analysis 0 [get_pins u_lane*/scan_out*]
 }
 
 # ------------------------------------------------------------------------------

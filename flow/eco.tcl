@@ -314,6 +314,9 @@ if {[info exists eco_chain_late_ps]} {
 # scan_en is constant in both modes and the scan inputs in functional mode,
 # and repair skips a constant net
 unset_case_analysis [get_ports [list $scan_enable_port $scan_in_port*]]
+if {[info exists eco_case_free_pins]} {
+  unset_case_analysis [get_pins $eco_case_free_pins]
+}
 routed_parasitics
 repair_design
 read_sdc $::env(SDC_FILE)

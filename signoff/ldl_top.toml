@@ -73,12 +73,3 @@ reason = "held while request is high and taken in clk only after the synchronize
 scheme = "qualified"
 from = ["u_regs.read_data"]
 reason = "held while acknowledge is high and taken in pclk only after the synchronized acknowledge"
-
-# The lanes' timing views are of functional mode, where each lane holds its
-# chain outputs at 0 behind an AND gate on scan_en, so they have no arcs to
-# scan_out
-[[crossing]]
-scheme = "static"
-from = ["u_lane*.scan_out"]
-to = ["scan_out"]
-reason = "each lane gates its chain outputs with scan_en, so in functional mode they are constant at 0"

@@ -245,6 +245,10 @@ set route_critical_percent 10
 # corner. Run T6 met setup after global route and missed it by 154.9 ps at
 # sign-off on paths across the column.
 set eco_repair_timing    1
+# The SDC holds the lanes' gated scan_out pins at 0 in functional mode, and
+# repair skips a constant net. The round lifts that case while it buffers,
+# since the nets to the scan_out ports are timed in shift mode.
+set eco_case_free_pins   {u_lane*/scan_out*}
 
 # ------------------------------------------------------------------------------
 # Finish
