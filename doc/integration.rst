@@ -40,13 +40,16 @@ names under ``build/ldl_lane/`` are what the top reads.
      - ``constraints/ldl_top.sdc``
      - Both modes
 
-The timing views are of functional mode, with ``scan_en`` at 0. They keep
-the checks of the scan inputs, which no flop reads in that mode, so a level
-above holds ``scan_in`` at 0 by case analysis in functional mode, as
-``constraints/ldl_top.sdc`` does. A chain's output is gated by ``scan_en``,
-so the views have no arc to ``scan_out``. Shift-mode timing across the
-boundary rests on the block's own sign-off in shift mode and the 5 ns
-budget at each scan port.
+The timing views serve both modes. They are written from the functional
+constraints with the case on ``scan_en`` lifted, so they keep the arcs of
+the scan chains: the checks of ``scan_in`` and ``scan_en`` and the arcs to
+``scan_out``. A chain's output is gated by ``scan_en``, and the views carry
+no function to pass that constant on. In functional mode a level above
+holds ``scan_in`` at 0 and states the 0 at each ``scan_out`` pin by case
+analysis, as ``constraints/ldl_top.sdc`` does for the lanes. Because that
+case stays in the top's functional constraints, the top's own views have
+arcs to ``scan_out[35:32]`` only, and its shift-mode timing from the lanes'
+chains rests on the top's sign-off in shift mode.
 
 2 Clocks and resets
 ===================

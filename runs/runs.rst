@@ -362,6 +362,28 @@ produce.
      - 60,369
      - 8,626 (cells only)
      - `Lane ECO round, late clock chains <lane_route_3.rst>`_
+   * - T9 (route)
+     - ldl_top
+     - Synthesis to GDS with the readback split, the slew limit and the ECO round's fixes
+     - -16.8 (final report, SS)
+     - -0.73
+     - +7.8 (final report)
+     - 0
+     - 0 (router)
+     - 48,191 without fill
+     - 231,553 (with lanes)
+     - `Top to GDS, fourth pass <top_route_4.rst>`_
+   * - T9 (sign-off)
+     - ldl_top
+     - ``signoff run`` in full
+     - -6.8 (sign-off, SS)
+     - -0.08
+     - +5.9 (sign-off, both modes)
+     - \-
+     - clean (658 windows)
+     - 48,191 without fill
+     - 231,553 (with lanes)
+     - `Top to GDS, fourth pass <top_route_4.rst>`_
 
 Before run C1, hold is read before the clock tree and before hold repair, so
 it is given only to show the size of the repair to come. Slack up to run G1,

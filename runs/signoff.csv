@@ -13,17 +13,17 @@ ldl_lane,synth_cells,51824
 ldl_lane,timed_endpoints,40118
 ldl_lane,wire_length_um,460057
 ldl_top,bench_tones_per_kcycle,126
-ldl_top,cell_area_um2,4004.56
-ldl_top,core_area_um2,313403
-ldl_top,die_area_um2,319260
+ldl_top,cell_area_um2,4148.37
+ldl_top,core_area_um2,313346
+ldl_top,die_area_um2,319203
 ldl_top,excepted_endpoints,238
-ldl_top,exceptions,11
-ldl_top,hold_slack_ns,0.00712
+ldl_top,exceptions,12
+ldl_top,hold_slack_ns,0.00594
 ldl_top,max_delays_ns,11.05
 ldl_top,period_ns,1.05
-ldl_top,power_mw,325.025
-ldl_top,setup_slack_ns,-0.133405
-ldl_top,synth_cells,21558
+ldl_top,power_mw,324.011
+ldl_top,setup_slack_ns,-0.006789
+ldl_top,synth_cells,21389
 ldl_top,throughput_mtones_per_s,120
-ldl_top,timed_endpoints,24131
-ldl_top,wire_length_um,766557
+ldl_top,timed_endpoints,24219
+ldl_top,wire_length_um,784231

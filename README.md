@@ -14,9 +14,9 @@ detector. The top level `ldl_top` holds the input distributor, the in-order
 output merge and the APB register file, and places eight copies of the
 hardened lane partition `ldl_lane`, each with four `fakeram_256x128` macros.
 
-![ldl_lane after detailed route](runs/ldl_lane.png)
+![ldl_lane after its ECO round](runs/ldl_lane.png)
 
-The picture shows `ldl_lane` after detailed route, before fill (run R2 in
+The picture shows `ldl_lane` after its ECO round, before fill (run L6 in
 [runs/runs.rst](runs/runs.rst)): the two macro pairs flush with the south
 edge, the staging buffer at the west, the multiplier and recurrence between
 the pairs and the output stage at the east.
@@ -25,20 +25,17 @@ the pairs and the output stage at the east.
 
 The design is **not signed off**. The RTL of both levels is complete, passes
 its testbench with 100% line and branch coverage, and is frozen (see
-[runs/runs.rst](runs/runs.rst), section 2, which lists the one change to the
-merge since the freeze). `ldl_lane` is routed with GDS, LEF and Liberty views
-(runs C2 to R2). Its last `signoff` run, L4, ends SIGNOFF OPEN: every check
-passes but the port skew (84.7 ps against 52.5 ps), which is open. The ECO
-step that shortens the late clock chains has been written, but the lane's ECO
-round with it has not finished ([runs/top_route_3.rst](runs/top_route_3.rst),
-section 7). `ldl_top` was taken to GDS a third time with its lanes (run T8,
-picture and record in [runs/top_route_3.rst](runs/top_route_3.rst)) and had a
-full `signoff` run. It passes 24 checks, among them DRC, LVS, routing,
-clocks, power, gatesim and mutants, and hold in both modes. IR drop now
-passes (its failure in that run was a stale pending row, since removed). It
-is open on setup (-133.4 ps on readback paths of the APB file), slew on
-repair buffers, the untimed lane chain outputs and the level check, which
-waits for the lane.
+[runs/runs.rst](runs/runs.rst), section 2, which lists the changes to the
+merge and to the readback command since the freeze). `ldl_lane` is signed
+off: its ECO round of run L6 shortened the late clock chains, and its
+`signoff` run ends **SIGNOFF PASS** with all 27 checks passing
+([runs/lane_route_3.rst](runs/lane_route_3.rst)). `ldl_top` was taken to
+GDS a fourth time with the lane's new views (run T9, picture and record in
+[runs/top_route_4.rst](runs/top_route_4.rst)). Its `signoff` run ends SIGNOFF OPEN with 27 checks
+passing, the level check among them. Setup at SS misses by 6.8 ps on 30
+estimator input ports, and 3 pins are over the slew limit. Run T8 missed
+setup by 133.4 ps on the readback paths. The own checks of flat timing and
+of the margin target fail.
 Every open item stands in [signoff/pending](signoff/pending).
 
 The table compares the targets of the specification with the measured
@@ -47,20 +44,20 @@ results. Each figure names the run that made it (see
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock, base revision | 1.050 ns (952.32 MHz) | lane: setup +14.0 ps, hold +1.2 ps, extracted, every corner and mode; top: setup -133.4 ps (65 endpoints), hold met in both modes, sign-off | L4, T8 |
+| Main clock, base revision | 1.050 ns (952.32 MHz) | lane: setup +8.6 ps, hold +0.4 ps, extracted, every corner and mode; top: setup -6.8 ps (30 endpoints, estimator input ports), hold +5.9 ps in both modes, sign-off | L6, T9 |
 | Main clock, ECO revision | 1.017 ns (983.04 MHz) | not run | |
-| Throughput, tone-interleaved order | at least 105 M tones/s | 126 tones per 1000 cycles, 120 M tones/s at 1.050 ns | T8 |
+| Throughput, tone-interleaved order | at least 105 M tones/s | 126 tones per 1000 cycles, 120 M tones/s at 1.050 ns | T9 |
 | Cells per lane (planned 24,000, limit 48,000) | synthesized netlist at most 72,000 logic cells | 51,824 cells at synthesis | C2 |
-| Cells of the top (planned 12,000, limit 24,000) | synthesized netlist at most 36,000 cells | 21,558 cells at synthesis | T8 |
+| Cells of the top (planned 12,000, limit 24,000) | synthesized netlist at most 36,000 cells | 21,389 cells at synthesis | T9 |
 | Lane outline | about 2:1 at 54% | core 231.2 x 116.1 um, die 235.5 x 120.4 um (1.956:1), 53.4% | R2 |
-| Channels between lanes | at most 12 um | 11.34 um (own check on the routed top) | T8 |
-| Pin edges | as planned | lane: 0 of 497 ports off their edge; top: 0 of 593 | R2, T8 |
-| SLVT share | at most 28% (25% base) | lane 0.3%; top 6.4% | R2, T8 |
-| Endpoints below 32 ps of setup slack | at most 3% of instances | lane: 2 endpoints, 25 instances (first finish of run R2); top: 322 endpoints, 3,174 instances, over the 1,434 allowed | R2, T8 |
-| Clock slew | 60 ps | lane: worst 55.9 ps at SS, 46.9 ps at TT; top: worst 41.1 ps at SS, 34.1 ps at TT, no pin over; extracted, both modes | L2, T8 |
-| Static IR drop | 1.5% per level | lane 0.38%; top VDD 1.12%, VSS 1.05% | L1, T8 |
-| Power, sustained workload | none | lane 38.9 mW at TT | L2 |
-| Sign-off | SIGNOFF PASS at every level | lane: SIGNOFF OPEN, 26 checks pass, port skew open; top: SIGNOFF FAIL, 24 checks pass, slack, electrical, constrained and levels open, ir failed on a stale pending row now removed | L4, T8 |
+| Channels between lanes | at most 12 um | 11.34 um (own check on the routed top) | T9 |
+| Pin edges | as planned | lane: 0 of 497 ports off their edge; top: 0 of 593 | L6, T9 |
+| SLVT share | at most 28% (25% base) | lane 0.3%; top 7.1% | L6, T9 |
+| Endpoints below 32 ps of setup slack | at most 3% of instances | lane: 1 endpoint, 12 instances; top: 360 endpoints, 3,457 instances, over the 1,446 allowed | L6, T9 |
+| Clock slew | 60 ps | lane: worst 56.1 ps at SS, 47.1 ps at TT; top: worst 55.5 ps at SS, 39.2 ps at TT, no pin over; extracted, both modes | L6, T9 |
+| Static IR drop | 1.5% per level | lane 0.38%; top VDD 1.12%, VSS 1.05% | L1, T9 |
+| Power, sustained workload | none | lane 38.8 mW at TT | L6 |
+| Sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS, 27 checks pass; top: SIGNOFF OPEN, 27 checks pass, slack and electrical open | L6, T9 |
 
 ## Building and testing
 
