@@ -26,3 +26,10 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.300]
+
+# outline at RTL freeze: a 2:1 core at 54% utilization of 14,330 um2 of cells,
+# taps and macros is 230.4 x 115.2 um, 234.7 x 119.5 um with the 2.16 um margin
+# around the core (28,050 um2); "about 54%" allows 1.5% more
+[[goal]]
+figure = "die_area_um2"
+max = 28450.0

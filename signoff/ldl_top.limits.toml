@@ -70,3 +70,10 @@ load_ff = 4.0
 figure = "throughput_mtones_per_s"
 value = "bench_tones_per_kcycle / period_ns"
 min = 105.0
+
+# outline at RTL freeze: eight lanes in one column with channels of at most
+# 12 um, the distributor and merge strips beside it and the APB band at the
+# north (301.6 x 1,058.4 um = 319,200 um2 at freeze, with 3% for the strips)
+[[goal]]
+figure = "die_area_um2"
+max = 330000.0
