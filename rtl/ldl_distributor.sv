@@ -26,13 +26,13 @@ module ldl_distributor (
   output logic [2:0]            order_lane,
   input  logic                  order_full,
 
-  // Lanes, data shared by lanes 0 to 3 (group 0) and 4 to 7 (group 1)
+  // Lanes
   output logic [7:0]            lane_valid,
-  output logic [1:0]            group_kind,
-  output logic [1:0]            group_last,
-  output logic [1:0][7:0]       group_rb,
-  output logic [1:0][15:0]      group_tag,
-  output logic [1:0][255:0]     group_data,
+  output logic [7:0]            lane_kind,
+  output logic [7:0]            lane_last,
+  output logic [7:0][7:0]       lane_rb,
+  output logic [7:0][15:0]      lane_tag,
+  output logic [7:0][255:0]     lane_data,
   input  logic [7:0]            lane_credit
 );
 
@@ -239,8 +239,10 @@ module ldl_distributor (
     end
   end
 
-  // The credit flags are registered with the counters, so that the head's
-  // decision reads one bit of one lane.
+  // A credit is taken as its beat leaves the skid buffer, ahead of the
+  // dispatch, group and lane stages, so a beat in those stages always has a
+  // free staging slot. The credit flags are registered with the counters,
+  // so that the head's decision reads one bit of one lane.
   for (genvar lane = 0; lane < 8; lane++) begin : g_credit
     logic [3:0] taken;
     logic [3:0] credit_next;
@@ -302,14 +304,22 @@ module ldl_distributor (
   end
 
   // --------------------------------------------------------------------------
-  // Lane stage
+  // Group stage
   // --------------------------------------------------------------------------
+
+  // Lanes 0 to 3 form group 0 and lanes 4 to 7 group 1
+  logic [7:0]        group_valid;
+  logic [1:0]        group_kind;
+  logic [1:0]        group_last;
+  logic [1:0][7:0]   group_rb;
+  logic [1:0][15:0]  group_tag;
+  logic [1:0][255:0] group_data;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lane_valid <= '0;
+      group_valid <= '0;
     end else begin
-      lane_valid <= dispatch_valid;
+      group_valid <= dispatch_valid;
     end
   end
 
@@ -322,6 +332,34 @@ module ldl_distributor (
         group_tag[group]  <= dispatch_tag;
         group_data[group] <= dispatch_data;
       end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Lane stage
+  // --------------------------------------------------------------------------
+
+  // Each lane stage is placed beside the in_* pins of its lane, so the wire
+  // from the group register has a full cycle. The four copies of a group
+  // must not be merged, because each is placed at its own lane. The data
+  // registers load in every cycle, because a lane reads them only with
+  // lane_valid.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_valid <= '0;
+    end else begin
+      lane_valid <= group_valid;
+    end
+  end
+
+  for (genvar lane = 0; lane < 8; lane++) begin : g_lane
+    (* keep *)
+    always_ff @(posedge clk) begin
+      lane_kind[lane] <= group_kind[lane / 4];
+      lane_last[lane] <= group_last[lane / 4];
+      lane_rb[lane]   <= group_rb[lane / 4];
+      lane_tag[lane]  <= group_tag[lane / 4];
+      lane_data[lane] <= group_data[lane / 4];
     end
   end
 

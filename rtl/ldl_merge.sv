@@ -108,27 +108,24 @@ module ldl_merge (
   // --------------------------------------------------------------------------
 
   logic [OUTPUT_DEPTH-1:0] output_valid;
+  logic                    stage_valid;
   logic                    capture_valid;
   logic                    asked;
+  logic [1:0]              in_flight;
   logic                    space;
   logic                    active_after;
   logic [2:0]              lane_after;
 
-  // out_ready is a register, so a beat asked for now lands in the output
-  // slice two cycles later. The check leaves room for the beat in capture,
-  // a beat that may move at this edge and the one asked for, and ignores
-  // det_ready to keep the path from the detector short. A beat may move
-  // wherever a ready was asked for in the last cycle (asked), since the
-  // beats of this cycle are seen only in the next.
-  always_comb begin
-    if (capture_valid && asked) begin
-      space = ~output_valid[OUTPUT_DEPTH-3];
-    end else if (capture_valid || asked) begin
-      space = ~output_valid[OUTPUT_DEPTH-2];
-    end else begin
-      space = ~output_valid[OUTPUT_DEPTH-1];
-    end
-  end
+  // out_ready is a register, so a beat asked for now moves at the edge after
+  // next and lands in the output slice two edges later, through the lane
+  // stage and capture. The check leaves room for the beats in the lane stage
+  // and in capture, a beat that may move at this edge and the one asked for,
+  // and ignores det_ready to keep the path from the detector short. A beat
+  // may move wherever a ready was asked for in the last cycle (asked), since
+  // the beats of this cycle are seen only in the next. A tone moves at most
+  // two beats in three cycles, and four entries keep that rate.
+  assign in_flight = 2'(stage_valid) + 2'(capture_valid) + 2'(asked);
+  assign space     = ~output_valid[3'(OUTPUT_DEPTH - 1) - 3'(in_flight)];
 
   assign active_after = tone_load ? next_valid : 1'b1;
   assign lane_after   = tone_load ? next_lane : tone_lane;
@@ -144,6 +141,30 @@ module ldl_merge (
   end
 
   // --------------------------------------------------------------------------
+  // Lane stage
+  // --------------------------------------------------------------------------
+
+  // Each lane stage is placed beside the out_* pins of its lane and loads in
+  // every cycle. Only the stage of the lane that moved a beat is captured.
+  beat_t [7:0] stage;
+  logic [2:0]  stage_lane;
+
+  assign stage_valid = transfer;
+
+  for (genvar lane = 0; lane < 8; lane++) begin : g_stage
+    always_ff @(posedge clk) begin
+      stage[lane].data <= out_data[lane];
+      stage[lane].tag  <= out_tag[lane];
+      stage[lane].err  <= out_err[lane];
+      stage[lane].last <= out_last[lane];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_lane <= tone_lane;
+  end
+
+  // --------------------------------------------------------------------------
   // Capture
   // --------------------------------------------------------------------------
 
@@ -151,23 +172,26 @@ module ldl_merge (
   beat_t [1:0] capture;
   logic        capture_group;
 
-  assign capture_valid = transfer;
-
   for (genvar group = 0; group < 2; group++) begin : g_capture
     logic [2:0] lane;
 
-    assign lane = 3'(4 * group) | {1'b0, tone_lane[1:0]};
+    assign lane = 3'(4 * group) | {1'b0, stage_lane[1:0]};
 
     always_ff @(posedge clk) begin
-      capture[group].data <= out_data[lane];
-      capture[group].tag  <= out_tag[lane];
-      capture[group].err  <= out_err[lane];
-      capture[group].last <= out_last[lane];
+      capture[group] <= stage[lane];
     end
   end
 
   always_ff @(posedge clk) begin
-    capture_group <= tone_lane[2];
+    if (!rst_n) begin
+      capture_valid <= 1'b0;
+    end else begin
+      capture_valid <= stage_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    capture_group <= stage_lane[2];
   end
 
   // --------------------------------------------------------------------------

@@ -425,3 +425,14 @@ Changes after the freeze:
   worst setup path at SS (-133.4 ps) ran from the single ``pipe_rb`` register
   beside lane 0 to ``dbg_rb`` beside lane 7, across the whole column. The
   latency of a readback and the register map are unchanged.
+- The distributor and the merge have a register stage for each lane, placed
+  beside that lane's pins. Flat timing of run T9 missed setup by 91.3 ps at
+  SS from the distributor's group register to ``u_lane0``'s staging slots,
+  because one group register drove the ``in_*`` pins of four lanes spread
+  over about 480 um and the path continued inside the lane. The merge's
+  group capture likewise read four lanes' outputs across the same distance,
+  and now reads the lane stages. Each side adds one cycle of latency, which
+  the interface specification leaves free (section 4.6). The testbench
+  passes all 16 runs, coverage stays at 100% of lines (1,156) and branches
+  (446) at the top, the workload reaches 126 tones per 1,000 cycles, and
+  synthesis gives 27,210 cells against 21,389 (limit 36,000).
