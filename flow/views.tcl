@@ -41,4 +41,69 @@ read_sdc $out/view_$corner.sdc
 unset_case_analysis [get_ports scan_en]
 read_spef $out/9_final.spef
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name ${design_top}_[string tolower $corner] $out/${design_top}_[string tolower $corner].lib
+set lib_file $out/${design_top}_[string tolower $corner].lib
+write_timing_model -library_name ${design_top}_[string tolower $corner] $lib_file
+
+# ------------------------------------------------------------------------------
+# Input checks with the derates
+# ------------------------------------------------------------------------------
+# write_timing_model leaves the SDC's derates out of the input checks, so the
+# lane's early capture clock and late input paths are not in them (run T9:
+# flat timing 91 ps behind sign-off with the views). Each check is timed
+# again from the pin, with the input at the clock edge and no uncertainty:
+# setup at the SDC's largest input slew, hold at its smallest. The largest
+# slew becomes the pin's max_transition, which the top's repair holds to.
+set input_slew ""
+foreach line [split $sdc_text \n] {
+  regexp {^\s*set_input_transition\s+-max\s+([\d.]+)} $line -> input_slew
+}
+if {$input_slew eq ""} { error "views: the SDC sets no largest input transition" }
+set data_inputs [all_inputs -no_clocks]
+set input_names [dict create]
+foreach port $data_inputs { dict set input_names [get_full_name $port] 1 }
+set_input_delay 0.0 -clock [get_clocks clk] $data_inputs
+set_clock_uncertainty 0.0 [get_clocks clk]
+set period [get_property [get_clocks clk] period]
+
+proc input_check {port edge kind} {
+  set paths [find_timing_paths -${edge}_from [get_ports $port] -path_delay [expr {$kind eq "setup" ? "max" : "min"}]]
+  if {![llength $paths]} { return "" }
+  set slack [get_property [lindex $paths 0] slack]
+  if {$slack eq "" || abs($slack) > 1e20} { return "" }
+  return [expr {$kind eq "setup" ? $::period - $slack : -$slack}]
+}
+
+set file [open $lib_file]
+set lines [split [read $file] \n]
+close $file
+set patched {}
+set pin ""
+set kind ""
+set edge ""
+set replaced 0
+set missing {}
+foreach line $lines {
+  if {[regexp {^    pin\("([^"]+)"\)} $line -> pin]} {
+    set kind ""
+  } elseif {[regexp {timing_type : (setup|hold)_rising;} $line -> kind]} {
+  } elseif {[regexp {(rise|fall)_constraint\(scalar\)} $line -> edge]} {
+  } elseif {$kind ne "" && $edge ne "" && [regexp {^(\s*values\(")[-\d.]+("\);)} $line -> head tail]} {
+    set value [input_check $pin $edge $kind]
+    if {$value eq ""} {
+      lappend missing "$pin $kind $edge"
+    } else {
+      set line [format "%s%.5f%s" $head $value $tail]
+      incr replaced
+    }
+    set edge ""
+  } elseif {[dict exists $input_names $pin] && [regexp {^(\s*)direction : input;} $line -> indent]} {
+    lappend patched $line
+    set line "${indent}max_transition : $input_slew;"
+  }
+  lappend patched $line
+}
+if {[llength $missing]} { error "views: no path for [llength $missing] input checks, such as [lrange $missing 0 4]" }
+set file [open $lib_file w]
+puts -nonewline $file [join $patched \n]
+close $file
+utl::report "views: $replaced input checks timed with the derates, input slew $input_slew ps"
