@@ -75,10 +75,9 @@ set_timing_derate -late  1.05 -net_delay
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4.0 [all_outputs]
 
-# The lanes' timing views carry no slew limit on their pins, and their setup
-# checks hold for a sharp edge only. The kit's 320 ps limit is set on the
-# design, so that repair buffers the long nets to the lanes as well (run T8
-# had 1,159 ps at u_lane7/in_data[141], 357 ps lost in the flat timing).
+# The kit's 320 ps cell limit holds on every net (run T8 had 1,159 ps at
+# u_lane7/in_data[141]). The lanes' views add their own 80 ps limit at each
+# input pin, the slew at which their setup checks are timed.
 set_max_transition 320.0 [current_design]
 
 # ------------------------------------------------------------------------------

@@ -151,10 +151,17 @@ Every port,       50% of 10 ns      5 ns
 shift mode
 ================  ================  =================================
 
-The lane's ports connect to top registers in the channel beside the lane.
-Each lane input goes straight into a register at the pin and each lane output
-comes straight from a register, except ``out_ready``, which feeds a short
-path. Half the period is given to each side of the boundary.
+The lane's ports connect to top registers in the strip beside the lane. The
+top has a register stage for each lane on both sides, so every lane input is
+driven by a top register a few tens of um away and every lane output goes
+into one. Each lane input goes straight into a register at the pin and each
+lane output comes straight from a register, except ``out_ready``, which
+feeds a short path. Half the period is given to each side of the boundary.
+
+The lane's timing views carry its input checks timed with the lane's
+derates, setup at an input slew of 80 ps and hold at 10 ps, and an 80 ps
+limit on each input pin, so that the top's sign-off with the views and flat
+timing of the whole engine judge a boundary path alike.
 
 6 Floorplan
 ===========
@@ -309,6 +316,20 @@ end of the chain is not timed at the functional clock. In functional mode
 the top also holds ``scan_in`` at 0 by case analysis, since no flop reads it
 while ``scan_en`` is 0. In shift mode every port is held to half the shift
 period.
+
+7.4 Slew
+--------
+
+The kit limits every cell input to 320 ps. That bounds the kit's tables and
+is not a design target: a ``BUFx4`` stage at SS driving 11.5 fF takes 76 ps
+at an input slew of 80 ps, 86 ps at 120 ps and 122 ps at 320 ps, and a path
+across the lane column passes four to six stages. The top's data nets are
+repaired to 120 ps at SS, about an eighth of the period less the setup
+uncertainty, which costs about 10 ps a stage against 80 ps. The lanes' input
+pins are held to the 80 ps of their views (section 5), and clock nets to
+their own 60 ps limit with a 50 ps repair target (section 6.3). The SDC
+keeps the kit's 320 ps, so sign-off holds every pin to it and the lanes'
+pins to their views' limit.
 
 8 Sign-off levels
 =================

@@ -39,6 +39,8 @@ estimate_parasitics -global_routing
 # repair_design buffers them (run L1 had 25 pins at 365 ps against the 320 ps
 # limit after this stage)
 unset_case_analysis [get_ports [list $scan_enable_port $scan_in_port*]]
+# A level's own slew target for its data nets, tighter than the SDC's limit
+if {[info exists repair_max_slew_ps]} { set_max_transition $repair_max_slew_ps [current_design] }
 repair_design
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -global_routing

@@ -25,6 +25,8 @@ set_max_fanout $place_max_fanout [current_design]
 unset_case_analysis [get_ports [list $scan_enable_port $scan_in_port*]]
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+# A level's own slew target for its data nets, tighter than the SDC's limit
+if {[info exists repair_max_slew_ps]} { set_max_transition $repair_max_slew_ps [current_design] }
 repair_design
 read_sdc $::env(SDC_FILE)
 
