@@ -24,7 +24,7 @@ ldl_top_FLOORPLAN  = flow/floorplan_top.tcl
 ldl_lane_PDN       = flow/pdn.tcl
 ldl_top_PDN        = flow/pdn_top.tcl
 # The top's own upper clock tree
-ldl_top_TREE       = flow/cts_top_tree.tcl
+ldl_top_TREE       = flow/cts_top_tree.tcl flow/netlist_lib.tcl
 LANE_LEF          ?= build/ldl_lane/ldl_lane.lef
 export LANE_LEF
 
@@ -95,7 +95,7 @@ $(STAMPS)/groute: FORCE
 $(STAMPS)/route: FORCE
 	@$(STAMP) Finish flow/detail_route.tcl flow/libraries.tcl
 $(STAMPS)/eco: FORCE
-	@$(STAMP) "Floorplan targets" flow/eco.tcl flow/scan.tcl flow/libraries.tcl $(SDC_FILE)
+	@$(STAMP) "Floorplan targets" flow/eco.tcl flow/eco_lib.tcl flow/netlist_lib.tcl flow/scan.tcl flow/libraries.tcl $(SDC_FILE)
 $(STAMPS)/final: FORCE
 	@$(STAMP) "Floorplan targets" flow/finish.tcl flow/libraries.tcl
 $(STAMPS)/views: FORCE

@@ -5,6 +5,8 @@
 source $::env(FLOW_DIR)/libraries.tcl
 source $::env(FLOW_DIR)/settings/$::env(LEVEL).tcl
 source $::env(FLOW_DIR)/scan.tcl
+source $::env(FLOW_DIR)/eco_lib.tcl
+source $::env(FLOW_DIR)/netlist_lib.tcl
 set_thread_count $::env(THREADS)
 set out $::env(BUILD_DIR)
 
@@ -22,30 +24,8 @@ global_route -start_incremental
 set block [ord::get_db_block]
 proc cell_count {} { return [llength [[ord::get_db_block] getInsts]] }
 set start_cells [cell_count]
-
-# Pins and their places of every routed net, to find the nets that change
-proc net_signature {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[[$inst getMaster] getName]"
-  }
-  return [lsort $pins]
-}
-set signatures [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} { continue }
-  dict set signatures [$net getName] [net_signature $net]
-}
-
-# Cells that were placed before the round, and that it does not resize, stay
-# where they are
-set placed {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    dict set placed [$inst getName] [[$inst getMaster] getName]
-  }
-}
+set signatures [net_signatures]
+set placed [placed_masters]
 
 # ------------------------------------------------------------------------------
 # Net names
@@ -123,74 +103,11 @@ proc iterm_center {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 proc chain_repeater {inst} { return [string match clk_repeater* [$inst getName]] }
-proc passes_through {inst} { return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] }
-proc net_sinks {net} {
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} { lappend sinks $iterm }
-  }
-  return $sinks
-}
 proc clock_pin {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isClocked]} { return $iterm }
   }
   return NULL
-}
-
-# Pins that a net reaches forward through the cells that pass it on
-proc reached_pins {net passes} {
-  set found {}
-  set pending [list $net]
-  while {[llength $pending]} {
-    set net [lindex $pending end]
-    set pending [lrange $pending 0 end-1]
-    foreach iterm [net_sinks $net] {
-      set inst [$iterm getInst]
-      if {![$passes $inst]} {
-        lappend found $iterm
-        continue
-      }
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
-      }
-    }
-  }
-  return $found
-}
-
-# Registers at the ports, through buffers and inverters, leaving out the
-# ports that are held constant or timed as resets
-proc port_registers {skipped} {
-  set found [dict create]
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} { continue }
-    set name [regsub {\[\d+\]$} [$bterm getName] {}]
-    if {$name in $skipped} { continue }
-    if {[$bterm getIoType] eq "INPUT"} {
-      foreach iterm [reached_pins $net passes_through] {
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] isSequential]} { dict set found [$inst getName] $inst }
-      }
-    } else {
-      while {$net ne "NULL"} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} { break }
-        set inst [$driver getInst]
-        if {[[$inst getMaster] isSequential]} {
-          dict set found [$inst getName] $inst
-          break
-        }
-        if {![passes_through $inst]} { break }
-        set net NULL
-        foreach input [$inst getITerms] {
-          if {[$input isInputSignal] && [$input getNet] ne "NULL"} { set net [$input getNet] }
-        }
-      }
-    }
-  }
-  return [dict values $found]
 }
 
 proc late_arrival {iterm} {
@@ -318,6 +235,8 @@ if {[info exists eco_case_free_pins]} {
   unset_case_analysis [get_pins $eco_case_free_pins]
 }
 routed_parasitics
+# A level's own slew target for its data nets, tighter than the SDC's limit
+if {[info exists repair_max_slew_ps]} { set_max_transition $repair_max_slew_ps [current_design] }
 repair_design
 read_sdc $::env(SDC_FILE)
 
@@ -353,99 +272,25 @@ if {$repair_hold} {
 # placement and route steps below with nothing changed,
 # and its final database broke corner spacing more than 6,000 times where the
 # detailed route had ended with none.
-set changed_nets 0
-dict for {name signature} $signatures {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [net_signature $net] ne $signature} { incr changed_nets }
-}
+set changed_nets [llength [changed_nets $signatures]]
 if {[cell_count] == $start_cells && !$changed_nets} {
   utl::report "eco: nothing changed, the routed database is kept"
   exit
 }
 
 # ------------------------------------------------------------------------------
-# Legalize the new and resized cells
+# Legalize and route the changed nets
 # ------------------------------------------------------------------------------
-# A resized cell moves with the new ones, since locked in place it overlapped
-# its neighbours (run T7: 296 cells)
-set locked {}
-dict for {name master} $placed {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
-global_connect
+legalize_changed $placed
 
-# ------------------------------------------------------------------------------
-# Route again
-# ------------------------------------------------------------------------------
-# The nets whose pins changed or moved get new guides, every other net keeps
-# the guides of the route stage, and the router routes them all again. The
-# router's first pass rips up every net in reach: given the old wires as
-# well, it stood at a million violations (run T7), and given the old wires
-# without their guides, it broke 1.2 million rules and crashed on the nets
-# it could not join again (run T8). Routed anew from a new global route, the
-# top of run T7 gave back most of the round's repair.
-set rerouted 0
-dict for {name signature} $signatures {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net getWire] eq "NULL"} { continue }
-  if {[net_signature $net] ne $signature} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-}
 # The changed nets take resistance-aware layers as at the route stage. Without
 # them the readback nets across the column went back to M3 in run T8.
 set route_options {}
 if {[info exists route_critical_percent]} {
   lappend route_options -resistance_aware -critical_nets_percentage $route_critical_percent
 }
-global_route -end_incremental -congestion_report_file $out/8_eco_congestion.rpt {*}$route_options
-set kept 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr kept
-  }
-}
-utl::report "eco: $rerouted nets changed, $kept more routed again on their own guides"
-
-# A routed block can stop the router with DRT-1231, a pin without an access
-# point, on a net that the round did not touch. That net loses its wires
-# and the router runs again.
-set routed 0
-for {set round 1} {!$routed && $round <= 3} {incr round} {
-  utl::teeFileBegin $out/8_eco_route_$round.log
-  set failed [catch {detailed_route -output_drc $out/8_eco_drc.rpt -droute_end_iter $route_end_iteration -or_seed 1 -verbose 1}]
-  utl::teeFileEnd
-  if {!$failed} {
-    set routed 1
-    break
-  }
-  set log [read [open $out/8_eco_route_$round.log]]
-  if {![regexp {Pin (\S+) does not have access point} $log -> pin_name]} { error "eco: detailed route failed" }
-  # The router prints the name escaped, the database may keep some escapes
-  set iterm NULL
-  foreach name [list $pin_name [string map {\\/ /} $pin_name] [string map {\\ {}} $pin_name]] {
-    if {$iterm eq "NULL"} { set iterm [$block findITerm $name] }
-  }
-  if {$iterm eq "NULL"} { error "eco: no pin $pin_name" }
-  set net [$iterm getNet]
-  utl::report "eco: [$net getName] loses its wires for the pin without access"
-  odb::dbWire_destroy [$net getWire]
-}
-if {!$routed} { error "eco: detailed route failed in three rounds" }
-for {set round 1} {$round <= $route_antenna_rounds} {incr round} {
-  if {![check_antennas]} { break }
-  repair_antennas -ratio_margin $route_antenna_margin
-  detailed_route -output_drc $out/8_eco_drc.rpt -droute_end_iter $route_end_iteration -or_seed 1 -verbose 1
-}
-check_antennas -report_file $out/8_eco_antennas.rpt
+set rounds [route_changed $signatures $out/8_eco $route_end_iteration $route_options]
+utl::report "eco: detailed route ended in round $rounds"
+repair_antennas_routed $out/8_eco $route_antenna_rounds $route_antenna_margin $route_end_iteration
 utl::report "eco: [expr {[cell_count] - $start_cells}] cells added, $start_cells before"
 write_db $out/8_eco.odb

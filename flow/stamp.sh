@@ -16,10 +16,11 @@ mkdir -p "$(dirname "$stamp")"
 {
   cat "$@"
   sed "/^# $section\$/,\$d" "$settings"
-} | md5sum > "$stamp.new"
+} | md5sum > "$stamp.new.$$"
 
-if cmp -s "$stamp.new" "$stamp"; then
-  rm "$stamp.new"
+# A temporary file of its own, since makes of one level can run side by side
+if cmp -s "$stamp.new.$$" "$stamp"; then
+  rm "$stamp.new.$$"
 else
-  mv "$stamp.new" "$stamp"
+  mv "$stamp.new.$$" "$stamp"
 fi
