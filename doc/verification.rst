@@ -122,13 +122,22 @@ ldl_top     all       28 of 30        28 of 30        26 of 30
 ldl_top     control   20 of 20        20 of 20        14 of 20
 ==========  ========  ==============  ==============  ===========
 
+With the lane stages of the distributor and the merge (runs/runs.rst,
+section 2) the top's draw gives 28 of 30 and 19 of 20. The control mutant
+that was set aside before as a change of idle RAM pins (number 108,
+``rst_n`` of ``u_lane1.u_store.u_cov0`` stuck at 1 in the SRAM model) now
+stays a survivor, because ``signoff`` no longer tries survivors for
+differences that no output uses at the top's size. Both counts are above
+their bars.
+
 The lane mutant that left the factor word port open to tone beats during
 the store cycles of factoring (number 98, ``word_store`` stuck at 0) was
 caught once the covariance run held finished tones in the lane across a
 factoring. The survivors that remain are listed in the following table with
-the reason that no test drawn from the interface specification can catch
-them. Each was also planted by hand and run through all twelve runs with a
-monitor on every lane output, which showed the effect given.
+the result for each. The proofs named there are described in section 3.3.
+Each survivor was also planted by hand and run through all twelve runs with
+a monitor on every lane output. The clock gate mutant of the top was number
+21 in an earlier draw of the top and is number 22 in the present one.
 
 .. list-table::
    :header-rows: 1
@@ -137,66 +146,178 @@ monitor on every lane output, which showed the effect given.
    * - Level
      - No.
      - Mutant
-     - Reason
+     - Result
    * - ldl_lane
      - 9
      - Reciprocal of ``D``, leading-one window, ``value[0]`` stuck at 1
-     - Changes the reciprocal of a pivot of 0 only. Every issued step
-       carries a pivot of at least 1, because factoring clamps it
-       (interface specification, section 2.7) and ``D'`` is never below
-       ``D``. Only the unused reciprocal of idle cycles changes, and no
-       output changed.
+     - Proved equivalent at the lane's outputs (``lane09_recurrence``,
+       ``product_use``). It assumes that a step enters the recurrence with
+       a pivot of at least 1 (interface specification, sections 2.4 and
+       2.7). The recurrence then differs only in ``product_q`` and
+       ``product_overflow`` of cycles in which the scheduler does not read
+       them.
    * - ldl_lane
      - 14
      - Pivot clamp enabled outside the ``PIVOT_FIX`` state
-     - Sets a pivot of 0 or below to 1 in the cycle after a factoring
-       product reads it as ``S[r][r]``. The product has already taken the
-       value and its own result overwrites the register before the next
-       read. Only ``out_data`` of the lane changes, while ``out_valid`` is
-       0, and the merge never takes such a beat.
+     - Still surviving, not proved. It sets a pivot of 0 or below to 1 in
+       the cycle after a factoring product reads it as ``S[r][r]``. The
+       product has already taken the value and its own result overwrites
+       the register before the next read. Only ``out_data`` of the lane
+       changes, while ``out_valid`` is 0, so the lane is not equivalent at
+       its outputs, and the merge never takes such a beat. A proof of the
+       lane with ``out_data`` compared only under ``out_valid`` needs an
+       invariant that ties each fixed pivot to its product in flight in the
+       array, and it was not written.
    * - ldl_lane
      - 17
      - Row operation pointer, bit 0 inverted
-     - Changes the round-robin order among the slots, so only the timing
-       of tones changes (123 instead of 127 tones per 1000 cycles in the
-       workload run). Factors are bit-exact.
+     - Still surviving. The order of row operations among the slots
+       changes, so outputs leave in other cycles and no equivalence proof
+       can hold. The factors are bit-exact and the workload run gives 123
+       instead of 127 tones per 1000 cycles.
    * - ldl_lane
      - 23
      - Factor wait of a tone start cleared
-     - The factor words of a tone are written three cycles after its
-       start, in the earliest cycle in which its layer read and second beat
-       let it leave the load state. Without the wait the tone leaves that
-       state one cycle sooner, still after the words are written, so only
-       its latency changes.
+     - Still surviving. The tone leaves the load state one cycle sooner,
+       still after its factor words are written three cycles after its
+       start, so only its latency changes and no equivalence proof can
+       hold.
    * - ldl_lane
      - 103
      - Factoring tags accepted as a tone finish
-     - A factoring step has ``j`` at most 2, so its tag never matches the
-       finish pattern of ``j = k = 3``. No output changed.
+     - Proved equivalent at the scheduler's outputs, and so at the lane's
+       (``lane103_scheduler``). It assumes that no factoring result carries
+       ``j = 3``, which ``lane103_tags`` and ``lane103_tag_pipeline`` prove
+       for the scheduler and the recurrence as connected in the lane.
    * - ldl_lane
      - 104, 107
      - Count of products left in factoring, one bit each
-     - The products of factoring return at fixed times, and the miscount
-       only moves the end of a column. The entries that a column still
-       waits for are written before the next column reads them, so only
-       the length of factoring changes.
+     - Still surviving. The products of factoring return at fixed times,
+       and the miscount only moves the end of a column. The entries that a
+       column still waits for are written before the next column reads
+       them, so only the length of factoring changes and no equivalence
+       proof can hold.
    * - ldl_top
-     - 21
+     - 22
      - Staging slot 4 of lane 0 clocked on the falling edge
-     - The slot takes its beat half a cycle early. Only the head
-       registers of an empty buffer can see it sooner, while ``head_valid``
-       is still 0, and no output changed.
+     - Still surviving, not proved. The slot takes its beat half a cycle
+       early, which only the head registers of an empty buffer see, while
+       ``head_valid`` is 0. The RB lookup of the store follows ``head_rb``
+       in every cycle and can be fresh a cycle sooner, but only a tone
+       start uses it, and that also needs ``head_pair``, which is still 0.
+       A proof needs a model of both clock edges and of the clock gate's
+       latch, which was not built.
    * - ldl_top
      - 24
      - Step issue valid of lane 2 without reset
-     - Differs only in the first cycle of a reset. The recurrence stages
-       behind it are reset, and a reset lasts at least 16 cycles
-       (interface specification, section 5), so the pulse never leaves the
-       lane.
+     - Proved equivalent at the lane's outputs (``top24_scheduler``,
+       ``top24_recurrence``). It assumes that ``rst_n`` stays low for at
+       least two cycles (interface specification, section 5, gives 16).
+       The extra issue pulse comes only while the recurrence is in reset,
+       and its data reach no result that the scheduler reads.
 
 Mutants 17, 23, 104 and 107 change only latency, which the interface
-specification leaves free (section 4.6), and the workload rate stays above
-its bound.
+specification leaves free (section 4.6). It bounds only the rate of the
+tone-interleaved order (section 4.1), which the workload run still meets,
+so no test drawn from it can catch them. A factoring takes the same cycles
+for every covariance, so the bit-exact factors of the covariance runs also
+show that the moved end of a column in mutants 104 and 107 never reads an
+entry before its product is written.
+
+3.3 Equivalence proofs
+----------------------
+
+``tests/mutants/run.sh`` runs the proofs with SBY and prints one line for
+each, then ``mutants: N proved, N failed``. Each mutant is a patch in
+``tests/mutants`` that is applied to a copy of ``rtl`` in
+``build/mutant_proofs``, and ``tests/mutants/wrap.py`` writes the wrapper
+from the module's ports. Every proof is a k-induction of depth 1 or 2 with
+``yosys-smtbmc`` and Yices, except ``lane103_tags``, which uses ABC's PDR,
+and ``lane103_tag_pipeline``, of depth 8. All registers start at zero, as in
+the mutant check, and the inputs that are not named in an assumption are
+free.
+
+Two kinds of proof are used. A miter holds the original and the mutant side
+by side on the same inputs and asserts that every output and every register
+is equal, apart from the exceptions in the table below. Where the mutant
+differs only in cycles whose results are discarded, a merged model is used
+instead. One copy of the module reads an unknown bit wherever the original
+and the mutant differ, the ``xprop`` pass of Yosys carries unknown values
+through the logic, and the proof asserts that no output the lane reads is
+unknown. Its result holds for the original and for the mutant, as both are
+values the unknown bit can take. A miter of mutant 9 against the recurrence,
+which has to show two copies of the multipliers equal, was still undecided
+after 20 minutes.
+
+The proofs are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 44 22
+
+   * - Proof
+     - Module
+     - Result
+     - Assumption
+   * - ``lane09_recurrence``
+     - recurrence
+     - Merged with mutant 9, every output is known, and ``product_q`` and
+       ``product_overflow`` are known in a cycle with ``product_valid`` and
+       in the cycle after ``ahead1_valid``
+     - ``issue_pivot`` at least 1 with ``issue_valid``
+   * - ``product_use``
+     - scheduler
+     - Every output is unchanged when U, Q, ``D'`` and the overflow bit
+       differ outside the cycles above and ``T'`` differs outside
+       ``next_valid``
+     - None
+   * - ``lane103_scheduler``
+     - scheduler
+     - Mutant 103 equals the original
+     - No ``product_tag`` with bit 6 and ``j = 3`` under
+       ``product_valid``
+   * - ``lane103_tags``
+     - scheduler
+     - No factoring step is issued with ``j = 3``
+     - None
+   * - ``lane103_tag_pipeline``
+     - recurrence
+     - No factoring result with ``j = 3`` returns under ``product_valid``
+     - The result of ``lane103_tags``
+   * - ``top24_scheduler``
+     - scheduler
+     - Mutant 24 of the top equals the original, apart from
+       ``issue_valid`` while ``rst_n`` is 0, also when its step results
+       differ as in ``product_use``
+     - ``rst_n`` low for two cycles at least
+   * - ``top24_recurrence``
+     - recurrence
+     - With ``issue_valid`` unknown while ``rst_n`` is 0, every output is
+       known, the step results as in ``lane09_recurrence`` and ``T'`` with
+       ``next_valid``
+     - None
+
+The scheduler and the recurrence of a lane share one reset, as both reset
+copies are registered from ``reset_pin_n``. That, and the wiring of the two
+in ``ldl_lane``, joins the proofs of each mutant into equivalence at the
+lane's outputs. This last step was argued from the RTL and was not proved as
+one model.
+
+For each of the three proofs with an assumption, the runner also runs it
+without the assumption (``_bare`` in the output), and that run must end in a
+counterexample. All seven proofs and the three ``_bare`` runs passed in two
+runs of the runner, each of 5 minutes 23 seconds at four threads, two proofs
+at a time. The longest proof, ``product_use``, took 137 and 152 seconds.
+
+Each proof was also seen to fail on a planted error. These were a mutant of
+103 that does change the tone finish, mutant 9 with the unknown bit in every
+cycle, mutant 24 of the top with ``issue_valid`` set to 1 in reset,
+``product_use`` with the step results differing in the cycle after
+``ahead1_valid``, ``lane103_tags`` with quotient steps issued for column 3,
+``lane103_tag_pipeline`` without its assumption and ``top24_recurrence``
+with ``issue_valid`` unknown in every cycle. The planted ``product_use``
+ended undecided, as its induction failed, and the others ended with a
+counterexample.
 
 4 Coverage
 ==========
@@ -214,6 +335,9 @@ ldl_lane    branches            269 of 269          269 of 269
 ldl_top     lines               1094 of 1094        1094 of 1094
 ldl_top     branches            422 of 423          423 of 423
 ==========  ==================  ==================  ==================
+
+With the lane stages of the distributor and the merge the top has 1,156
+lines and 446 branches, all covered.
 
 The branch that was missing at the top level is an access to a
 ``clk``-domain register that starts while the acknowledge of the last one
