@@ -61,12 +61,7 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 # ------------------------------------------------------------------------------
 # Port drivers and loads
 # ------------------------------------------------------------------------------
-# Each input is driven by a top register in the strip beside the lane. The
-# top holds those nets to the lane view's 80 ps input limit, and hold is
-# checked against a sharp edge.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
-set_input_transition -max 80.0 [all_inputs -no_clocks]
-set_input_transition -min 10.0 [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4.0 [all_outputs]
 
 # ------------------------------------------------------------------------------

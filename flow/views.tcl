@@ -51,14 +51,13 @@ write_timing_model -library_name ${design_top}_[string tolower $corner] $lib_fil
 # lane's early capture clock and late input paths are not in them (run T9:
 # flat timing 91 ps behind sign-off with the views). Each check is timed
 # again from the pin, with the input at the clock edge and no uncertainty:
-# setup at the SDC's largest input slew, hold at its smallest. The largest
-# slew becomes the pin's max_transition, which the top's repair holds to.
-set input_slew ""
-foreach line [split $sdc_text \n] {
-  regexp {^\s*set_input_transition\s+-max\s+([\d.]+)} $line -> input_slew
-}
-if {$input_slew eq ""} { error "views: the SDC sets no largest input transition" }
+# setup at the top's largest slew at the pin, hold at a sharp edge. The
+# largest slew becomes the pin's max_transition, which the top's repair holds
+# to.
+lassign $views_input_slew_ps input_slew sharp_slew
 set data_inputs [all_inputs -no_clocks]
+set_input_transition -max $input_slew $data_inputs
+set_input_transition -min $sharp_slew $data_inputs
 set input_names [dict create]
 foreach port $data_inputs { dict set input_names [get_full_name $port] 1 }
 set_input_delay 0.0 -clock [get_clocks clk] $data_inputs

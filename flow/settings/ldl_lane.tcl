@@ -161,6 +161,14 @@ foreach flavor {R L SL} {
 }
 
 # ------------------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------------------
+# Input slews at which the timing views time the input checks: the top's
+# limit at every lane pin for setup, a sharp edge for hold. Each lane input is
+# driven by a top register in the strip beside the lane.
+set views_input_slew_ps  {80.0 10.0}
+
+# ------------------------------------------------------------------------------
 # ECO
 # ------------------------------------------------------------------------------
 # Repeater chains whose registers come out this far behind the mean at SS
