@@ -219,11 +219,12 @@ check-clock-slew: $(BUILD_DIR)/9_final.odb
 
 # One corner a session. The flat netlist takes about 7 GB and ten minutes a
 # corner, and sta runs it on one thread, since two crashed.
+FLAT_OUT ?= build/ldl_top
 flat-timing:
 	@status=0; for corner in SS FF; do \
 	  CORNER=$$corner SIGNOFF_MODE=func sta -no_splash -threads 1 -exit flow/flat_timing.tcl \
-	    > build/ldl_top/flat_timing_$$corner.log 2>&1 || status=1; \
-	  grep "^check\|^  \|rror" build/ldl_top/flat_timing_$$corner.log; \
+	    > $(FLAT_OUT)/flat_timing_$$corner.log 2>&1 || status=1; \
+	  grep "^check\|^  \|rror" $(FLAT_OUT)/flat_timing_$$corner.log; \
 	done; exit $$status
 
 # ------------------------------------------------------------------------------
@@ -250,3 +251,8 @@ picture: $(BUILD_DIR)/8_eco.odb
 	echo "read_db $(BUILD_DIR)/8_eco.odb; write_def $(BUILD_DIR)/8_eco.def" > $(BUILD_DIR)/write_def.tcl
 	$(OPENROAD_RUN) $(BUILD_DIR)/write_def.tcl > $(BUILD_DIR)/write_def.log 2>&1
 	$(PYTHON_EXE) flow/layout_picture.py $(BUILD_DIR)/8_eco.def runs/$(LEVEL).png $($(LEVEL)_PICTURE_WIDTH) $($(LEVEL)_LEFS)
+
+# ------------------------------------------------------------------------------
+# ECO revision
+# ------------------------------------------------------------------------------
+include eco/eco.mk

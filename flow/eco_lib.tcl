@@ -67,13 +67,15 @@ proc legalize_changed {placed} {
 }
 
 # ------------------------------------------------------------------------------
-# Incremental route
+# Route again
 # ------------------------------------------------------------------------------
-# Only the nets whose pins changed or moved lose their wires. They get new
-# guides from the incremental global route, and the detailed router routes
-# them among the kept wires. The router can stop with DRT-1231 (a pin without
-# an access point) on nets that the round did not touch. Those nets lose their
-# wires too and the step runs again.
+# The nets whose pins changed or moved get new guides from the incremental
+# global route, every other net keeps its guides, and the detailed router
+# routes them all again. Given the kept wires of the other nets as well, its
+# first pass stood at 1.4 million violations at 60% on the lane's ECO round
+# of run L7 (27 GB), as it had in run T7, so every wire goes. The router can
+# stop with DRT-1231 (a pin without an access point) on nets that the round
+# did not touch. Those nets lose their wires too and the step runs again.
 proc route_changed {signatures prefix end_iteration route_options} {
   set block [ord::get_db_block]
   set rerouted 0
@@ -84,7 +86,14 @@ proc route_changed {signatures prefix end_iteration route_options} {
     }
   }
   global_route -end_incremental -congestion_report_file ${prefix}_congestion.rpt {*}$route_options
-  utl::report "eco: $rerouted routed nets changed"
+  set kept 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr kept
+    }
+  }
+  utl::report "eco: $rerouted routed nets changed, $kept more routed again on their own guides"
 
   set drt_options [list -output_drc ${prefix}_drc.rpt -droute_end_iter $end_iteration -or_seed 1 -verbose 1]
   for {set round 1} {$round <= 6} {incr round} {

@@ -61,7 +61,7 @@ if {[llength $lanes] != 8} {
 # ------------------------------------------------------------------------------
 # The SDC sets loads ahead of its port budgets, so the SPEF is read after it
 set ::clock_tree_built 1
-read_sdc constraints/ldl_top.sdc
+read_sdc [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "constraints/ldl_top.sdc"}]
 
 # The top's SDC holds no SRAM, so the lane's 10% on their single typical view
 # is applied here as in the lane's own constraints

@@ -1,0 +1,158 @@
+# ==============================================================================
+# round.tcl : one timing ECO round on a routed level
+# ==============================================================================
+
+source $::env(FLOW_DIR)/libraries.tcl
+source $::env(FLOW_DIR)/settings/$::env(LEVEL).tcl
+source $::env(FLOW_DIR)/eco_lib.tcl
+source [file dirname [info script]]/round_lib.tcl
+set_thread_count $::env(THREADS)
+set out $::env(BUILD_DIR)
+set round $::env(ECO_ROUND)
+set prefix $out/eco_$round
+set detail_route [expr {![info exists ::env(ECO_DETAIL_ROUTE)] || $::env(ECO_DETAIL_ROUTE) ne "0"}]
+
+# The SDC sets global variables of its own (budget, period, setup_margin), so
+# the round's names stay clear of them
+read_db $out/eco_[expr {$round - 1}].odb
+set block [ord::get_db_block]
+read_timing_views $cts_flavors $design_macros
+set ::clock_tree_built 1
+read_mode func
+set_flow_rc
+set_dont_use $cts_dont_use
+set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
+
+# ------------------------------------------------------------------------------
+# Fill and global routes
+# ------------------------------------------------------------------------------
+# The base is read with its fill, which would leave no room to legalize. The
+# finish step fills the gaps again, and sign-off does not count fill among
+# the changed cells.
+remove_fillers
+if {![grt::have_routes]} { error "eco: [file tail $out]/eco_[expr {$round - 1}].odb has no global routes" }
+global_route -start_incremental
+
+# ------------------------------------------------------------------------------
+# Instances before the round
+# ------------------------------------------------------------------------------
+# The first round keeps the base's instances, against which every round counts
+set round_cells [cell_inventory]
+if {$round == 1} { write_inventory $round_cells $out/eco_base_cells.csv }
+set base_cells [read_inventory $out/eco_base_cells.csv]
+set base_count [counted_cells $base_cells]
+set change_pct [expr {[info exists ::env(ECO_CHANGE_PCT)] ? min(3.0, $::env(ECO_CHANGE_PCT)) : 3.0}]
+set change_budget [expr {int(floor($change_pct / 100.0 * $base_count))}]
+utl::report "eco: round $round, base of $base_count instances, at most $change_budget changes in all rounds ($change_pct%)"
+
+set signatures [net_signatures]
+set placed [placed_masters]
+step_done setup
+
+# ------------------------------------------------------------------------------
+# Timing before
+# ------------------------------------------------------------------------------
+eco_parasitics ${prefix}_work.spef
+set timing_before [timing_report "before round $round"]
+utl::report [format "eco: SLVT %.1f%% of standard cells before round %d" [slvt_share] $round]
+step_done timing_before
+
+# ------------------------------------------------------------------------------
+# Setup repair
+# ------------------------------------------------------------------------------
+# Sizing and Vt swaps first, then buffering. Pin swaps and gate cloning change
+# connections, so neither is used.
+set clock_marks [freeze_clock_tree]
+set repair_margin [expr {[info exists ::env(ECO_SETUP_MARGIN_PS)] ? $::env(ECO_SETUP_MARGIN_PS) : 10.0}]
+set instances_before [llength [$block getInsts]]
+repair_timing -setup -setup_margin $repair_margin -skip_buffering -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
+step_done setup_sizing
+repair_timing -setup -setup_margin $repair_margin -skip_pin_swap -skip_gate_cloning
+step_done setup_buffering
+
+# ------------------------------------------------------------------------------
+# Hold repair at FF
+# ------------------------------------------------------------------------------
+# Only where hold fails in either mode. A resized cell leaves the extraction
+# valid, while a new buffer splits a routed net.
+if {[llength [$block getInsts]] != $instances_before} { eco_parasitics ${prefix}_work.spef }
+foreach mode {func shift} {
+  if {$mode ne $::SIGNOFF_MODE} { read_mode $mode }
+  lassign [slack_summary ff min] hold
+  utl::report [format "eco: hold at FF in %s mode after setup repair %.1f ps" $mode $hold]
+  if {$hold < 0.0} {
+    unset_dont_use $cts_hold_cells
+    repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $cts_hold_buffer_percent
+    set_dont_use $cts_hold_cells
+    eco_parasitics ${prefix}_work.spef
+  }
+}
+read_mode func
+step_done hold
+
+# ------------------------------------------------------------------------------
+# Legalize new and resized cells
+# ------------------------------------------------------------------------------
+legalize_changed $placed
+step_done legalize
+
+set repaired_cells [cell_inventory]
+lassign [touched_cells $round_cells $repaired_cells] rows counts
+lassign [touched_cells $base_cells $repaired_cells] total_rows total_counts
+write_touched $rows $round ${prefix}_touched.csv
+utl::report "eco: round $round repair touched [llength $rows] instances ([counts_text $counts]), [dict get $counts changes] changes"
+utl::report "eco: all rounds [llength $total_rows] instances, [dict get $total_counts changes] changes of at most $change_budget"
+utl::report [format "eco: SLVT %.1f%% of standard cells after repair" [slvt_share]]
+if {[dict get $total_counts changes] > $change_budget} {
+  error "eco: [dict get $total_counts changes] changes, over the budget of $change_budget ($change_pct% of $base_count instances)"
+}
+
+# ------------------------------------------------------------------------------
+# Route the changed nets
+# ------------------------------------------------------------------------------
+# Resistance-aware layers for the critical nets as at the level's route stage
+set route_options {}
+if {[info exists route_critical_percent]} {
+  lappend route_options -resistance_aware -critical_nets_percentage $route_critical_percent
+}
+release_clock_tree $clock_marks
+
+# Without detailed routing the round ends after its global route, and its
+# database is left for inspection
+if {!$detail_route} {
+  set changed [changed_nets $signatures]
+  foreach net $changed {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental -congestion_report_file ${prefix}_congestion.rpt {*}$route_options
+  utl::report "eco: [llength $changed] nets changed"
+  step_done global_route
+  write_round $round $rows $counts $total_rows $total_counts $change_budget $timing_before ${prefix}_round.csv
+  write_db ${prefix}_groute.odb
+  file delete ${prefix}_work.spef
+  utl::report "eco: stopped before detailed route (ECO_DETAIL_ROUTE=0), [file tail $prefix]_groute.odb written"
+  exit 1
+}
+
+set route_rounds [route_changed $signatures $prefix $route_end_iteration $route_options]
+utl::report "eco: detailed route ended in round $route_rounds"
+step_done route
+repair_antennas_routed $prefix $route_antenna_rounds $route_antenna_margin $route_end_iteration
+step_done antennas
+
+# ------------------------------------------------------------------------------
+# Log
+# ------------------------------------------------------------------------------
+# Written again, since antenna repair may add diodes
+set routed_cells [cell_inventory]
+lassign [touched_cells $round_cells $routed_cells] rows counts
+lassign [touched_cells $base_cells $routed_cells] total_rows total_counts
+write_touched $rows $round ${prefix}_touched.csv
+utl::report "eco: round $round touched [llength $rows] instances ([counts_text $counts]), [dict get $counts changes] changes"
+utl::report "eco: all rounds [llength $total_rows] instances, [dict get $total_counts changes] changes of at most $change_budget"
+if {[dict get $total_counts changes] > $change_budget} {
+  error "eco: [dict get $total_counts changes] changes after routing, over the budget of $change_budget"
+}
+write_round $round $rows $counts $total_rows $total_counts $change_budget $timing_before ${prefix}_round.csv
+write_db $prefix.odb
+file delete ${prefix}_work.spef
