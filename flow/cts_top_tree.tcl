@@ -18,8 +18,13 @@
 #           registers come out as late as the lane's own registers, which
 #           sit the lane's insertion delay behind its clk pin. The tree
 #           builder then builds a tree below the end of each rib.
-# Repeaters stand on every edge at most tree_repeater_um apart.
+#   ports   the registers at the pins of each stream get a rib of their own
+#           from the node nearest them, so that they come out together at
+#           the mean arrival that the port budgets count from.
+# Repeaters stand on every edge, the trunk's and the ribs' at their own
+# spacing.
 
+source $::env(FLOW_DIR)/netlist_lib.tcl
 set tree_buffer   [$db findMaster $cts_tree_buffer]
 set chain_buffer  [$db findMaster $cts_tree_chain_buffer]
 proc um {dbu} { return [ord::dbu_to_microns $dbu] }
@@ -82,16 +87,16 @@ proc tree_buffer {master x y input_net} {
 }
 
 # An edge from a point to a point through a corner, with repeaters at equal
-# steps along it. The returned net drives the far end.
-proc path_edge {net from corner to} {
-  global tree_buffer cts_tree_repeater_um
+# steps of at most spacing_um along it. The returned net drives the far end.
+proc path_edge {net from corner to spacing_um} {
+  global tree_buffer
   set legs [list [concat $from $corner] [concat $corner $to]]
   set length 0
   foreach leg $legs {
     lassign $leg ax ay bx by
     set length [expr {$length + abs($bx - $ax) + abs($by - $ay)}]
   }
-  set steps [expr {int(ceil(double($length) / [dbu $cts_tree_repeater_um]))}]
+  set steps [expr {int(ceil(double($length) / [dbu $spacing_um]))}]
   for {set step 1} {$step < $steps} {incr step} {
     set along [expr {$length * $step / $steps}]
     foreach leg $legs {
@@ -113,13 +118,13 @@ proc path_edge {net from corner to} {
 # Trunk edges run along the east strip and then along a channel or the band:
 # the corner stands in the strip at the height of the end that is off it
 proc tree_edge {net from to} {
-  global hub_x
+  global hub_x cts_tree_trunk_repeater_um
   if {[lindex $from 0] == $hub_x} {
     set corner [list $hub_x [lindex $to 1]]
   } else {
     set corner [list $hub_x [lindex $from 1]]
   }
-  return [path_edge $net $from $corner $to]
+  return [path_edge $net $from $corner $to $cts_tree_trunk_repeater_um]
 }
 
 # ------------------------------------------------------------------------------
@@ -173,6 +178,7 @@ set root_net [tree_buffer $tree_buffer {*}$root_point [tree_edge $entry_net $por
 set node_nets {}
 foreach entry [tree_level $root_net $root_point $node_points] { lappend node_nets [lindex $entry 0] }
 if {[llength $node_nets] != $lane_count} { error "top tree: [llength $node_nets] nodes for $lane_count lanes" }
+utl::report "top tree: $tree_index trunk buffers, port at [um $port_x] [um $port_y]"
 
 # ------------------------------------------------------------------------------
 # Lanes
@@ -194,22 +200,70 @@ proc sink_row {y} {
   }
   return [expr {[llength $lanes] - 1}]
 }
+set stream_of [dict create]
+foreach {stream patterns} $cts_tree_port_streams {
+  foreach inst [port_cone_registers $patterns $cts_tree_port_levels] {
+    dict set stream_of [$inst getName] $stream
+  }
+}
+# A stream may take more registers by name, up to the stage where it meets
+# the rest of the top
+dict for {stream prefixes} $cts_tree_port_units {
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential]} continue
+    set name [string map {\\ {}} [$inst getName]]
+    set member 0
+    foreach prefix $prefixes {
+      if {[string first $prefix $name] == 0} { set member 1 }
+    }
+    foreach prefix $cts_tree_port_unit_exceptions {
+      if {[string first $prefix $name] == 0} { set member 0 }
+    }
+    if {$member} { dict set stream_of [$inst getName] $stream }
+  }
+}
 set rib_sinks [dict create]
+set stream_sinks [dict create]
 foreach iterm $sinks {
   set box [$iterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set name [[$iterm getInst] getName]
+  if {[dict exists $stream_of $name]} {
+    dict lappend stream_sinks [dict get $stream_of $name] [list $iterm $x $y]
+    continue
+  }
   set side [expr {$x < [lindex $node_points 0 0] ? "west" : "east"}]
   dict lappend rib_sinks "[sink_row $y] $side" [list $iterm $x $y]
 }
 
+# A stream's rib starts at the node nearest its registers' middle
+dict for {stream members} $stream_sinks {
+  set sum_y 0
+  foreach member $members { incr sum_y [lindex $member 2] }
+  set middle [expr {$sum_y / [llength $members]}]
+  set row 0
+  for {set index 1} {$index < $lane_count} {incr index} {
+    if {abs([lindex $node_points $index 1] - $middle) < abs([lindex $node_points $row 1] - $middle)} { set row $index }
+  }
+  dict set rib_sinks "$row $stream" $members
+}
+
 # A rib: chain at the node, an edge to the middle of its registers, and a tap
 # buffer there that the tree builder builds below
-proc build_rib {key length} {
-  global node_nets node_points rib_sinks chain_buffer tree_buffer tree_index block
+# A rib starts at its row's node, or at the root where the settings ask for
+# an early stream
+proc rib_source {key} {
+  global node_nets node_points root_net root_point cts_tree_port_from_root
   lassign $key row side
-  set net [lindex $node_nets $row]
-  lassign [lindex $node_points $row] x y
+  if {$side in $cts_tree_port_from_root} { return [list $root_net {*}$root_point] }
+  return [list [lindex $node_nets $row] {*}[lindex $node_points $row]]
+}
+
+proc build_rib {key length} {
+  global node_points rib_sinks chain_buffer tree_buffer tree_index block hub_x cts_tree_repeater_um
+  lassign $key row side
+  lassign [rib_source $key] net x y
   set chain {}
   for {set stage 0} {$stage < $length} {incr stage} {
     set net [tree_buffer $chain_buffer $x $y $net]
@@ -225,7 +279,16 @@ proc build_rib {key length} {
   set to [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
   # The first buffer after the chain, where the chain's end connects
   set head "clk_tree$tree_index"
-  set end [rib_edge $net [list $x $y] $to]
+  # From the root, the rib runs down the east strip to its row's channel
+  # and along the channel, and from there as any rib
+  set from [list $x $y]
+  set channel_y [lindex $node_points $row 1]
+  if {$y != $channel_y} {
+    set end [path_edge $net $from [list $hub_x $channel_y] [list [lindex $to 0] $channel_y] $cts_tree_repeater_um]
+    set from [list [lindex $to 0] $channel_y]
+    set net [tree_buffer $tree_buffer {*}$from $end]
+  }
+  set end [rib_edge $net $from $to]
   set tap [tree_buffer $tree_buffer {*}$to $end]
   foreach member $members { [lindex $member 0] connect $tap }
   return [list $chain $tap [$block findInst $head]]
@@ -233,7 +296,8 @@ proc build_rib {key length} {
 
 # A rib runs along its channel first and then along its strip
 proc rib_edge {net from to} {
-  return [path_edge $net $from [list [lindex $to 0] [lindex $from 1]] $to]
+  global cts_tree_repeater_um
+  return [path_edge $net $from [list [lindex $to 0] [lindex $from 1]] $to $cts_tree_repeater_um]
 }
 
 set ribs [dict create]
@@ -297,11 +361,9 @@ proc rib_mean {key which} {
 }
 
 proc chain_grow {key stages} {
-  global ribs node_nets node_points chain_buffer
+  global ribs chain_buffer
   lassign [dict get $ribs $key] chain tap head
-  lassign $key row side
-  set node [lindex $node_nets $row]
-  lassign [lindex $node_points $row] x y
+  lassign [rib_source $key] node x y
   for {set stage 0} {$stage < $stages} {incr stage} {
     set first [expr {[llength $chain] ? [lindex $chain 0] : $head}]
     set net [tree_buffer $chain_buffer $x $y $node]
@@ -312,10 +374,9 @@ proc chain_grow {key stages} {
 }
 
 proc chain_shrink {key stages} {
-  global ribs node_nets block
+  global ribs block
   lassign [dict get $ribs $key] chain tap head
-  lassign $key row side
-  set node [lindex $node_nets $row]
+  set node [lindex [rib_source $key] 0]
   for {set stage 0} {$stage < $stages && [llength $chain] > 0} {incr stage} {
     set first [lindex $chain 0]
     set output [[$first findITerm Y] getNet]
@@ -345,7 +406,11 @@ for {set round 1} {$round <= $cts_tree_rounds} {incr round} {
       set chain_out [early [[lindex $chain end] findITerm Y]]
       set stage [expr {max(1.0, ($chain_out - $chain_in) / [llength $chain])}]
     }
-    set error [expr {$lead - $cts_macro_lead_ps}]
+    set target $cts_macro_lead_ps
+    if {[dict exists $cts_tree_port_lead_offset_ps $side]} {
+      set target [expr {$target + [dict get $cts_tree_port_lead_offset_ps $side]}]
+    }
+    set error [expr {$lead - $target}]
     set worst [expr {max($worst, abs($error))}]
     utl::report [format "top tree: round %d rib %s lead %.1f ps at FF, %d stages of %.1f ps" \
       $round $key $lead [llength $chain] $stage]

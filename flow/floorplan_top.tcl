@@ -78,7 +78,12 @@ set column_height [expr {$lane_count * $lane_height + ($lane_count - 1) * $chann
 # of the flops. Each flop counts at the size of its scan twin, and a flop of
 # no listed unit counts in the west strip.
 proc unit_region {name} {
-  set name [string trimleft $name \\]
+  set name [string map {\\ {}} $name]
+  foreach {region units} $::floor_column_units {
+    foreach unit $units {
+      if {[string first $unit $name] == 0} { return ${region}_column }
+    }
+  }
   foreach region {west east band} {
     foreach unit [set ::floor_${region}_units] {
       if {[string first $unit $name] == 0} { return $region }
@@ -88,7 +93,7 @@ proc unit_region {name} {
 }
 
 set cell_area 0.0
-set flops {west 0 east 0 band 0}
+set flops {west 0 east 0 band 0 west_column 0 east_column 0}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} continue
@@ -108,7 +113,33 @@ dict for {region count} $flops {
 # Wire floor of the strips
 # ------------------------------------------------------------------------------
 # Nets that reach the lane pins of one edge in either half of the column, all
-# of which run along that half in the strip
+# of which run along that half in the strip. A pin that meets a register of
+# the lane stages, which stand beside their lane, counts that register's net
+# on its other side instead.
+proc stage_nets {net direction} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set current [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} continue
+      if {$direction eq "input" ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]} continue
+      set sequential [$master isSequential]
+      if {!$sequential && ![regexp {^(BUF|INV)} [$master getName]]} { return [list [$net getName]] }
+      foreach other [$inst getITerms] {
+        set other_net [$other getNet]
+        if {$other_net eq "NULL" || [$other_net getSigType] ne "SIGNAL" || [$other isClocked]} continue
+        if {[$other isInputSignal] != ($direction eq "input")} continue
+        if {$sequential} { lappend found [$other_net getName] } else { lappend pending $other_net }
+      }
+    }
+  }
+  return [expr {[llength $found] ? $found : [list [$net getName]]}]
+}
+
 proc edge_nets {lanes edge} {
   set nets {}
   foreach inst $lanes {
@@ -119,7 +150,9 @@ proc edge_nets {lanes edge} {
       foreach mpin [[$pin getMTerm] getMPins] {
         set box [lindex [$mpin getGeometry] 0]
         set side [expr {[$box xMin] == 0 ? "west" : [$box xMax] == $master_width ? "east" : "inner"}]
-        if {$side eq $edge} { dict set nets [$net getName] 1 }
+        if {$side ne $edge} continue
+        set direction [expr {[$pin isInputSignal] ? "input" : "output"}]
+        foreach name [stage_nets $net $direction] { dict set nets $name 1 }
       }
     }
   }
@@ -136,10 +169,12 @@ foreach edge {west east} {
 # Outline
 # ------------------------------------------------------------------------------
 # A strip's units gather near their stream pins rather than along the whole
-# column, so its cells stand beside its wires over floor_cluster_height
+# column, so its cells stand beside its wires over floor_cluster_height. The
+# lane stages stand beside their lanes along the whole column.
 set row_floor [expr {$floor_row_min_width + $floor_lane_halo_x}]
 foreach edge {west east} {
-  set cells [expr {[dict get $area $edge] / ($floor_utilization * $floor_cluster_height)}]
+  set cells [expr {[dict get $area $edge] / ($floor_utilization * $floor_cluster_height)
+                   + [dict get $area ${edge}_column] / ($floor_utilization * $column_height)}]
   set wires [expr {[dict get $wire_nets $edge] / $floor_tracks_per_um}]
   set width [ceil_to [expr {max($cells + $wires, $row_floor)}] [expr {$edge eq "west" ? $grid_x : $site_width}]]
   dict set strip $edge $width
@@ -298,6 +333,15 @@ set north_east [ports_in_order $block $pins_north_east]
 place_edge $block $north_west north $pins_layer_north $pins_length $lane_x [expr {$clock_x - $pins_clock_gap}]
 place_edge $block $north_east north $pins_layer_north $pins_length [expr {$clock_x + $pins_clock_gap}] [expr {$lane_x + $lane_width}]
 if {$pins_clock_edge eq "north"} {
+  # Over the east strip, clk sits straight above the root of the top's tree
+  if {$pins_clock_north_over eq "east_strip"} {
+    set hub_x [expr {($lane_x + $lane_width + $core_ux) / 2}]
+    set grid [$block findTrackGrid [$tech findLayer $pins_layer_north]]
+    set lines [$grid getGridX]
+    set origin [lindex $lines 0]
+    set pitch [expr {[lindex $lines 1] - $origin}]
+    set clock_x [um [expr {$origin + (([ord::microns_to_dbu $hub_x] - $origin) / $pitch) * $pitch}]]
+  }
   set width [um [[$tech findLayer $pins_layer_north] getWidth]]
   place_pin -pin_name clk -layer $pins_layer_north -location [list $clock_x [expr {$die_uy - $pins_length / 2}]] \
     -pin_size [list $width $pins_length] -placed_status

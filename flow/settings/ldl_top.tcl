@@ -54,6 +54,9 @@ set floor_tracks         $kit_dir/openRoad/make_tracks.tcl
 set floor_west_units     {u_distributor u_regs u_clk_reset_sync reset_trunk lane_reset distributor_reset regs_reset}
 set floor_east_units     {u_merge u_order_fifo order_reset merge_reset}
 set floor_band_units     {u_apb u_pclk_reset_sync}
+# The lane stages of the distributor and the merge stand beside their lanes
+# along the whole column
+set floor_column_units   {west {u_distributor/lane_} east {u_merge/stage}}
 
 # Lane 7 is flush with the south core edge. Channels are cut to the largest
 # multiple of the row and M4 grid below the bound, so that every lane's pins
@@ -79,11 +82,12 @@ set pins_east            {det_valid det_ready det_last det_err det_tag det_data}
 set pins_north_west      {scan_en scan_in scan_out rst_n}
 set pins_north_east      {presetn pclk psel penable pwrite paddr pwdata pready pslverr prdata}
 set pins_north           [concat $pins_north_west $pins_north_east]
-# clk enters at the middle of the east edge, beside the root of the top's
-# tree (doc/plan.rst, section 6.3): entering at the north put the lanes' pins
-# 0.75 ns behind the port at SS, and the derate on that delay closed the
-# estimator and detector port paths (run T4)
-set pins_clock_edge      east
+# clk enters on the north edge with the APB pins, as the pin plan has it,
+# straight above the east strip, from where its trunk runs down the strip to
+# the column's middle (cts_top_tree.tcl). Over the lanes' clk pins, as in
+# run T4, the trunk first ran 140 um along the band.
+set pins_clock_edge      north
+set pins_clock_north_over east_strip
 set pins_stream_span     120.0
 set pins_clock_gap       5.400
 set pins_layer_side      M4
@@ -155,6 +159,10 @@ set place_routability    1
 set place_max_fanout     24
 set place_padding        1
 set place_setup_target   -53
+# Data nets are repaired to the design's slew target at SS (the plan's
+# section on the top's long nets). The SDC keeps the kit's 320 ps cell limit
+# for sign-off.
+set repair_max_slew_ps   120.0
 set scan_in_port         scan_in
 set scan_out_port        scan_out
 # Chains 0 to 31 run through the lanes, four each. The top's own chains are
@@ -205,12 +213,39 @@ set cts_tree_script      cts_top_tree.tcl
 set cts_tree_buffer      BUFx16f_ASAP7_75t_L
 set cts_tree_branch_um   40.0
 set cts_tree_repeater_um 60.0
+set cts_tree_trunk_repeater_um 60.0
 set cts_tree_chain_buffer BUFx2_ASAP7_75t_L
 set cts_tree_chain_stages 8
 set cts_tree_chain_stage_ps 12.0
 set cts_tree_rounds      4
+# The trunk keeps the default rule. With twice the width and spacing on the
+# clock layers, or twice the spacing alone, global route overflowed along the
+# east strip, dropped the rule net by net (GRT-0273) and ran 50 more rounds
+# after each, for over an hour.
+# The registers in the logic cone of each stream's pins (up to four cell
+# levels) hang on a rib of their own from the node nearest them, so that
+# they come out together at the mean arrival that the port budgets count
+# from. In run T9 the estimator's pin registers straddled the ribs of lanes
+# 3 and 4, about 114 ps apart at SS with the derates, and their inputs
+# missed setup by 6.8 ps behind the hold buffers that FF asked for.
+set cts_tree_port_streams {est {est_*} det {det_*}}
+set cts_tree_port_levels 4
+# The estimator's rib takes the distributor's framing registers up to the
+# dispatch stage and comes out early. Its inputs' budget counts from a
+# register at the mean arrival, and the 5% derates on the whole insertion
+# delay open a hold window at FF that buffers close at two to three times
+# their FF delay at SS. Clocked early, the inputs need fewer hold buffers,
+# and the 310 dispatch registers, with a whole period of setup slack, take
+# them instead. From node 4 the rib came out no more than 32 ps early at FF,
+# so it starts at the root. After the tree the estimator inputs missed by
+# 56.6 ps with the rib 80 ps early at FF, by 115.1 ps with it 32 ps early
+# and by 150.2 ps with it at the mean.
+set cts_tree_port_units  {est {u_distributor/}}
+set cts_tree_port_unit_exceptions {u_distributor/dispatch_ u_distributor/group_ u_distributor/lane_ u_distributor/credit_return}
+set cts_tree_port_lead_offset_ps {est -80.0}
+set cts_tree_port_from_root {est}
 set cts_other_clocks     {pclk}
-set cts_dont_use         {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_R}
+set cts_dont_use         {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L}
 set cts_root_buffer      BUFx12_ASAP7_75t_L
 set cts_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_setup_margin     25.0
@@ -221,8 +256,13 @@ set cts_hold_buffer_percent 10
 # a window of about 100 ps at FF, and a delay cell that closes it at FF
 # costs about three times as much at SS: with the kit's delay cells the
 # estimator inputs missed setup by 220 ps after the tree, with buffers by
-# 166 ps, and det_ready by 246 and 29 ps (runs T4 and T5)
-set cts_hold_cells       {BUFx2_ASAP7_75t_R}
+# 166 ps, and det_ready by 246 and 29 ps (runs T4 and T5).
+# The buffers are SLVT, whose delay grows less from FF to SS: BUFx2 at low
+# load is 1.63 times slower at SS in SLVT and 1.90 times in RVT (kit
+# tables). With clk on the north edge the estimator inputs missed by 150.2
+# ps after the tree with SLVT hold buffers and by 164.5 ps with RVT ones.
+# Repair's smallest buffer in the other flavors is barred after placement.
+set cts_hold_cells       {BUFx2_ASAP7_75t_SL}
 
 # ------------------------------------------------------------------------------
 # Routing
@@ -261,3 +301,10 @@ foreach flavor {R L SL} {
     lappend finish_fill_cells ${cell}_ASAP7_75t_$flavor
   }
 }
+
+# ------------------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------------------
+# Input slews at which the top's own views time their input checks, as the
+# lane's: the design's 80 ps limit for setup and a sharp edge for hold
+set views_input_slew_ps  {80.0 10.0}
