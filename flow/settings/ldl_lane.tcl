@@ -173,7 +173,9 @@ set views_input_slew_ps  {80.0 10.0}
 # ------------------------------------------------------------------------------
 # Repeater chains whose registers come out this far behind the mean at SS
 # are shortened on the routed lane, and hold is repaired after them
-set eco_chain_late_ps    40.0
+# Run L7's round at 40 ps left 2 port registers 54.2 ps behind the mean at
+# sign-off, against the 52.5 ps limit
+set eco_chain_late_ps    30.0
 set eco_chain_skipped_ports {rst_n scan_en scan_in}
 set eco_repair_hold      1
 
