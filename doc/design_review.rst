@@ -132,3 +132,106 @@ insertion plus clock-to-output exceed the 336 ps left inside for
 port registers, so insertion delay is not charged to them. The integration
 notes state this convention, and the top's sign-off checks port budgets and
 the skew of the port registers against that mean.
+
+3 Findings on the implementation
+================================
+
+A reading of the implementation after the first full sign-off (run T9) gave
+the findings C1 to C8. Each is listed in the following table with the run
+or test that shows it, its severity, the fix and the run that covers the
+fix. Figures after the clock tree come from trial runs of the top's tree on
+run T9's placement (runs/top_route_5.rst, section 2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 30 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The top's ``clk`` pin stood on the east edge, against the pin plan,
+       and the own target check had been changed to accept it. The
+       restored check fails on run T9 (``clk on east, planned north``).
+     - Serious
+     - The check holds ``clk`` and ``pclk`` to the north edge again.
+       ``clk`` enters on the north edge above the east strip, and its
+       trunk runs down the strip to the column's middle. Each 100 ps of
+       insertion costs the estimator inputs about 10 ps at setup and, through
+       the hold buffers that FF then needs, about 25 ps more. Over the lanes'
+       clk pins the lanes' pins came 814 ps behind the port at SS and the
+       inputs missed by 199.4 ps after the tree, above the east strip 738
+       ps and 164.5 ps, against 510 ps and 82.0 ps with ``clk`` on the east
+       edge (run T9). A trunk rule of double width, or of double spacing,
+       overflowed global route along the east strip. With the estimator's
+       rib of C2 the inputs missed by 56.6 ps after the tree and by 15.5 ps
+       at global route, where run T9 missed by 21.0 ps. Whether they close
+       after routing is open.
+     - Trials A1 to A6 and run T10 at global route
+   * - C2
+     - The estimator's pin registers straddled the ribs of lanes 3 and 4,
+       and their inputs missed by 6.8 ps at sign-off behind about 220 ps of
+       hold buffers (run T9).
+     - Serious
+     - Each stream's port registers hang on a rib of their own. The input
+       budget counts from a register at the mean arrival with the whole
+       insertion derated, so a rib at the mean still leaves a hold window
+       of about a tenth of the insertion at FF. The estimator's rib takes
+       the distributor's framing registers up to the dispatch stage and
+       comes out early, and the hold buffers are SLVT.
+     - Trials A3 to A6 and run T10 at global route
+   * - C3
+     - Flat timing missed by 91.3 ps at SS from ``u_distributor/group_data``
+       to ``u_lane0`` where sign-off with the lanes' views passed (run T9).
+     - Serious
+     - A register stage for each lane on both sides of the lane interface
+       (runs/runs.rst, section 2). The lane's views time their input checks
+       with the lane's derates at 80 ps of input slew for setup and 10 ps
+       for hold, and limit each input pin to 80 ps. The lane's SDC keeps
+       the specification's ``BUFx4`` driver, which sign-off's constraint
+       check requires. The top's data nets are repaired to a design target
+       of 120 ps (plan, section 7.4).
+     - Bench, coverage and mutants of the top with the lane stages; flat
+       timing not yet run on them
+   * - C4
+     - 3,457 instances on paths below 32 ps of setup slack at the top,
+       against 1,446 (run T9). The top was repaired with the 25 ps margin;
+       the count came from the port paths, which close only to their
+       budget.
+     - Serious
+     - The port paths get the rib of C2. The count has not been taken
+       again, since run T10 stopped at global route.
+     - Open
+   * - C5
+     - 3 pins over 320 ps of slew at SS (run T9).
+     - Minor
+     - The flow's repair holds the top's data nets to 120 ps (plan,
+       section 7.4). Not yet measured after routing.
+     - Open
+   * - C6
+     - The signed-off figures came from runs of different stages and
+       commits.
+     - Serious
+     - One ``make signoff`` from a clean checkout, recorded with its commit.
+     - Not run yet
+   * - C7
+     - ``make signoff`` took longer than a working session: the ECO rounds
+       routed every net again (77 and 57 minutes).
+     - Serious
+     - Open. Given the kept wires of the unchanged nets, the router's
+       first pass stood at 1.4 million violations at 60% on the lane's ECO
+       round of run L7 (27 GB), as in run T7, so the round still routes
+       every net again on its guides and repeats on DRT-1231. ``make
+       signoff`` now runs the lane's sign-off, own checks and ECO round
+       beside the top's build, the mutant proofs beside the lane, and the
+       top's checks side by side, and records each step's wall time. The
+       stage times of runs L7 and T10 put a clean run at about eight hours
+       (runs/top_route_5.rst, section 4).
+     - Runs L7 and T10
+   * - C8
+     - Nine mutant survivors rested on reading alone.
+     - Minor
+     - See the verification plan, section 3.
+     - tests/mutants

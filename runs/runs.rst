@@ -384,6 +384,61 @@ produce.
      - 48,191 without fill
      - 231,553 (with lanes)
      - `Top to GDS, fourth pass <top_route_4.rst>`_
+   * - L7
+     - ldl_lane
+     - ECO round, every net routed again
+     - +2.8 (final report)
+     - 0.00
+     - +4.9 (final report)
+     - \-
+     - 0 (detailed route)
+     - 60,419 with the round's 144
+     - \-
+     - `Lane rebuild with derated views <lane_route_4.rst>`_
+   * - L7 (sign-off)
+     - ldl_lane
+     - ``signoff run`` in full
+     - +2.8 (sign-off, SS)
+     - 0.00
+     - +4.9 (sign-off)
+     - \-
+     - clean
+     - 60,419
+     - 8,630
+     - `Lane rebuild with derated views <lane_route_4.rst>`_
+   * - A6
+     - ldl_top
+     - Global route, tree trial on T10's placement
+     - -15.5
+     - -0.54
+     - +8.1
+     - 0
+     - \-
+     - 27,210 (synthesis)
+     - 234,217 (with lanes)
+     - `Top clock entry on the north edge <top_route_5.rst>`_
+   * - T10
+     - ldl_top
+     - Global route (A6's tree and route)
+     - -15.5
+     - -0.54
+     - +8.1
+     - 0
+     - \-
+     - 27,210 (synthesis)
+     - 234,217 (with lanes)
+     - `Top clock entry on the north edge <top_route_5.rst>`_
+   * - E0
+     - both
+     - ECO round at 1.017 ns to global route, on L6 and T9
+     - lane +10.5, top +10.2
+     - 0.00
+     - lane +0.4, top +0.1
+     - \-
+     - \-
+     - lane 2, top 465 changes
+     - \-
+     - `ECO round trial <eco_round_trial.rst>`_
 
 Before run C1, hold is read before the clock tree and before hold repair, so
 it is given only to show the size of the repair to come. Slack up to run G1,
