@@ -30,7 +30,8 @@ ifeq ($(filter $(BUILD_DIR),$(ECO_LANE_DIR) $(ECO_TOP_DIR)),)
 # round's database is the folder's 8_eco.odb, from which the base flow's
 # finish, GDS and views steps go on.
 define eco_level
-# private, so that the base levels that a copy depends on keep their own
+# private, so that the base levels that a copy depends on keep their own.
+# A private variable is not exported, so the rounds' commands set them.
 $(1)/eco_%: private LEVEL = $(3)
 $(1)/eco_%: private BUILD_DIR = $(1)
 $(1)/eco_%: private SDC_FILE = $(1)/$(3).sdc
@@ -53,10 +54,10 @@ endef
 # Each round's timing is read again in a session of its own
 define eco_round
 $(1)/eco_$(3).odb: $(1)/eco_$(shell expr $(3) - 1).odb $(1)/$(2).sdc $(ECO_SCRIPTS) flow/settings/$(2).tcl
-	$$(call run,ECO_ROUND=$(3) $$(OPENROAD_RUN) eco/round.tcl,$(1)/eco_$(3).log)
+	$$(call run,ECO_ROUND=$(3) LEVEL=$(2) BUILD_DIR=$(1) SDC_FILE=$(1)/$(2).sdc $(if $(filter ldl_top,$(2)),LANE_VIEWS=$(ECO_LANE_DIR)) $$(OPENROAD_RUN) eco/round.tcl,$(1)/eco_$(3).log)
 
 $(1)/eco_$(3)_summary.csv: $(1)/eco_$(3).odb eco/report.tcl
-	$$(call run,ECO_ROUND=$(3) $$(OPENROAD_RUN) eco/report.tcl,$(1)/eco_$(3)_report.log)
+	$$(call run,ECO_ROUND=$(3) LEVEL=$(2) BUILD_DIR=$(1) SDC_FILE=$(1)/$(2).sdc $(if $(filter ldl_top,$(2)),LANE_VIEWS=$(ECO_LANE_DIR)) $$(OPENROAD_RUN) eco/report.tcl,$(1)/eco_$(3)_report.log)
 endef
 
 $(eval $(call eco_level,$(ECO_LANE_DIR),$(ECO_LANE_BASE),ldl_lane,$(ECO_LANE_ROUNDS)))

@@ -96,16 +96,23 @@ step_done hold
 legalize_changed $placed
 step_done legalize
 
-set repaired_cells [cell_inventory]
-lassign [touched_cells $round_cells $repaired_cells] rows counts
-lassign [touched_cells $base_cells $repaired_cells] total_rows total_counts
-write_touched $rows $round ${prefix}_touched.csv
-utl::report "eco: round $round repair touched [llength $rows] instances ([counts_text $counts]), [dict get $counts changes] changes"
-utl::report "eco: all rounds [llength $total_rows] instances, [dict get $total_counts changes] changes of at most $change_budget"
-utl::report [format "eco: SLVT %.1f%% of standard cells after repair" [slvt_share]]
-if {[dict get $total_counts changes] > $change_budget} {
-  error "eco: [dict get $total_counts changes] changes, over the budget of $change_budget ($change_pct% of $base_count instances)"
+# The touched instances against the round's start and the base, logged and
+# held to the budget
+proc log_touched {label} {
+  global round_cells base_cells round prefix change_budget change_pct base_count
+  global rows counts total_rows total_counts
+  set cells [cell_inventory]
+  lassign [touched_cells $round_cells $cells] rows counts
+  lassign [touched_cells $base_cells $cells] total_rows total_counts
+  write_touched $rows $round ${prefix}_touched.csv
+  utl::report "eco: round $round $label touched [llength $rows] instances ([counts_text $counts]), [dict get $counts changes] changes"
+  utl::report "eco: all rounds [llength $total_rows] instances, [dict get $total_counts changes] changes of at most $change_budget"
+  if {[dict get $total_counts changes] > $change_budget} {
+    error "eco: [dict get $total_counts changes] changes after $label, over the budget of $change_budget ($change_pct% of $base_count instances)"
+  }
 }
+log_touched repair
+utl::report [format "eco: SLVT %.1f%% of standard cells after repair" [slvt_share]]
 
 # ------------------------------------------------------------------------------
 # Route the changed nets
@@ -144,15 +151,7 @@ step_done antennas
 # Log
 # ------------------------------------------------------------------------------
 # Written again, since antenna repair may add diodes
-set routed_cells [cell_inventory]
-lassign [touched_cells $round_cells $routed_cells] rows counts
-lassign [touched_cells $base_cells $routed_cells] total_rows total_counts
-write_touched $rows $round ${prefix}_touched.csv
-utl::report "eco: round $round touched [llength $rows] instances ([counts_text $counts]), [dict get $counts changes] changes"
-utl::report "eco: all rounds [llength $total_rows] instances, [dict get $total_counts changes] changes of at most $change_budget"
-if {[dict get $total_counts changes] > $change_budget} {
-  error "eco: [dict get $total_counts changes] changes after routing, over the budget of $change_budget"
-}
+log_touched routing
 write_round $round $rows $counts $total_rows $total_counts $change_budget $timing_before ${prefix}_round.csv
 write_db $prefix.odb
 file delete ${prefix}_work.spef
