@@ -240,12 +240,12 @@ SS). The top's registers lie in the strips beside every lane, and paths run
 the length of the column, so the whole top is balanced to one arrival. The
 tree is built by a script of its own (``flow/cts_top_tree.tcl``):
 
-- The ``clk`` pin feeds the root in the east strip at the middle of the
-  column. From there a binary tree runs up and down the east strip to a
-  node in the channel north of each lane, straight over the lane's ``clk``
-  pin. The edges of one level have the same length and shape, and repeaters
-  (``BUFx16f``) stand 60 um apart on every edge, so the eight nodes come out
-  together. At 80 um the routed trunk inputs exceeded the clock slew limit
+- The ``clk`` pin on the north edge, above the east strip, feeds a trunk
+  down the strip to the root at the middle of the column. From there a
+  binary tree runs up and down the east strip to a node in the channel
+  north of each lane, straight over the lane's ``clk`` pin. The edges of
+  one level have the same length and shape, and repeaters (``BUFx16f``)
+  stand 60 um apart on every edge, so the eight nodes come out together. At 80 um the routed trunk inputs exceeded the clock slew limit
   at SS.
 - Each node drives its lane's ``clk`` pin.
 - Each node also drives a rib to the registers of its row in the west strip
@@ -255,17 +255,19 @@ tree is built by a script of its own (``flow/cts_top_tree.tcl``):
   the rib's own tree. The chains are sized in rounds so that each rib's
   registers come out the lane's insertion delay at FF after the lane's pin.
 
-Port budgets count from the mean clock arrival at the port registers, but
-the 5% derate acts on the whole insertion delay of both the reference and
-the capturing register, with no common path removed, so every port path
-loses about a tenth of the insertion delay, at setup and at hold. The plan's
-first placement of ``clk`` at the north edge over the lanes put the lanes'
-pins 0.75 ns behind the port at SS (run T4): the estimator inputs then missed
-setup by 220 ps, because the hold repair at FF needed about 100 ps of delay
-that costs two to three times as much at SS. With ``clk`` at the middle of
-the east edge the lanes' pins are 0.45 ns behind the port at SS and 0.26 ns
-at FF (run T6). For the same reason the top repairs hold with plain
-buffers, whose delay grows less from FF to SS than the kit's delay cells'.
+The registers at each stream's pins hang on a rib of their own. Port
+budgets count from a reference register at the mean clock arrival, but the
+5% derate acts on the whole insertion delay of both the reference and the
+capturing register, with no common path removed, so every port path loses
+about a tenth of the insertion delay at setup, and at FF a hold window of
+about the same size opens, which hold buffers close at two to three times
+their FF delay at SS. The north entry adds about 230 ps of trunk at SS, so
+the estimator's rib takes the distributor's framing registers up to the
+dispatch stage and starts at the root, 80 ps early at FF. Its inputs then
+need few hold buffers, and the dispatch registers, with a whole period of
+setup slack, take the hold repair instead. The hold buffers are SLVT,
+whose delay grows less from FF to SS. The trials that led to this tree are
+recorded with run T10.
 
 The top has no clock gates. Its 4,700 flops lie along the whole column, and
 in the first top tree the gated groups came out 450 ps ahead of the free
