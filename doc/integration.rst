@@ -68,9 +68,10 @@ block. The clock insertion delay of the block is therefore not part of the
 budget, and the SoC clock tree must balance the block's ``clk`` pin against
 the estimator and detector as for any register at that insertion delay. The
 insertion delay and skew of the delivered block are given in the run
-records. The ``clk`` pin is at the middle of the east edge, between the
-detector pins, and ``pclk`` at the north edge. The estimator stream may use 65% of the period outside the block,
-the detector stream 40% and APB 50% of ``pclk``.
+records. The ``clk`` pin is on the north edge above the east strip, and
+``pclk`` on the north edge with the APB pins. The estimator stream may use
+65% of the period outside the block, the detector stream 40% and APB 50% of
+``pclk``.
 
 4 Stream use
 ============
