@@ -167,9 +167,10 @@ run T9's placement (runs/top_route_5.rst, section 2).
        edge (run T9). A trunk rule of double width, or of double spacing,
        overflowed global route along the east strip. With the estimator's
        rib of C2 the inputs missed by 56.6 ps after the tree and by 15.5 ps
-       at global route, where run T9 missed by 21.0 ps. Whether they close
-       after routing is open.
-     - Trials A1 to A6 and run T10 at global route
+       at global route, where run T9 missed by 21.0 ps, and met setup by
+       8.3 ps after detailed route in run T10, timed with its own
+       extraction. Sign-off has not run on it.
+     - Trials A1 to A6, run T10 after detailed route
    * - C2
      - The estimator's pin registers straddled the ribs of lanes 3 and 4,
        and their inputs missed by 6.8 ps at sign-off behind about 220 ps of

@@ -428,6 +428,17 @@ produce.
      - 27,210 (synthesis)
      - 234,217 (with lanes)
      - `Top clock entry on the north edge <top_route_5.rst>`_
+   * - T10 (route)
+     - ldl_top
+     - Detailed route, own extraction, before the ECO round
+     - -56.9
+     - -0.21
+     - -11.5
+     - \-
+     - 0 (detailed route)
+     - 27,210 (synthesis)
+     - \-
+     - `Top clock entry on the north edge <top_route_5.rst>`_
    * - E0
      - both
      - ECO round at 1.017 ns to global route, on L6 and T9

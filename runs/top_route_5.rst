@@ -141,7 +141,26 @@ runs/lane_route_4.rst).
 - Placement: the 120 ps repair took 459 s, against 58 s before. The worst
   setup at placement (-489.1 ps) is a scan input in functional mode.
 - Tree and global route: as trial A6.
-- Detailed route, ECO round and sign-off were not run in this session.
+- Detailed route: 0 violations after 5,083 s at 8 threads (peak 22.5 GB).
+  Timed with its own extraction before any ECO round (``openroad``,
+  ``extract_parasitics``, each corner's SPEF read before the SDC), the
+  estimator inputs meet setup with ``clk`` on the north edge:
+
+  ::
+
+     worst slack max -56.93     u_merge/capture[181]/D
+     tns max -208.29
+     worst slack min -11.47     u_merge/u_output/entry[0][60]/D
+     1019.99  clock network delay   reference, SS late
+      827.66  clock network delay   u_distributor/pin_beat[229], SS early
+        8.30  slack (MET)           est_data[229] to u_distributor/pin_beat[229]
+
+  The setup misses are the merge's group capture, which reads the lane
+  stages over about 480 um, and one lane ``dbg_store`` input (-13.6 ps).
+  The hold misses are entries of the merge's output slice. These are the
+  paths that the ECO round repairs, which has not run.
+- ECO round, GDS, views, sign-off and the own checks were not run in this
+  session.
 
 4 Stage times
 =============
@@ -157,7 +176,7 @@ Global place     664 s, 8 threads       808 s, 4 threads
 Placement        74 s                   459 s
 Clock tree       451 s                  995 s
 Global route     259 s                  1,542 s
-Detailed route   6,560 s, 8 threads     not run
+Detailed route   6,560 s, 8 threads     5,083 s, 8 threads
 ECO round        4,407 s, 12 threads    not run
 ===============  =====================  =====================
 
@@ -171,6 +190,6 @@ the kept wires failed (runs/lane_route_4.rst, section 3).
 - Trials A1 to A4 and A5 were stopped before the end of global route, A1
   to A3 because the router had dropped the trunk's rule net by net and was
   still running after an hour, A4 and A5 to free the cores.
-- Run T10 stopped at global route. Its detailed route, ECO round, GDS,
-  views, sign-off and own checks were not run, so the figures of C2 to C5
-  after routing are open.
+- Run T10 stopped after detailed route. Its ECO round, GDS, views,
+  sign-off and own checks were not run, so the figures of C2 to C5 at
+  sign-off are open.

@@ -53,9 +53,11 @@ step has been tightened since and has not run.
 `ldl_top` was last taken to GDS and signed off in run T9 (SIGNOFF OPEN, setup
 -6.8 ps at SS on estimator inputs, 3 pins over the slew limit,
 [runs/top_route_4.rst](runs/top_route_4.rst)). Run T10, with the lane
-stages and `clk` on the north edge, reached global route with setup
--15.5 ps at SS on the estimator inputs and no overflow. Its ECO round and
-sign-off have not run. Every open item stands in
+stages and `clk` on the north edge, was routed to 0 violations. Timed with
+its own extraction before the ECO round, its estimator inputs meet setup by
+8.3 ps at SS, and the worst paths are the merge's group capture (-56.9 ps,
+-0.21 ns in all) and hold in its output slice (-11.5 ps), which the ECO
+round repairs. Its ECO round and sign-off have not run. Every open item stands in
 [signoff/pending](signoff/pending).
 
 The ECO revision at 983.04 MHz has its rounds, constraints and sign-off
@@ -69,7 +71,7 @@ results. Each figure names the run that made it (see
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock, base revision | 1.050 ns (952.32 MHz) | lane: setup +2.8 ps, hold +4.9 ps, sign-off (L6: +8.6 and +0.4 ps); top: setup -6.8 ps (30 endpoints, estimator input ports), hold +5.9 ps in both modes, sign-off; -15.5 ps at global route with `clk` north (T10) | L7, T9, T10 |
+| Main clock, base revision | 1.050 ns (952.32 MHz) | lane: setup +2.8 ps, hold +4.9 ps, sign-off (L6: +8.6 and +0.4 ps); top: setup -6.8 ps (30 endpoints, estimator input ports), hold +5.9 ps in both modes, sign-off; with `clk` north after detailed route, before the ECO round: estimator inputs +8.3 ps, worst -56.9 ps on the merge's capture (T10) | L7, T9, T10 |
 | Main clock, ECO revision | 1.017 ns (983.04 MHz), at most 3% of each level's instances changed | not signed off; trial up to global route on the databases of L6 and T9: lane -23.4 to +10.5 ps with 2 of 1,707 changes, top -35.2 to +10.2 ps with 465 of 890 | E0 |
 | Throughput, tone-interleaved order | at least 105 M tones/s | 126 tones per 1000 cycles, 120 M tones/s at 1.050 ns | T10 |
 | Cells per lane (planned 24,000, limit 48,000) | synthesized netlist at most 72,000 logic cells | 51,824 cells at synthesis | C2 |
