@@ -72,7 +72,7 @@ route:     $(BUILD_DIR)/8_route.odb
 eco:       $(BUILD_DIR)/8_eco.odb
 final:     $(BUILD_DIR)/9_final.odb
 gds:       $(BUILD_DIR)/9_final.gds
-views:     $(BUILD_DIR)/$(LEVEL)_ff.lib
+views:     $(BUILD_DIR)/$(LEVEL)_ss.lib $(BUILD_DIR)/$(LEVEL)_tt.lib $(BUILD_DIR)/$(LEVEL)_ff.lib
 
 # A stage reruns when the content of its scripts, settings or sources changes
 STAMPS = $(BUILD_DIR)/stamps
@@ -89,13 +89,13 @@ $(STAMPS)/gplace: FORCE
 $(STAMPS)/place: FORCE
 	@$(STAMP) "Clock tree and repair" flow/place.tcl flow/libraries.tcl $(SDC_FILE)
 $(STAMPS)/cts: FORCE
-	@$(STAMP) Routing flow/cts.tcl flow/libraries.tcl $(SDC_FILE) $($(LEVEL)_TREE)
+	@$(STAMP) Routing flow/cts.tcl flow/clock_lib.tcl flow/eco_lib.tcl flow/netlist_lib.tcl flow/libraries.tcl $(SDC_FILE) $($(LEVEL)_TREE)
 $(STAMPS)/groute: FORCE
 	@$(STAMP) Finish flow/global_route.tcl flow/libraries.tcl $(SDC_FILE)
 $(STAMPS)/route: FORCE
 	@$(STAMP) Finish flow/detail_route.tcl flow/libraries.tcl
 $(STAMPS)/eco: FORCE
-	@$(STAMP) "Floorplan targets" flow/eco.tcl flow/eco_lib.tcl flow/netlist_lib.tcl flow/scan.tcl flow/libraries.tcl $(SDC_FILE)
+	@$(STAMP) "Floorplan targets" flow/eco.tcl flow/eco_lib.tcl flow/eco_swaps.tcl flow/clock_lib.tcl flow/netlist_lib.tcl flow/scan.tcl flow/libraries.tcl $(SDC_FILE)
 $(STAMPS)/final: FORCE
 	@$(STAMP) "Floorplan targets" flow/finish.tcl flow/libraries.tcl
 $(STAMPS)/views: FORCE
@@ -129,8 +129,14 @@ $(BUILD_DIR)/7_groute.odb: $(STAMPS)/groute $(BUILD_DIR)/6_cts.odb
 $(BUILD_DIR)/8_route.odb: $(STAMPS)/route $(BUILD_DIR)/7_groute.odb
 	$(call run,$(OPENROAD_RUN) flow/detail_route.tcl,$(BUILD_DIR)/8_route.log)
 
+# A round that changed no net lists its flavor swaps, which a session of its
+# own applies to the database as routed (flow/eco_swaps.tcl)
 $(BUILD_DIR)/8_eco.odb: $(STAMPS)/eco $(BUILD_DIR)/8_route.odb
 	$(call run,$(OPENROAD_RUN) flow/eco.tcl,$(BUILD_DIR)/8_eco.log)
+	@if [ -f $(BUILD_DIR)/8_eco_swaps.txt ]; then \
+	  SWAP_DB_IN=$@ SWAP_LIST=$(BUILD_DIR)/8_eco_swaps.txt SWAP_DB_OUT=$@ \
+	    $(OPENROAD_RUN) flow/eco_swaps.tcl > $(BUILD_DIR)/8_eco_swaps.log 2>&1 || { tail -20 $(BUILD_DIR)/8_eco_swaps.log; exit 1; }; \
+	fi
 
 $(BUILD_DIR)/9_final.odb: $(STAMPS)/final $(BUILD_DIR)/8_eco.odb
 	$(call run,$(OPENROAD_RUN) flow/finish.tcl,$(BUILD_DIR)/9_final.log)
@@ -147,7 +153,7 @@ ldl_top_GDS  = build/ldl_lane/9_final.gds
 
 # The top reads the lane's views and GDS, which the lane's own run makes
 ifeq ($(LEVEL),ldl_top)
-$(ldl_top_LEFS) $(ldl_top_GDS):
+$(ldl_top_LEFS) $(ldl_top_GDS) &:
 	$(MAKE) gds views LEVEL=ldl_lane
 endif
 
@@ -161,12 +167,14 @@ $(BUILD_DIR)/9_final.gds: $(BUILD_DIR)/9_final.odb $($(LEVEL)_GDS)
 	  -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py >> $(BUILD_DIR)/9_final_gds.log 2>&1 || { tail -20 $(BUILD_DIR)/9_final_gds.log; exit 1; }
 
-# Views: abstract LEF with the SS run, then one Liberty a corner, each alone
+# Views: abstract LEF with the SS run, and one Liberty a corner, each in a
+# session of its own. The corners do not depend on each other, so make -j
+# runs them side by side.
 $(BUILD_DIR)/$(LEVEL)_ss.lib: $(STAMPS)/views $(BUILD_DIR)/9_final.odb
 	$(call run,VIEW_CORNER=SS $(OPENROAD_RUN) flow/views.tcl,$(BUILD_DIR)/views_ss.log)
-$(BUILD_DIR)/$(LEVEL)_tt.lib: $(BUILD_DIR)/$(LEVEL)_ss.lib
+$(BUILD_DIR)/$(LEVEL)_tt.lib: $(STAMPS)/views $(BUILD_DIR)/9_final.odb
 	$(call run,VIEW_CORNER=TT $(OPENROAD_RUN) flow/views.tcl,$(BUILD_DIR)/views_tt.log)
-$(BUILD_DIR)/$(LEVEL)_ff.lib: $(BUILD_DIR)/$(LEVEL)_tt.lib
+$(BUILD_DIR)/$(LEVEL)_ff.lib: $(STAMPS)/views $(BUILD_DIR)/9_final.odb
 	$(call run,VIEW_CORNER=FF $(OPENROAD_RUN) flow/views.tcl,$(BUILD_DIR)/views_ff.log)
 
 # ------------------------------------------------------------------------------

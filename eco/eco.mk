@@ -14,7 +14,7 @@ ECO_TOP_ROUNDS   ?= 1
 ECO_DETAIL_ROUTE ?= 1
 export ECO_DETAIL_ROUTE
 
-ECO_SCRIPTS = eco/round.tcl eco/round_lib.tcl flow/eco_lib.tcl flow/libraries.tcl
+ECO_SCRIPTS = eco/round.tcl eco/round_lib.tcl flow/eco_lib.tcl flow/eco_swaps.tcl flow/libraries.tcl
 
 # The base Makefile finishes each ECO level in its own folder, called again
 # with BUILD_DIR there. These rules stand only in the calling make.
@@ -55,6 +55,10 @@ endef
 define eco_round
 $(1)/eco_$(3).odb: $(1)/eco_$(shell expr $(3) - 1).odb $(1)/$(2).sdc $(ECO_SCRIPTS) flow/settings/$(2).tcl
 	$$(call run,ECO_ROUND=$(3) LEVEL=$(2) BUILD_DIR=$(1) SDC_FILE=$(1)/$(2).sdc $(if $(filter ldl_top,$(2)),LANE_VIEWS=$(ECO_LANE_DIR)) $$(OPENROAD_RUN) eco/round.tcl,$(1)/eco_$(3).log)
+	@if [ -f $(1)/eco_$(3)_swaps.txt ]; then \
+	  SWAP_DB_IN=$(1)/eco_$(shell expr $(3) - 1).odb SWAP_LIST=$(1)/eco_$(3)_swaps.txt SWAP_DB_OUT=$$@ \
+	    $$(OPENROAD_RUN) flow/eco_swaps.tcl > $(1)/eco_$(3)_swaps.log 2>&1 || { tail -20 $(1)/eco_$(3)_swaps.log; exit 1; }; \
+	fi
 
 $(1)/eco_$(3)_summary.csv: $(1)/eco_$(3).odb eco/report.tcl
 	$$(call run,ECO_ROUND=$(3) LEVEL=$(2) BUILD_DIR=$(1) SDC_FILE=$(1)/$(2).sdc $(if $(filter ldl_top,$(2)),LANE_VIEWS=$(ECO_LANE_DIR)) $$(OPENROAD_RUN) eco/report.tcl,$(1)/eco_$(3)_report.log)

@@ -4,6 +4,7 @@
 
 source $::env(FLOW_DIR)/libraries.tcl
 source $::env(FLOW_DIR)/settings/$::env(LEVEL).tcl
+source $::env(FLOW_DIR)/eco_lib.tcl
 source [file dirname [info script]]/round_lib.tcl
 set_thread_count $::env(THREADS)
 set out $::env(BUILD_DIR)

@@ -47,6 +47,8 @@ utl::report "eco: round $round, base of $base_count instances, at most $change_b
 
 set signatures [net_signatures]
 set placed [placed_masters]
+set masters [instance_masters]
+file delete ${prefix}_swaps.txt
 step_done setup
 
 # ------------------------------------------------------------------------------
@@ -60,15 +62,22 @@ step_done timing_before
 # ------------------------------------------------------------------------------
 # Setup repair
 # ------------------------------------------------------------------------------
-# Sizing and Vt swaps first, then buffering. Pin swaps and gate cloning change
-# connections, so neither is used.
+# Vt swaps first, which keep every cell's outline and pins and so every
+# wire. Sizing and then buffering only where a miss remains after them. Pin
+# swaps and gate cloning change connections, so neither is used.
 set clock_marks [freeze_clock_tree]
 set repair_margin [expr {[info exists ::env(ECO_SETUP_MARGIN_PS)] ? $::env(ECO_SETUP_MARGIN_PS) : 10.0}]
 set instances_before [llength [$block getInsts]]
-repair_timing -setup -setup_margin $repair_margin -skip_buffering -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
-step_done setup_sizing
-repair_timing -setup -setup_margin $repair_margin -skip_pin_swap -skip_gate_cloning
-step_done setup_buffering
+repair_timing -setup -setup_margin $repair_margin -sequence vt_swap
+set worst [worst_slack_ps ss max]
+utl::report [format "eco: setup at SS after the flavor swaps %.1f ps" $worst]
+step_done setup_vt_swap
+if {$worst < 0.0} {
+  repair_timing -setup -setup_margin $repair_margin -skip_buffering -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
+  step_done setup_sizing
+  repair_timing -setup -setup_margin $repair_margin -skip_pin_swap -skip_gate_cloning
+  step_done setup_buffering
+}
 
 # ------------------------------------------------------------------------------
 # Hold repair at FF
@@ -81,9 +90,7 @@ foreach mode {func shift} {
   lassign [slack_summary ff min] hold
   utl::report [format "eco: hold at FF in %s mode after setup repair %.1f ps" $mode $hold]
   if {$hold < 0.0} {
-    unset_dont_use $cts_hold_cells
-    repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $cts_hold_buffer_percent
-    set_dont_use $cts_hold_cells
+    repair_hold_routed $mode $cts_hold_margin $cts_hold_cells $cts_hold_buffer_percent
     eco_parasitics ${prefix}_work.spef
   }
 }
@@ -141,11 +148,17 @@ if {!$detail_route} {
   exit 1
 }
 
-set route_rounds [route_changed $signatures $prefix $route_end_iteration $route_options]
-utl::report "eco: detailed route ended in round $route_rounds"
-step_done route
-repair_antennas_routed $prefix $route_antenna_rounds $route_antenna_margin $route_end_iteration
-step_done antennas
+# A round of flavor swaps alone changes no net, and keeps every wire
+set routed [expr {[llength [changed_nets $signatures]] || [llength [$block getInsts]] != $instances_before}]
+if {$routed} {
+  set route_rounds [route_changed $signatures $prefix $route_end_iteration $route_options]
+  utl::report "eco: detailed route ended in round $route_rounds"
+  step_done route
+  repair_antennas_routed $prefix $route_antenna_rounds $route_antenna_margin $route_end_iteration
+  step_done antennas
+} else {
+  utl::report "eco: no net changed, the routed wires are kept"
+}
 
 # ------------------------------------------------------------------------------
 # Log
@@ -153,5 +166,12 @@ step_done antennas
 # Written again, since antenna repair may add diodes
 log_touched routing
 write_round $round $rows $counts $total_rows $total_counts $change_budget $timing_before ${prefix}_round.csv
-write_db $prefix.odb
+# Routed again, the database has the router's new patches. Otherwise the
+# swaps are applied to the previous round's database by eco_swaps.tcl,
+# since this session has extracted the wires and would drop the patches.
+if {$routed} {
+  write_db $prefix.odb
+} else {
+  utl::report "eco: [write_swaps $masters ${prefix}_swaps.txt] flavor swaps listed for eco_swaps.tcl"
+}
 file delete ${prefix}_work.spef

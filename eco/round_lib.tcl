@@ -46,12 +46,7 @@ proc read_mode {mode} {
 # ------------------------------------------------------------------------------
 # Worst slack, total negative slack and failing endpoints of one scene, in ps
 proc slack_summary {scene delay} {
-  set worst ""
-  foreach path [find_timing_paths -scenes $scene -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
-    set slack [get_property $path slack]
-    if {$worst eq "" || $slack < $worst} { set worst $slack }
-  }
-  if {$worst eq ""} { error "eco: no $delay path at $scene" }
+  set worst [worst_slack_ps $scene $delay]
   set total 0.0
   set failing 0
   foreach path [find_timing_paths -scenes $scene -path_delay $delay -slack_max 0.0 \

@@ -4,6 +4,9 @@
 
 source $::env(FLOW_DIR)/libraries.tcl
 source $::env(FLOW_DIR)/settings/$::env(LEVEL).tcl
+source $::env(FLOW_DIR)/netlist_lib.tcl
+source $::env(FLOW_DIR)/eco_lib.tcl
+source $::env(FLOW_DIR)/clock_lib.tcl
 set_thread_count $::env(THREADS)
 set out $::env(BUILD_DIR)
 
@@ -75,11 +78,6 @@ proc clock_tree_nets {port} {
     }
   }
   return $found
-}
-
-proc iterm_center {iterm} {
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 proc timing_slew {pin} {
@@ -372,6 +370,18 @@ if {[llength $macro_pins] && ![info exists cts_macros_done]} {
     $register_early $register_late $macro_early $macro_late]
   utl::report [format "cts: macro lead %.1f ps early (FF), %.1f ps late (SS)" \
     [expr {$register_early - $macro_early}] [expr {$register_late - $macro_late}]]
+}
+
+# ------------------------------------------------------------------------------
+# Late repeater chains
+# ------------------------------------------------------------------------------
+# Shortened here (clock_lib.tcl), where a level asks for it, so that hold is
+# repaired on the shortened chains before routing. Shortened on the routed
+# lane in run L7, they brought 146 hold misses and a second full route.
+if {[info exists cts_chain_late_ps]} {
+  estimate_parasitics -placement
+  set shortened [shorten_late_chains cts $cts_chain_late_ps $cts_chain_skipped_ports $cts_slew_step_um]
+  utl::report "cts: $shortened late repeater chains shortened"
 }
 
 # ------------------------------------------------------------------------------

@@ -7,6 +7,7 @@ source $::env(FLOW_DIR)/settings/$::env(LEVEL).tcl
 source $::env(FLOW_DIR)/scan.tcl
 source $::env(FLOW_DIR)/eco_lib.tcl
 source $::env(FLOW_DIR)/netlist_lib.tcl
+source $::env(FLOW_DIR)/clock_lib.tcl
 set_thread_count $::env(THREADS)
 set out $::env(BUILD_DIR)
 
@@ -26,6 +27,8 @@ proc cell_count {} { return [llength [[ord::get_db_block] getInsts]] }
 set start_cells [cell_count]
 set signatures [net_signatures]
 set placed [placed_masters]
+set masters [instance_masters]
+file delete $out/8_eco_swaps.txt
 
 # ------------------------------------------------------------------------------
 # Net names
@@ -90,141 +93,15 @@ proc routed_parasitics {} {
 # ------------------------------------------------------------------------------
 # Late repeater chains
 # ------------------------------------------------------------------------------
-# The clock slew repair after the tree (cts.tcl) hangs far leaf groups on
-# chains of repeaters, which the tree builder never balanced. In run L4 three
-# repeaters put 17 port registers 85 ps behind the port registers' mean at SS,
-# against the port skew limit of 52.5 ps. A chain whose port registers come
-# out more than eco_chain_late_ps behind that mean is shortened until the
-# delay that it drops covers the excess: first its last repeater goes, where
-# the one before it stands within 1.25 steps of the slew repair of every
-# sink, and then its head moves up the tree one buffer at a time, two at most.
-proc iterm_center {iterm} {
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-proc chain_repeater {inst} { return [string match clk_repeater* [$inst getName]] }
-proc clock_pin {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isClocked]} { return $iterm }
-  }
-  return NULL
-}
-
-proc late_arrival {iterm} {
-  set value [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
-  return [expr {$value eq "" ? "" : $value}]
-}
-proc output_arrival {inst} { return [late_arrival [$inst findITerm Y]] }
-proc input_arrival {inst} { return [late_arrival [$inst findITerm A]] }
-proc mean_of {values} {
-  if {![llength $values]} { return 0.0 }
-  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
-
-# The chain's tail and the port registers behind it
-proc chain_of {head} {
-  set chain [list $head]
-  while {1} {
-    set next {}
-    foreach iterm [net_sinks [[[lindex $chain end] findITerm Y] getNet]] {
-      if {[chain_repeater [$iterm getInst]]} { lappend next [$iterm getInst] }
-    }
-    if {[llength $next] != 1} { break }
-    lappend chain [lindex $next 0]
-  }
-  return $chain
-}
-proc clock_buffer {inst} { return [string match BUF* [[$inst getMaster] getName]] }
-proc registers_behind {net} {
-  set found {}
-  foreach iterm [reached_pins $net clock_buffer] {
-    if {[$iterm isClocked]} { lappend found [[$iterm getInst] getName] }
-  }
-  return $found
-}
-
-proc port_skew_report {port_clocks label} {
-  set values {}
-  foreach iterm $port_clocks {
-    set value [late_arrival $iterm]
-    if {$value ne ""} { lappend values $value }
-  }
-  set mean [mean_of $values]
-  utl::report [format "eco: port registers %s, clock arrival at SS %.1f to %.1f ps, mean %.1f ps" \
-    $label [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $mean]
-  return $mean
-}
-
+# The tree stage shortened the chains whose port registers came out late with
+# placement parasitics. Extracted after routing, a chain still more than
+# eco_chain_late_ps behind the mean gets faster repeaters of the same outline
+# (clock_lib.tcl), which leaves its wires as routed.
 if {[info exists eco_chain_late_ps]} {
   routed_parasitics
-  set port_clocks {}
-  set port_names [dict create]
-  foreach inst [port_registers $eco_chain_skipped_ports] {
-    set iterm [clock_pin $inst]
-    if {$iterm ne "NULL"} {
-      lappend port_clocks $iterm
-      dict set port_names [$inst getName] 1
-    }
-  }
-  utl::report "eco: [llength $port_clocks] port registers"
-  set mean [port_skew_report $port_clocks before]
-  set limit [ord::microns_to_dbu [expr {1.25 * $cts_slew_step_um}]]
-  set heads {}
-  foreach inst [$block getInsts] {
-    if {![chain_repeater $inst]} { continue }
-    set driver [[[$inst findITerm A] getNet] getFirstOutput]
-    if {$driver ne "NULL" && ![chain_repeater [$driver getInst]]} { lappend heads $inst }
-  }
-  foreach head $heads {
-    set chain [chain_of $head]
-    set tail [lindex $chain end]
-    set values {}
-    foreach name [registers_behind [[$tail findITerm Y] getNet]] {
-      if {![dict exists $port_names $name]} { continue }
-      set value [late_arrival [clock_pin [$block findInst $name]]]
-      if {$value ne ""} { lappend values $value }
-    }
-    if {![llength $values]} { continue }
-    set excess [expr {[tcl::mathfunc::max {*}$values] - $mean - $eco_chain_late_ps}]
-    if {$excess <= 0} { continue }
-    set moves {}
-    set gained 0.0
-    if {[llength $chain] > 1} {
-      lassign [iterm_center [[lindex $chain end-1] findITerm Y]] x y
-      set near 1
-      foreach iterm [net_sinks [[$tail findITerm Y] getNet]] {
-        lassign [iterm_center $iterm] sink_x sink_y
-        if {abs($sink_x - $x) + abs($sink_y - $y) > $limit} { set near 0 }
-      }
-      if {$near} {
-        set gained [expr {[output_arrival $tail] - [input_arrival $tail]}]
-        set input [[$tail findITerm A] getNet]
-        set output [[$tail findITerm Y] getNet]
-        foreach iterm [net_sinks $output] {
-          $iterm disconnect
-          $iterm connect $input
-        }
-        lappend moves "[$tail getName] removed"
-        odb::dbInst_destroy $tail
-        odb::dbNet_destroy $output
-      }
-    }
-    for {set level 1} {$level <= 2 && $gained < $excess} {incr level} {
-      set upper [[[$head findITerm A] getNet] getFirstOutput]
-      if {$upper eq "NULL"} { break }
-      set upper_inst [$upper getInst]
-      if {![string match BUF* [[$upper_inst getMaster] getName]]} { break }
-      set gained [expr {$gained + [output_arrival $upper_inst] - [input_arrival $upper_inst]}]
-      set upper_net [[$upper_inst findITerm A] getNet]
-      [$head findITerm A] disconnect
-      [$head findITerm A] connect $upper_net
-      lappend moves "head on [$upper_net getName]"
-    }
-    utl::report [format "eco: chain from %s, %d repeaters, %d port registers up to %.1f ps over the mean at SS, %.1f ps dropped: %s" \
-      [$head getName] [llength $chain] [llength $values] [expr {$excess + $eco_chain_late_ps}] $gained [join $moves ", "]]
-  }
+  set chain_swaps [speed_late_chains eco $eco_chain_late_ps $eco_chain_skipped_ports]
+  utl::report "eco: $chain_swaps chain repeaters swapped to SLVT"
 }
-
 # ------------------------------------------------------------------------------
 # Electrical and timing repair
 # ------------------------------------------------------------------------------
@@ -235,8 +112,10 @@ if {[info exists eco_case_free_pins]} {
   unset_case_analysis [get_pins $eco_case_free_pins]
 }
 routed_parasitics
-# A level's own slew target for its data nets, tighter than the SDC's limit
-if {[info exists repair_max_slew_ps]} { set_max_transition $repair_max_slew_ps [current_design] }
+# The SDC's limits only: the level's tighter slew target for its data nets
+# (repair_max_slew_ps) is met before routing, with the router's estimates.
+# Held to it again here, run T10's top buffered 784 routed nets (1,514
+# buffers), each of which costs the round a route.
 repair_design
 read_sdc $::env(SDC_FILE)
 
@@ -244,37 +123,48 @@ read_sdc $::env(SDC_FILE)
 # (eco_repair_timing for setup and hold, eco_repair_hold for hold alone).
 # Run L1's lane, timed with the in-session extraction, read a hold miss of
 # 38.9 ps where sign-off read +3.0 ps.
+# Each repair swaps flavors first (clock_lib.tcl), which changes no wire, and
+# adds or resizes cells only for the misses that the swaps leave.
 set repair_setup [expr {[info exists eco_repair_timing] && $eco_repair_timing}]
 set repair_hold [expr {$repair_setup || ([info exists eco_repair_hold] && $eco_repair_hold)}]
 if {$repair_setup} {
   routed_parasitics
-  repair_timing -setup -setup_margin $cts_setup_margin
+  repair_timing -setup -setup_margin $cts_setup_margin -sequence vt_swap
+  set worst [worst_slack_ps ss max]
+  utl::report [format "eco: setup at SS after the flavor swaps %.1f ps" $worst]
+  if {$worst < 0.0} {
+    repair_timing -setup -setup_margin $cts_setup_margin
+  }
 }
 if {$repair_hold} {
-  routed_parasitics
-  unset_dont_use $cts_hold_cells
-  repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $cts_hold_buffer_percent
-  unset_case_analysis [get_ports [list $scan_enable_port $scan_in_port*]]
-  set ::SIGNOFF_MODE shift
-  read_sdc $::env(SDC_FILE)
-  routed_parasitics
-  repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $cts_hold_buffer_percent
+  foreach mode {func shift} {
+    if {$mode eq "shift"} {
+      unset_case_analysis [get_ports [list $scan_enable_port $scan_in_port*]]
+    }
+    set ::SIGNOFF_MODE $mode
+    read_sdc $::env(SDC_FILE)
+    routed_parasitics
+    repair_hold_routed $mode $cts_hold_margin $cts_hold_cells $cts_hold_buffer_percent
+  }
   unset_case_analysis [get_ports $scan_enable_port]
   set ::SIGNOFF_MODE func
   read_sdc $::env(SDC_FILE)
-  set_dont_use $cts_hold_cells
 }
+utl::report "eco: [flavor_swaps $masters] cells changed flavor in place"
 
 # ------------------------------------------------------------------------------
 # A round that changed nothing
 # ------------------------------------------------------------------------------
-# keeps the routed database as written above. Run L2 went on through the
-# placement and route steps below with nothing changed,
+# keeps the routed wires: flavor swaps leave every pin where it was. Its
+# database is the one written above, before any extraction, with the swaps
+# applied by flow/eco_swaps.tcl. Run L2
+# went on through the placement and route steps below with nothing changed,
 # and its final database broke corner spacing more than 6,000 times where the
 # detailed route had ended with none.
 set changed_nets [llength [changed_nets $signatures]]
 if {[cell_count] == $start_cells && !$changed_nets} {
-  utl::report "eco: nothing changed, the routed database is kept"
+  set swaps [write_swaps $masters $out/8_eco_swaps.txt]
+  utl::report "eco: no net changed, the routed wires are kept; $swaps flavor swaps listed for eco_swaps.tcl"
   exit
 }
 

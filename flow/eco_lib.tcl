@@ -3,14 +3,194 @@
 # ==============================================================================
 
 # ------------------------------------------------------------------------------
+# Flavors
+# ------------------------------------------------------------------------------
+proc flavor_of {master_name} {
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} $master_name -> flavor]} { return $flavor }
+  return ""
+}
+
+# The same cell in another flavor, or NULL
+proc flavor_master {master_name flavor} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master_name -> base]} { return NULL }
+  return [[ord::get_db] findMaster $base$flavor]
+}
+
+# A master's name without its flavor, which names its outline and pins
+proc footprint_of {master_name} {
+  return [regsub {_ASAP7_75t_(R|L|SL)$} $master_name {_ASAP7_75t}]
+}
+
+# Instances that changed flavor in place since instance_masters
+proc flavor_swaps {masters} {
+  set block [ord::get_db_block]
+  set swaps 0
+  dict for {name master} $masters {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { continue }
+    set now [[$inst getMaster] getName]
+    if {$now ne $master && [footprint_of $now] eq [footprint_of $master]} { incr swaps }
+  }
+  return $swaps
+}
+
+# Every instance's master, to find the swaps of a step
+proc instance_masters {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+# Flavor swaps since instance_masters, written as a list of instance and new
+# master. Once a session has extracted its wires, writing the database would
+# drop the detailed router's patches (run L7's ECO revision: 1,111 Min_Area
+# violations on M3 at sign-off), so a round that changes no net writes this
+# list, and flow/eco_swaps.tcl applies it to the database as routed.
+proc write_swaps {masters file} {
+  set block [ord::get_db_block]
+  set out [open $file.tmp w]
+  set count 0
+  dict for {name master} $masters {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { continue }
+    set now [[$inst getMaster] getName]
+    if {$now ne $master} {
+      puts $out [list $name $now]
+      incr count
+    }
+  }
+  close $out
+  file rename -force $file.tmp $file
+  return $count
+}
+
+proc apply_swaps {file} {
+  set block [ord::get_db_block]
+  set in [open $file]
+  set count 0
+  while {[gets $in line] >= 0} {
+    lassign $line name master_name
+    set inst [$block findInst $name]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL"} { error "eco: cannot swap $name to $master_name" }
+    if {[footprint_of [[$inst getMaster] getName]] ne [footprint_of $master_name]} {
+      error "eco: $name is [[$inst getMaster] getName], whose outline $master_name does not share"
+    }
+    $inst swapMaster $master
+    incr count
+  }
+  close $in
+  return $count
+}
+
+# Worst slack of one scene, in ps
+proc worst_slack_ps {scene delay} {
+  set paths [find_timing_paths -scenes $scene -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $paths]} { error "eco: no $delay path at $scene" }
+  set worst ""
+  foreach path $paths {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+# ------------------------------------------------------------------------------
+# Hold by Vt swaps
+# ------------------------------------------------------------------------------
+proc clocked_cell {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isClocked]} { return 1 }
+  }
+  return 0
+}
+
+# A hold miss at FF on the routed database is mended, where it can be, by
+# slower flavors (SL to L to R) of the cells that its paths pass: no cell is
+# added and no wire changes. A pass slows every data-path cell whose output
+# sees hold slack under margin_ps in the scene and setup slack of at least
+# setup_keep_ps (the worst over the loaded corners, SS deciding). Clocked
+# cells and the clock network stay as they are: a clock buffer's pins carry
+# the slack of the paths that it clocks, and slowing 72 cells that included
+# clock buffers took run T10's routed hold from -2.5 to -14.6 ps. A pass that leaves setup
+# below zero is taken back. The misses that remain go to the buffering
+# repair. The cells are chosen by their pins' slack, since walking the
+# points of paths found after repair stopped OpenSTA with an assertion in
+# Path::prevArc (run T10's trial).
+proc repair_hold_by_vt {prefix scene margin_ps setup_keep_ps passes} {
+  set block [ord::get_db_block]
+  set swapped 0
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set hold [worst_slack_ps $scene min]
+    if {$hold >= $margin_ps} { break }
+    set setup_before [worst_slack_ps ss max]
+    set chosen {}
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isSequential] || [clocked_cell $inst]} { continue }
+      if {[flavor_of [$master getName]] ni {SL L}} { continue }
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} { continue }
+        if {[[$iterm getNet] getSigType] eq "CLOCK"} { break }
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} [$inst getName]/[[$iterm getMTerm] getName]]]
+        if {![llength $pin] || [llength [get_property $pin clocks]]} { break }
+        set hold_slack [get_property $pin slack_min]
+        set setup_slack [get_property $pin slack_max]
+        if {![string is double -strict $hold_slack] || $hold_slack >= $margin_ps} { continue }
+        if {![string is double -strict $setup_slack] || $setup_slack < $setup_keep_ps} { continue }
+        lappend chosen [list $inst [$master getName]]
+        break
+      }
+    }
+    if {![llength $chosen]} { break }
+    foreach entry $chosen {
+      lassign $entry inst name
+      $inst swapMaster [flavor_master $name [expr {[flavor_of $name] eq "SL" ? "L" : "R"}]]
+    }
+    set setup_after [worst_slack_ps ss max]
+    if {$setup_after < 0.0 && $setup_after < $setup_before} {
+      foreach entry $chosen {
+        lassign $entry inst name
+        $inst swapMaster [[ord::get_db] findMaster $name]
+      }
+      utl::report [format "%s: hold pass %d taken back, setup would fall to %.1f ps" $prefix $pass $setup_after]
+      break
+    }
+    incr swapped [llength $chosen]
+    utl::report [format "%s: hold pass %d, worst hold %.1f ps at %s, %d cells slowed, setup %.1f ps after" \
+      $prefix $pass $hold $scene [llength $chosen] $setup_after]
+  }
+  return $swapped
+}
+
+# Hold at FF in the mode whose SDC is read: flavor swaps first, then hold
+# buffers for what is still below zero. A cell is slowed only with 100 ps of
+# setup slack at its pins: with 25 ps, run T10's trial slowed several cells
+# of some paths and took setup from -56.9 to -78.4 ps.
+proc repair_hold_routed {mode margin_ps hold_cells buffer_percent} {
+  set swaps [repair_hold_by_vt eco ff $margin_ps 100.0 4]
+  set worst [worst_slack_ps ff min]
+  utl::report [format "eco: hold at FF in %s mode after %d flavor swaps %.1f ps" $mode $swaps $worst]
+  if {$worst < 0.0} {
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin $margin_ps -max_buffer_percent $buffer_percent
+    set_dont_use $hold_cells
+  }
+  return $worst
+}
+
+# ------------------------------------------------------------------------------
 # Net signatures
 # ------------------------------------------------------------------------------
-# Pins and their places of every routed net, to find the nets that change
+# Pins and their places of every routed net, to find the nets that change.
+# A cell's outline stands for its master, so that a flavor swap changes no net.
 proc net_signature {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[[$inst getMaster] getName]"
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[footprint_of [[$inst getMaster] getName]]"
   }
   return [lsort $pins]
 }
@@ -47,15 +227,16 @@ proc placed_masters {} {
   return $placed
 }
 
-# Cells that were placed before the round and keep their master stay where
-# they are. A resized cell moves with the new ones, since locked in place it
-# overlapped its neighbours (run T7: 296 cells).
+# Cells that were placed before the round and keep their outline (their
+# master, or another flavor of it) stay where they are. A resized cell moves
+# with the new ones, since locked in place it overlapped its neighbours (run
+# T7: 296 cells).
 proc legalize_changed {placed} {
   set block [ord::get_db_block]
   set locked {}
   dict for {name master} $placed {
     set inst [$block findInst $name]
-    if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master} {
+    if {$inst ne "NULL" && [footprint_of [[$inst getMaster] getName]] eq [footprint_of $master]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }

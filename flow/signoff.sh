@@ -33,7 +33,7 @@ step() {
 step mutant_proofs env THREADS=2 tests/mutants/run.sh &
 proofs=$!
 # The top needs the lane's GDS and views, so a failed lane stops here
-step lane_layout make gds views LEVEL=ldl_lane THREADS="$threads"
+step lane_layout make -j4 gds views LEVEL=ldl_lane THREADS="$threads"
 [ "$(cat $log/lane_layout.status)" = PASS ] || { echo "signoff: ldl_lane did not build"; exit 1; }
 
 # The lane's sign-off and own checks run beside the top's build
@@ -43,14 +43,14 @@ lane_threads=3
   step scan_shift_lane tests/scan_shift/run.sh build/ldl_lane/9_final.v
   step targets_lane make check-targets LEVEL=ldl_lane
   step clock_slew_lane make check-clock-slew LEVEL=ldl_lane
-  step eco_lane_layout make eco-lane THREADS="$lane_threads"
+  step eco_lane_layout make -j4 eco-lane THREADS="$lane_threads"
 ) &
 lane_checks=$!
 
 # ------------------------------------------------------------------------------
 # Top
 # ------------------------------------------------------------------------------
-step top_layout make gds views LEVEL=ldl_top THREADS=$(( threads - lane_threads ))
+step top_layout make -j4 gds views LEVEL=ldl_top THREADS=$(( threads - lane_threads ))
 wait "$lane_checks" "$proofs"
 if [ "$(cat $log/top_layout.status)" = PASS ]; then
   step ldl_top signoff run signoff/ldl_top.toml -j "$threads"
@@ -69,7 +69,7 @@ fi
 # finished with make -o on their own 8_eco.odb, so that the base flow is not
 # run again inside them
 if [ "$(cat $log/eco_lane_layout.status 2>/dev/null)" = PASS ] && [ "$(cat $log/top_layout.status)" = PASS ]; then
-  step eco_top_layout make eco-top THREADS="$threads"
+  step eco_top_layout make -j4 eco-top THREADS="$threads"
 fi
 if [ "$(cat $log/eco_top_layout.status 2>/dev/null)" = PASS ]; then
   step ldl_lane_eco signoff run signoff/ldl_lane_eco.toml -j "$lane_threads" &

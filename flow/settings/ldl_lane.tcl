@@ -134,13 +134,25 @@ set cts_setup_margin     25.0
 set cts_hold_margin      8.0
 set cts_hold_buffer_percent 10
 set cts_hold_cells       {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+# Repeater chains whose port registers come out this far behind the port
+# registers' mean at SS are shortened before hold repair (clock_lib.tcl).
+# Shortened on the routed lane at 40 ps, run L7 left 2 port registers 54.2 ps
+# behind the mean at sign-off, against the 52.5 ps limit.
+set cts_chain_late_ps    30.0
+set cts_chain_skipped_ports {rst_n scan_en scan_in}
 
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
 set route_signal_layers  M2-M6
 set route_clock_layers   M4-M6
-set route_adjustments    {M2-M6 0.25}
+# Capacity held back per layer. With 0.25 on every layer run L7's global
+# route loaded M2 to 40% and M5 to 7%, and its detailed route met 18,397
+# violations in the first pass and took 6,560 s. Held back more on M2 and
+# M3, the same placement put M2 at 49% and M5 at 12% of the smaller
+# capacity, with the same wire length and slack (run L8's trial at global
+# route).
+set route_adjustments    {M2 0.6 M3 0.45 M4-M6 0.15}
 set route_macro_extension 2
 set route_congestion_iterations 50
 set route_antenna_iterations 5
@@ -171,12 +183,10 @@ set views_input_slew_ps  {80.0 10.0}
 # ------------------------------------------------------------------------------
 # ECO
 # ------------------------------------------------------------------------------
-# Repeater chains whose registers come out this far behind the mean at SS
-# are shortened on the routed lane, and hold is repaired after them
-# Run L7's round at 40 ps left 2 port registers 54.2 ps behind the mean at
-# sign-off, against the 52.5 ps limit
-set eco_chain_late_ps    30.0
-set eco_chain_skipped_ports {rst_n scan_en scan_in}
+# Chains still this far behind the mean once routed get faster repeaters of
+# the same outline, and hold is repaired after them
+set eco_chain_late_ps    40.0
+set eco_chain_skipped_ports $cts_chain_skipped_ports
 set eco_repair_hold      1
 
 # ------------------------------------------------------------------------------
