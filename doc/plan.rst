@@ -220,14 +220,14 @@ need 18.5 um. The units gather near their stream pins rather than along the
 whole column: in the first top placement, whose strips were the wire width
 alone, the distributor's cells filled the west strip from 550 to 750 um and
 global route overflowed there. Each strip therefore adds its cell area at
-55% over a height of 240 um, twice the stream pins' span: 18.8 um in the
-west and 7.3 um in the east. The strips are 35.86 um and 25.87 um wide, the
-band is one channel high, and the die is 301.5 x 1,058.4 um.
+55% over a height of 240 um, twice the stream pins' span, and the
+registers of each lane's stage add theirs over the whole column. The band
+is one channel high. In run T10 the strips came to 35.0 um and 25.9 um and
+the die to 300.7 x 1,058.4 um (318,288 um2).
 
 Estimator pins sit at the middle of the west edge and detector pins at the
-middle of the east edge. The ``clk`` pin stands at the middle of the east
-edge, between the two halves of the detector pins, next to the root of the
-top's clock tree (section 6.3). The other north pins stand over the lane
+middle of the east edge. The ``clk`` pin stands on the north edge, above the
+east strip, where the trunk of the top's clock tree starts (section 6.3). The other north pins stand over the lane
 column, the scan pins and ``rst_n`` west of the lanes' ``clk`` pins and the
 APB pins east of them. The top routes signals up to M7. M7 also carries power straps that join
 the lanes' M6 pins, and M8 and M9 carry the top grid.
@@ -280,6 +280,13 @@ each net whose slowest sink is over 50 ps: sinks further than 40 um from
 the driver get a chain of repeaters, and a driver with none takes the next
 larger buffer or clock gate.
 
+The lane's repeater chains are not balanced by the tree builder. A chain
+whose port registers come out more than 30 ps behind the port registers'
+mean at SS is shortened at the tree stage, before hold repair: its last
+repeater goes, and its head moves up the tree. The port skew limit is
+52.5 ps. Once routed, a chain still more than 40 ps behind gets SLVT
+repeaters of the same outline.
+
 7 Budgets
 =========
 
@@ -327,7 +334,10 @@ is not a design target: a ``BUFx4`` stage at SS driving 11.5 fF takes 76 ps
 at an input slew of 80 ps, 86 ps at 120 ps and 122 ps at 320 ps, and a path
 across the lane column passes four to six stages. The top's data nets are
 repaired to 120 ps at SS, about an eighth of the period less the setup
-uncertainty, which costs about 10 ps a stage against 80 ps. The lanes' input
+uncertainty, which costs about 10 ps a stage against 80 ps. The target is
+met at placement and global route, with the router's estimates. After
+detailed routing the ECO stage repairs only the SDC's limits, since holding
+the routed top to 120 ps buffered 784 nets in run T10. The lanes' input
 pins are held to the 80 ps of their views (section 5), and clock nets to
 their own 60 ps limit with a 50 ps repair target (section 6.3). The SDC
 keeps the kit's 320 ps, so sign-off holds every pin to it and the lanes'
@@ -341,3 +351,32 @@ specification, at the base revision. The ECO revision has its own
 configurations, ``ldl_lane_eco`` and ``ldl_top_eco``, with the same limits
 at 1.017 ns and a frozen table. The sizing parameter is ``LANE_MULTS``. The
 top's sustained workload prints ``FIGURE tones_per_kcycle N``.
+
+9 Run schedule
+==============
+
+``make signoff`` (``flow/signoff.sh``) must end within six hours on 15 cores
+and 48 GB, the ECO revision included. Detailed routing dominates, and a
+level's detailed route holds 20 to 27 GB, so two never run together.
+
+- The lane is built first, with 14 threads. The mutant proofs run beside
+  it.
+- The lane's sign-off, its own checks and its ECO revision then run beside
+  the top's build, which takes the remaining 11 threads.
+- The top's sign-off and own checks follow, and then the top's ECO
+  revision and both ECO sign-offs.
+- Each level's three timing views are written side by side, each corner in
+  a session of its own.
+
+Each level is routed in detail once. Repairs that change nets come before
+routing: the lane's late repeater chains are shortened at the tree stage
+(section 6.3), and the top's data nets are repaired to their slew target at
+global route (section 7.4). After routing, the ECO stage and the ECO
+revision's rounds first swap cells between the R, L and SL flavors. A
+flavor has the same outline and pins as the others (the kit's LEF differs
+only in the implant layers), so a swap leaves every wire in place. Cells are
+resized or added only for the misses that the swaps leave, and only then
+is the level routed again. The lane's global route holds back 60% of M2
+and 45% of M3, and 15% of the layers above, so that fewer wires crowd the
+lower layers: the detailed router's time follows the violations of its
+first pass.
