@@ -368,10 +368,10 @@ level's detailed route holds 20 to 27 GB, so two never run together.
 - Each level's three timing views are written side by side, each corner in
   a session of its own.
 
-Each level is routed in detail once. Repairs that change nets come before
-routing: the lane's late repeater chains are shortened at the tree stage
-(section 6.3), and the top's data nets are repaired to their slew target at
-global route (section 7.4). After routing, the ECO stage and the ECO
+Repairs that change nets come before detailed routing where they can, so
+that a level is routed in detail once. The lane's late repeater chains are
+shortened at the tree stage (section 6.3), and the top's data nets are
+repaired to their slew target at global route (section 7.4). After routing, the ECO stage and the ECO
 revision's rounds first swap cells between the R, L and SL flavors. A
 flavor has the same outline and pins as the others (the kit's LEF differs
 only in the implant layers), so a swap leaves every wire in place. Cells are
