@@ -177,6 +177,12 @@ $(BUILD_DIR)/$(LEVEL)_tt.lib: $(STAMPS)/views $(BUILD_DIR)/9_final.odb
 $(BUILD_DIR)/$(LEVEL)_ff.lib: $(STAMPS)/views $(BUILD_DIR)/9_final.odb
 	$(call run,VIEW_CORNER=FF $(OPENROAD_RUN) flow/views.tcl,$(BUILD_DIR)/views_ff.log)
 
+# Pin tables of the integration notes, from the floorplans of both levels
+.PHONY: pin-tables
+pin-tables:
+	PIN_ODB=build/ldl_lane/2_floorplan.odb PIN_OUT=doc/pins_ldl_lane.rst PIN_LEVEL=ldl_lane $(OPENROAD_RUN) flow/pin_tables.tcl
+	PIN_ODB=build/ldl_top/2_floorplan.odb PIN_OUT=doc/pins_ldl_top.rst PIN_LEVEL=ldl_top $(OPENROAD_RUN) flow/pin_tables.tcl
+
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------

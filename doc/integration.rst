@@ -10,10 +10,22 @@ Abergele-LDL integration
 1 Hand-off views
 ================
 
-The block is delivered as one hard macro, ``ldl_top``, with the views listed
-in the following table. ``make gds views LEVEL=ldl_top`` builds them from a
-clean checkout, after the lane's own views. The lane's views of the same
-names under ``build/ldl_lane/`` are what the top reads.
+The block is delivered as one hard macro, ``ldl_top``, in two revisions. The
+base revision runs ``clk`` at 1.050 ns (952.32 MHz) and the ECO revision at
+1.017 ns (983.04 MHz). Each level of each revision has the views listed in
+the following table, in its own build folder.
+
+=========================  ==========================  ==============================
+Level and revision         Folder                      Built by
+=========================  ==========================  ==============================
+``ldl_lane``, base         ``build/ldl_lane/``         ``make gds views LEVEL=ldl_lane``
+``ldl_top``, base          ``build/ldl_top/``          ``make gds views LEVEL=ldl_top``
+``ldl_lane``, ECO          ``build/ldl_lane_eco/``     ``make eco-lane``
+``ldl_top``, ECO           ``build/ldl_top_eco/``      ``make eco-top``
+=========================  ==========================  ==============================
+
+The files of one folder are given in the following table. The top's views
+read the lane's views of the same revision.
 
 .. list-table::
    :header-rows: 1
@@ -22,22 +34,22 @@ names under ``build/ldl_lane/`` are what the top reads.
      - File
      - Content
    * - Layout
-     - ``build/ldl_top/9_final.gds``
-     - Top with the eight lanes merged
+     - ``9_final.gds``
+     - The top with the eight lanes merged, or the lane alone
    * - Abstract
-     - ``build/ldl_top/ldl_top.lef``
+     - ``LEVEL.lef``
      - Outline, pins and blockages
    * - Timing
-     - ``build/ldl_top/ldl_top_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
      - Functional mode, each corner written in its own session
    * - Netlist
-     - ``build/ldl_top/9_final.v``
-     - Top netlist, lanes as instances
+     - ``9_final.v``
+     - The top's netlist has the lanes as instances
    * - Parasitics
-     - ``build/ldl_top/9_final.spef``
-     - Extracted top wiring
+     - ``9_final.spef``, and sign-off's own per corner
+     - Extracted wiring
    * - Constraints
-     - ``constraints/ldl_top.sdc``
+     - ``constraints/LEVEL.sdc`` (base), ``LEVEL.sdc`` in the ECO folder
      - Both modes
 
 The timing views serve both modes. They are written from the functional
@@ -80,3 +92,38 @@ The estimator must send RBs in groups of eight consecutive RBs in the
 tone-interleaved order of the interface specification (section 4.1) to reach
 the stated throughput. The detector may apply back-pressure at any time and
 for any length without loss.
+
+5 Pins
+======
+
+The pins stand in the order in which the floorplan scripts place them. The
+tables are generated from the floorplan databases by ``make pin-tables``.
+Both revisions have the same pins.
+
+5.1 Lane
+--------
+
+.. include:: pins_ldl_lane.rst
+
+5.2 Top
+-------
+
+.. include:: pins_ldl_top.rst
+
+6 Revisions
+===========
+
+The ECO revision is made by timing ECO rounds on the routed base of each
+level. Function, floorplan, outline, pins, pin order, macro placement and
+clock tree are those of the base. The rounds swap cells between flavors,
+resize and buffer them, on at most 3% of each level's instances, and every
+instance that they touch is listed in ``eco_N_touched.csv`` of the ECO
+folder. The ECO constraints are the base constraints with the period of
+1.017 ns and a setup uncertainty of 30.5 ps. The port budgets keep their
+shares of the period.
+
+Each revision is rebuilt from a clean checkout. ``make gds views`` builds
+the base of a level, and ``make eco-lane`` and ``make eco-top`` build the
+ECO revision from the routed bases. ``make signoff`` builds both revisions
+and signs them off.
+
