@@ -2,10 +2,14 @@
 include = "signoff/ldl_lane.limits.toml"
 design = "designs/ldl_lane.json"
 
+# lane names the build folder; a trial run points it at a copy with -D
+[vars]
+lane = "build/ldl_lane"
+
 [files]
-synth = "build/ldl_lane/1_synth.v"
-odb = "build/ldl_lane/9_final.odb"
-gds = "build/ldl_lane/9_final.gds"
+synth = "$lane/1_synth.v"
+odb = "$lane/9_final.odb"
+gds = "$lane/9_final.gds"
 
 [[mode]]
 name = "func"

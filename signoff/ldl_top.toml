@@ -4,10 +4,16 @@ design = "designs/ldl_top.json"
 # The top holds eight lanes, so every tool gets four times its time-out
 patience = 4
 
+# top and lane name the build folders; a trial run points them at copies
+# with -D
+[vars]
+top = "build/ldl_top"
+lane = "build/ldl_lane"
+
 [files]
-synth = "build/ldl_top/1_synth.v"
-odb = "build/ldl_top/9_final.odb"
-gds = "build/ldl_top/9_final.gds"
+synth = "$top/1_synth.v"
+odb = "$top/9_final.odb"
+gds = "$top/9_final.gds"
 
 [[mode]]
 name = "func"
@@ -23,9 +29,9 @@ model = ["tb/models/fakeram_256x128.sv"]
 
 [[macro]]
 name = "ldl_lane"
-lef = "build/ldl_lane/ldl_lane.lef"
-gds = "build/ldl_lane/9_final.gds"
-lib = { slow = "build/ldl_lane/ldl_lane_ss.lib", typical = "build/ldl_lane/ldl_lane_tt.lib", fast = "build/ldl_lane/ldl_lane_ff.lib" }
+lef = "$lane/ldl_lane.lef"
+gds = "$lane/9_final.gds"
+lib = { slow = "$lane/ldl_lane_ss.lib", typical = "$lane/ldl_lane_tt.lib", fast = "$lane/ldl_lane_ff.lib" }
 
 # APB inputs that no register reads
 [[allow]]
