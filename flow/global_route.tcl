@@ -45,8 +45,10 @@ repair_design
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $cts_setup_margin
+# A level's route_hold_margin covers what detailed routing takes from hold
+set hold_margin [expr {[info exists route_hold_margin] ? $route_hold_margin : $cts_hold_margin}]
 unset_dont_use $cts_hold_cells
-repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $cts_hold_buffer_percent
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $cts_hold_buffer_percent
 set_dont_use $cts_hold_cells
 
 # The legalizer moves repaired cells off their routes, so the incremental

@@ -21,10 +21,12 @@ if {$corner eq "SS"} {
 # ------------------------------------------------------------------------------
 # One corner per session, because with several loaded the fast view gets the
 # slow clock-to-output. The SDC is read without its driving cell, which
-# write_timing_model would count into every arc. The SDC's functional mode
-# holds scan_en low, and that case is lifted: the view serves both of the
-# top's modes, so it keeps the chain's arcs from scan_in and scan_en and to the
-# gated scan_out. The top holds its scan enable low in functional mode.
+# write_timing_model would count into every arc, and without its input
+# delays: the input checks below set their own, and OpenSTA can neither
+# replace nor unset the top's, which count from a reference pin. The SDC's
+# functional mode holds scan_en low, and that case is lifted: the view serves
+# both of the top's modes, so it keeps the chain's arcs from scan_in and
+# scan_en and to the gated scan_out. The top holds its scan enable low in functional mode.
 # The top reads its lanes' view of the same corner
 foreach lib [concat [kit_liberty $corner $cts_flavors] [macro_liberty $design_macros] [block_liberty [string tolower $corner]]] {
   read_liberty $lib
@@ -33,6 +35,7 @@ set sdc_text [read [open $::env(SDC_FILE)]]
 set view_sdc [open $out/view_$corner.sdc w]
 foreach line [split $sdc_text \n] {
   if {[regexp {^\s*set_driving_cell\M} $line]} { continue }
+  if {[regexp {^\s*set_input_delay\M} $line]} { continue }
   puts $view_sdc $line
 }
 close $view_sdc

@@ -153,6 +153,13 @@ set route_clock_layers   M4-M6
 # capacity, with the same wire length and slack (run L8's trial at global
 # route).
 set route_adjustments    {M2 0.6 M3 0.45 M4-M6 0.15}
+# Hold margin of the repair at global route. Run L8's routed hold came out
+# up to 16.8 ps under the global-route estimate (10% of endpoints more than
+# 3.8 ps under), so a margin of 8 ps left -0.3 ps and 146 hold buffers, and
+# with them a second detailed route, to the ECO stage. At 18 ps the stage
+# adds 3,114 hold buffers (165 at 8 ps) and setup falls from +25.1 to
+# +12.7 ps, which flavor swaps mend without a route.
+set route_hold_margin    18.0
 set route_macro_extension 2
 set route_congestion_iterations 50
 set route_antenna_iterations 5
