@@ -137,10 +137,11 @@ the skew of the port registers against that mean.
 ================================
 
 A reading of the implementation after the first full sign-off (run T9) gave
-the findings C1 to C8. Each is listed in the following table with the run
-or test that shows it, its severity, the fix and the run that covers the
-fix. Figures after the clock tree come from trial runs of the top's tree on
-run T9's placement (runs/top_route_5.rst, section 2).
+the findings C1 to C8, and run T10's sign-off C9. Each is listed in the
+following table with the run or test that shows it, its severity, the fix
+and the run that covers the fix. Figures after the clock tree come from
+trial runs of the top's tree on run T9's placement (runs/top_route_5.rst,
+section 2).
 
 .. list-table::
    :header-rows: 1
@@ -169,8 +170,10 @@ run T9's placement (runs/top_route_5.rst, section 2).
        rib of C2 the inputs missed by 56.6 ps after the tree and by 15.5 ps
        at global route, where run T9 missed by 21.0 ps, and met setup by
        8.3 ps after detailed route in run T10, timed with its own
-       extraction. Sign-off has not run on it.
-     - Trials A1 to A6, run T10 after detailed route
+       extraction. At sign-off run T10 meets setup by 3.7 ps (worst
+       ``u_distributor/pin_beat[150]``), but the early rib breaks the port
+       skew limit (C9).
+     - Trials A1 to A6, run T10 at sign-off
    * - C2
      - The estimator's pin registers straddled the ribs of lanes 3 and 4,
        and their inputs missed by 6.8 ps at sign-off behind about 220 ps of
@@ -182,7 +185,8 @@ run T9's placement (runs/top_route_5.rst, section 2).
        of about a tenth of the insertion at FF. The estimator's rib takes
        the distributor's framing registers up to the dispatch stage and
        comes out early, and the hold buffers are SLVT.
-     - Trials A3 to A6 and run T10 at global route
+     - Trials A3 to A6, run T10 at sign-off: setup met, hold -2.2 ps at
+       SS and -1.55 ps at TT on estimator inputs, port skew 81.0 ps (C9)
    * - C3
      - Flat timing missed by 91.3 ps at SS from ``u_distributor/group_data``
        to ``u_lane0`` where sign-off with the lanes' views passed (run T9).
@@ -203,13 +207,17 @@ run T9's placement (runs/top_route_5.rst, section 2).
        budget.
      - Serious
      - The port paths get the rib of C2. The count has not been taken
-       again, since run T10 stopped at global route.
+       again: run T10's own checks did not run.
      - Open
    * - C5
      - 3 pins over 320 ps of slew at SS (run T9).
      - Minor
-     - The flow's repair holds the top's data nets to 120 ps (plan,
-       section 7.4). Not yet measured after routing.
+     - The flow's repair holds the top's data nets to 120 ps before
+       routing (plan, section 7.4). In run T10, 53 pins are over 320 ps at
+       SS. 52 lie on the nets from the lanes' scan outputs to the top's
+       ``scan_out`` pins, buffered before routing but slower once routed,
+       which the routed repair leaves because functional mode holds them
+       constant (runs/top_route_6.rst, section 3).
      - Open
    * - C6
      - The signed-off figures came from runs of different stages and
@@ -221,18 +229,31 @@ run T9's placement (runs/top_route_5.rst, section 2).
      - ``make signoff`` took longer than a working session: the ECO rounds
        routed every net again (77 and 57 minutes).
      - Serious
-     - Open. Given the kept wires of the unchanged nets, the router's
-       first pass stood at 1.4 million violations at 60% on the lane's ECO
-       round of run L7 (27 GB), as in run T7, so the round still routes
-       every net again on its guides and repeats on DRT-1231. ``make
-       signoff`` now runs the lane's sign-off, own checks and ECO round
-       beside the top's build, the mutant proofs beside the lane, and the
-       top's checks side by side, and records each step's wall time. The
-       stage times of runs L7 and T10 put a clean run at about eight hours
-       (runs/top_route_5.rst, section 4).
-     - Runs L7 and T10
+     - Open. Late chains are shortened at the tree, the ECO stage and the
+       ECO revision's rounds swap flavors first and route only after cells
+       are added or resized, and a round that changes no net keeps its
+       wires. Lane detailed route fell from 6,560 s at 8 threads to 3,427 s
+       at 12 with the lower layers held back (run L8). The ECO revision of
+       run L7 needed 7 swaps and no route. The lane's ECO stage still
+       routed again for 146 hold buffers, so the global route's hold margin
+       is now 18 ps on the lane, not yet routed. The top's ECO stage routes
+       again (55 minutes at 14 threads in run T10) for the long nets that
+       come out slower once routed. Routing only the changed nets failed
+       once more (705,654 violations at 30% of the first pass). The top's
+       sign-off takes about 70 minutes and cannot run beside a detailed
+       route in 47 GB: run L8's route was killed beside it.
+     - Runs L8, T10 and E1
    * - C8
      - Nine mutant survivors rested on reading alone.
      - Minor
      - See the verification plan, section 3.
      - tests/mutants
+   * - C9
+     - Port skew at the top is 81.0 ps at SS against 52.5 ps, on 287 of 875
+       port registers (run T10). The estimator's rib comes out 80 ps early
+       at FF, and sign-off holds every port register of ``clk`` to the
+       common mean.
+     - Serious
+     - Open. The ribs of all three streams must come out within the limit
+       of one another, so the estimator's inputs need another fix.
+     - Run T10 at sign-off

@@ -450,6 +450,50 @@ produce.
      - lane 2, top 465 changes
      - \-
      - `ECO round trial <eco_round_trial.rst>`_
+   * - L8
+     - ldl_lane
+     - Detailed route, tree and layers of commit a03a4fe
+     - +25.1 (global route)
+     - 0.00
+     - +7.6 (global route), -0.3 after routing
+     - 0
+     - 0 (detailed route)
+     - 60,271 (global route)
+     - 14,334
+     - `Lane with chains shortened at the tree <lane_route_5.rst>`_
+   * - L9g
+     - ldl_lane
+     - Global route, hold margin 18 ps, on L8's tree
+     - +12.7
+     - 0.00
+     - +17.5
+     - 0
+     - \-
+     - 63,230
+     - 14,636
+     - `Lane with chains shortened at the tree <lane_route_5.rst>`_
+   * - E1
+     - ldl_lane
+     - ECO revision at 1.017 ns on L7, one round, ``signoff run``
+     - +12.2 (sign-off)
+     - 0.00
+     - +5.0 (sign-off)
+     - \-
+     - 13,857 Min_Area on M2, since fixed
+     - 7 swaps of 1,709 allowed
+     - 8,631
+     - `Lane with chains shortened at the tree <lane_route_5.rst>`_
+   * - T10 (sign-off)
+     - ldl_top
+     - ECO stage routed again, ``signoff run``
+     - +3.7 (sign-off, SS)
+     - 0.00
+     - -2.2 at SS, -1.55 at TT, +1.5 at FF (sign-off)
+     - \-
+     - 0 (detailed route)
+     - 66,720 with the stage's 470
+     - 234,302 with the lanes
+     - `Top with clk on the north edge, signed off <top_route_6.rst>`_
 
 Before run C1, hold is read before the clock tree and before hold repair, so
 it is given only to show the size of the repair to come. Slack up to run G1,

@@ -29,41 +29,37 @@ its testbench with 100% line and branch coverage, and is frozen (see
 freeze, the last a register stage for each lane on both sides of the top's
 lane interface).
 
-The closure changes of the base revision have landed, but no single clean
-`make signoff` has run on them yet:
+No single clean `make signoff` has run on the closure changes. The runs of
+this stage, each recorded in [runs/](runs/runs.rst):
 
-- `clk` enters the top on the north edge again, as the pin plan has it. Each
-  stream's port registers hang on a clock rib of their own, and the
-  estimator's rib starts at the root and comes out early
-  ([runs/top_route_5.rst](runs/top_route_5.rst)).
-- The lanes' timing views time their input checks with the lane's derates
-  and limit each input pin to 80 ps, and the top repairs its data nets to
-  120 ps of slew.
-- Every design-review finding of the implementation (C1 to C8) is listed in
-  [doc/design_review.rst](doc/design_review.rst), section 3, with its fix or
-  what is open.
+- **Top, run T10**, with `clk` on the north edge, went through its ECO
+  stage and sign-off ([runs/top_route_6.rst](runs/top_route_6.rst)).
+  Setup passes at every corner, the estimator inputs by 3.7 ps at SS.
+  SIGNOFF FAIL on four checks:
+  - hold, -2.2 ps at SS and -1.55 ps at TT on estimator inputs;
+  - port skew, 81.0 ps against 52.5 ps, because the estimator's clock rib
+    comes out early by design (design review, finding C9);
+  - slew, 53 pins over 320 ps, 52 of them on the scan output nets;
+  - the lane's LEF, since T10 was placed with run L6's lane and signed
+    off with run L7's.
+- **Lane, run L8**, shortens late clock chains at the tree and holds the
+  lower layers back at global route. Its detailed route took 57 minutes
+  at 12 threads, against 109 at 8 (run L7), and its latest port register
+  came out 36.4 ps behind the mean, against the limit of 52.5 ps
+  ([runs/lane_route_5.rst](runs/lane_route_5.rst)). Its ECO stage needed
+  146 hold buffers and a second route, which did not end, so the lane's
+  global route now repairs hold with an 18 ps margin (not yet routed).
+- **ECO revision, trial E1**: one round at 1.017 ns on run L7's lane took
+  setup from -29.2 to +12.0 ps with 7 flavor swaps and no new route. Its
+  sign-off showed that a round must not write its database after
+  extraction, which the rounds no longer do.
 
 `ldl_lane` was last signed off in run L6 (**SIGNOFF PASS**, 27 checks,
-[runs/lane_route_3.rst](runs/lane_route_3.rst)). Run L7 built it again with
-the current scripts and ends SIGNOFF FAIL with 27 checks passing: port skew
-at SS is 54.2 ps against 52.5 ps on 2 of 3,605 port registers
-([runs/lane_route_4.rst](runs/lane_route_4.rst)). The ECO round's chain
-step has been tightened since and has not run.
-
-`ldl_top` was last taken to GDS and signed off in run T9 (SIGNOFF OPEN, setup
--6.8 ps at SS on estimator inputs, 3 pins over the slew limit,
-[runs/top_route_4.rst](runs/top_route_4.rst)). Run T10, with the lane
-stages and `clk` on the north edge, was routed to 0 violations. Timed with
-its own extraction before the ECO round, its estimator inputs meet setup by
-8.3 ps at SS, and the worst paths are the merge's group capture (-56.9 ps,
--0.21 ns in all) and hold in its output slice (-11.5 ps), which the ECO
-round repairs. Its ECO round and sign-off have not run. Every open item stands in
+[runs/lane_route_3.rst](runs/lane_route_3.rst)). Every design-review finding
+of the implementation (C1 to C9) is listed in
+[doc/design_review.rst](doc/design_review.rst), section 3, with its fix or
+what is open, and every open sign-off item stands in
 [signoff/pending](signoff/pending).
-
-The ECO revision at 983.04 MHz has its rounds, constraints and sign-off
-configurations in `eco/` and `signoff/*_eco.toml`. It was tried only up to
-global route on the routed databases of runs L6 and T9 (trial E0,
-[runs/eco_round_trial.rst](runs/eco_round_trial.rst)).
 
 The table compares the targets of the specification with the measured
 results. Each figure names the run that made it (see
@@ -71,8 +67,8 @@ results. Each figure names the run that made it (see
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock, base revision | 1.050 ns (952.32 MHz) | lane: setup +2.8 ps, hold +4.9 ps, sign-off (L6: +8.6 and +0.4 ps); top: setup -6.8 ps (30 endpoints, estimator input ports), hold +5.9 ps in both modes, sign-off; with `clk` north after detailed route, before the ECO round: estimator inputs +8.3 ps, worst -56.9 ps on the merge's capture (T10) | L7, T9, T10 |
-| Main clock, ECO revision | 1.017 ns (983.04 MHz), at most 3% of each level's instances changed | not signed off; trial up to global route on the databases of L6 and T9: lane -23.4 to +10.5 ps with 2 of 1,707 changes, top -35.2 to +10.2 ps with 465 of 890 | E0 |
+| Main clock, base revision | 1.050 ns (952.32 MHz) | lane: setup +2.8 ps, hold +4.9 ps, sign-off (L6: +8.6 and +0.4 ps); top with `clk` north: setup +3.7 ps at SS, hold +1.5 ps at FF, -2.2 ps at SS and -1.55 ps at TT on estimator inputs, sign-off | L7, T10 |
+| Main clock, ECO revision | 1.017 ns (983.04 MHz), at most 3% of each level's instances changed | not signed off; lane on L7: -29.2 to +12.2 ps with 7 of 1,709 changes, no new route, sign-off failed on routing patches since kept (E1); top tried up to global route on T9: -35.2 to +10.2 ps with 465 of 890 (E0) | E1, E0 |
 | Throughput, tone-interleaved order | at least 105 M tones/s | 126 tones per 1000 cycles, 120 M tones/s at 1.050 ns | T10 |
 | Cells per lane (planned 24,000, limit 48,000) | synthesized netlist at most 72,000 logic cells | 51,824 cells at synthesis | C2 |
 | Cells of the top (planned 12,000, limit 24,000) | synthesized netlist at most 36,000 cells | 27,210 cells at synthesis | T10 |
@@ -85,7 +81,7 @@ results. Each figure names the run that made it (see
 | Clock slew | 60 ps | lane: worst 49.0 ps at SS, 41.4 ps at TT; top: worst 55.5 ps at SS, 39.2 ps at TT, no pin over; extracted, both modes | L7, T9 |
 | Static IR drop | 1.5% per level | lane 0.38%; top VDD 1.12%, VSS 1.05% | L1, T9 |
 | Power, sustained workload | none | lane 38.8 mW at TT | L7 |
-| Sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS, 27 checks pass (L6); SIGNOFF FAIL, 27 checks pass, port skew 54.2 ps (L7); top: SIGNOFF OPEN, 27 checks pass, slack and electrical open (T9) | L6, L7, T9 |
+| Sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS, 27 checks pass (L6); SIGNOFF FAIL, 27 checks pass, port skew 54.2 ps (L7); top: SIGNOFF FAIL, slack (hold), electrical (slew), clocks (port skew 81.0 ps) and macros (lane LEF) fail (T10) | L6, L7, T10 |
 
 ## Building and testing
 
@@ -114,8 +110,10 @@ eight lanes, and the mutant proofs (`tests/mutants/run.sh`). It then builds
 the ECO revision and runs the same on it. The lane's sign-off, checks and
 ECO round run beside the top's build. It ends with a line `signoff: N
 passed, N failed` and writes each step's wall time to
-`build/signoff_checks/times.txt`. Its stage times so far put a clean run of
-the base at about eight hours (runs/top_route_5.rst, section 4).
+`build/signoff_checks/times.txt`. A clean run of both revisions does not
+yet fit a working session: the top's ECO stage still routes every net
+again, and the top's sign-off (about 70 minutes) cannot run beside a
+detailed route in 48 GB (design review, finding C7).
 
 The ECO revision runs the main clock at 1.017 ns (983.04 MHz). It is made
 by timing ECO rounds on the routed databases of the base revision, which
