@@ -206,8 +206,9 @@ section 2).
        the count came from the port paths, which close only to their
        budget.
      - Serious
-     - The port paths get the rib of C2. The count has not been taken
-       again: run T10's own checks did not run.
+     - The port paths get the rib of C2. Run T10 counts 824 endpoints and
+       3,327 instances below 32 ps at SS, against 2,002 (3% of its 66,720
+       instances).
      - Open
    * - C5
      - 3 pins over 320 ps of slew at SS (run T9).

@@ -95,9 +95,32 @@ The misses have these causes:
   with run L7's, whose implant obstructions differ. A clean run builds
   both from one lane.
 
-4 Not run
+4 Own checks
+============
+
+The own checks read sign-off's parasitics of this run, and flat timing
+reads run L7's lane netlist and parasitics, as sign-off read its views:
+
+.. code-block:: text
+
+   check pins: PASS 0 of 593 ports off their planned edge
+   check slvt: PASS 3.2% (2133 of 66712 standard cells), limit 25%
+   check eco_margin: FAIL 824 endpoints and 3327 instances below 32 ps of setup slack at SS func,
+         limit 2002 (3% of 66720 instances)
+   check clock_slew_func_SS: PASS worst 55.0 ps at clk_repeater45/A, 0 of 10323 pins over 60.0 ps
+   check flat_SS_setup_func: PASS worst 2.8 ps, u_lane1/u_scheduler/occupied[1] to u_lane1/u_store/u_cov1/enable_q
+   check flat_SS_setup_func_crossing: PASS worst 9.2 ps, u_lane0/u_output/out_last to u_merge/done_seen[0]
+   check flat_SS_hold_func: PASS worst 16.4 ps
+
+With the lane stages and the derated views, flat timing at SS passes where
+run T9 missed by 91.3 ps. The margin count still fails: the top has 824
+endpoints within 32 ps of setup, and their cones hold 3,327 instances.
+The picture in runs/ldl_top.png is this run's ECO database, before fill.
+
+5 Not run
 =========
 
-- The top's own checks (targets with the margin count, clock slew, flat
-  timing, scan shift, four-state) on run T10.
+- Scan shift and four-state simulations on run T10's netlist.
+- Sign-off's timing of the worst boundary path was not compared with flat
+  timing's, since sign-off's report lists only its 15 worst paths.
 - The ECO revision of the top.

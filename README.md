@@ -75,10 +75,10 @@ results. Each figure names the run that made it (see
 | Lane outline | about 2:1 at 54% | core 231.2 x 116.1 um, die 235.5 x 120.4 um (1.956:1), 53.4% | R2 |
 | Die area | lane at most 28,450 um2, top at most 330,000 um2 | lane 28,358 um2; top 300.7 x 1058.4 um, 318,288 um2 | R2, T10 |
 | Channels between lanes | at most 12 um | 11.34 um (own check on the routed top) | T9 |
-| Pin edges | as planned | lane: 0 of 497 ports off their edge; top: `clk` on the north edge from run T10's floorplan; in run T9 it stood on the east edge, which the restored check fails | L6, T10 |
-| SLVT share | at most 28% (25% base) | lane 0.2%; top 7.1% | L7, T9 |
-| Endpoints below 32 ps of setup slack | at most 3% of instances | lane: 4 endpoints, 47 instances; top: 360 endpoints, 3,457 instances, over the 1,446 allowed | L7, T9 |
-| Clock slew | 60 ps | lane: worst 49.0 ps at SS, 41.4 ps at TT; top: worst 55.5 ps at SS, 39.2 ps at TT, no pin over; extracted, both modes | L7, T9 |
+| Pin edges | as planned | lane: 0 of 497 ports off their edge; top: 0 of 593, `clk` and `pclk` on the north edge | L6, T10 |
+| SLVT share | at most 28% (25% base) | lane 0.2%; top 3.2% | L7, T10 |
+| Endpoints below 32 ps of setup slack | at most 3% of instances | lane: 4 endpoints, 47 instances; top: 824 endpoints, 3,327 instances, over the 2,002 allowed | L7, T10 |
+| Clock slew | 60 ps | lane: worst 49.0 ps at SS, 41.4 ps at TT; top: worst 55.0 ps at SS, 46.5 ps at TT, no pin over; extracted, both modes | L7, T10 |
 | Static IR drop | 1.5% per level | lane 0.38%; top VDD 1.12%, VSS 1.05% | L1, T9 |
 | Power, sustained workload | none | lane 38.8 mW at TT | L7 |
 | Sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS, 27 checks pass (L6); SIGNOFF FAIL, 27 checks pass, port skew 54.2 ps (L7); top: SIGNOFF FAIL, slack (hold), electrical (slew), clocks (port skew 81.0 ps) and macros (lane LEF) fail (T10) | L6, L7, T10 |
