@@ -198,8 +198,9 @@ section 2).
        the specification's ``BUFx4`` driver, which sign-off's constraint
        check requires. The top's data nets are repaired to a design target
        of 120 ps (plan, section 7.4).
-     - Bench, coverage and mutants of the top with the lane stages; flat
-       timing not yet run on them
+     - Bench, coverage and mutants of the top with the lane stages; run
+       T10's flat timing, clean at SS (setup +2.8 ps, +9.2 ps across the
+       boundary) and FF (hold +2.9 ps)
    * - C4
      - 3,457 instances on paths below 32 ps of setup slack at the top,
        against 1,446 (run T9). The top was repaired with the 25 ps margin;

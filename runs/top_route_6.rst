@@ -111,9 +111,10 @@ reads run L7's lane netlist and parasitics, as sign-off read its views:
    check flat_SS_setup_func: PASS worst 2.8 ps, u_lane1/u_scheduler/occupied[1] to u_lane1/u_store/u_cov1/enable_q
    check flat_SS_setup_func_crossing: PASS worst 9.2 ps, u_lane0/u_output/out_last to u_merge/done_seen[0]
    check flat_SS_hold_func: PASS worst 16.4 ps
+   check flat_FF_hold_func: PASS worst 2.9 ps, u_lane1/u_store/dbg_rdata[6] to u_regs/group_data[6]
 
-With the lane stages and the derated views, flat timing at SS passes where
-run T9 missed by 91.3 ps. The margin count still fails: the top has 824
+With the lane stages and the derated views, flat timing passes at SS and
+FF where run T9 missed setup by 91.3 ps. The margin count still fails: the top has 824
 endpoints within 32 ps of setup, and their cones hold 3,327 instances.
 The picture in runs/ldl_top.png is this run's ECO database, before fill.
 

@@ -79,6 +79,7 @@ results. Each figure names the run that made it (see
 | SLVT share | at most 28% (25% base) | lane 0.2%; top 3.2% | L7, T10 |
 | Endpoints below 32 ps of setup slack | at most 3% of instances | lane: 4 endpoints, 47 instances; top: 824 endpoints, 3,327 instances, over the 2,002 allowed | L7, T10 |
 | Clock slew | 60 ps | lane: worst 49.0 ps at SS, 41.4 ps at TT; top: worst 55.0 ps at SS, 46.5 ps at TT, no pin over; extracted, both modes | L7, T10 |
+| Flat timing of the top with its eight lanes | setup at SS, hold at FF, functional mode | setup +2.8 ps (+9.2 ps across the lane boundary), hold +2.9 ps, clean | T10 |
 | Static IR drop | 1.5% per level | lane 0.38%; top VDD 1.12%, VSS 1.05% | L1, T9 |
 | Power, sustained workload | none | lane 38.8 mW at TT | L7 |
 | Sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS, 27 checks pass (L6); SIGNOFF FAIL, 27 checks pass, port skew 54.2 ps (L7); top: SIGNOFF FAIL, slack (hold), electrical (slew), clocks (port skew 81.0 ps) and macros (lane LEF) fail (T10) | L6, L7, T10 |
