@@ -116,12 +116,14 @@ reads run L7's lane netlist and parasitics, as sign-off read its views:
 With the lane stages and the derated views, flat timing passes at SS and
 FF where run T9 missed setup by 91.3 ps. The margin count still fails: the top has 824
 endpoints within 32 ps of setup, and their cones hold 3,327 instances.
-The picture in runs/ldl_top.png is this run's ECO database, before fill.
+The scan shift simulation passes through all 36 chains of the top and its
+lanes (``PASS: 72 passed, 0 failed``, 1,279 s), and the four-state
+simulation passes (``PASS: 14 passed, 0 failed``). The picture in
+runs/ldl_top.png is this run's ECO database, before fill.
 
 5 Not run
 =========
 
-- Scan shift and four-state simulations on run T10's netlist.
 - Sign-off's timing of the worst boundary path was not compared with flat
   timing's, since sign-off's report lists only its 15 worst paths.
 - The ECO revision of the top.
