@@ -242,7 +242,7 @@ section 2).
        again (55 minutes at 14 threads in run T10) for the long nets that
        come out slower once routed. Routing only the changed nets failed
        once more (705,654 violations at 30% of the first pass). The top's
-       sign-off takes about 70 minutes and cannot run beside a detailed
+       sign-off takes over 100 minutes at ``-j 4`` and cannot run beside a detailed
        route in 47 GB: run L8's route was killed beside it.
      - Runs L8, T10 and E1
    * - C8

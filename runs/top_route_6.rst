@@ -60,7 +60,8 @@ wire's delay from 14.7 to 31.5 ps and its slew from 64 to 111 ps.
 3 Sign-off
 ==========
 
-``signoff run signoff/ldl_top.toml -j 4`` took about 70 minutes. Setup
+``signoff run signoff/ldl_top.toml -j 4`` had every check but DRC done after
+88 minutes, and DRC was still running after 105. Setup
 passes in both modes at every corner, the estimator inputs included, with
 ``clk`` on the north edge:
 

@@ -113,7 +113,7 @@ ECO round run beside the top's build. It ends with a line `signoff: N
 passed, N failed` and writes each step's wall time to
 `build/signoff_checks/times.txt`. A clean run of both revisions does not
 yet fit a working session: the top's ECO stage still routes every net
-again, and the top's sign-off (about 70 minutes) cannot run beside a
+again, and the top's sign-off (over 100 minutes at `-j 4`) cannot run beside a
 detailed route in 48 GB (design review, finding C7).
 
 The ECO revision runs the main clock at 1.017 ns (983.04 MHz). It is made
