@@ -242,7 +242,9 @@ section 2).
        again (55 minutes at 14 threads in run T10) for the long nets that
        come out slower once routed. Routing only the changed nets failed
        once more (705,654 violations at 30% of the first pass). The top's
-       sign-off takes over 100 minutes at ``-j 4`` and cannot run beside a detailed
+       sign-off took 88 minutes at ``-j 4`` for every check but DRC, whose
+       658 windows of about 0.4 GB each ran four at a time for over two
+       hours. The sign-off cannot run beside a detailed
        route in 47 GB: run L8's route was killed beside it.
      - Runs L8, T10 and E1
    * - C8

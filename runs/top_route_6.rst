@@ -61,7 +61,9 @@ wire's delay from 14.7 to 31.5 ps and its slew from 64 to 111 ps.
 ==========
 
 ``signoff run signoff/ldl_top.toml -j 4`` had every check but DRC done after
-88 minutes, and DRC was still running after 105. Setup
+88 minutes. DRC reads the top in 658 windows, four at a time, each in a
+KLayout of about 0.4 GB, and had done 294 after 130 minutes, so its verdict
+is not in this record. Setup
 passes in both modes at every corner, the estimator inputs included, with
 ``clk`` on the north edge:
 
