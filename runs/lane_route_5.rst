@@ -120,10 +120,31 @@ passing, among them slack (+12.2 ps setup, +5.0 ps hold), frozen (7 of
 - Port skew was 54.2 ps against 50.85 ps at the ECO period, as at the base
   (section 1). Run L8 reads 36.4 ps after its swaps.
 
-5 Not run
+5 Run L9
+========
+
+Run L9 routed run L8's tree again from the global route with the 18 ps hold
+margin (4,149 s at 10 threads, beside the top's sign-off). Its ECO stage
+found hold at FF at +3.1 ps in functional mode and +12.3 ps in shift mode,
+so it added no hold buffer, and one SLVT repeater left the latest port
+register 39.2 ps behind the mean. One net was still over the slew limit,
+and its buffer sent the stage to route every net again, which was stopped:
+
+.. code-block:: text
+
+   u_store/factor_word[127]$_DFF_P_/QN   320.00  357.80  -37.80 (VIOLATED)
+
+The net is a scan flop's ``QN`` driving one gate and the next flop's scan
+input. The global route estimated 280 ps on it and routing gave 358 ps, as
+on run L8, where the same stage added one slew buffer. A faster flavor of
+the driver would mend it without a route, which the ECO stage does not yet
+try for slew.
+
+6 Not run
 =========
 
-- Run L8's ECO stage, finish, views and sign-off.
+- The ECO stage of runs L8 and L9 to its end, their finish, views and
+  sign-off.
 - The ECO revision on run L8, and its sign-off.
 - The margin of 18 ps at global route has been tried only at that stage,
   on run L8's tree: 3,114 hold buffers (165 at 8 ps), utilization 55%

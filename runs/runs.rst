@@ -472,6 +472,17 @@ produce.
      - 63,230
      - 14,636
      - `Lane with chains shortened at the tree <lane_route_5.rst>`_
+   * - L9
+     - ldl_lane
+     - Detailed route from L9g, ECO stage stopped
+     - \-
+     - \-
+     - +3.1 after routing (flow's extraction)
+     - \-
+     - 0 (detailed route)
+     - 63,230 (global route)
+     - 14,636
+     - `Lane with chains shortened at the tree <lane_route_5.rst>`_
    * - E1
      - ldl_lane
      - ECO revision at 1.017 ns on L7, one round, ``signoff run``
