@@ -238,7 +238,9 @@ section 2).
        at 12 with the lower layers held back (run L8). The ECO revision of
        run L7 needed 7 swaps and no route. The lane's ECO stage still
        routed again for 146 hold buffers, so the global route's hold margin
-       is now 18 ps on the lane, not yet routed. The top's ECO stage routes
+       is now 18 ps on the lane. Run L9 then needed no hold buffer, but one
+       scan net over the slew limit (358 ps routed, 280 ps estimated) still
+       sent its ECO stage to a second route. The top's ECO stage routes
        again (55 minutes at 14 threads in run T10) for the long nets that
        come out slower once routed. Routing only the changed nets failed
        once more (705,654 violations at 30% of the first pass). The top's
