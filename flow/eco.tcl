@@ -108,10 +108,16 @@ if {[info exists eco_chain_late_ps]} {
 # scan_en is constant in both modes and the scan inputs in functional mode,
 # and repair skips a constant net
 unset_case_analysis [get_ports [list $scan_enable_port $scan_in_port*]]
-if {[info exists eco_case_free_pins]} {
-  unset_case_analysis [get_pins $eco_case_free_pins]
+if {[info exists repair_case_free_pins]} {
+  unset_case_analysis [get_pins $repair_case_free_pins]
 }
 routed_parasitics
+# Slew misses go to a faster flavor of their driver first, which keeps the
+# wires (eco_lib.tcl), and to repair_design only where that is not enough
+set slew_swaps [repair_slew_by_vt eco 3]
+# A swap made through the database leaves the estimator's parasitics
+# inconsistent (EST-0104 in repair_design), so the wires are read again
+if {$slew_swaps} { routed_parasitics }
 # The SDC's limits only: the level's tighter slew target for its data nets
 # (repair_max_slew_ps) is met before routing, with the router's estimates.
 # Held to it again here, run T10's top buffered 784 routed nets (1,514

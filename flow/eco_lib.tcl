@@ -98,6 +98,74 @@ proc worst_slack_ps {scene delay} {
 }
 
 # ------------------------------------------------------------------------------
+# Slew by Vt swaps
+# ------------------------------------------------------------------------------
+# Pins over their slew limit in the scenes loaded, from OpenSTA's violator
+# report. A report line that does not parse stops the round, as does a count
+# that the pins found do not match.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  set in_table 0
+  foreach line [split $text \n] {
+    if {[regexp {^\s*$} $line] || [regexp {^-+$} [string trim $line]]} { continue }
+    if {[regexp {^\s*max slew} $line] || [regexp {^\s*Pin\s} $line]} { set in_table 1; continue }
+    if {[regexp {^\s*(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+      continue
+    }
+    if {[regexp {^\s*(max slew|Scene|Corner|Group|Limit|Slew|Slack):?} $line]} { continue }
+    error "eco: unparsed line in the slew report: $line"
+  }
+  return [lsort -unique $pins]
+}
+
+# A routed pin over its slew limit is mended, where it can be, by a faster
+# flavor of its net's driver (R or L to SL): the outline and pins stay, so no
+# wire changes and no route is needed. Run L9's lane came out of detailed
+# route with one scan net at 358 ps against 320 ps (280 ps at global route),
+# and the one buffer that repair_design put on it cost a second full route.
+# What the swaps leave goes to repair_design.
+proc repair_slew_by_vt {prefix passes} {
+  set block [ord::get_db_block]
+  set swapped 0
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set pins [slew_violators]
+    if {![llength $pins]} { break }
+    set chosen {}
+    foreach name $pins {
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+      if {![llength $pin]} { continue }
+      set net [get_nets -quiet -of_objects $pin]
+      if {![llength $net]} { continue }
+      set db_net [$block findNet [get_full_name $net]]
+      if {$db_net eq "NULL"} { continue }
+      set driver [$db_net getFirstOutput]
+      if {$driver eq "NULL"} { continue }
+      set inst [$driver getInst]
+      set master_name [[$inst getMaster] getName]
+      if {[flavor_of $master_name] ni {R L}} { continue }
+      set faster [flavor_master $master_name SL]
+      if {$faster eq "NULL"} { continue }
+      dict set chosen [$inst getName] [list $inst $faster $master_name]
+    }
+    if {![dict size $chosen]} { break }
+    dict for {name entry} $chosen {
+      lassign $entry inst faster
+      $inst swapMaster $faster
+    }
+    incr swapped [dict size $chosen]
+    utl::report [format "%s: slew pass %d, %d pins over their limit, %d drivers to SLVT" \
+      $prefix $pass [llength $pins] [dict size $chosen]]
+  }
+  set left [llength [slew_violators]]
+  utl::report "$prefix: $swapped drivers swapped to SLVT for slew, $left pins still over their limit"
+  return $swapped
+}
+
+# ------------------------------------------------------------------------------
 # Hold by Vt swaps
 # ------------------------------------------------------------------------------
 proc clocked_cell {inst} {
@@ -165,14 +233,20 @@ proc repair_hold_by_vt {prefix scene margin_ps setup_keep_ps passes} {
   return $swapped
 }
 
-# Hold at FF in the mode whose SDC is read: flavor swaps first, then hold
+# Hold in the mode whose SDC is read: flavor swaps at FF first, then hold
 # buffers for what is still below zero. A cell is slowed only with 100 ps of
 # setup slack at its pins: with 25 ps, run T10's trial slowed several cells
 # of some paths and took setup from -56.9 to -78.4 ps.
+# Buffers are added where FF or SS still misses: the flow loads both corners,
+# and run T10, whose round looked at FF alone, missed hold at sign-off by
+# 2.2 ps at SS and 1.55 ps at TT.
 proc repair_hold_routed {mode margin_ps hold_cells buffer_percent} {
   set swaps [repair_hold_by_vt eco ff $margin_ps 100.0 4]
-  set worst [worst_slack_ps ff min]
-  utl::report [format "eco: hold at FF in %s mode after %d flavor swaps %.1f ps" $mode $swaps $worst]
+  set worst_ff [worst_slack_ps ff min]
+  set worst_ss [worst_slack_ps ss min]
+  set worst [expr {min($worst_ff, $worst_ss)}]
+  utl::report [format "eco: hold in %s mode after %d flavor swaps %.1f ps at FF, %.1f ps at SS" \
+    $mode $swaps $worst_ff $worst_ss]
   if {$worst < 0.0} {
     unset_dont_use $hold_cells
     repair_timing -hold -hold_margin $margin_ps -max_buffer_percent $buffer_percent
