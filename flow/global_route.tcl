@@ -39,12 +39,15 @@ estimate_parasitics -global_routing
 # repair_design buffers them (run L1 had 25 pins at 365 ps against the 320 ps
 # limit after this stage)
 unset_case_analysis [get_ports [list $scan_enable_port $scan_in_port*]]
+# and the pins whose case a level lifts for repair (repair_case_free_pins)
+if {[info exists repair_case_free_pins]} { unset_case_analysis [get_pins $repair_case_free_pins] }
 # A level's own slew target for its data nets, tighter than the SDC's limit
 if {[info exists repair_max_slew_ps]} { set_max_transition $repair_max_slew_ps [current_design] }
 repair_design
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $cts_setup_margin
+# A level's route_setup_margin covers what detailed routing takes from setup
+repair_timing -setup -setup_margin [expr {[info exists route_setup_margin] ? $route_setup_margin : $cts_setup_margin}]
 # A level's route_hold_margin covers what detailed routing takes from hold
 set hold_margin [expr {[info exists route_hold_margin] ? $route_hold_margin : $cts_hold_margin}]
 unset_dont_use $cts_hold_cells

@@ -23,6 +23,8 @@ set_max_fanout $place_max_fanout [current_design]
 # off while scan_en's 9,600-pin net gets its buffer tree and the scan inputs
 # their buffers (run T6 left 36 scan inputs unbuffered, up to 1.6 ns of slew).
 unset_case_analysis [get_ports [list $scan_enable_port $scan_in_port*]]
+# and the pins whose case a level lifts for repair (repair_case_free_pins)
+if {[info exists repair_case_free_pins]} { unset_case_analysis [get_pins $repair_case_free_pins] }
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 # A level's own slew target for its data nets, tighter than the SDC's limit

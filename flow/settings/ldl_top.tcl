@@ -231,19 +231,20 @@ set cts_tree_rounds      4
 set cts_tree_port_streams {est {est_*} det {det_*}}
 set cts_tree_port_levels 4
 # The estimator's rib takes the distributor's framing registers up to the
-# dispatch stage and comes out early. Its inputs' budget counts from a
-# register at the mean arrival, and the 5% derates on the whole insertion
-# delay open a hold window at FF that buffers close at two to three times
-# their FF delay at SS. Clocked early, the inputs need fewer hold buffers,
-# and the 310 dispatch registers, with a whole period of setup slack, take
-# them instead. From node 4 the rib came out no more than 32 ps early at FF,
-# so it starts at the root. After the tree the estimator inputs missed by
-# 56.6 ps with the rib 80 ps early at FF, by 115.1 ps with it 32 ps early
-# and by 150.2 ps with it at the mean.
+# dispatch stage and comes out at the mean arrival, as the other streams'
+# ribs. Sign-off holds every port register of clk within 5% of the period
+# (52.5 ps) of the mean at every corner. Run T10's rib came out early by
+# design (80 ps at FF in the flow's estimate) and met setup, but sign-off
+# read it 87 ps early at SS and 40 ps at FF, and failed the port skew
+# (design review, finding C9). An early rib also buys less than it costs:
+# its chain of LVT buffers is 2.2 times slower at SS than at FF in sign-off's
+# timing, and the SLVT hold buffers that the rib at the mean needs instead
+# 1.8 times with the derates, so each ps of rib delay at FF returns about
+# 0.4 ps of setup at SS.
 set cts_tree_port_units  {est {u_distributor/}}
 set cts_tree_port_unit_exceptions {u_distributor/dispatch_ u_distributor/group_ u_distributor/lane_ u_distributor/credit_return}
-set cts_tree_port_lead_offset_ps {est -80.0}
-set cts_tree_port_from_root {est}
+set cts_tree_port_lead_offset_ps {}
+set cts_tree_port_from_root {}
 set cts_other_clocks     {pclk}
 set cts_dont_use         {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L}
 set cts_root_buffer      BUFx12_ASAP7_75t_L
@@ -281,14 +282,26 @@ set route_end_iteration  64
 # the routed tree of run T7 from -91.5 to -68.9 ps of setup at SS before
 # repair, with M7 demand up by a third and no overflow.
 set route_critical_percent 10
+# Margins of the repair at global route, for what detailed routing takes.
+# Routed against global route in run T10, the merge's capture paths across
+# the column lost 43.7 ps of setup on average (worst -21.4 ps from +40.0 ps)
+# and the output entries 9.3 ps of hold, and the ECO stage needed 40 resized
+# cells, 262 hold buffers and a second full route (55 minutes).
+set route_setup_margin   50.0
+set route_hold_margin    12.0
 # Timing repair on the routed database, with its own extraction at each
 # corner. Run T6 met setup after global route and missed it by 154.9 ps at
 # sign-off on paths across the column.
 set eco_repair_timing    1
 # The SDC holds the lanes' gated scan_out pins at 0 in functional mode, and
-# repair skips a constant net. The round lifts that case while it buffers,
-# since the nets to the scan_out ports are timed in shift mode.
-set eco_case_free_pins   {u_lane*/scan_out*}
+# repair skips a constant net. Every repair_design lifts that case while it
+# buffers (placement, global route and the ECO round), since the nets to the
+# scan_out ports are timed in shift mode. Run T10 lifted it in the ECO round
+# alone: the nets, about 1 mm long, were buffered there from placement
+# estimates, routed around the crowded north band on M2 and M3 (scan_out[26]:
+# 315 um of wire for 165 um between its last buffer and its pin) and reached
+# 921 ps of slew at sign-off on 52 pins.
+set repair_case_free_pins {u_lane*/scan_out*}
 
 # ------------------------------------------------------------------------------
 # Finish
