@@ -395,7 +395,7 @@ detailed_placement
 # Hold repair, functional and shift modes
 # ------------------------------------------------------------------------------
 # The kit's delay cells are barred with the other narrow cells, but serve hold.
-unset_dont_use $cts_hold_cells
+hold_cells_free
 set before [llength [get_cells -hierarchical *]]
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $cts_hold_buffer_percent
@@ -410,7 +410,7 @@ repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $cts_hold_
 unset_case_analysis [get_ports $scan_enable_port]
 set ::SIGNOFF_MODE func
 read_sdc $::env(SDC_FILE)
-set_dont_use $cts_hold_cells
+hold_cells_done
 utl::report "cts: hold repair added [expr {[llength [get_cells -hierarchical *]] - $before}] cells"
 
 # Hold buffers that drive macro inputs, which the lead is meant to keep few

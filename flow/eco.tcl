@@ -150,7 +150,7 @@ if {$repair_hold} {
     set ::SIGNOFF_MODE $mode
     read_sdc $::env(SDC_FILE)
     routed_parasitics
-    repair_hold_routed $mode $cts_hold_margin $cts_hold_cells $cts_hold_buffer_percent
+    repair_hold_routed $mode $cts_hold_margin $cts_hold_buffer_percent
   }
   unset_case_analysis [get_ports $scan_enable_port]
   set ::SIGNOFF_MODE func

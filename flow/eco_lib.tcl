@@ -240,7 +240,7 @@ proc repair_hold_by_vt {prefix scene margin_ps setup_keep_ps passes} {
 # Buffers are added where FF or SS still misses: the flow loads both corners,
 # and run T10, whose round looked at FF alone, missed hold at sign-off by
 # 2.2 ps at SS and 1.55 ps at TT.
-proc repair_hold_routed {mode margin_ps hold_cells buffer_percent} {
+proc repair_hold_routed {mode margin_ps buffer_percent} {
   set swaps [repair_hold_by_vt eco ff $margin_ps 100.0 4]
   set worst_ff [worst_slack_ps ff min]
   set worst_ss [worst_slack_ps ss min]
@@ -248,9 +248,9 @@ proc repair_hold_routed {mode margin_ps hold_cells buffer_percent} {
   utl::report [format "eco: hold in %s mode after %d flavor swaps %.1f ps at FF, %.1f ps at SS" \
     $mode $swaps $worst_ff $worst_ss]
   if {$worst < 0.0} {
-    unset_dont_use $hold_cells
+    hold_cells_free
     repair_timing -hold -hold_margin $margin_ps -max_buffer_percent $buffer_percent
-    set_dont_use $hold_cells
+    hold_cells_done
   }
   return $worst
 }

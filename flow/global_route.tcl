@@ -50,9 +50,9 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin [expr {[info exists route_setup_margin] ? $route_setup_margin : $cts_setup_margin}]
 # A level's route_hold_margin covers what detailed routing takes from hold
 set hold_margin [expr {[info exists route_hold_margin] ? $route_hold_margin : $cts_hold_margin}]
-unset_dont_use $cts_hold_cells
+hold_cells_free
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $cts_hold_buffer_percent
-set_dont_use $cts_hold_cells
+hold_cells_done
 
 # The legalizer moves repaired cells off their routes, so the incremental
 # route starts before it and routes their nets again

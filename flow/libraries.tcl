@@ -65,3 +65,18 @@ proc set_flow_rc {} {
   source $::kit_dir/setRC.tcl
   set_wire_rc -clock -layer M5
 }
+
+# Hold repair's cells: the level's hold cells are freed and, where a level
+# bars them (cts_hold_barred), the other buffers are held back until the
+# repair ends, when the level's own barred cells (cts_dont_use) are set again
+proc hold_cells_free {} {
+  unset_dont_use $::cts_hold_cells
+  if {[info exists ::cts_hold_barred]} { set_dont_use $::cts_hold_barred }
+}
+proc hold_cells_done {} {
+  if {[info exists ::cts_hold_barred]} {
+    unset_dont_use $::cts_hold_barred
+    set_dont_use $::cts_dont_use
+  }
+  set_dont_use $::cts_hold_cells
+}

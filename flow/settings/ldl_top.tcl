@@ -163,6 +163,15 @@ set place_setup_target   -53
 # section on the top's long nets). The SDC keeps the kit's 320 ps cell limit
 # for sign-off.
 set repair_max_slew_ps   120.0
+# The SDC holds the lanes' gated scan_out pins at 0 in functional mode, and
+# repair skips a constant net. Every repair_design lifts that case while it
+# buffers (placement, global route and the ECO round), since the nets to the
+# scan_out ports are timed in shift mode. Run T10 lifted it in the ECO round
+# alone: the nets, about 1 mm long, were buffered there from placement
+# estimates, routed around the crowded north band on M2 and M3 (scan_out[26]:
+# 315 um of wire for 165 um between its last buffer and its pin) and reached
+# 921 ps of slew at sign-off on 52 pins.
+set repair_case_free_pins {u_lane*/scan_out*}
 set scan_in_port         scan_in
 set scan_out_port        scan_out
 # Chains 0 to 31 run through the lanes, four each. The top's own chains are
@@ -231,20 +240,22 @@ set cts_tree_rounds      4
 set cts_tree_port_streams {est {est_*} det {det_*}}
 set cts_tree_port_levels 4
 # The estimator's rib takes the distributor's framing registers up to the
-# dispatch stage and comes out at the mean arrival, as the other streams'
-# ribs. Sign-off holds every port register of clk within 5% of the period
-# (52.5 ps) of the mean at every corner. Run T10's rib came out early by
-# design (80 ps at FF in the flow's estimate) and met setup, but sign-off
-# read it 87 ps early at SS and 40 ps at FF, and failed the port skew
-# (design review, finding C9). An early rib also buys less than it costs:
-# its chain of LVT buffers is 2.2 times slower at SS than at FF in sign-off's
-# timing, and the SLVT hold buffers that the rib at the mean needs instead
-# 1.8 times with the derates, so each ps of rib delay at FF returns about
-# 0.4 ps of setup at SS.
+# dispatch stage. Sign-off holds every port register of clk within 5% of
+# the period (52.5 ps) of the mean at every corner. Run T10's rib, aimed
+# 80 ps early at FF from the root, met setup but came out 87 ps early at SS
+# and 40 ps at FF in sign-off's timing, and failed the port skew (design
+# review, finding C9). Run T11's rib from node 4, aimed at the mean, came
+# out 25 ps late at FF and 34 ps early at SS against the reference
+# register after the tree: its two chain stages and long wire scale less
+# from FF to SS than the trunk and chains of the reference's rib, so the
+# inputs needed seven hold buffers at FF and missed setup by 160 ps. From
+# the root the rib scales as the others do, and aimed 35 ps early at FF it
+# should come out about 40 ps early at SS, inside the limit, with half of
+# run T10's earliness at FF.
 set cts_tree_port_units  {est {u_distributor/}}
 set cts_tree_port_unit_exceptions {u_distributor/dispatch_ u_distributor/group_ u_distributor/lane_ u_distributor/credit_return}
-set cts_tree_port_lead_offset_ps {}
-set cts_tree_port_from_root {}
+set cts_tree_port_lead_offset_ps {est -35.0}
+set cts_tree_port_from_root {est}
 set cts_other_clocks     {pclk}
 set cts_dont_use         {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L}
 set cts_root_buffer      BUFx12_ASAP7_75t_L
@@ -264,6 +275,11 @@ set cts_hold_buffer_percent 10
 # ps after the tree with SLVT hold buffers and by 164.5 ps with RVT ones.
 # Repair's smallest buffer in the other flavors is barred after placement.
 set cts_hold_cells       {BUFx2_ASAP7_75t_SL}
+# The other flavors' buffers are barred while hold is repaired: with them
+# free, repair took BUFx4_ASAP7_75t_R (1.86 times slower at SS than at FF in
+# the kit's tables, against 1.60 for BUFx4_ASAP7_75t_SL), seven of them on
+# each estimator input in run T11's tree stage and two in run T10.
+set cts_hold_barred      {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L}
 
 # ------------------------------------------------------------------------------
 # Routing
@@ -287,21 +303,12 @@ set route_critical_percent 10
 # the column lost 43.7 ps of setup on average (worst -21.4 ps from +40.0 ps)
 # and the output entries 9.3 ps of hold, and the ECO stage needed 40 resized
 # cells, 262 hold buffers and a second full route (55 minutes).
-set route_setup_margin   50.0
+set route_setup_margin   40.0
 set route_hold_margin    12.0
 # Timing repair on the routed database, with its own extraction at each
 # corner. Run T6 met setup after global route and missed it by 154.9 ps at
 # sign-off on paths across the column.
 set eco_repair_timing    1
-# The SDC holds the lanes' gated scan_out pins at 0 in functional mode, and
-# repair skips a constant net. Every repair_design lifts that case while it
-# buffers (placement, global route and the ECO round), since the nets to the
-# scan_out ports are timed in shift mode. Run T10 lifted it in the ECO round
-# alone: the nets, about 1 mm long, were buffered there from placement
-# estimates, routed around the crowded north band on M2 and M3 (scan_out[26]:
-# 315 um of wire for 165 um between its last buffer and its pin) and reached
-# 921 ps of slew at sign-off on 52 pins.
-set repair_case_free_pins {u_lane*/scan_out*}
 
 # ------------------------------------------------------------------------------
 # Finish
