@@ -91,7 +91,7 @@ $(STAMPS)/place: FORCE
 $(STAMPS)/cts: FORCE
 	@$(STAMP) Routing flow/cts.tcl flow/clock_lib.tcl flow/eco_lib.tcl flow/netlist_lib.tcl flow/libraries.tcl $(SDC_FILE) $($(LEVEL)_TREE)
 $(STAMPS)/groute: FORCE
-	@$(STAMP) Finish flow/global_route.tcl flow/libraries.tcl $(SDC_FILE)
+	@$(STAMP) Finish flow/global_route.tcl flow/eco_lib.tcl flow/libraries.tcl $(SDC_FILE)
 $(STAMPS)/route: FORCE
 	@$(STAMP) Finish flow/detail_route.tcl flow/libraries.tcl
 $(STAMPS)/eco: FORCE

@@ -399,6 +399,15 @@ hold_cells_free
 set before [llength [get_cells -hierarchical *]]
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $cts_hold_buffer_percent
+# Hold buffers beyond need on paths short of setup come out where a level
+# asks for it (eco_lib.tcl), and hold is repaired again for any pin that
+# that took below the margin
+if {[info exists cts_hold_trim_step_ps]} {
+  set trimmed [trim_hold_buffers cts -placement 0.0 $cts_hold_margin $cts_hold_trim_step_ps 4]
+  utl::report "cts: $trimmed hold buffers taken out of paths short of setup"
+  estimate_parasitics -placement
+  repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $cts_hold_buffer_percent
+}
 
 # Shift mode replaces the clock, the case on scan_en and the port budgets.
 # A case that only functional mode sets, as on the scan inputs, would stay.

@@ -256,6 +256,62 @@ proc repair_hold_routed {mode margin_ps buffer_percent} {
 }
 
 # ------------------------------------------------------------------------------
+# Hold buffers beyond need
+# ------------------------------------------------------------------------------
+# Hold repair can leave a path with more delay than its hold check asks for:
+# run T11's tree stage left the estimator inputs 33 ps over the 8 ps margin
+# at FF (45 ps at SS) behind seven hold buffers, and 41.5 ps short of setup
+# at SS. A pass takes, from each register data pin whose setup slack is under
+# setup_ps and whose hold slack (the worst of the loaded corners) is at least
+# keep_ps more than step_ps, the delay that one buffer may take from it, the
+# hold buffer of its fan-in nearest to it, through buffers of one fanout
+# only. The hold repair that follows mends any pin that a pass took below
+# the margin.
+proc hold_buffer_before {pin} {
+  set block [ord::get_db_block]
+  set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [llength [$net getITerms]] != 2} { return "" }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} { return "" }
+    if {[string match hold* [$inst getName]]} { return [$inst getName] }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+proc trim_hold_buffers {prefix estimate setup_ps keep_ps step_ps passes} {
+  set removed 0
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set chosen {}
+    set pins {}
+    foreach pin [all_registers -data_pins] {
+      set setup [get_property $pin slack_max]
+      set hold [get_property $pin slack_min]
+      if {![string is double -strict $setup] || ![string is double -strict $hold]} { continue }
+      if {$setup >= $setup_ps || $hold < $keep_ps + $step_ps} { continue }
+      set name [hold_buffer_before $pin]
+      if {$name eq "" || [lsearch -exact $chosen $name] >= 0} { continue }
+      lappend chosen $name
+      lappend pins $pin
+    }
+    if {![llength $chosen]} { break }
+    remove_buffers {*}$chosen
+    estimate_parasitics $estimate
+    set worst_hold ""
+    foreach pin $pins {
+      set hold [get_property $pin slack_min]
+      if {$worst_hold eq "" || $hold < $worst_hold} { set worst_hold $hold }
+    }
+    utl::report [format "%s: hold trim pass %d, %d hold buffers taken out, worst hold on their pins %.1f ps" \
+      $prefix $pass [llength $chosen] $worst_hold]
+    incr removed [llength $chosen]
+  }
+  return $removed
+}
+
+# ------------------------------------------------------------------------------
 # Net signatures
 # ------------------------------------------------------------------------------
 # Pins and their places of every routed net, to find the nets that change.

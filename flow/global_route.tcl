@@ -4,6 +4,7 @@
 
 source $::env(FLOW_DIR)/libraries.tcl
 source $::env(FLOW_DIR)/settings/$::env(LEVEL).tcl
+source $::env(FLOW_DIR)/eco_lib.tcl
 set_thread_count $::env(THREADS)
 set out $::env(BUILD_DIR)
 
@@ -52,6 +53,13 @@ repair_timing -setup -setup_margin [expr {[info exists route_setup_margin] ? $ro
 set hold_margin [expr {[info exists route_hold_margin] ? $route_hold_margin : $cts_hold_margin}]
 hold_cells_free
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $cts_hold_buffer_percent
+# Hold buffers beyond need on paths short of setup, as at the tree stage
+if {[info exists cts_hold_trim_step_ps]} {
+  set trimmed [trim_hold_buffers groute -global_routing 0.0 $hold_margin $cts_hold_trim_step_ps 4]
+  utl::report "groute: $trimmed hold buffers taken out of paths short of setup"
+  estimate_parasitics -global_routing
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $cts_hold_buffer_percent
+}
 hold_cells_done
 
 # The legalizer moves repaired cells off their routes, so the incremental

@@ -26,6 +26,10 @@ step() {
   grep -E "^(SIGNOFF|PASS|FAIL|check) " "$log/$name.log" | tail -40 | sed 's/^/    /'
 }
 
+# Each sign-off records its figures in runs/signoff.csv (--record), which
+# the record check of later runs compares with, so the file of a clean run is
+# committed with its record
+
 # ------------------------------------------------------------------------------
 # Lane
 # ------------------------------------------------------------------------------
@@ -46,13 +50,13 @@ eco_check() {
     SDC_FILE=build/${level}_eco/$level.sdc CHECK_SPEF_DIR=build/signoff/${level}_eco/parasitics CHECK_REVISION=eco
 }
 (
-  step ldl_lane signoff run signoff/ldl_lane.toml -j "$lane_threads"
+  step ldl_lane signoff run --record signoff/ldl_lane.toml -j "$lane_threads"
   step scan_shift_lane tests/scan_shift/run.sh build/ldl_lane/9_final.v
   step targets_lane make check-targets LEVEL=ldl_lane
   step clock_slew_lane make check-clock-slew LEVEL=ldl_lane
   step eco_lane_layout make -j4 eco-lane THREADS="$lane_threads"
   if [ "$(cat $log/eco_lane_layout.status)" = PASS ]; then
-    step ldl_lane_eco signoff run signoff/ldl_lane_eco.toml -j "$lane_threads"
+    step ldl_lane_eco signoff run --record signoff/ldl_lane_eco.toml -j "$lane_threads"
     step scan_shift_lane_eco tests/scan_shift/run.sh build/ldl_lane_eco/9_final.v
     step targets_lane_eco eco_check ldl_lane check-targets
     step clock_slew_lane_eco eco_check ldl_lane check-clock-slew
@@ -82,7 +86,7 @@ eco_threads=5
     step eco_top_layout make -j4 eco-top THREADS="$eco_threads"
   fi
   if [ "$(cat $log/eco_top_layout.status 2>/dev/null)" = PASS ]; then
-    step ldl_top_eco signoff run signoff/ldl_top_eco.toml -j "$eco_threads"
+    step ldl_top_eco signoff run --record signoff/ldl_top_eco.toml -j "$eco_threads"
     step scan_shift_top_eco tests/scan_shift/run.sh build/ldl_top_eco/9_final.v build/ldl_lane_eco/9_final.v &
     step targets_top_eco eco_check ldl_top check-targets CHECK_BLOCK_DIR=build/ldl_lane_eco &
     step clock_slew_top_eco eco_check ldl_top check-clock-slew CHECK_BLOCK_DIR=build/ldl_lane_eco &
@@ -102,7 +106,7 @@ eco_top=$!
 # Base top's sign-off and own checks
 # ------------------------------------------------------------------------------
 if [ "$(cat $log/top_layout.status)" = PASS ]; then
-  step ldl_top signoff run signoff/ldl_top.toml -j $(( threads - eco_threads ))
+  step ldl_top signoff run --record signoff/ldl_top.toml -j $(( threads - eco_threads ))
   step scan_shift_top tests/scan_shift/run.sh build/ldl_top/9_final.v build/ldl_lane/9_final.v &
   step four_state tests/four_state/run.sh &
   step targets_top make check-targets LEVEL=ldl_top &

@@ -249,12 +249,13 @@ set cts_tree_port_levels 4
 # register after the tree: its two chain stages and long wire scale less
 # from FF to SS than the trunk and chains of the reference's rib, so the
 # inputs needed seven hold buffers at FF and missed setup by 160 ps. From
-# the root the rib scales as the others do, and aimed 35 ps early at FF it
-# should come out about 40 ps early at SS, inside the limit, with half of
-# run T10's earliness at FF.
+# the root, aimed 35 ps early at FF, it came out 42 ps early at FF and 78 ps
+# at SS (run T11's second tree), over the limit again, with the inputs at
+# -41.5 ps after the tree. Aimed 20 ps early, it should come out about 40 ps
+# early at SS.
 set cts_tree_port_units  {est {u_distributor/}}
 set cts_tree_port_unit_exceptions {u_distributor/dispatch_ u_distributor/group_ u_distributor/lane_ u_distributor/credit_return}
-set cts_tree_port_lead_offset_ps {est -35.0}
+set cts_tree_port_lead_offset_ps {est -20.0}
 set cts_tree_port_from_root {est}
 set cts_other_clocks     {pclk}
 set cts_dont_use         {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L}
@@ -280,6 +281,12 @@ set cts_hold_cells       {BUFx2_ASAP7_75t_SL}
 # the kit's tables, against 1.60 for BUFx4_ASAP7_75t_SL), seven of them on
 # each estimator input in run T11's tree stage and two in run T10.
 set cts_hold_barred      {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L}
+# Hold repair left the estimator inputs of run T11's second tree 12 to 25 ps
+# over the margin at FF, while they missed setup at SS. Hold buffers come out
+# of paths short of setup while their hold slack stays one buffer's delay
+# over the margin (eco_lib.tcl, trim_hold_buffers), and the repair runs
+# again after.
+set cts_hold_trim_step_ps 12.0
 
 # ------------------------------------------------------------------------------
 # Routing
