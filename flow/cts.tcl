@@ -397,28 +397,36 @@ detailed_placement
 # The kit's delay cells are barred with the other narrow cells, but serve hold.
 hold_cells_free
 set before [llength [get_cells -hierarchical *]]
-estimate_parasitics -placement
-repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $cts_hold_buffer_percent
-# Hold buffers beyond need on paths short of setup come out where a level
-# asks for it (eco_lib.tcl), and hold is repaired again for any pin that
-# that took below the margin
-if {[info exists cts_hold_trim_step_ps]} {
-  set trimmed [trim_hold_buffers cts -placement 0.0 $cts_hold_margin $cts_hold_trim_step_ps 4]
-  utl::report "cts: $trimmed hold buffers taken out of paths short of setup"
+# Both modes, each with its SDC read again here, so that the port budgets
+# count from the register nearest the mean arrival of the finished tree
+proc repair_hold_modes {} {
+  global cts_hold_margin cts_hold_buffer_percent scan_enable_port scan_in_port
+  read_sdc $::env(SDC_FILE)
   estimate_parasitics -placement
   repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $cts_hold_buffer_percent
+  # Shift mode replaces the clock, the case on scan_en and the port budgets.
+  # A case that only functional mode sets, as on the scan inputs, would stay.
+  unset_case_analysis [get_ports [list $scan_enable_port $scan_in_port*]]
+  set ::SIGNOFF_MODE shift
+  read_sdc $::env(SDC_FILE)
+  estimate_parasitics -placement
+  repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $cts_hold_buffer_percent
+  unset_case_analysis [get_ports $scan_enable_port]
+  set ::SIGNOFF_MODE func
+  read_sdc $::env(SDC_FILE)
 }
-
-# Shift mode replaces the clock, the case on scan_en and the port budgets.
-# A case that only functional mode sets, as on the scan inputs, would stay.
-unset_case_analysis [get_ports [list $scan_enable_port $scan_in_port*]]
-set ::SIGNOFF_MODE shift
-read_sdc $::env(SDC_FILE)
-estimate_parasitics -placement
-repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $cts_hold_buffer_percent
-unset_case_analysis [get_ports $scan_enable_port]
-set ::SIGNOFF_MODE func
-read_sdc $::env(SDC_FILE)
+repair_hold_modes
+# Hold buffers beyond need on paths short of setup come out, where a level
+# asks for it, once both modes are repaired (eco_lib.tcl), and both modes
+# are repaired again for any pin that that took below the margin. Run T11's
+# tree, trimmed between the modes, took none out: the functional mode's
+# repair had stopped at -63.7 ps and the shift mode's finished the work.
+if {[info exists cts_hold_trim_step_ps]} {
+  estimate_parasitics -placement
+  set trimmed [trim_hold_buffers cts -placement 0.0 $cts_hold_margin $cts_hold_trim_step_ps 4]
+  utl::report "cts: $trimmed hold buffers taken out of paths short of setup"
+  repair_hold_modes
+}
 hold_cells_done
 utl::report "cts: hold repair added [expr {[llength [get_cells -hierarchical *]] - $before}] cells"
 

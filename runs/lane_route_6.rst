@@ -1,0 +1,94 @@
+.. ============================================================================
+.. lane_route_6.rst
+.. Record of run L9's ECO stage and sign-off, and the ECO revision E2
+.. ============================================================================
+
+===========================================================
+Lane run L9 to sign-off, and the ECO revision on it (E2)
+===========================================================
+
+1 Cause
+=======
+
+Run L9 (runs/lane_route_5.rst, section 5) came out of detailed route with
+hold met at FF and its port registers within the skew limit, but one scan
+net over the slew limit: ``u_store/factor_word[127]$_DFF_P_/QN`` at 358 ps
+against 320 ps, where global route had estimated 280 ps. Its ECO stage
+buffered the net, and the buffer sent the stage to route every net again.
+
+Commit 585e8f9 lets the ECO stage mend a routed slew miss by a faster
+flavor of the net's driver first (``repair_slew_by_vt`` in
+flow/eco_lib.tcl): R or L to SL, same outline and pins, so no wire
+changes. ``repair_design`` takes only what the swaps leave. The procedure
+reads the violators from OpenSTA's report and stops on a line that it
+cannot parse; it was seen to stop on a report line with a missing figure
+and to pass on a good one.
+
+2 ECO stage
+===========
+
+The stage ran on run L9's routed database (build/lane_L9, copied) with the
+flow of commit 585e8f9, in 616 s at 8 threads, with two extractions:
+
+.. code-block:: text
+
+   eco: port registers after routing, clock arrival at SS 340.1 to 418.4 ps, mean 375.4 ps, latest 43.0 ps over the mean
+   eco: chain from clk_repeater20, port registers 43.0 ps over the mean at SS, 39.2 ps after: clk_repeater21 to BUFx8_ASAP7_75t_SL
+   eco: slew pass 1, 3 pins over their limit, 1 drivers to SLVT
+   eco: 1 drivers swapped to SLVT for slew, 0 pins still over their limit
+   eco: hold in func mode after 0 flavor swaps 3.1 ps at FF, 8.6 ps at SS
+   eco: hold in shift mode after 0 flavor swaps 12.3 ps at FF, 22.4 ps at SS
+   eco: no net changed, the routed wires are kept; 2 flavor swaps listed for eco_swaps.tcl
+
+The first try stopped in ``repair_design`` with EST-0104 (inconsistent
+parasitics state) after the swap; the stage now extracts again after any
+slew swap. Finish took 63 s, and the three timing views 408, 448 and
+381 s one after another (``make`` without ``-j``).
+
+3 Sign-off
+==========
+
+``signoff run signoff/ldl_lane.toml -j 3``, beside the top's build, ended
+after about 62 minutes:
+
+.. code-block:: text
+
+   figures: bench_tones_per_kcycle=126 synth_cells=51824 die_area_um2=28358 core_area_um2=26839 cell_area_um2=8917.6
+            wire_length_um=4.613e+05 power_mw=38.763 period_ns=1.05 setup_slack_ns=0.017733 hold_slack_ns=0.002472
+            timed_endpoints=40118 exceptions=2 excepted_endpoints=0
+   SIGNOFF FAIL ldl_lane (not signed off): 27 passed; failed: clocks, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every check of the layout passed: slack (setup +17.7 ps, hold +2.5 ps),
+electrical, the port skew among the clocks items, DRC, LVS, routing, IR
+and power. The two failures are records, not misses:
+
+- clocks: ``nothing fails under the pending row ldl_lane:clocks: remove
+  the row``. The port skew that run L7 missed now passes, and the row is
+  removed (commit 3f4bf13).
+- record: ``cell_area_um2: 8917.6, recorded as 8630.5``. The 18 ps hold
+  margin at global route added 3,114 hold buffers (3.3% of cell area).
+  ``make signoff`` now records its figures (``--record``), and a second
+  run with ``--record`` renews them (section 5).
+
+4 ECO revision on run L9 (E2)
+=============================
+
+``make eco-lane`` (held to run L9's database with ``-o``) ran one round at
+1.017 ns:
+
+.. code-block:: text
+
+   eco: round 1, base of 59785 instances, at most 1793 changes in all rounds (3.0%)
+   eco: before round 1, setup at SS -14.3 ps, TNS -14.3 ps, 1 endpoints failing; hold at FF 3.1 ps, 12.3 ps in shift mode
+   eco: setup at SS after the flavor swaps 11.6 ps
+   eco: round 1 repair touched 3 instances (0 added, 0 removed, 0 resized, 3 Vt swaps, 0 moved), 3 changes
+   eco: no net changed, the routed wires are kept
+
+Its sign-off (``signoff run signoff/ldl_lane_eco.toml -j 3``) is in
+section 5.
+
+5 Not yet in this record
+========================
+
+- The second sign-off of run L9 with ``--record``.
+- The ECO revision's sign-off on run L9.
