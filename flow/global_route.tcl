@@ -53,12 +53,16 @@ repair_timing -setup -setup_margin [expr {[info exists route_setup_margin] ? $ro
 set hold_margin [expr {[info exists route_hold_margin] ? $route_hold_margin : $cts_hold_margin}]
 hold_cells_free
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $cts_hold_buffer_percent
-# Hold buffers beyond need on paths short of setup, as at the tree stage
+# Hold buffers beyond need on paths short of setup, as at the tree stage.
+# A level may keep less hold margin on those paths (route_trim_keep_ps).
 if {[info exists cts_hold_trim_step_ps]} {
-  set trimmed [trim_hold_buffers groute -global_routing 0.0 $hold_margin $cts_hold_trim_step_ps 4]
+  set keep [expr {[info exists route_trim_keep_ps] ? $route_trim_keep_ps : $hold_margin}]
+  set trimmed [trim_hold_buffers groute -global_routing 0.0 $keep $cts_hold_trim_step_ps 4]
   utl::report "groute: $trimmed hold buffers taken out of paths short of setup"
+  # Repaired again to the margin that the trim keeps, which leaves the
+  # other paths, repaired above to the full margin, as they are
   estimate_parasitics -global_routing
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $cts_hold_buffer_percent
+  repair_timing -hold -hold_margin $keep -max_buffer_percent $cts_hold_buffer_percent
 }
 hold_cells_done
 

@@ -312,6 +312,13 @@ set route_critical_percent 10
 # cells, 262 hold buffers and a second full route (55 minutes).
 set route_setup_margin   40.0
 set route_hold_margin    12.0
+# Paths that global route leaves short of setup keep 4 ps of hold margin,
+# not 12, when hold buffers come out of them: in run T11 they are the
+# estimator inputs, whose nets run a few um from the pin to the register,
+# and which missed setup by up to 20.6 ps at global route behind up to
+# eight hold buffers. Run T10's routed estimator inputs moved by +4.9 ps
+# of setup on average from global route.
+set route_trim_keep_ps   4.0
 # Timing repair on the routed database, with its own extraction at each
 # corner. Run T6 met setup after global route and missed it by 154.9 ps at
 # sign-off on paths across the column.

@@ -1,0 +1,120 @@
+.. ============================================================================
+.. top_route_7.rst
+.. Record of run T11: the top on run L9's lane, with the estimator's rib,
+.. the scan output nets and the hold buffers changed
+.. ============================================================================
+
+=====================================================
+Top on run L9's lane, estimator rib and hold (T11)
+=====================================================
+
+1 Cause
+=======
+
+Run T10's sign-off failed on four items (runs/top_route_6.rst): the port
+skew (81.0 ps against 52.5 ps, finding C9), hold at SS and TT on estimator
+inputs, 52 scan output pins over the slew limit and the lane's LEF. Run
+T11 builds the top from synthesis on run L9's lane (build/ldl_lane, from
+runs/lane_route_6.rst), so that placement and sign-off read one lane
+abstract, with these changes:
+
+- **Scan output nets** (commit a61828c). The case that holds the lanes'
+  gated ``scan_out`` pins at 0 in functional mode is lifted at every
+  ``repair_design``, at placement and global route too
+  (``repair_case_free_pins``). Run T10 lifted it in the ECO stage alone,
+  whose buffers were placed from placement estimates and routed around
+  the crowded north band on M2 and M3: ``scan_out[26]`` had 315 um of wire
+  (156 um of it on M2, 134 um on M3) for the 165 um between its last
+  buffer and its pin, 9.8 kOhm and 57 fF at sign-off, and 921 ps of slew.
+- **Margins at global route** (commit a61828c): 40 ps of setup and 12 ps
+  of hold (``route_setup_margin``, ``route_hold_margin``), against the
+  43.7 ps of setup and 9.3 ps of hold that run T10's long nets lost from
+  global route to routing.
+- **Hold at SS** in the ECO stage's buffering (commit 585e8f9), where run
+  T10 looked at FF alone.
+- **The estimator's rib and the hold buffers**, in three tree trials, each
+  from run T11's placement (section 3).
+
+2 Stages
+========
+
+Placement ran with the flow of commit a61828c and the tree and later
+stages with that of commit 61505ec; stages before the tree were held with
+``make -o build/ldl_top/5_place.odb``, since the later commits changed only
+files that they do not use in substance (flow/libraries.tcl gained two
+procedures, and the top's settings moved one variable into the placement
+section).
+
+=================  ==========  =================================
+Stage              Time        Note
+=================  ==========  =================================
+Global placement   1,299 s     11 threads, beside the lane's sign-off
+Placement          418 s
+Clock tree         1,133 s     third trial (section 3)
+Global route       2,424 s     12 min of global route, no overflow
+=================  ==========  =================================
+
+3 The estimator's rib
+=====================
+
+Sign-off holds every port register of ``clk`` within 52.5 ps (5% of the
+period) of the mean arrival at every corner, and the estimator inputs have
+35% of the period inside. Each tree trial below is read after the tree
+stage's repairs, with placement parasitics, against the reference register
+that ``at_mean_arrival`` chose in a fresh session:
+
+=====  ===========================  ==========================  ============
+Trial  Rib                          Estimator register against  Inputs after
+                                    the reference               the tree
+=====  ===========================  ==========================  ============
+T10    root, aimed 80 ps early      40 ps early at FF, 87 ps    -56.6 ps
+       at FF                        early at SS (sign-off)
+1      node 4, aimed at the mean    25 ps late at FF, 34 ps     -160.3 ps
+                                    early at SS
+2      root, aimed 35 ps early,     42 ps early at FF, 78 ps    -41.5 ps
+       SLVT hold buffers only       early at SS
+3      root, aimed 20 ps early,     23 ps early at FF, 42 ps    -50.8 ps
+       SLVT hold buffers only       early at SS
+=====  ===========================  ==========================  ============
+
+From node 4 the rib's two chain stages and long wire grow less from FF to
+SS than the trunk and chains of the other ribs, so it came out late at FF
+and early at SS, the wrong way for both checks. From the root its
+earliness grows about 1.86 times from FF to SS, as its chain of LVT
+buffers does; 20 ps early at FF is therefore the most that keeps the SS
+arrival inside the limit with room for the spread of the rib's registers.
+
+In trial 1 hold repair took ``BUFx4_ASAP7_75t_R``, seven on each
+estimator input, although the settings named ``BUFx2_ASAP7_75t_SL``: the
+other flavors' buffers were free. In the kit's tables BUFx4 in RVT is 1.86
+times slower at SS than at FF, and BUFx4 in SLVT 1.60 times. The other
+flavors' buffers are now barred while hold is repaired
+(``cts_hold_barred``).
+
+In trials 2 and 3 the estimator inputs came out of the tree stage 25 ps
+over the 8 ps hold margin at FF (45 ps at SS), which costs about 45 ps of
+setup at SS. A procedure now takes hold buffers out of paths short of
+setup while their hold slack stays one buffer over the margin
+(``trim_hold_buffers``, flow/eco_lib.tcl), and the tree stage reads its
+SDC again before each hold repair. In trial 3 the trim ran between the two
+modes' repairs, where functional mode's repair had stopped short, and took
+nothing out; it now runs after both (commit a9ebfc0, not in this run).
+
+4 Global route
+==============
+
+The scan output nets were buffered before routing with the rest:
+``repair_design`` mended 507 nets with 865 buffers and 194 resized cells.
+Setup repair took the worst slack from -99.8 to +11.0 ps, resizing 1,212
+cells, and hold repair then added 442 buffers. The stage's report:
+
+.. code-block:: text
+
+   worst slack max -20.57        u_distributor/pin_beat[230]/D (est_data[230])
+   tns max -172.20
+   worst slack min -5.82
+   1050.48  clock network delay   reference, SS late
+    937.13  clock network delay   u_distributor/pin_beat[230], SS early
+            8 hold buffers in SLVT and the input buffer
+
+Run T10 read -15.5 ps at the same stage and +3.7 ps at sign-off.
