@@ -505,6 +505,52 @@ produce.
      - 66,720 with the stage's 470
      - 234,302 with the lanes
      - `Top with clk on the north edge, signed off <top_route_6.rst>`_
+   * - L9 (ECO, sign-off)
+     - ldl_lane
+     - ECO stage with one slew swap and no new route, ``signoff run``: all
+       layout checks pass, records fail (section 3 of the record)
+     - +17.7 (sign-off, SS)
+     - 0.00
+     - +2.5 (sign-off)
+     - \-
+     - clean
+     - 59,785
+     - 8,918
+     - `Lane run L9 to sign-off <lane_route_6.rst>`_
+   * - E2
+     - ldl_lane
+     - ECO revision at 1.017 ns on L9, one round, ``signoff run``: 29
+       checks pass, record has no row yet
+     - +11.6 (sign-off)
+     - 0.00
+     - +2.5 (sign-off)
+     - \-
+     - clean
+     - 3 swaps of 1,793 allowed
+     - 8,918
+     - `Lane run L9 to sign-off <lane_route_6.rst>`_
+   * - T11 (trials 1 to 3)
+     - ldl_top
+     - Clock tree, three estimator ribs on T11's placement
+     - -160.3, -41.5, -50.8
+     - \-
+     - +8.0
+     - \-
+     - \-
+     - \-
+     - \-
+     - `Top on run L9's lane <top_route_7.rst>`_
+   * - T11
+     - ldl_top
+     - Global route on trial 3's tree
+     - -20.6
+     - 0.17
+     - -5.8
+     - 0
+     - \-
+     - \-
+     - 234,332 with the lanes
+     - `Top on run L9's lane <top_route_7.rst>`_
 
 Before run C1, hold is read before the clock tree and before hold repair, so
 it is given only to show the size of the repair to come. Slack up to run G1,

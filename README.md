@@ -108,13 +108,15 @@ simulation through every chain with both resets high and low, the
 four-state simulation of the top, the targets that `signoff` does not
 measure, the clock slew at every tree pin, flat timing of the top with its
 eight lanes, and the mutant proofs (`tests/mutants/run.sh`). It then builds
-the ECO revision and runs the same on it. The lane's sign-off, checks and
-ECO round run beside the top's build. It ends with a line `signoff: N
-passed, N failed` and writes each step's wall time to
+the ECO revision and runs the same on it. The lane's sign-off and checks,
+and then the lane's ECO round and its sign-off, run beside the top's build;
+the top's ECO rounds and their sign-off run beside the base top's sign-off.
+Each sign-off records its figures in `runs/signoff.csv` (`--record`), which
+the record check of later runs compares with. It ends with a line
+`signoff: N passed, N failed` and writes each step's wall time to
 `build/signoff_checks/times.txt`. A clean run of both revisions does not
-yet fit a working session: the top's ECO stage still routes every net
-again, and the top's sign-off (over 100 minutes at `-j 4`) cannot run beside a
-detailed route in 48 GB (design review, finding C7).
+yet fit a working session: from the stage times of runs L9 and T11 the base
+alone takes about seven hours (design review, finding C7).
 
 The ECO revision runs the main clock at 1.017 ns (983.04 MHz). It is made
 by timing ECO rounds on the routed databases of the base revision, which
