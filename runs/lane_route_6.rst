@@ -87,8 +87,58 @@ and power. The two failures are records, not misses:
 Its sign-off (``signoff run signoff/ldl_lane_eco.toml -j 3``) is in
 section 5.
 
-5 Not yet in this record
+5 Sign-off again, with the figures recorded
+==========================================
+
+``signoff run --record signoff/ldl_lane.toml -j 3`` on the same
+database, with the pending row removed, took 5,121 s beside the top's
+build and ended:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 68 s
+   PASS  size         2 of 2 items passed, 76 s
+   PASS  structure    6 of 6 items passed, 82 s
+   PASS  grid         7 of 7 items passed, 94 s
+   PASS  design       14 of 14 items passed, 97 s
+   PASS  macros       7 of 7 items passed, 236 s
+   PASS  lvs          7 of 7 items passed, 333 s
+   PASS  equiv        6 of 6 items passed, 424 s
+   PASS  crossings    2 of 2 items passed, 833 s
+   PASS  bench        15 of 15 items passed, 1644 s
+   PASS  rtl          6 of 6 items passed, 1644 s
+   PASS  routing      6 of 6 items passed, 1886 s
+   PASS  electrical   13 of 13 items passed, 2076 s
+   PASS  parasitics   3 of 3 items passed, 2076 s
+   PASS  slack        36 of 36 items passed, 2078 s
+   PASS  corners      11 of 11 items passed, 2078 s
+   PASS  coverage     3 of 3 items passed, 2966 s
+   PASS  power        3 of 3 items passed, 3120 s
+   PASS  exceptions   3 of 3 items passed, 3756 s
+   PASS  constrained  19 of 19 items passed, 3757 s
+   PASS  clocks       10 of 10 items passed, 3758 s
+   PASS  sdc          20 of 20 items passed, 3758 s
+   PASS  ir           2 of 2 items passed, 4094 s
+   PASS  gatesim      24 of 24 items passed, 4559 s
+   PASS  drc          3 of 3 items passed, 4668 s
+   PASS  mutants      2 of 2 items passed, 5121 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       13 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS ldl_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+It wrote the figures of section 3 to runs/signoff.csv. Run L9 is built
+from stages of several commits (its tree and route from commit a03a4fe's
+flow with the 18 ps hold margin, its ECO stage from commit 585e8f9), so
+this PASS does not stand for a clean run (finding C6).
+
+6 Not yet in this record
 ========================
 
-- The second sign-off of run L9 with ``--record``.
-- The ECO revision's sign-off on run L9.
+- The ECO revision's sign-off on run L9 with ``--record`` (its first run
+  had every check but the record passing).

@@ -1,17 +1,17 @@
 name,figure,value
 ldl_lane,bench_tones_per_kcycle,126
-ldl_lane,cell_area_um2,8630.49
+ldl_lane,cell_area_um2,8917.59
 ldl_lane,core_area_um2,26839.3
 ldl_lane,die_area_um2,28358.2
 ldl_lane,excepted_endpoints,0
 ldl_lane,exceptions,2
-ldl_lane,hold_slack_ns,0.004936
+ldl_lane,hold_slack_ns,0.002472
 ldl_lane,period_ns,1.05
-ldl_lane,power_mw,38.7901
-ldl_lane,setup_slack_ns,0.002844
+ldl_lane,power_mw,38.7631
+ldl_lane,setup_slack_ns,0.017733
 ldl_lane,synth_cells,51824
 ldl_lane,timed_endpoints,40118
-ldl_lane,wire_length_um,462366
+ldl_lane,wire_length_um,461300
 ldl_top,bench_tones_per_kcycle,126
 ldl_top,cell_area_um2,4148.37
 ldl_top,core_area_um2,313346
