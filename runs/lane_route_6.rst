@@ -88,7 +88,7 @@ Its sign-off (``signoff run signoff/ldl_lane_eco.toml -j 3``) is in
 section 5.
 
 5 Sign-off again, with the figures recorded
-==========================================
+===========================================
 
 ``signoff run --record signoff/ldl_lane.toml -j 3`` on the same
 database, with the pending row removed, took 5,121 s beside the top's
