@@ -184,9 +184,14 @@ section 2).
        insertion derated, so a rib at the mean still leaves a hold window
        of about a tenth of the insertion at FF. The estimator's rib takes
        the distributor's framing registers up to the dispatch stage and
-       comes out early, and the hold buffers are SLVT.
-     - Trials A3 to A6, run T10 at sign-off: setup met, hold -2.2 ps at
-       SS and -1.55 ps at TT on estimator inputs, port skew 81.0 ps (C9)
+       starts at the root, where its delay grows from FF to SS as the
+       other ribs' does. Hold is repaired with SLVT buffers only (run T11
+       showed the repair taking ``BUFx4_ASAP7_75t_R`` before), and hold
+       buffers beyond need come out of paths short of setup. Open: with
+       the rib inside the port skew limit the inputs miss by 20.6 ps at
+       global route (run T11).
+     - Trials A3 to A6, run T10 at sign-off; run T11's trials 1 to 3 and
+       global route (runs/top_route_7.rst)
    * - C3
      - Flat timing missed by 91.3 ps at SS from ``u_distributor/group_data``
        to ``u_lane0`` where sign-off with the lanes' views passed (run T9).
@@ -217,10 +222,15 @@ section 2).
      - The flow's repair holds the top's data nets to 120 ps before
        routing (plan, section 7.4). In run T10, 53 pins are over 320 ps at
        SS. 52 lie on the nets from the lanes' scan outputs to the top's
-       ``scan_out`` pins, buffered before routing but slower once routed,
-       which the routed repair leaves because functional mode holds them
-       constant (runs/top_route_6.rst, section 3).
-     - Open
+       ``scan_out`` pins: functional mode holds the lanes' gated outputs
+       constant, and only the ECO stage lifted that case, so the nets were
+       buffered there from placement estimates and routed around the
+       north band on M2 and M3 (``scan_out[26]``: 315 um of wire for 165
+       um, 921 ps). Every ``repair_design`` now lifts the case
+       (``repair_case_free_pins``), and run T11's global route buffered
+       them with the rest. On the lane, a routed slew miss goes to an
+       SLVT driver first (run L9: one net, no second route).
+     - Run L9 at sign-off; run T11 (routed, sign-off not run yet)
    * - C6
      - The signed-off figures came from runs of different stages and
        commits.
@@ -260,6 +270,11 @@ section 2).
        at FF, and sign-off holds every port register of ``clk`` to the
        common mean.
      - Serious
-     - Open. The ribs of all three streams must come out within the limit
-       of one another, so the estimator's inputs need another fix.
-     - Run T10 at sign-off
+     - The estimator's rib starts at the root and is aimed 20 ps early at
+       FF, which after the tree put its registers 42 ps ahead of the
+       reference register at SS (run T11, trial 3). From node 4 at the
+       mean it came out 25 ps late at FF and 34 ps early at SS; aimed 35
+       ps early from the root, 78 ps early at SS. Each ps of earliness at
+       FF returns about 0.4 ps of setup at SS, so the port skew limit at
+       SS bounds what the rib can buy. Open until run T11 is signed off.
+     - Run T10 at sign-off; run T11's trials
