@@ -137,8 +137,55 @@ from stages of several commits (its tree and route from commit a03a4fe's
 flow with the 18 ps hold margin, its ECO stage from commit 585e8f9), so
 this PASS does not stand for a clean run (finding C6).
 
-6 Not yet in this record
-========================
+6 Sign-off of the ECO revision (E2)
+===================================
 
-- The ECO revision's sign-off on run L9 with ``--record`` (its first run
-  had every check but the record passing).
+The first ``signoff run signoff/ldl_lane_eco.toml -j 3`` passed 29
+checks and failed the record, since runs/signoff.csv had no row for the
+configuration. The second, with ``--record``, ended:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         1 of 1 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 73 s
+   PASS  size         2 of 2 items passed, 80 s
+   PASS  structure    6 of 6 items passed, 90 s
+   PASS  grid         7 of 7 items passed, 90 s
+   PASS  design       14 of 14 items passed, 124 s
+   PASS  frozen       6 of 6 items passed, 300 s
+   PASS  lvs          7 of 7 items passed, 440 s
+   PASS  crossings    2 of 2 items passed, 553 s
+   PASS  macros       7 of 7 items passed, 646 s
+   PASS  equiv        6 of 6 items passed, 825 s
+   PASS  electrical   13 of 13 items passed, 1894 s
+   PASS  parasitics   3 of 3 items passed, 1896 s
+   PASS  corners      11 of 11 items passed, 1898 s
+   PASS  slack        36 of 36 items passed, 1899 s
+   PASS  rtl          6 of 6 items passed, 2178 s
+   PASS  power        3 of 3 items passed, 2306 s
+   PASS  routing      6 of 6 items passed, 2499 s
+   PASS  coverage     3 of 3 items passed, 2823 s
+   PASS  bench        15 of 15 items passed, 2925 s
+   PASS  ir           2 of 2 items passed, 3180 s
+   PASS  exceptions   3 of 3 items passed, 3280 s
+   PASS  constrained  19 of 19 items passed, 3281 s
+   PASS  clocks       10 of 10 items passed, 3281 s
+   PASS  sdc          20 of 20 items passed, 3282 s
+   PASS  gatesim      24 of 24 items passed, 4093 s
+   PASS  drc          3 of 3 items passed, 4609 s
+   PASS  mutants      2 of 2 items passed, 4949 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   figures: ... period_ns=1.017 setup_slack_ns=0.011644 hold_slack_ns=0.002472 ... power_mw=39.661 eco_changes_pct=0.005018
+   SIGNOFF PASS ldl_lane_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The ECO lane changed 3 of 59,785 instances (0.005%), all flavor swaps.
+The lane's own checks on run L9's base (``make check-targets
+check-clock-slew`` and the scan shift simulation) pass: utilization 54.5%,
+SLVT 0.1%, 11 instances on paths below 32 ps of setup slack (limit 1,897),
+clock slew 50.5 ps at SS, and 8 of 8 shift traces. The own checks on the
+ECO lane were not run.

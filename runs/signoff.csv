@@ -12,6 +12,20 @@ ldl_lane,setup_slack_ns,0.017733
 ldl_lane,synth_cells,51824
 ldl_lane,timed_endpoints,40118
 ldl_lane,wire_length_um,461300
+ldl_lane_eco,bench_tones_per_kcycle,126
+ldl_lane_eco,cell_area_um2,8917.59
+ldl_lane_eco,core_area_um2,26839.3
+ldl_lane_eco,die_area_um2,28358.2
+ldl_lane_eco,eco_changes_pct,0.00501798
+ldl_lane_eco,excepted_endpoints,0
+ldl_lane_eco,exceptions,2
+ldl_lane_eco,hold_slack_ns,0.002472
+ldl_lane_eco,period_ns,1.017
+ldl_lane_eco,power_mw,39.6615
+ldl_lane_eco,setup_slack_ns,0.011644
+ldl_lane_eco,synth_cells,51824
+ldl_lane_eco,timed_endpoints,40118
+ldl_lane_eco,wire_length_um,461300
 ldl_top,bench_tones_per_kcycle,126
 ldl_top,cell_area_um2,4148.37
 ldl_top,core_area_um2,313346
