@@ -44,7 +44,8 @@ unset_case_analysis [get_ports [list $scan_enable_port $scan_in_port*]]
 if {[info exists repair_case_free_pins]} { unset_case_analysis [get_pins $repair_case_free_pins] }
 # A level's own slew target for its data nets, tighter than the SDC's limit
 if {[info exists repair_max_slew_ps]} { set_max_transition $repair_max_slew_ps [current_design] }
-repair_design
+# and a level's margin on every slew limit, for what routing adds
+repair_design -slew_margin [expr {[info exists route_slew_margin] ? $route_slew_margin : 0}]
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -global_routing
 # A level's route_setup_margin covers what detailed routing takes from setup

@@ -319,6 +319,12 @@ set route_hold_margin    12.0
 # eight hold buffers. Run T10's routed estimator inputs moved by +4.9 ps
 # of setup on average from global route.
 set route_trim_keep_ps   4.0
+# Slew margin of the repair at global route, in percent of each limit. Run
+# T11's global route left the lanes' input pins under their views' 80 ps,
+# and routed, 110 of them were over it, up to 108.4 ps (u_lane0/in_data[72]),
+# mostly on lanes 0 and 7 at the ends of the column, which sent its ECO
+# stage to buffer them and route again.
+set route_slew_margin    30
 # Timing repair on the routed database, with its own extraction at each
 # corner. Run T6 met setup after global route and missed it by 154.9 ps at
 # sign-off on paths across the column.
