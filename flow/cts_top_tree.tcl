@@ -27,6 +27,17 @@
 source $::env(FLOW_DIR)/netlist_lib.tcl
 set tree_buffer   [$db findMaster $cts_tree_buffer]
 set chain_buffer  [$db findMaster $cts_tree_chain_buffer]
+# A stream's rib may take its chain from another cell (cts_tree_port_chain_buffers)
+proc rib_chain_buffer {key} {
+  global chain_buffer db cts_tree_port_chain_buffers
+  set side [lindex $key 1]
+  if {[info exists cts_tree_port_chain_buffers] && [dict exists $cts_tree_port_chain_buffers $side]} {
+    set master [$db findMaster [dict get $cts_tree_port_chain_buffers $side]]
+    if {$master eq "NULL"} { error "top tree: no cell [dict get $cts_tree_port_chain_buffers $side]" }
+    return $master
+  }
+  return $chain_buffer
+}
 proc um {dbu} { return [ord::dbu_to_microns $dbu] }
 proc dbu {um} { return [ord::microns_to_dbu $um] }
 
@@ -266,7 +277,7 @@ proc build_rib {key length} {
   lassign [rib_source $key] net x y
   set chain {}
   for {set stage 0} {$stage < $length} {incr stage} {
-    set net [tree_buffer $chain_buffer $x $y $net]
+    set net [tree_buffer [rib_chain_buffer $key] $x $y $net]
     lappend chain [[$net getFirstOutput] getInst]
   }
   set sum_x 0
@@ -366,7 +377,7 @@ proc chain_grow {key stages} {
   lassign [rib_source $key] node x y
   for {set stage 0} {$stage < $stages} {incr stage} {
     set first [expr {[llength $chain] ? [lindex $chain 0] : $head}]
-    set net [tree_buffer $chain_buffer $x $y $node]
+    set net [tree_buffer [rib_chain_buffer $key] $x $y $node]
     [$first findITerm A] connect $net
     set chain [linsert $chain 0 [[$net getFirstOutput] getInst]]
   }

@@ -251,11 +251,19 @@ set cts_tree_port_levels 4
 # inputs needed seven hold buffers at FF and missed setup by 160 ps. From
 # the root, aimed 35 ps early at FF, it came out 42 ps early at FF and 78 ps
 # at SS (run T11's second tree), over the limit again, with the inputs at
-# -41.5 ps after the tree. Aimed 20 ps early, it should come out about 40 ps
-# early at SS.
+# -41.5 ps after the tree. Aimed 20 ps early (trial 3), it came out 23 ps
+# early at FF and 42 ps at SS, and the inputs missed by 50.8 ps after the
+# tree and 20.6 ps at global route: each ps of earliness at FF returns
+# about 0.4 ps of setup at SS, and the limit at SS bounds it. The rib's
+# chain is therefore RVT, whose delay grows 1.90 times from FF to SS in the
+# kit's tables against 1.76 for the other ribs' LVT chains, so that for
+# the same earliness at FF its 16 stages come out about 23 ps later at SS
+# than an LVT chain: aimed 32 ps early at FF, it should come out about
+# 38 ps early at SS.
 set cts_tree_port_units  {est {u_distributor/}}
 set cts_tree_port_unit_exceptions {u_distributor/dispatch_ u_distributor/group_ u_distributor/lane_ u_distributor/credit_return}
-set cts_tree_port_lead_offset_ps {est -20.0}
+set cts_tree_port_lead_offset_ps {est -32.0}
+set cts_tree_port_chain_buffers {est BUFx2_ASAP7_75t_R}
 set cts_tree_port_from_root {est}
 set cts_other_clocks     {pclk}
 set cts_dont_use         {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L}
