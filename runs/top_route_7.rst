@@ -118,3 +118,53 @@ cells, and hold repair then added 442 buffers. The stage's report:
             8 hold buffers in SLVT and the input buffer
 
 Run T10 read -15.5 ps at the same stage and +3.7 ps at sign-off.
+
+5 Detailed route
+================
+
+Detailed route took 5,165 s at 11 threads, beside the lane's sign-offs,
+and ended with 0 violations (11,537 after the first pass).
+
+6 ECO stage
+===========
+
+The flow's ECO stage (the scripts of commit c3372d3) read the routed top
+as follows, and was stopped before it routed again:
+
+.. code-block:: text
+
+   eco: slew pass 1, 111 pins over their limit, 1 drivers to SLVT
+   eco: 1 drivers swapped to SLVT for slew, 110 pins still over their limit
+   [INFO RSZ-0038] Inserted 110 buffers in 110 nets.
+   repair_timing -sequence vt_swap: WNS -41.892 ps at u_merge/capture[220]/D before
+   [INFO RSZ-0051] Resized 775 instances: 556 up, 152 up match, 0 down, 67 VT
+   eco: setup at SS after the flavor swaps -20.0 ps
+
+- **Slew.** 110 of the 111 pins are lane inputs over the lane views' 80 ps
+  (49 on ``u_lane0/in_data``, 48 on ``u_lane7/in_data``, worst
+  ``u_lane0/in_data[72]`` at 108.4 ps), which global route had left under
+  80 ps. Their drivers are SLVT already, so the swaps mend none of them.
+  The scan output nets are not among them (C5). Global route now repairs
+  with a slew margin of 30% (commit c3372d3).
+- **Setup.** The merge's capture paths across the column read -41.9 ps
+  once routed, after +11.0 ps at global route with the 40 ps margin.
+  ``repair_timing -sequence vt_swap`` did not only swap flavors: it sized
+  556 cells up, so the stage's swap-first step changes nets where it was
+  meant to keep every wire. After it the estimator inputs were worst at
+  -20.0 ps.
+
+A trial of the stage with flavor swaps only (a copy of the flow in
+build/top_T11_flow, with the sizing, the slew buffers and the hold buffers
+left out) then swapped 579 cells for hold: functional mode +3.3 ps at FF
+and -7.7 ps at SS, shift mode +4.7 and +8.3 ps. It went on to route every
+net again although it counted no changed net, which means that the cell
+count had changed; the cause was not found before the trial was stopped.
+
+7 Sign-off of the routed tree
+=============================
+
+So that the port skew of the new rib, the scan output nets and the lane's
+LEF are judged, the routed database without its ECO stage (8_route.odb
+taken as 8_eco.odb) was finished and ``signoff run signoff/ldl_top.toml
+--only clocks,electrical,macros -j 12 --out build/signoff/top_T11_only``
+run on it. Its result is in section 8.
