@@ -167,4 +167,50 @@ So that the port skew of the new rib, the scan output nets and the lane's
 LEF are judged, the routed database without its ECO stage (8_route.odb
 taken as 8_eco.odb) was finished and ``signoff run signoff/ldl_top.toml
 --only clocks,electrical,macros -j 12 --out build/signoff/top_T11_only``
-run on it. Its result is in section 8.
+run on it.
+
+.. code-block:: text
+
+   OPEN  electrical   11 of 13 items passed, 377 s
+           fail slew/func/SS: 111 pins over; worst u_lane0/in_data[72] 0.1084 ns (at most 0.08)
+   FAIL  macros       7 of 8 items passed, 503 s
+           fail pending/*: nothing fails under the pending row ldl_top:macros: remove the row
+   FAIL  clocks       16 of 17 items passed, 862 s
+           fail pending/*: nothing fails under the pending row ldl_top:clocks: remove the row
+   port_skew/func/SS/clk  0.017658 ns (at most 0.0525), u_merge/u_output/entry[0][134]$_DFFE_PP_/CLK at 0.9987, mean 0.981
+   port_skew/func/TT/clk  0.021673 ns (at most 0.0525), u_distributor/pin_beat[274]$_DFF_P_/CLK at 0.7321, mean 0.7537
+   port_skew/func/FF/clk  0.027643 ns (at most 0.0525), u_distributor/pin_beat[274]$_DFF_P_/CLK at 0.5961, mean 0.6238
+   figures: clock_latency_ns=0.981 clock_skew_ns=0.0933 port_skew_ns=0.0276 clock_slew_ps=36.2
+
+- **Port skew (C9)** passes at every corner with the rib of trial 3: the
+  estimator's registers come out 27.7 ps early at FF against the limit
+  of 52.5 ps, and the latest port register at SS is a merge register 17.7
+  ps late. Sign-off's mean at SS lies nearer the estimator's rib than the
+  reference register of the flow's own sessions did (42 ps early there).
+  The row ``ldl_top:clocks`` is removed.
+- **The lane's LEF** is the one that the top was placed with, and the
+  macros check passes; the row ``ldl_top:macros`` is removed.
+- **Slew (C5).** The scan output nets and the port buffers pass. The 111
+  pins over are the lane inputs of section 6.
+
+9 Clock tree trial with an RVT chain (T11r)
+===========================================
+
+A fourth tree on run T11's placement (build/top_T11r) aims the estimator's
+rib 32 ps early at FF with a chain of ``BUFx2_ASAP7_75t_R`` (commit
+4c0d1c9), so that it comes out later at SS than the LVT chain for the same
+earliness at FF. It reached its rib lead of 136.1 ps at FF (12 stages of
+12.3 ps). Its stage report was not read before the stop.
+
+10 Not run
+==========
+
+- Run T11's ECO stage as the flow has it, its GDS, views and the full
+  sign-off; the own checks of run T11.
+- Global route with the trim that keeps 4 ps of hold on paths short of
+  setup (build/top_T11g, commit bd43be1) took no hold buffer out: after
+  the repair to the 12 ps margin no estimator input had the 16 ps of hold
+  that the removal of one buffer needs.
+- The 30% slew margin at global route (commit c3372d3) and the tree of
+  section 9 beyond the tree stage.
+- The ECO revision of the top.
