@@ -230,7 +230,11 @@ section 2).
        (``repair_case_free_pins``), and run T11's global route buffered
        them with the rest. On the lane, a routed slew miss goes to an
        SLVT driver first (run L9: one net, no second route).
-     - Run L9 at sign-off; run T11 (routed, sign-off not run yet)
+     - Run L9 at sign-off. Run T11 at sign-off's electrical check: the
+       scan output nets and port buffers pass, but 111 lane input pins are
+       over the lane views' 80 ps once routed (worst 108.4 ps), which
+       global route had left under it; global route now repairs with a
+       30% slew margin (not yet run). Open.
    * - C6
      - The signed-off figures came from runs of different stages and
        commits.
@@ -257,8 +261,18 @@ section 2).
        sign-off took 88 minutes at ``-j 4`` for every check but DRC, whose
        658 windows of about 0.4 GB each ran four at a time for over two
        hours. The sign-off cannot run beside a detailed
-       route in 47 GB: run L8's route was killed beside it.
-     - Runs L8, T10 and E1
+       route in 47 GB: run L8's route was killed beside it. The ECO stage
+       now mends a routed slew miss by an SLVT driver, and run L9's went
+       through without a second route (616 s). ``make signoff`` now runs
+       the lane's ECO round and sign-off beside the top's build and the
+       top's ECO round and sign-off beside the base top's sign-off. Run
+       T11's stages took 1,299 s (global placement, beside other runs),
+       418, 1,133, 2,424 and 5,165 s (detailed route at 11 threads), and
+       its ECO stage would have routed again: 110 lane input pins over
+       their slew limit, and ``repair_timing -sequence vt_swap`` sized 556
+       cells up where it was to swap flavors only. From runs L9 and T11 the
+       base takes about seven hours.
+     - Runs L8, L9, T10, T11 and E1
    * - C8
      - Nine mutant survivors rested on reading alone.
      - Minor
@@ -271,10 +285,11 @@ section 2).
        common mean.
      - Serious
      - The estimator's rib starts at the root and is aimed 20 ps early at
-       FF, which after the tree put its registers 42 ps ahead of the
-       reference register at SS (run T11, trial 3). From node 4 at the
-       mean it came out 25 ps late at FF and 34 ps early at SS; aimed 35
-       ps early from the root, 78 ps early at SS. Each ps of earliness at
-       FF returns about 0.4 ps of setup at SS, so the port skew limit at
-       SS bounds what the rib can buy. Open until run T11 is signed off.
-     - Run T10 at sign-off; run T11's trials
+       FF (run T11, trial 3). From node 4 at the mean it came out 25 ps
+       late at FF and 34 ps early at SS in the flow's timing; aimed 35 ps
+       early from the root, 78 ps early at SS. Each ps of earliness at FF
+       returns about 0.4 ps of setup at SS, so the limit bounds what the
+       rib can buy. Fixed: sign-off's clocks check on run T11's routed tree
+       passes at every corner, worst 27.6 ps at FF
+       (``u_distributor/pin_beat[274]``). The inputs' setup is open (C2).
+     - Run T11, ``signoff run --only clocks,electrical,macros``
