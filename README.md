@@ -16,7 +16,7 @@ hardened lane partition `ldl_lane`, each with four `fakeram_256x128` macros.
 
 ![ldl_lane after its ECO round](runs/ldl_lane.png)
 
-The picture shows `ldl_lane` after its ECO round, before fill (run L7 in
+The picture shows `ldl_lane` after its ECO stage, before fill (run L9 in
 [runs/runs.rst](runs/runs.rst)): the two macro pairs flush with the south
 edge, the staging buffer at the west, the multiplier and recurrence between
 the pairs and the output stage at the east.
@@ -32,30 +32,32 @@ lane interface).
 No single clean `make signoff` has run on the closure changes. The runs of
 this stage, each recorded in [runs/](runs/runs.rst):
 
-- **Top, run T10**, with `clk` on the north edge, went through its ECO
-  stage and sign-off ([runs/top_route_6.rst](runs/top_route_6.rst)).
-  Setup passes at every corner, the estimator inputs by 3.7 ps at SS.
-  SIGNOFF FAIL on four checks:
-  - hold, -2.2 ps at SS and -1.55 ps at TT on estimator inputs;
-  - port skew, 81.0 ps against 52.5 ps, because the estimator's clock rib
-    comes out early by design (design review, finding C9);
-  - slew, 53 pins over 320 ps, 52 of them on the scan output nets;
-  - the lane's LEF, since T10 was placed with run L6's lane and signed
-    off with run L7's.
-- **Lane, run L8**, shortens late clock chains at the tree and holds the
-  lower layers back at global route. Its detailed route took 57 minutes
-  at 12 threads, against 109 at 8 (run L7), and its latest port register
-  came out 36.4 ps behind the mean, against the limit of 52.5 ps
-  ([runs/lane_route_5.rst](runs/lane_route_5.rst)). Its ECO stage needed
-  146 hold buffers and a second route, which did not end, so the lane's
-  global route now repairs hold with an 18 ps margin (not yet routed).
-- **ECO revision, trial E1**: one round at 1.017 ns on run L7's lane took
-  setup from -29.2 to +12.0 ps with 7 flavor swaps and no new route. Its
-  sign-off showed that a round must not write its database after
-  extraction, which the rounds no longer do.
+- **Lane, run L9: SIGNOFF PASS** (28 checks,
+  [runs/lane_route_6.rst](runs/lane_route_6.rst)). Its ECO stage mended
+  its one routed slew miss with an SLVT driver and kept every wire. The
+  own checks pass: targets, clock slew (50.5 ps at SS) and the scan shift
+  through every chain. Run L9 is built from stages of several commits,
+  so this is not the clean run (design review, finding C6).
+- **ECO revision of the lane, run E2: SIGNOFF PASS** at 1.017 ns (29
+  checks): one round of 3 flavor swaps, setup from -14.3 to +11.6 ps, no
+  new route.
+- **Top, run T11**, on run L9's lane
+  ([runs/top_route_7.rst](runs/top_route_7.rst)), routed to 0 violations
+  and judged by sign-off's clocks, electrical and macros checks before
+  its ECO stage. The port skew now passes (27.6 ps against 52.5 ps,
+  finding C9), the scan output nets are clean and the lane's LEF is the
+  one the top was placed with. Open: 111 lane input pins over their
+  views' 80 ps of slew once routed, setup on the merge's long capture
+  paths (-41.9 ps routed, before repair) and on the estimator inputs
+  (-20.0 ps after flavor swaps), and hold at SS (-7.7 ps). Its ECO stage
+  would have routed again and was stopped; the top was not signed off.
+  Global route now repairs with a 30% slew margin, and the estimator's
+  rib has an RVT chain; neither has been routed yet.
+- **Top, run T10** (previous stage) was the last full sign-off of the
+  top: SIGNOFF FAIL on hold, port skew, slew and the lane's LEF
+  ([runs/top_route_6.rst](runs/top_route_6.rst)).
 
-`ldl_lane` was last signed off in run L6 (**SIGNOFF PASS**, 27 checks,
-[runs/lane_route_3.rst](runs/lane_route_3.rst)). Every design-review finding
+Every design-review finding
 of the implementation (C1 to C9) is listed in
 [doc/design_review.rst](doc/design_review.rst), section 3, with its fix or
 what is open, and every open sign-off item stands in
@@ -67,22 +69,22 @@ results. Each figure names the run that made it (see
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock, base revision | 1.050 ns (952.32 MHz) | lane: setup +2.8 ps, hold +4.9 ps, sign-off (L6: +8.6 and +0.4 ps); top with `clk` north: setup +3.7 ps at SS, hold +1.5 ps at FF, -2.2 ps at SS and -1.55 ps at TT on estimator inputs, sign-off | L7, T10 |
-| Main clock, ECO revision | 1.017 ns (983.04 MHz), at most 3% of each level's instances changed | not signed off; lane on L7: -29.2 to +12.2 ps with 7 of 1,709 changes, no new route, sign-off failed on routing patches since kept (E1); top tried up to global route on T9: -35.2 to +10.2 ps with 465 of 890 (E0) | E1, E0 |
+| Main clock, base revision | 1.050 ns (952.32 MHz) | lane: setup +17.7 ps, hold +2.5 ps, sign-off; top: setup -41.9 ps routed before repair (merge capture), -20.0 ps on estimator inputs after flavor swaps, hold -7.7 ps at SS, flow's extraction, not signed off (T11); +3.7 ps setup and -2.2 ps hold at sign-off (T10) | L9, T11, T10 |
+| Main clock, ECO revision | 1.017 ns (983.04 MHz), at most 3% of each level's instances changed | lane: SIGNOFF PASS, setup +11.6 ps, hold +2.5 ps, 3 of 1,793 changes, no new route (E2); top not run on T11; tried up to global route on T9: -35.2 to +10.2 ps with 465 of 890 (E0) | E2, E0 |
 | Throughput, tone-interleaved order | at least 105 M tones/s | 126 tones per 1000 cycles, 120 M tones/s at 1.050 ns | T10 |
 | Cells per lane (planned 24,000, limit 48,000) | synthesized netlist at most 72,000 logic cells | 51,824 cells at synthesis | C2 |
 | Cells of the top (planned 12,000, limit 24,000) | synthesized netlist at most 36,000 cells | 27,210 cells at synthesis | T10 |
 | Lane outline | about 2:1 at 54% | core 231.2 x 116.1 um, die 235.5 x 120.4 um (1.956:1), 53.4% | R2 |
 | Die area | lane at most 28,450 um2, top at most 330,000 um2 | lane 28,358 um2; top 300.7 x 1058.4 um, 318,288 um2 | R2, T10 |
 | Channels between lanes | at most 12 um | 11.34 um (own check on the routed top) | T9 |
-| Pin edges | as planned | lane: 0 of 497 ports off their edge; top: 0 of 593, `clk` and `pclk` on the north edge | L6, T10 |
-| SLVT share | at most 28% (25% base) | lane 0.2%; top 3.2% | L7, T10 |
-| Endpoints below 32 ps of setup slack | at most 3% of instances | lane: 4 endpoints, 47 instances; top: 824 endpoints, 3,327 instances, over the 2,002 allowed | L7, T10 |
-| Clock slew | 60 ps | lane: worst 49.0 ps at SS, 41.4 ps at TT; top: worst 55.0 ps at SS, 46.5 ps at TT, no pin over; extracted, both modes | L7, T10 |
+| Pin edges | as planned | lane: 0 of 497 ports off their edge; top: 0 of 593, `clk` and `pclk` on the north edge | L9, T10 |
+| SLVT share | at most 28% (25% base) | lane 0.1%; top 3.2% | L9, T10 |
+| Endpoints below 32 ps of setup slack | at most 3% of instances | lane: 1 endpoint, 11 instances; top: 824 endpoints, 3,327 instances, over the 2,002 allowed | L9, T10 |
+| Clock slew | 60 ps | lane: worst 50.5 ps at SS, 43.4 ps at TT; top: 36.2 ps at TT (sign-off's figure, T11), worst 55.0 ps at SS, 46.5 ps at TT (own check, T10); extracted, both modes | L9, T11, T10 |
 | Flat timing of the top with its eight lanes | setup at SS, hold at FF, functional mode | setup +2.8 ps (+9.2 ps across the lane boundary), hold +2.9 ps, clean | T10 |
 | Static IR drop | 1.5% per level | lane 0.38%; top VDD 1.12%, VSS 1.05% | L1, T9 |
-| Power, sustained workload | none | lane 38.8 mW at TT | L7 |
-| Sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS, 27 checks pass (L6); SIGNOFF FAIL, 27 checks pass, port skew 54.2 ps (L7); top: SIGNOFF FAIL, slack (hold), electrical (slew), clocks (port skew 81.0 ps) and macros (lane LEF) fail (T10) | L6, L7, T10 |
+| Power, sustained workload | none | lane 38.8 mW at TT, 39.7 mW at 1.017 ns | L9, E2 |
+| Sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS, 28 checks (L9); lane ECO revision: SIGNOFF PASS, 29 checks (E2); top: clocks (port skew 27.6 ps) and macros pass, electrical fails on 111 lane input pins, the rest not run (T11); SIGNOFF FAIL on slack, electrical, clocks and macros (T10) | L9, E2, T11, T10 |
 
 ## Building and testing
 
