@@ -187,5 +187,7 @@ The ECO lane changed 3 of 59,785 instances (0.005%), all flavor swaps.
 The lane's own checks on run L9's base (``make check-targets
 check-clock-slew`` and the scan shift simulation) pass: utilization 54.5%,
 SLVT 0.1%, 11 instances on paths below 32 ps of setup slack (limit 1,897),
-clock slew 50.5 ps at SS, and 8 of 8 shift traces. The own checks on the
-ECO lane were not run.
+clock slew 50.5 ps at SS, and 8 of 8 shift traces. On the ECO lane, with
+sign-off's parasitics of the ECO run, they pass too: SLVT 0.2% (limit
+28%), clock slew 50.5 ps at SS, and 8 of 8 shift traces (the margin count
+is not taken at the ECO period).
