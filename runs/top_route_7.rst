@@ -200,7 +200,13 @@ A fourth tree on run T11's placement (build/top_T11r) aims the estimator's
 rib 32 ps early at FF with a chain of ``BUFx2_ASAP7_75t_R`` (commit
 4c0d1c9), so that it comes out later at SS than the LVT chain for the same
 earliness at FF. It reached its rib lead of 136.1 ps at FF (12 stages of
-12.3 ps). Its stage report was not read before the stop.
+12.3 ps). After the tree, with the hold trim after both modes' repairs
+(commit a9ebfc0, 74 hold buffers taken out), the estimator inputs missed
+by 62.8 ps, against 50.8 ps in trial 3: the registers' early arrival at SS
+was 972.4 ps, the same as in trial 3, and the inputs kept ten hold
+buffers. The RVT chain bought nothing in the flow's timing, so the settings
+go back to trial 3's rib (LVT chain, aimed 20 ps early), whose port skew
+sign-off passed.
 
 10 Not run
 ==========
@@ -211,6 +217,6 @@ earliness at FF. It reached its rib lead of 136.1 ps at FF (12 stages of
   setup (build/top_T11g, commit bd43be1) took no hold buffer out: after
   the repair to the 12 ps margin no estimator input had the 16 ps of hold
   that the removal of one buffer needs.
-- The 30% slew margin at global route (commit c3372d3) and the tree of
-  section 9 beyond the tree stage.
+- The 30% slew margin at global route (commit c3372d3), and the hold
+  trim after both modes at the tree stage on trial 3's rib.
 - The ECO revision of the top.

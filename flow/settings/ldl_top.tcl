@@ -254,16 +254,16 @@ set cts_tree_port_levels 4
 # -41.5 ps after the tree. Aimed 20 ps early (trial 3), it came out 23 ps
 # early at FF and 42 ps at SS, and the inputs missed by 50.8 ps after the
 # tree and 20.6 ps at global route: each ps of earliness at FF returns
-# about 0.4 ps of setup at SS, and the limit at SS bounds it. The rib's
-# chain is therefore RVT, whose delay grows 1.90 times from FF to SS in the
-# kit's tables against 1.76 for the other ribs' LVT chains, so that for
-# the same earliness at FF its 16 stages come out about 23 ps later at SS
-# than an LVT chain: aimed 32 ps early at FF, it should come out about
-# 38 ps early at SS.
+# about 0.4 ps of setup at SS, and the limit at SS bounds it. At sign-off
+# (clocks check on run T11's routed tree) the rib's registers came out 27.7
+# ps early at FF and within 17.7 ps of the mean at SS, inside the limit.
+# A chain of BUFx2_ASAP7_75t_R aimed 32 ps early (trial T11r) came out at
+# the same arrival at SS as trial 3 and left the inputs at -62.8 ps after
+# the tree, so the rib keeps the LVT chain of trial 3. A stream may still
+# name its own chain cell (cts_tree_port_chain_buffers).
 set cts_tree_port_units  {est {u_distributor/}}
 set cts_tree_port_unit_exceptions {u_distributor/dispatch_ u_distributor/group_ u_distributor/lane_ u_distributor/credit_return}
-set cts_tree_port_lead_offset_ps {est -32.0}
-set cts_tree_port_chain_buffers {est BUFx2_ASAP7_75t_R}
+set cts_tree_port_lead_offset_ps {est -20.0}
 set cts_tree_port_from_root {est}
 set cts_other_clocks     {pclk}
 set cts_dont_use         {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L}
