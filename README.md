@@ -51,8 +51,9 @@ this stage, each recorded in [runs/](runs/runs.rst):
   paths (-41.9 ps routed, before repair) and on the estimator inputs
   (-20.0 ps after flavor swaps), and hold at SS (-7.7 ps). Its ECO stage
   would have routed again and was stopped; the top was not signed off.
-  Global route now repairs with a 30% slew margin, and the estimator's
-  rib has an RVT chain; neither has been routed yet.
+  Global route now repairs with a 30% slew margin, not yet run; an RVT
+  chain for the estimator's rib missed by more after the tree (-62.8 ps
+  against -50.8 ps) and was not kept.
 - **Top, run T10** (previous stage) was the last full sign-off of the
   top: SIGNOFF FAIL on hold, port skew, slew and the lane's LEF
   ([runs/top_route_6.rst](runs/top_route_6.rst)).
