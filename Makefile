@@ -183,6 +183,18 @@ pin-tables:
 	PIN_ODB=build/ldl_lane/2_floorplan.odb PIN_OUT=doc/pins_ldl_lane.rst PIN_LEVEL=ldl_lane $(OPENROAD_RUN) flow/pin_tables.tcl
 	PIN_ODB=build/ldl_top/2_floorplan.odb PIN_OUT=doc/pins_ldl_top.rst PIN_LEVEL=ldl_top $(OPENROAD_RUN) flow/pin_tables.tcl
 
+# Wire resistance and capacitance a um by layer on a level's routed database,
+# held against its extraction and the kit's table (flow/rc_fit.py), for
+# signal and clock nets apart. A diagnostic: no stage reads its output.
+.PHONY: rc-fit
+rc-fit: $(BUILD_DIR)/9_final.odb
+	@for type in SIGNAL CLOCK; do \
+	  RC_ODB=$< RC_SIGTYPE=$$type RC_OUT=$(BUILD_DIR)/rc_fit_$$type.txt $(OPENROAD_RUN) flow/rc_fit.tcl \
+	    > $(BUILD_DIR)/rc_fit_$$type.log 2>&1 || { tail -20 $(BUILD_DIR)/rc_fit_$$type.log; exit 1; }; \
+	  echo "$$type nets:"; \
+	  $(PYTHON) flow/rc_fit.py $(BUILD_DIR)/rc_fit_$$type.txt $(BUILD_DIR)/9_final.spef $(PLATFORM_DIR)/setRC.tcl || exit 1; \
+	done
+
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------

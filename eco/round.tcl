@@ -90,7 +90,7 @@ foreach mode {func shift} {
   lassign [slack_summary ff min] hold
   utl::report [format "eco: hold at FF in %s mode after setup repair %.1f ps" $mode $hold]
   if {$hold < 0.0} {
-    repair_hold_routed $mode $cts_hold_margin $cts_hold_buffer_percent
+    repair_hold_routed $mode $cts_hold_margin $cts_hold_buffer_percent [list eco_parasitics ${prefix}_work.spef]
     eco_parasitics ${prefix}_work.spef
   }
 }

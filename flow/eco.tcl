@@ -121,23 +121,38 @@ if {$slew_swaps} { routed_parasitics }
 # The SDC's limits only: the level's tighter slew target for its data nets
 # (repair_max_slew_ps) is met before routing, with the router's estimates.
 # Held to it again here, run T10's top buffered 784 routed nets (1,514
-# buffers), each of which costs the round a route.
-repair_design
+# buffers), each of which costs the round a route. A level may keep a margin
+# on the limits (eco_slew_margin, percent), since the nets that repair adds
+# are timed from placement estimates until they are routed.
+repair_design -slew_margin [expr {[info exists eco_slew_margin] ? $eco_slew_margin : 0}]
 read_sdc $::env(SDC_FILE)
 
 # A level repairs timing here only where its settings ask for it
 # (eco_repair_timing for setup and hold, eco_repair_hold for hold alone).
 # Run L1's lane, timed with the in-session extraction, read a hold miss of
 # 38.9 ps where sign-off read +3.0 ps.
-# Each repair swaps flavors first (clock_lib.tcl), which changes no wire, and
+# Each repair swaps flavors first (eco_lib.tcl), which changes no wire, and
 # adds or resizes cells only for the misses that the swaps leave.
 set repair_setup [expr {[info exists eco_repair_timing] && $eco_repair_timing}]
 set repair_hold [expr {$repair_setup || ([info exists eco_repair_hold] && $eco_repair_hold)}]
 if {$repair_setup} {
   routed_parasitics
-  repair_timing -setup -setup_margin $cts_setup_margin -sequence vt_swap
+  set setup_swaps [repair_setup_by_vt eco $cts_setup_margin $cts_hold_margin 3]
+  if {$setup_swaps} { routed_parasitics }
   set worst [worst_slack_ps ss max]
-  utl::report [format "eco: setup at SS after the flavor swaps %.1f ps" $worst]
+  utl::report [format "eco: setup at SS after %d flavor swaps %.1f ps" $setup_swaps $worst]
+  # Hold buffers beyond need come out of paths that still miss setup, as at
+  # the tree stage and global route, now timed on the routed wires: run
+  # T11's routed estimator inputs missed setup at sign-off by up to 37.5 ps
+  # with up to 34.8 ps of hold slack at FF, since global route had timed the
+  # estimator's rib, on M6 and M7, slower than it routed. A level keeps
+  # eco_trim_keep_ps of hold there; the hold repair below mends any pin
+  # that the trim took under the margin.
+  if {$worst < 0.0 && [info exists eco_trim_keep_ps]} {
+    set trimmed [trim_hold_buffers eco routed_parasitics 0.0 $eco_trim_keep_ps $cts_hold_trim_step_ps 3]
+    set worst [worst_slack_ps ss max]
+    utl::report [format "eco: %d hold buffers taken out of paths short of setup, setup at SS %.1f ps" $trimmed $worst]
+  }
   if {$worst < 0.0} {
     repair_timing -setup -setup_margin $cts_setup_margin
   }
@@ -150,7 +165,7 @@ if {$repair_hold} {
     set ::SIGNOFF_MODE $mode
     read_sdc $::env(SDC_FILE)
     routed_parasitics
-    repair_hold_routed $mode $cts_hold_margin $cts_hold_buffer_percent
+    repair_hold_routed $mode $cts_hold_margin $cts_hold_buffer_percent routed_parasitics
   }
   unset_case_analysis [get_ports $scan_enable_port]
   set ::SIGNOFF_MODE func
@@ -173,6 +188,19 @@ if {[cell_count] == $start_cells && !$changed_nets} {
   utl::report "eco: no net changed, the routed wires are kept; $swaps flavor swaps listed for eco_swaps.tcl"
   exit
 }
+# What sends the round on to route, so that a round meant to keep the wires
+# shows its cause (run T11's trial with flavor swaps only went on to route
+# with no changed net counted)
+set added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $masters [$inst getName]]} { lappend added [$inst getName] }
+}
+set removed 0
+dict for {name master} $masters {
+  if {[$block findInst $name] eq "NULL"} { incr removed }
+}
+utl::report [format "eco: %d routed nets changed, %d cells added (%s), %d removed, %d cells before" \
+  $changed_nets [llength $added] [join [lrange $added 0 9] " "] $removed $start_cells]
 
 # ------------------------------------------------------------------------------
 # Legalize and route the changed nets

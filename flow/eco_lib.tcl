@@ -166,6 +166,75 @@ proc repair_slew_by_vt {prefix passes} {
 }
 
 # ------------------------------------------------------------------------------
+# Setup by Vt swaps
+# ------------------------------------------------------------------------------
+# A setup miss at SS on the routed database is mended, where it can be, by
+# faster flavors (R to L to SL, one step a pass) of the data-path cells that
+# its paths pass: outlines and pins stay, so no wire changes. A cell is
+# chosen by its output pin's setup slack, under margin_ps, while that pin's
+# hold slack (the worst of the loaded corners) is at least hold_keep_ps.
+# repair_timing -sequence vt_swap, which the ECO stage ran before, also
+# sized 556 cells up on run T11's routed top, and so changed their nets.
+# Clocked cells and the clock network stay as they are, as in the hold
+# swaps below, except a register whose own data pin misses: a faster flavor
+# has less setup time (SDFHx1 at SS: 36.5 ps in RVT, 25.8 in LVT, 21.4 in
+# SLVT, kit tables) but more hold time (at TT -10.3, -6.3 and -3.6 ps), so
+# its data pin keeps flop_hold_extra_ps more hold slack in the loaded
+# corners. Run T11's routed estimator inputs missed setup at sign-off by up
+# to 37.5 ps with their hold slack 15 to 35 ps at FF and about 5 ps less at
+# TT, which the flow does not load.
+proc repair_setup_by_vt {prefix margin_ps hold_keep_ps passes {flop_hold_extra_ps 12.0}} {
+  set block [ord::get_db_block]
+  set swapped 0
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set setup [worst_slack_ps ss max]
+    if {$setup >= $margin_ps} { break }
+    set chosen {}
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isSequential] || [clocked_cell $inst]} { continue }
+      set flavor [flavor_of [$master getName]]
+      if {$flavor ni {R L}} { continue }
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} { continue }
+        if {[[$iterm getNet] getSigType] eq "CLOCK"} { break }
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} [$inst getName]/[[$iterm getMTerm] getName]]]
+        if {![llength $pin] || [llength [get_property $pin clocks]]} { break }
+        set setup_slack [get_property $pin slack_max]
+        set hold_slack [get_property $pin slack_min]
+        if {![string is double -strict $setup_slack] || $setup_slack >= $margin_ps} { continue }
+        if {![string is double -strict $hold_slack] || $hold_slack < $hold_keep_ps} { continue }
+        set faster [flavor_master [$master getName] [expr {$flavor eq "R" ? "L" : "SL"}]]
+        if {$faster ne "NULL"} { lappend chosen [list $inst $faster] }
+        break
+      }
+    }
+    foreach pin [all_registers -data_pins] {
+      set setup_slack [get_property $pin slack_max]
+      set hold_slack [get_property $pin slack_min]
+      if {![string is double -strict $setup_slack] || $setup_slack >= $margin_ps} { continue }
+      if {![string is double -strict $hold_slack] || $hold_slack < $hold_keep_ps + $flop_hold_extra_ps} { continue }
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      if {$inst eq "NULL"} { continue }
+      set master [$inst getMaster]
+      set flavor [flavor_of [$master getName]]
+      if {$flavor ni {R L}} { continue }
+      set faster [flavor_master [$master getName] [expr {$flavor eq "R" ? "L" : "SL"}]]
+      if {$faster ne "NULL" && [lsearch -exact -index 0 $chosen $inst] < 0} { lappend chosen [list $inst $faster] }
+    }
+    if {![llength $chosen]} { break }
+    foreach entry $chosen {
+      lassign $entry inst faster
+      $inst swapMaster $faster
+    }
+    incr swapped [llength $chosen]
+    utl::report [format "%s: setup pass %d, worst setup %.1f ps at SS, %d cells one flavor faster, setup %.1f ps after" \
+      $prefix $pass $setup [llength $chosen] [worst_slack_ps ss max]]
+  }
+  return $swapped
+}
+
+# ------------------------------------------------------------------------------
 # Hold by Vt swaps
 # ------------------------------------------------------------------------------
 proc clocked_cell {inst} {
@@ -240,8 +309,12 @@ proc repair_hold_by_vt {prefix scene margin_ps setup_keep_ps passes} {
 # Buffers are added where FF or SS still misses: the flow loads both corners,
 # and run T10, whose round looked at FF alone, missed hold at sign-off by
 # 2.2 ps at SS and 1.55 ps at TT.
-proc repair_hold_routed {mode margin_ps buffer_percent} {
+# A swap made through the database leaves the estimator's parasitics
+# inconsistent (EST-0104 in repair_timing), so a round names the command
+# that reads its wires again (refresh), run after any swap.
+proc repair_hold_routed {mode margin_ps buffer_percent {refresh {}}} {
   set swaps [repair_hold_by_vt eco ff $margin_ps 100.0 4]
+  if {$swaps && $refresh ne ""} { uplevel #0 $refresh }
   set worst_ff [worst_slack_ps ff min]
   set worst_ss [worst_slack_ps ss min]
   set worst [expr {min($worst_ff, $worst_ss)}]
@@ -281,6 +354,32 @@ proc hold_buffer_before {pin} {
   return ""
 }
 
+# A buffer taken out through the database: its loads join its input net.
+# On a routed database, whose incremental global route is open,
+# remove_buffers stopped with GRT-0703 (run T11's ECO trial), and this did
+# not.
+proc unbuffer_db {names} {
+  set block [ord::get_db_block]
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "eco: no buffer $name to take out" }
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    if {$input eq "NULL" || $output eq "NULL" || [llength [$output getBTerms]]} {
+      error "eco: buffer $name has an open pin or drives a port"
+    }
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] eq $inst} { continue }
+      $iterm disconnect
+      $iterm connect $input
+    }
+    [$inst findITerm A] disconnect
+    [$inst findITerm Y] disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+}
+
 proc trim_hold_buffers {prefix estimate setup_ps keep_ps step_ps passes} {
   set removed 0
   for {set pass 1} {$pass <= $passes} {incr pass} {
@@ -297,8 +396,15 @@ proc trim_hold_buffers {prefix estimate setup_ps keep_ps step_ps passes} {
       lappend pins $pin
     }
     if {![llength $chosen]} { break }
-    remove_buffers {*}$chosen
-    estimate_parasitics $estimate
+    # estimate names estimate_parasitics' option, or on a routed database
+    # the command that reads the wires again
+    if {[string match -* $estimate]} {
+      remove_buffers {*}$chosen
+      estimate_parasitics $estimate
+    } else {
+      unbuffer_db $chosen
+      uplevel #0 $estimate
+    }
     set worst_hold ""
     foreach pin $pins {
       set hold [get_property $pin slack_min]

@@ -333,6 +333,17 @@ set route_trim_keep_ps   4.0
 # mostly on lanes 0 and 7 at the ends of the column, which sent its ECO
 # stage to buffer them and route again.
 set route_slew_margin    30
+# Slew margin of the ECO stage's repair, in percent of each limit. The nets
+# that it buffers are timed from placement estimates until they are routed,
+# and the kit's wire table reads 17% less capacitance a um on M3 than the
+# extraction of run T11's routed top, 18% less on M5 and 43% less on M7
+# (flow/rc_fit.py, runs/top_route_8.rst).
+set eco_slew_margin      20
+# Hold slack that the ECO stage keeps at FF where it takes hold buffers out
+# of paths short of setup (eco.tcl). Run T11's estimator inputs had about
+# 5 ps less hold slack at TT than at FF at sign-off, and the flow loads SS
+# and FF only.
+set eco_trim_keep_ps     12.0
 # Timing repair on the routed database, with its own extraction at each
 # corner. Run T6 met setup after global route and missed it by 154.9 ps at
 # sign-off on paths across the column.
