@@ -327,12 +327,14 @@ set route_hold_margin    12.0
 # eight hold buffers. Run T10's routed estimator inputs moved by +4.9 ps
 # of setup on average from global route.
 set route_trim_keep_ps   4.0
-# Slew margin of the repair at global route, in percent of each limit. Run
-# T11's global route left the lanes' input pins under their views' 80 ps,
-# and routed, 110 of them were over it, up to 108.4 ps (u_lane0/in_data[72]),
-# mostly on lanes 0 and 7 at the ends of the column, which sent its ECO
-# stage to buffer them and route again.
-set route_slew_margin    30
+# Global route repairs slew without a margin (route_slew_margin). Run T11's
+# global route left the lanes' input pins under their views' 80 ps, and
+# routed, 110 of them were over it, up to 108.4 ps (u_lane0/in_data[72]),
+# mostly on lanes 0 and 7 at the ends of the column: the extraction reads
+# 43% more capacitance a um on M7 than the kit's table (flow/rc_fit.py). With
+# a 30% margin, run T12's repair_design at global route had not finished its
+# first tenth of the nets after 65 minutes on one thread and was stopped. The
+# ECO stage buffers those nets with its own margin (eco_slew_margin).
 # Slew margin of the ECO stage's repair, in percent of each limit. The nets
 # that it buffers are timed from placement estimates until they are routed,
 # and the kit's wire table reads 17% less capacitance a um on M3 than the
