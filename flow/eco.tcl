@@ -137,22 +137,25 @@ set repair_setup [expr {[info exists eco_repair_timing] && $eco_repair_timing}]
 set repair_hold [expr {$repair_setup || ([info exists eco_repair_hold] && $eco_repair_hold)}]
 if {$repair_setup} {
   routed_parasitics
-  set setup_swaps [repair_setup_by_vt eco $cts_setup_margin $cts_hold_margin 3]
-  if {$setup_swaps} { routed_parasitics }
   set worst [worst_slack_ps ss max]
-  utl::report [format "eco: setup at SS after %d flavor swaps %.1f ps" $setup_swaps $worst]
-  # Hold buffers beyond need come out of paths that still miss setup, as at
+  # Hold buffers beyond need come out of paths that miss setup first, as at
   # the tree stage and global route, now timed on the routed wires: run
   # T11's routed estimator inputs missed setup at sign-off by up to 37.5 ps
   # with up to 34.8 ps of hold slack at FF, since global route had timed the
   # estimator's rib, on M6 and M7, slower than it routed. A level keeps
   # eco_trim_keep_ps of hold there; the hold repair below mends any pin
-  # that the trim took under the margin.
+  # that the trim took under the margin. The trim comes before the flavor
+  # swaps of the registers, which would spend the same hold slack for less
+  # setup.
   if {$worst < 0.0 && [info exists eco_trim_keep_ps]} {
     set trimmed [trim_hold_buffers eco routed_parasitics 0.0 $eco_trim_keep_ps $cts_hold_trim_step_ps 3]
     set worst [worst_slack_ps ss max]
     utl::report [format "eco: %d hold buffers taken out of paths short of setup, setup at SS %.1f ps" $trimmed $worst]
   }
+  set setup_swaps [repair_setup_by_vt eco $cts_setup_margin $cts_hold_margin 3]
+  if {$setup_swaps} { routed_parasitics }
+  set worst [worst_slack_ps ss max]
+  utl::report [format "eco: setup at SS after %d flavor swaps %.1f ps" $setup_swaps $worst]
   if {$worst < 0.0} {
     repair_timing -setup -setup_margin $cts_setup_margin
   }

@@ -63,21 +63,43 @@ set_input_transition -max $input_slew $data_inputs
 set_input_transition -min $sharp_slew $data_inputs
 set input_names [dict create]
 foreach port $data_inputs { dict set input_names [get_full_name $port] 1 }
-set_input_delay 0.0 -clock [get_clocks clk] $data_inputs
-set_clock_uncertainty 0.0 [get_clocks clk]
-set period [get_property [get_clocks clk] period]
-
-proc input_check {port edge kind} {
-  set paths [find_timing_paths -${edge}_from [get_ports $port] -path_delay [expr {$kind eq "setup" ? "max" : "min"}]]
-  if {![llength $paths]} { return "" }
-  set slack [get_property [lindex $paths 0] slack]
-  if {$slack eq "" || abs($slack) > 1e20} { return "" }
-  return [expr {$kind eq "setup" ? $::period - $slack : -$slack}]
-}
+set_clock_uncertainty 0.0 [all_clocks]
 
 set file [open $lib_file]
 set lines [split [read $file] \n]
 close $file
+
+# Each input is timed on the clock that its checks in the view relate to:
+# the top's APB inputs are checked against pclk, whose registers a clk input
+# delay reaches only through the crossings' exceptions
+set related_clocks [dict create]
+set pin ""
+set related ""
+foreach line $lines {
+  if {[regexp {^    pin\("([^"]+)"\)} $line -> pin]} {
+  } elseif {[regexp {related_pin : "([^"]+)";} $line -> related]} {
+  } elseif {[regexp {timing_type : (setup|hold)_rising;} $line] && [dict exists $input_names $pin]} {
+    dict set related_clocks $pin $related
+  }
+}
+foreach clock [lsort -unique [dict values $related_clocks]] {
+  if {![llength [get_clocks -quiet $clock]]} { error "views: checks relate to $clock, which is no clock of the SDC" }
+  set ports {}
+  dict for {port port_clock} $related_clocks {
+    if {$port_clock eq $clock} { lappend ports $port }
+  }
+  set_input_delay 0.0 -clock [get_clocks $clock] [get_ports $ports]
+}
+
+proc input_check {port edge kind} {
+  set clock [dict get $::related_clocks $port]
+  set period [get_property [get_clocks $clock] period]
+  set paths [find_timing_paths -${edge}_from [get_ports $port] -path_delay [expr {$kind eq "setup" ? "max" : "min"}]]
+  if {![llength $paths]} { return "" }
+  set slack [get_property [lindex $paths 0] slack]
+  if {$slack eq "" || abs($slack) > 1e20} { return "" }
+  return [expr {$kind eq "setup" ? $period - $slack : -$slack}]
+}
 set patched {}
 set pin ""
 set kind ""
