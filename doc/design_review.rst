@@ -276,7 +276,12 @@ section 2).
    * - C8
      - Nine mutant survivors rested on reading alone.
      - Minor
-     - See the verification plan, section 3.
+     - Lane mutants 9, 14 and 103 and top mutant 24 are proved equivalent
+       at the lane's outputs, mutant 14 with ``out_data`` compared under
+       ``out_valid`` (verification plan, section 3). Lane mutants 17, 23,
+       104 and 107 change only latency, which no equivalence proof can
+       cover. Top mutant 22, a staging slot clocked on the falling edge,
+       stays unproved, since its proof needs a model of both clock edges.
      - tests/mutants
    * - C9
      - Port skew at the top is 81.0 ps at SS against 52.5 ps, on 287 of 875

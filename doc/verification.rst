@@ -158,16 +158,13 @@ a monitor on every lane output. The clock gate mutant of the top was number
        them.
    * - ldl_lane
      - 14
-     - Pivot clamp enabled outside the ``PIVOT_FIX`` state
-     - Still surviving, not proved. It sets a pivot of 0 or below to 1 in
-       the cycle after a factoring product reads it as ``S[r][r]``. The
-       product has already taken the value and its own result overwrites
-       the register before the next read. Only ``out_data`` of the lane
-       changes, while ``out_valid`` is 0, so the lane is not equivalent at
-       its outputs, and the merge never takes such a beat. A proof of the
-       lane with ``out_data`` compared only under ``out_valid`` needs an
-       invariant that ties each fixed pivot to its product in flight in the
-       array, and it was not written.
+     - Pivot clamp of D2 in slot 0 enabled outside the ``PIVOT_FIX`` state
+     - Proved equivalent at the lane's outputs, with ``out_data`` compared
+       under ``out_valid`` (``lane14_scheduler``). The mutant sets a pivot
+       of 0 or below to 1 in the cycle after a factoring product reads it
+       as ``S[2][2]``, and that product's own result overwrites D2 before
+       the next read. It assumes that every step reads a pivot of 1 to
+       32767 (interface specification, sections 2.4 and 2.7).
    * - ldl_lane
      - 17
      - Row operation pointer, bit 0 inverted
@@ -249,6 +246,23 @@ values the unknown bit can take. A miter of mutant 9 against the recurrence,
 which has to show two copies of the multipliers equal, was still undecided
 after 20 minutes.
 
+``lane14_scheduler`` holds the original scheduler and mutant 14 side by side
+with the array, the factor read return of the store and one output stage for
+each copy. Only the valid and tag pipelines of the array and the store stay
+in the model, so the results and the factor words are free, and the RAM
+macro is an empty box. D2 of slot 0 is the only register that may differ.
+The proof asserts that a difference of D2 is carried by the product of
+``S[2][2]`` on its way through the array, in the four cycles before that
+product writes D2, or is left by a reset in a slot that is loaded before D2
+is read, and that D2 is not selected while it differs. It also asserts the
+order of the slots, the factor loads in flight and the place of the products
+in their column. The store uses ``word_data`` only in the two factor write
+cycles, where it is compared, so the result holds at the lane's outputs.
+Unrolling every comparison as far as the first tone step that reads D2 (step
+15) does not finish, so its run without the assumption checks only the
+invariant on D2, by BMC at step 16, where it fails on a tone step that reads
+a D2 of 0. The counterexample breaks that invariant and no lane output.
+
 The proofs are listed in the following table.
 
 .. list-table::
@@ -296,6 +310,14 @@ The proofs are listed in the following table.
        known, the step results as in ``lane09_recurrence`` and ``T'`` with
        ``next_valid``
      - None
+   * - ``lane14_scheduler``
+     - scheduler
+     - Mutant 14 equals the original, apart from D2 of slot 0 while the
+       product of ``S[2][2]`` is in flight or after a reset, and
+       ``word_data`` outside a push and the factor writes. Both output
+       stages give the same outputs, and the same ``out_data`` with
+       ``out_valid``
+     - A step reads a pivot of 1 to 32767 with ``issue_valid``
 
 The scheduler and the recurrence of a lane share one reset, as both reset
 copies are registered from ``reset_pin_n``. That, and the wiring of the two
@@ -303,11 +325,12 @@ in ``ldl_lane``, joins the proofs of each mutant into equivalence at the
 lane's outputs. This last step was argued from the RTL and was not proved as
 one model.
 
-For each of the three proofs with an assumption, the runner also runs it
+For each of the four proofs with an assumption, the runner also runs it
 without the assumption (``_bare`` in the output), and that run must end in a
-counterexample. All seven proofs and the three ``_bare`` runs passed in two
-runs of the runner, each of 5 minutes 23 seconds at four threads, two proofs
-at a time. The longest proof, ``product_use``, took 137 and 152 seconds.
+counterexample. All eight proofs and the four ``_bare`` runs passed in one
+run of the runner at two threads, one proof at a time, in about 15 minutes.
+The longest proofs, ``lane14_scheduler`` and ``top24_scheduler``, took 188
+and 183 seconds.
 
 Each proof was also seen to fail on a planted error. These were a mutant of
 103 that does change the tone finish, mutant 9 with the unknown bit in every
@@ -315,9 +338,13 @@ cycle, mutant 24 of the top with ``issue_valid`` set to 1 in reset,
 ``product_use`` with the step results differing in the cycle after
 ``ahead1_valid``, ``lane103_tags`` with quotient steps issued for column 3,
 ``lane103_tag_pipeline`` without its assumption and ``top24_recurrence``
-with ``issue_valid`` unknown in every cycle. The planted ``product_use``
-ended undecided, as its induction failed, and the others ended with a
-counterexample.
+with ``issue_valid`` unknown in every cycle, and for ``lane14_scheduler`` a
+variant that sets D2 to 1 at every read outside ``PIVOT_FIX``, which changes
+the stored factor through the quotient steps of column 2. The planted
+``product_use`` and ``lane14_scheduler`` ended undecided, as their induction
+failed, and the others ended with a counterexample. A BMC of the planted
+``lane14_scheduler`` at step 16, with its assumption, gave a counterexample
+(a tone step that reads a valid D2 of 16).
 
 4 Coverage
 ==========

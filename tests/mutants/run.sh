@@ -117,9 +117,10 @@ declare -A setup=(
   [lane103_tag_pipeline]="single ldl_lane_recurrence ''"
   [top24_scheduler]="miter ldl_lane_scheduler $here/top24.patch --registers --exempt issue_valid --separate product_u,product_q,product_pivot,product_overflow,next_weight"
   [top24_recurrence]="unknown ldl_lane_recurrence '' --registers --unknown issue_valid --exempt product_u,product_q,product_pivot,product_overflow,next_weight"
+  [lane14_scheduler]="miter ldl_lane_scheduler $here/lane14.patch --registers --exempt word_data"
 )
-order="lane09_recurrence product_use lane103_scheduler lane103_tags lane103_tag_pipeline top24_scheduler top24_recurrence"
-with_assumptions="lane09_recurrence lane103_scheduler top24_scheduler"
+order="lane09_recurrence product_use lane103_scheduler lane103_tags lane103_tag_pipeline top24_scheduler top24_recurrence lane14_scheduler"
+with_assumptions="lane09_recurrence lane103_scheduler top24_scheduler lane14_scheduler"
 
 runs=()
 for name in $order; do
