@@ -148,7 +148,17 @@ if {$repair_setup} {
   # swaps of the registers, which would spend the same hold slack for less
   # setup.
   if {$worst < 0.0 && [info exists eco_trim_keep_ps]} {
-    set trimmed [trim_hold_buffers eco routed_parasitics 0.0 $eco_trim_keep_ps $cts_hold_trim_step_ps 3]
+    set trim_step $cts_hold_trim_step_ps
+    if {[info exists eco_trim_step_ps]} { set trim_step $eco_trim_step_ps }
+    set trimmed [trim_hold_buffers eco routed_parasitics 0.0 $eco_trim_keep_ps $trim_step 3]
+    # The nets that took the buffers' loads get their global routes before
+    # repair changes them again: their old routes miss the new pins, and
+    # repair_timing stopped on one with GRT-0703 (run T11g)
+    if {$trimmed} {
+      global_route -end_incremental
+      global_route -start_incremental
+      routed_parasitics
+    }
     set worst [worst_slack_ps ss max]
     utl::report [format "eco: %d hold buffers taken out of paths short of setup, setup at SS %.1f ps" $trimmed $worst]
   }
@@ -156,8 +166,9 @@ if {$repair_setup} {
   if {$setup_swaps} { routed_parasitics }
   set worst [worst_slack_ps ss max]
   utl::report [format "eco: setup at SS after %d flavor swaps %.1f ps" $setup_swaps $worst]
+  # A level may repair with a margin of its own here (eco_setup_margin)
   if {$worst < 0.0} {
-    repair_timing -setup -setup_margin $cts_setup_margin
+    repair_timing -setup -setup_margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin : $cts_setup_margin}]
   }
 }
 if {$repair_hold} {

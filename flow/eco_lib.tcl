@@ -380,6 +380,21 @@ proc unbuffer_db {names} {
   }
 }
 
+# step_ps is one buffer's delay for every loaded corner, or a list of scene
+# and delay, since a buffer's delay at SS is about twice that at FF: each
+# scene's own hold slack must then keep keep_ps after the step. With one step
+# for both, run T11f's trim left hold at SS 5.2 ps under zero on estimator
+# inputs, and hold repair put 108 buffers back.
+proc trim_allowed {pin hold keep_ps step_ps} {
+  if {[llength $step_ps] == 1} { return [expr {$hold >= $keep_ps + $step_ps}] }
+  foreach {scene step} $step_ps {
+    set path [lindex [find_timing_paths -to $pin -scenes $scene -path_delay min] 0]
+    if {$path eq ""} { return 0 }
+    if {[get_property $path slack] < $keep_ps + $step} { return 0 }
+  }
+  return 1
+}
+
 proc trim_hold_buffers {prefix estimate setup_ps keep_ps step_ps passes} {
   set removed 0
   for {set pass 1} {$pass <= $passes} {incr pass} {
@@ -389,7 +404,7 @@ proc trim_hold_buffers {prefix estimate setup_ps keep_ps step_ps passes} {
       set setup [get_property $pin slack_max]
       set hold [get_property $pin slack_min]
       if {![string is double -strict $setup] || ![string is double -strict $hold]} { continue }
-      if {$setup >= $setup_ps || $hold < $keep_ps + $step_ps} { continue }
+      if {$setup >= $setup_ps || ![trim_allowed $pin $hold $keep_ps $step_ps]} { continue }
       set name [hold_buffer_before $pin]
       if {$name eq "" || [lsearch -exact $chosen $name] >= 0} { continue }
       lappend chosen $name

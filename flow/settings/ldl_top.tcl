@@ -341,11 +341,20 @@ set route_trim_keep_ps   4.0
 # extraction of run T11's routed top, 18% less on M5 and 43% less on M7
 # (flow/rc_fit.py, runs/top_route_8.rst).
 set eco_slew_margin      20
-# Hold slack that the ECO stage keeps at FF where it takes hold buffers out
-# of paths short of setup (eco.tcl). Run T11's estimator inputs had about
-# 5 ps less hold slack at TT than at FF at sign-off, and the flow loads SS
-# and FF only.
-set eco_trim_keep_ps     12.0
+# Hold slack that the ECO stage keeps where it takes hold buffers out of
+# paths short of setup (eco.tcl). Run T11e's estimator inputs had up to 3 ps
+# less hold slack at TT than at FF at sign-off, and the flow loads SS and
+# FF only.
+set eco_trim_keep_ps     8.0
+# One SLVT hold buffer's delay at each corner, which the trim's hold slack
+# must cover (BUFx2_ASAP7_75t_SL at the estimator inputs' loads, early
+# derate, run T11e: 17 to 19 ps at SS and 8.4 to 9.8 ps at FF)
+set eco_trim_step_ps     {ss 19.0 ff 10.0}
+# The ECO stage's setup margin. With the tree stage's 25 ps, run T11f's
+# repair sized 1,406 cells up, most of them hold buffers of estimator inputs,
+# whose hold at SS then fell to -5.2 ps. Those inputs close between setup
+# at SS and hold at SS, FF and TT, within 17 to 30 ps at sign-off (run T11e).
+set eco_setup_margin     5.0
 # Timing repair on the routed database, with its own extraction at each
 # corner. Run T6 met setup after global route and missed it by 154.9 ps at
 # sign-off on paths across the column.
