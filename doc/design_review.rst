@@ -187,11 +187,17 @@ section 2).
        starts at the root, where its delay grows from FF to SS as the
        other ribs' does. Hold is repaired with SLVT buffers only (run T11
        showed the repair taking ``BUFx4_ASAP7_75t_R`` before), and hold
-       buffers beyond need come out of paths short of setup. Open: with
-       the rib inside the port skew limit the inputs miss by 20.6 ps at
-       global route (run T11).
+       buffers beyond need come out of paths short of setup. The rib's
+       long clock wire on M6 and M7 routes faster than global route times
+       it, so the routed inputs lose about 17 ps of setup and gain 15 ps of
+       hold against global route. The ECO stage therefore takes hold
+       buffers out on the routed wires, judged at SS and FF apart (run
+       T11e: 95 buffers, the inputs from -37.5 to -15.3 ps at sign-off).
+       Open: 104 inputs miss by up to 15.3 ps at sign-off with 17 to 30 ps
+       of hold slack left at SS, TT and FF (run T11e).
      - Trials A3 to A6, run T10 at sign-off; run T11's trials 1 to 3 and
-       global route (runs/top_route_7.rst)
+       global route (runs/top_route_7.rst); run T11e at sign-off
+       (runs/top_route_8.rst)
    * - C3
      - Flat timing missed by 91.3 ps at SS from ``u_distributor/group_data``
        to ``u_lane0`` where sign-off with the lanes' views passed (run T9).
@@ -214,8 +220,13 @@ section 2).
      - Serious
      - The port paths get the rib of C2. Run T10 counts 824 endpoints and
        3,327 instances below 32 ps at SS, against 2,002 (3% of its 66,720
-       instances).
-     - Open
+       instances). The merge's long capture paths lost 82 ps from global
+       route to routing in run T11 (-41.9 ps at sign-off before the ECO
+       stage): the extraction reads 17 to 43% more capacitance a um on
+       M3, M5 and M7 than the kit's table that global route uses
+       (``make rc-fit``). The ECO stage closed them in run T11e with
+       flavor swaps and 1,190 resized cells.
+     - Open; run T11e's count not yet measured
    * - C5
      - 3 pins over 320 ps of slew at SS (run T9).
      - Minor
@@ -233,8 +244,10 @@ section 2).
      - Run L9 at sign-off. Run T11 at sign-off's electrical check: the
        scan output nets and port buffers pass, but 111 lane input pins are
        over the lane views' 80 ps once routed (worst 108.4 ps), which
-       global route had left under it; global route now repairs with a
-       30% slew margin (not yet run). Open.
+       global route had left under it. A 30% slew margin at global route
+       did not finish (run T12), so the ECO stage buffers those nets with
+       a 20% margin: 2 pins remain, at 84.4 and 82.2 ps (run T11e at
+       sign-off). Open.
    * - C6
      - The signed-off figures came from runs of different stages and
        commits.
@@ -271,7 +284,12 @@ section 2).
        its ECO stage would have routed again: 110 lane input pins over
        their slew limit, and ``repair_timing -sequence vt_swap`` sized 556
        cells up where it was to swap flavors only. From runs L9 and T11 the
-       base takes about seven hours.
+       base takes about seven hours. The swap step now changes no outline,
+       but run T11e's ECO stage still routed every net again (6,669 s for
+       the stage, about 70 minutes of it detailed route), for 353 slew
+       buffers, 1,190 resized cells and 95 hold buffers taken out. A second
+       pass (T11f) was killed by the kernel in detailed route beside the
+       top's sign-off (24 GB and the DRC windows).
      - Runs L8, L9, T10, T11 and E1
    * - C8
      - Nine mutant survivors rested on reading alone.

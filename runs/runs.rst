@@ -551,6 +551,54 @@ produce.
      - \-
      - 234,332 with the lanes
      - `Top on run L9's lane <top_route_7.rst>`_
+   * - T11 (slack)
+     - ldl_top
+     - ``signoff run --only slack`` on the routed database, before the
+       ECO stage
+     - -41.9 (sign-off, SS)
+     - -2.418
+     - +2.1 (sign-off)
+     - \-
+     - 0 (detailed route)
+     - \-
+     - \-
+     - `Routed top through the ECO stage <top_route_8.rst>`_
+   * - T12
+     - ldl_top
+     - Tree again (as trial 3), global route with a 30% slew margin,
+       stopped in ``repair_design`` after 65 minutes
+     - -50.8 (after the tree)
+     - \-
+     - +8.0
+     - \-
+     - \-
+     - \-
+     - \-
+     - `Routed top through the ECO stage <top_route_8.rst>`_
+   * - T11e
+     - ldl_top
+     - ECO stage on T11's routed database (trim, swaps, 353 slew buffers,
+       1,190 resized, full route), ``signoff run``
+     - -15.3 (sign-off, SS)
+     - -0.389
+     - passes (sign-off)
+     - \-
+     - 0 (detailed route)
+     - 69,427
+     - \-
+     - `Routed top through the ECO stage <top_route_8.rst>`_
+   * - T11f
+     - ldl_top
+     - Second ECO stage on T11e; killed by the kernel in detailed route
+       beside T11e's sign-off
+     - -1.6 (flow, before route)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `Routed top through the ECO stage <top_route_8.rst>`_
 
 Before run C1, hold is read before the clock tree and before hold repair, so
 it is given only to show the size of the repair to come. Slack up to run G1,
