@@ -581,7 +581,7 @@ produce.
        1,190 resized, full route), ``signoff run``
      - -15.3 (sign-off, SS)
      - -0.389
-     - passes (sign-off)
+     - +5.2 (sign-off)
      - \-
      - 0 (detailed route)
      - 69,427

@@ -27,17 +27,17 @@ ldl_lane_eco,synth_cells,51824
 ldl_lane_eco,timed_endpoints,40118
 ldl_lane_eco,wire_length_um,461300
 ldl_top,bench_tones_per_kcycle,126
-ldl_top,cell_area_um2,4148.37
-ldl_top,core_area_um2,313346
-ldl_top,die_area_um2,319203
+ldl_top,cell_area_um2,6984.08
+ldl_top,core_area_um2,312436
+ldl_top,die_area_um2,318288
 ldl_top,excepted_endpoints,238
 ldl_top,exceptions,12
-ldl_top,hold_slack_ns,0.00594
+ldl_top,hold_slack_ns,0.005245
 ldl_top,max_delays_ns,11.05
 ldl_top,period_ns,1.05
-ldl_top,power_mw,324.011
-ldl_top,setup_slack_ns,-0.006789
-ldl_top,synth_cells,21389
+ldl_top,power_mw,332.011
+ldl_top,setup_slack_ns,-0.015336
+ldl_top,synth_cells,27202
 ldl_top,throughput_mtones_per_s,120
-ldl_top,timed_endpoints,24219
-ldl_top,wire_length_um,784231
+ldl_top,timed_endpoints,37963
+ldl_top,wire_length_um,841483

@@ -132,6 +132,10 @@ their checks on ``pclk`` (commit of the views' fix).
              u_distributor/pin_beat[255]$_DFF_P_/D; 104 of 18764 endpoints miss, by 0.3886 ns in all
 
 The layout picture (runs/ldl_top.png) shows run T11e after its ECO stage.
+The run ended ``SIGNOFF OPEN ldl_top (not signed off): 27 passed; open:
+slack, electrical`` (DRC 7,926 s, the longest check), with hold at +5.2 ps,
+332.0 mW and 318,290 um2 of die.
+
 Hold passes in every mode and corner. The merge's capture paths are closed,
 and the misses left are estimator inputs: ``est_data[255]`` reads -14.2 ps
 at SS in the flow's own timing of the routed database, with 26.4 ps of hold

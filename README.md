@@ -41,19 +41,20 @@ this stage, each recorded in [runs/](runs/runs.rst):
 - **ECO revision of the lane, run E2: SIGNOFF PASS** at 1.017 ns (29
   checks): one round of 3 flavor swaps, setup from -14.3 to +11.6 ps, no
   new route.
-- **Top, run T11**, on run L9's lane
-  ([runs/top_route_7.rst](runs/top_route_7.rst)), routed to 0 violations
-  and judged by sign-off's clocks, electrical and macros checks before
-  its ECO stage. The port skew now passes (27.6 ps against 52.5 ps,
-  finding C9), the scan output nets are clean and the lane's LEF is the
-  one the top was placed with. Open: 111 lane input pins over their
-  views' 80 ps of slew once routed, setup on the merge's long capture
-  paths (-41.9 ps routed, before repair) and on the estimator inputs
-  (-20.0 ps after flavor swaps), and hold at SS (-7.7 ps). Its ECO stage
-  would have routed again and was stopped; the top was not signed off.
-  Global route now repairs with a 30% slew margin, not yet run; an RVT
-  chain for the estimator's rib missed by more after the tree (-62.8 ps
-  against -50.8 ps) and was not kept.
+- **Top, run T11e**: run T11's routed top on run L9's lane
+  ([runs/top_route_7.rst](runs/top_route_7.rst)) through the new ECO
+  stage ([runs/top_route_8.rst](runs/top_route_8.rst)), which swaps
+  flavors without resizing, takes hold buffers beyond need out of paths
+  short of setup on the routed wires, and routed every net again (6,669
+  s, 0 violations). `signoff run` ended **SIGNOFF OPEN** with 27 checks
+  passed, DRC and LVS among them, and two items open, both listed in
+  [signoff/pending](signoff/pending): setup misses by 15.3 ps at SS on
+  104 estimator inputs (hold +5.2 ps), and 2 lane input pins are over
+  their views' 80 ps of slew (84.4 ps). The merge's capture paths
+  (-41.9 ps before the stage) are closed. A second ECO pass on run T11e (T11f) was killed by the kernel in
+  its detailed route beside the sign-off, and a third (T11g, with the
+  trim timed at SS and FF apart and a 5 ps repair margin) stopped with
+  GRT-0703 in its setup repair.
 - **Top, run T10** (previous stage) was the last full sign-off of the
   top: SIGNOFF FAIL on hold, port skew, slew and the lane's LEF
   ([runs/top_route_6.rst](runs/top_route_6.rst)).
@@ -70,7 +71,7 @@ results. Each figure names the run that made it (see
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock, base revision | 1.050 ns (952.32 MHz) | lane: setup +17.7 ps, hold +2.5 ps, sign-off; top: setup -41.9 ps routed before repair (merge capture), -20.0 ps on estimator inputs after flavor swaps, hold -7.7 ps at SS, flow's extraction, not signed off (T11); +3.7 ps setup and -2.2 ps hold at sign-off (T10) | L9, T11, T10 |
+| Main clock, base revision | 1.050 ns (952.32 MHz) | lane: setup +17.7 ps, hold +2.5 ps, sign-off (L9); top: setup -15.3 ps at SS on 104 estimator inputs, hold +5.2 ps, sign-off after its ECO stage (T11e); -41.9 ps before that stage (T11, sign-off's slack check) | L9, T11e, T11 |
 | Main clock, ECO revision | 1.017 ns (983.04 MHz), at most 3% of each level's instances changed | lane: SIGNOFF PASS, setup +11.6 ps, hold +2.5 ps, 3 of 1,793 changes, no new route (E2); top not run on T11; tried up to global route on T9: -35.2 to +10.2 ps with 465 of 890 (E0) | E2, E0 |
 | Throughput, tone-interleaved order | at least 105 M tones/s | 126 tones per 1000 cycles, 120 M tones/s at 1.050 ns | T10 |
 | Cells per lane (planned 24,000, limit 48,000) | synthesized netlist at most 72,000 logic cells | 51,824 cells at synthesis | C2 |
@@ -85,7 +86,7 @@ results. Each figure names the run that made it (see
 | Flat timing of the top with its eight lanes | setup at SS, hold at FF, functional mode | setup +2.8 ps (+9.2 ps across the lane boundary), hold +2.9 ps, clean | T10 |
 | Static IR drop | 1.5% per level | lane 0.38%; top VDD 1.12%, VSS 1.05% | L1, T9 |
 | Power, sustained workload | none | lane 38.8 mW at TT, 39.7 mW at 1.017 ns | L9, E2 |
-| Sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS, 28 checks (L9); lane ECO revision: SIGNOFF PASS, 29 checks (E2); top: clocks (port skew 27.6 ps) and macros pass, electrical fails on 111 lane input pins, the rest not run (T11); SIGNOFF FAIL on slack, electrical, clocks and macros (T10) | L9, E2, T11, T10 |
+| Sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS, 28 checks (L9); lane ECO revision: SIGNOFF PASS, 29 checks (E2); top: slack (setup, estimator inputs) and electrical (2 lane input pins at 84.4 and 82.2 ps) open, every other check passes: SIGNOFF OPEN, 27 checks passed (T11e) | L9, E2, T11e |
 
 ## Building and testing
 
