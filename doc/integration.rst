@@ -78,9 +78,21 @@ follow, because the resets are held inactive while ``scan_en`` is 1.
 Port budgets count from the mean clock arrival at the port registers of the
 block. The clock insertion delay of the block is therefore not part of the
 budget, and the SoC clock tree must balance the block's ``clk`` pin against
-the estimator and detector as for any register at that insertion delay. The
-insertion delay and skew of the delivered block are given in the run
-records. The ``clk`` pin is on the north edge above the east strip, and
+the estimator and detector as for any register at that insertion delay.
+The mean clock arrival at the port registers of run T11e, the latest top at
+sign-off and not yet the release, is given in the following table
+(``signoff`` figures, both modes alike). The skew between all of the top's
+registers is 93.8 ps, and between its port registers 27.5 ps. The release
+run will replace these figures.
+
+======  ===============  ================
+Corner  ``clk`` (ns)     ``pclk`` (ns)
+======  ===============  ================
+SS      0.981            0.096
+TT      0.754            0.069
+FF      0.624            0.054
+======  ===============  ================
+ The ``clk`` pin is on the north edge above the east strip, and
 ``pclk`` on the north edge with the APB pins. The estimator stream may use
 65% of the period outside the block, the detector stream 40% and APB 50% of
 ``pclk``.
