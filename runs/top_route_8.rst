@@ -166,10 +166,22 @@ the first iteration of ``repair_timing``, and was not run further. Run
 T11f's ``repair_timing`` had run on the same database without it, so the
 net that it stops on is not known.
 
+The own checks of run T11e, read on its sign-off extraction:
+
+.. code-block:: text
+
+   check slvt: PASS 13.6% (9450 of 69419 standard cells), limit 25%
+   check eco_margin: FAIL 311 endpoints and 3371 instances below 32 ps of setup slack at SS func, limit 2083 (3% of 69427 instances)
+   check clock_slew_func_SS: PASS worst 54.4 ps at clkbuf_0_pclk/A, 0 of 10339 pins over 60.0 ps
+   check clock_slew_shift_SS: PASS worst 54.4 ps at clkbuf_0_pclk/A, 0 of 10339 pins over 60.0 ps
+
+Pins, channels and parasitics pass as well. The SLVT share rose from 3.2%
+(run T10) with the stage's flavor swaps.
+
 7 Not run
 =========
 
 - Run T11g past its setup repair (GRT-0703, section 6).
-- The own checks of run T11e (targets, clock slew, flat timing, scan
-  shift) ran after its sign-off and are in section 5 where they ended.
+- Run T11e's flat timing and scan shift had not ended when this record was
+  written.
 - The ECO revision of the top on run T11e.

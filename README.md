@@ -80,9 +80,9 @@ results. Each figure names the run that made it (see
 | Die area | lane at most 28,450 um2, top at most 330,000 um2 | lane 28,358 um2; top 300.7 x 1058.4 um, 318,288 um2 | R2, T10 |
 | Channels between lanes | at most 12 um | 11.34 um (own check on the routed top) | T9 |
 | Pin edges | as planned | lane: 0 of 497 ports off their edge; top: 0 of 593, `clk` and `pclk` on the north edge | L9, T10 |
-| SLVT share | at most 28% (25% base) | lane 0.1%; top 3.2% | L9, T10 |
-| Endpoints below 32 ps of setup slack | at most 3% of instances | lane: 1 endpoint, 11 instances; top: 824 endpoints, 3,327 instances, over the 2,002 allowed | L9, T10 |
-| Clock slew | 60 ps | lane: worst 50.5 ps at SS, 43.4 ps at TT; top: 36.2 ps at TT (sign-off's figure, T11), worst 55.0 ps at SS, 46.5 ps at TT (own check, T10); extracted, both modes | L9, T11, T10 |
+| SLVT share | at most 28% (25% base) | lane 0.1%; top 13.6% | L9, T11e |
+| Endpoints below 32 ps of setup slack | at most 3% of instances | lane: 1 endpoint, 11 instances; top: 311 endpoints, 3,371 instances, over the 2,083 allowed | L9, T11e |
+| Clock slew | 60 ps | lane: worst 50.5 ps at SS, 43.4 ps at TT; top: 36.6 ps at TT (sign-off's figure), worst 54.4 ps at SS, 45.6 ps at TT (own check); extracted, both modes | L9, T11e |
 | Flat timing of the top with its eight lanes | setup at SS, hold at FF, functional mode | setup +2.8 ps (+9.2 ps across the lane boundary), hold +2.9 ps, clean | T10 |
 | Static IR drop | 1.5% per level | lane 0.38%; top VDD 1.12%, VSS 1.05% | L1, T9 |
 | Power, sustained workload | none | lane 38.8 mW at TT, 39.7 mW at 1.017 ns | L9, E2 |
