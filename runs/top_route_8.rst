@@ -175,13 +175,21 @@ The own checks of run T11e, read on its sign-off extraction:
    check clock_slew_func_SS: PASS worst 54.4 ps at clkbuf_0_pclk/A, 0 of 10339 pins over 60.0 ps
    check clock_slew_shift_SS: PASS worst 54.4 ps at clkbuf_0_pclk/A, 0 of 10339 pins over 60.0 ps
 
-Pins, channels and parasitics pass as well. The SLVT share rose from 3.2%
+Pins, channels and parasitics pass as well. The scan shift through every
+chain of the routed netlists passes (36 traces of 36), and flat timing at SS
+in functional mode passes with setup +3.6 ps (+15.1 ps across the lane
+boundary) and hold +54.8 ps:
+
+.. code-block:: text
+
+   check flat_SS_setup_func: PASS worst 3.6 ps, u_merge/stage_lane[1]$_DFF_P_/QN to u_merge/capture[236]$_DFF_P_/D
+   check flat_SS_setup_func_crossing: PASS worst 15.1 ps, u_lane7/u_staging/in_credit$_SDFF_PN0_/QN to u_distributor/credit_return[7]$_SDFF_PN0_/D
+   trace: 36 passed, 0 failed The SLVT share rose from 3.2%
 (run T10) with the stage's flavor swaps.
 
 7 Not run
 =========
 
 - Run T11g past its setup repair (GRT-0703, section 6).
-- Run T11e's flat timing and scan shift had not ended when this record was
-  written.
+- Run T11e's flat timing at FF had not ended when this record was written.
 - The ECO revision of the top on run T11e.
