@@ -178,7 +178,8 @@ The own checks of run T11e, read on its sign-off extraction:
 Pins, channels and parasitics pass as well. The scan shift through every
 chain of the routed netlists passes (36 traces of 36), and flat timing at SS
 in functional mode passes with setup +3.6 ps (+15.1 ps across the lane
-boundary) and hold +54.8 ps:
+boundary) and hold +54.8 ps, and at FF with hold +6.6 ps (+7.1 ps across
+the boundary):
 
 .. code-block:: text
 
@@ -191,5 +192,4 @@ boundary) and hold +54.8 ps:
 =========
 
 - Run T11g past its setup repair (GRT-0703, section 6).
-- Run T11e's flat timing at FF had not ended when this record was written.
 - The ECO revision of the top on run T11e.
