@@ -53,7 +53,7 @@ OPENROAD_RUN = $(OPENROAD) -no_init -exit
 # database before their last step
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan pdn gplace place cts groute route eco final gds views check-flow check-floorplan ci-flow clean
+.PHONY: all synth floorplan pdn gplace place cts groute route eco fix final gds views check-flow check-floorplan ci-flow clean
 all:
 	$(MAKE) gds views LEVEL=ldl_lane
 	$(MAKE) gds views LEVEL=ldl_top
@@ -70,6 +70,7 @@ cts:       $(BUILD_DIR)/6_cts.odb
 groute:    $(BUILD_DIR)/7_groute.odb
 route:     $(BUILD_DIR)/8_route.odb
 eco:       $(BUILD_DIR)/8_eco.odb
+fix:       $(BUILD_DIR)/8_fix.odb
 final:     $(BUILD_DIR)/9_final.odb
 gds:       $(BUILD_DIR)/9_final.gds
 views:     $(BUILD_DIR)/$(LEVEL)_ss.lib $(BUILD_DIR)/$(LEVEL)_tt.lib $(BUILD_DIR)/$(LEVEL)_ff.lib
@@ -96,6 +97,8 @@ $(STAMPS)/route: FORCE
 	@$(STAMP) Finish flow/detail_route.tcl flow/libraries.tcl
 $(STAMPS)/eco: FORCE
 	@$(STAMP) "Floorplan targets" flow/eco.tcl flow/eco_lib.tcl flow/eco_swaps.tcl flow/clock_lib.tcl flow/netlist_lib.tcl flow/scan.tcl flow/libraries.tcl $(SDC_FILE)
+$(STAMPS)/fix: FORCE
+	@$(STAMP) "Floorplan targets" flow/fix.sh flow/fix_extract.tcl flow/fix_timing.tcl flow/fix_pick.py flow/eco_lib.tcl flow/eco_swaps.tcl flow/libraries.tcl $(SDC_FILE)
 $(STAMPS)/final: FORCE
 	@$(STAMP) "Floorplan targets" flow/finish.tcl flow/libraries.tcl
 $(STAMPS)/views: FORCE
@@ -138,7 +141,11 @@ $(BUILD_DIR)/8_eco.odb: $(STAMPS)/eco $(BUILD_DIR)/8_route.odb
 	    $(OPENROAD_RUN) flow/eco_swaps.tcl > $(BUILD_DIR)/8_eco_swaps.log 2>&1 || { tail -20 $(BUILD_DIR)/8_eco_swaps.log; exit 1; }; \
 	fi
 
-$(BUILD_DIR)/9_final.odb: $(STAMPS)/final $(BUILD_DIR)/8_eco.odb
+# The swap stage: the last misses at sign-off's corners, by flavor swaps
+$(BUILD_DIR)/8_fix.odb: $(STAMPS)/fix $(BUILD_DIR)/8_eco.odb
+	$(call run,OPENROAD=$(OPENROAD) PYTHON=$(PYTHON) flow/fix.sh $(BUILD_DIR)/8_eco.odb $@,$(BUILD_DIR)/8_fix.log)
+
+$(BUILD_DIR)/9_final.odb: $(STAMPS)/final $(BUILD_DIR)/8_fix.odb
 	$(call run,$(OPENROAD_RUN) flow/finish.tcl,$(BUILD_DIR)/9_final.log)
 	REPORT_STAGE=9_final $(OPENROAD_RUN) flow/report.tcl > $(BUILD_DIR)/9_final_report.log 2>&1
 

@@ -13,6 +13,11 @@ ECO_TOP_ROUNDS   ?= 1
 # 0 ends each round after its global route, without a routed database
 ECO_DETAIL_ROUTE ?= 1
 export ECO_DETAIL_ROUTE
+# 1 keeps a level's rounds to flavor swaps, with no route (eco/round.tcl).
+# The lane's revision E2 was signed off with sizing and buffering; the top's
+# rounds keep to swaps, since its route takes 70 minutes and 24 GB.
+ECO_LANE_SWAPS_ONLY ?= 0
+ECO_TOP_SWAPS_ONLY  ?= 1
 
 ECO_SCRIPTS = eco/round.tcl eco/round_lib.tcl flow/eco_lib.tcl flow/eco_swaps.tcl flow/libraries.tcl
 
@@ -54,7 +59,7 @@ endef
 # Each round's timing is read again in a session of its own
 define eco_round
 $(1)/eco_$(3).odb: $(1)/eco_$(shell expr $(3) - 1).odb $(1)/$(2).sdc $(ECO_SCRIPTS) flow/settings/$(2).tcl
-	$$(call run,ECO_ROUND=$(3) LEVEL=$(2) BUILD_DIR=$(1) SDC_FILE=$(1)/$(2).sdc $(if $(filter ldl_top,$(2)),LANE_VIEWS=$(ECO_LANE_DIR)) $$(OPENROAD_RUN) eco/round.tcl,$(1)/eco_$(3).log)
+	$$(call run,ECO_ROUND=$(3) LEVEL=$(2) BUILD_DIR=$(1) SDC_FILE=$(1)/$(2).sdc ECO_SWAPS_ONLY=$(if $(filter ldl_top,$(2)),$(ECO_TOP_SWAPS_ONLY),$(ECO_LANE_SWAPS_ONLY)) $(if $(filter ldl_top,$(2)),LANE_VIEWS=$(ECO_LANE_DIR)) $$(OPENROAD_RUN) eco/round.tcl,$(1)/eco_$(3).log)
 	@if [ -f $(1)/eco_$(3)_swaps.txt ]; then \
 	  SWAP_DB_IN=$(1)/eco_$(shell expr $(3) - 1).odb SWAP_LIST=$(1)/eco_$(3)_swaps.txt SWAP_DB_OUT=$$@ \
 	    $$(OPENROAD_RUN) flow/eco_swaps.tcl > $(1)/eco_$(3)_swaps.log 2>&1 || { tail -20 $(1)/eco_$(3)_swaps.log; exit 1; }; \

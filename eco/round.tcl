@@ -68,11 +68,22 @@ step_done timing_before
 set clock_marks [freeze_clock_tree]
 set repair_margin [expr {[info exists ::env(ECO_SETUP_MARGIN_PS)] ? $::env(ECO_SETUP_MARGIN_PS) : 10.0}]
 set instances_before [llength [$block getInsts]]
-repair_timing -setup -setup_margin $repair_margin -sequence vt_swap
+# ECO_SWAPS_ONLY=1 keeps the round to flavor swaps of the data-path cells and
+# registers (eco_lib.tcl), which change no outline and so no wire: the round
+# needs no route, and the base flow's swap stage (flow/fix.sh) then mends
+# what is left at sign-off's corners. repair_timing -sequence vt_swap sized
+# cells up as well (run T11), which the router must then reach again.
+set swaps_only [expr {[info exists ::env(ECO_SWAPS_ONLY)] && $::env(ECO_SWAPS_ONLY) eq "1"}]
+if {$swaps_only} {
+  set swapped [repair_setup_by_vt eco $repair_margin $cts_hold_margin 4]
+  utl::report "eco: $swapped cells one or two flavors faster for setup"
+} else {
+  repair_timing -setup -setup_margin $repair_margin -sequence vt_swap
+}
 set worst [worst_slack_ps ss max]
 utl::report [format "eco: setup at SS after the flavor swaps %.1f ps" $worst]
 step_done setup_vt_swap
-if {$worst < 0.0} {
+if {$worst < 0.0 && !$swaps_only} {
   repair_timing -setup -setup_margin $repair_margin -skip_buffering -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
   step_done setup_sizing
   repair_timing -setup -setup_margin $repair_margin -skip_pin_swap -skip_gate_cloning
@@ -89,7 +100,10 @@ foreach mode {func shift} {
   if {$mode ne $::SIGNOFF_MODE} { read_mode $mode }
   lassign [slack_summary ff min] hold
   utl::report [format "eco: hold at FF in %s mode after setup repair %.1f ps" $mode $hold]
-  if {$hold < 0.0} {
+  if {$hold < 0.0 && $swaps_only} {
+    set swapped [repair_hold_by_vt eco ff $cts_hold_margin $repair_margin 3]
+    utl::report "eco: $swapped cells one flavor slower for hold in $mode mode"
+  } elseif {$hold < 0.0} {
     repair_hold_routed $mode $cts_hold_margin $cts_hold_buffer_percent [list eco_parasitics ${prefix}_work.spef]
     eco_parasitics ${prefix}_work.spef
   }

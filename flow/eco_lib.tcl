@@ -100,6 +100,17 @@ proc worst_slack_ps {scene delay} {
 # ------------------------------------------------------------------------------
 # Slew by Vt swaps
 # ------------------------------------------------------------------------------
+# A pin or port of a timing report by its full name, as the timer writes it,
+# or "". Escaped, a bus bit such as u_lane0/in_data[55] matched nothing, and
+# the slew swaps below passed over the two lane input pins of run T11e that
+# were over their limit (run T11g: 0 drivers swapped, 2 pins left).
+proc report_pin {name} {
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} { set pin [get_ports -quiet $name] }
+  if {[llength $pin] != 1} { return "" }
+  return $pin
+}
+
 # Pins over their slew limit in the scenes loaded, from OpenSTA's violator
 # report. A report line that does not parse stops the round, as does a count
 # that the pins found do not match.
@@ -136,8 +147,8 @@ proc repair_slew_by_vt {prefix passes} {
     if {![llength $pins]} { break }
     set chosen {}
     foreach name $pins {
-      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-      if {![llength $pin]} { continue }
+      set pin [report_pin $name]
+      if {$pin eq ""} { continue }
       set net [get_nets -quiet -of_objects $pin]
       if {![llength $net]} { continue }
       set db_net [$block findNet [get_full_name $net]]

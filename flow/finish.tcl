@@ -7,7 +7,7 @@ source $::env(FLOW_DIR)/settings/$::env(LEVEL).tcl
 set_thread_count $::env(THREADS)
 set out $::env(BUILD_DIR)
 
-read_db $out/8_eco.odb
+read_db $out/8_fix.odb
 
 # ------------------------------------------------------------------------------
 # Fill

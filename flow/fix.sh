@@ -1,0 +1,67 @@
+#!/usr/bin/env bash
+# ==============================================================================
+# fix.sh : the swap stage, last timing fixes of the routed database
+# ==============================================================================
+# Usage: fix.sh IN.odb OUT.odb (with the flow's environment from make)
+#
+# The ECO stage repairs with both repair corners in one session, which reads
+# the port budgets and the hold at TT apart from sign-off (run T11e: setup
+# -15.3 ps at SS on 104 estimator inputs at sign-off). This stage times the
+# routed database one corner a session as sign-off does (fix_timing.tcl),
+# picks flavor swaps for what misses (fix_pick.py), and times again with them,
+# for up to FIX_PASSES passes. Swaps keep every outline and wire, so the
+# output is the input database with its cells' masters swapped
+# (eco_swaps.tcl), and no route follows.
+set -uo pipefail
+in=$1
+out=$2
+dir=$(dirname "$out")
+work=$dir/8_fix
+passes=${FIX_PASSES:-8}
+threads=${THREADS:-4}
+rm -rf "$work"
+mkdir -p "$work"
+fail() { echo "fix: $*" >&2; exit 1; }
+
+# Margins of the picks, in ps: setup to reach and hold to keep at every
+# corner and mode, and what one flavor step costs or gains as the picks
+# allow for it. A register one step faster costs its pins' hold (SDFHx1 R to
+# L: 4 ps more hold time at TT, kit tables, and its clock-to-output faster);
+# a clock buffer one step slower costs the setup of its registers' outputs
+# and their inputs' hold (run T11h: BUFx8 L to R 10.8 ps later at SS); a
+# chain buffer one step slower gains hold and costs setup (run T11h: BUFx2
+# SL to L 3.8 ps of each at SS); a path cell one step faster costs the hold
+# through it.
+margins="--setup-ps 1.0 --hold-ps 2.0 --flop-step-ps 7.0 --leaf-step-ps 15.0 --chain-step-ps 5.0 --chain-gain-ps 3.5 --leaf-hold-ps 11.5 --cell-step-ps 5.0"
+
+FIX_DB=$in FIX_SPEF=$work/routed.spef "${OPENROAD:-openroad}" -no_init -exit flow/fix_extract.tcl \
+  > "$work/extract.log" 2>&1 || { tail -20 "$work/extract.log"; fail "extraction failed"; }
+
+status=moved
+for pass in $(seq 1 "$passes"); do
+  for corner in SS TT FF; do
+    FIX_DB=$in FIX_SPEF=$work/routed.spef FIX_SWAPS=$work/swaps.txt FIX_CORNER=$corner \
+      FIX_CHAIN_PS=30 FIX_PATH_PS=5.0 FIX_CELLS=$work/cells.txt FIX_OUT=$work/pass${pass}_$corner.tsv THREADS=$(( threads / 3 > 0 ? threads / 3 : 1 )) \
+      "${OPENROAD:-openroad}" -no_init -exit flow/fix_timing.tcl > "$work/pass${pass}_$corner.log" 2>&1 &
+  done
+  failed=0
+  for job in $(jobs -p); do wait "$job" || failed=1; done
+  for corner in SS TT FF; do
+    [ -f "$work/pass${pass}_$corner.tsv" ] || { tail -20 "$work/pass${pass}_$corner.log"; fail "pass $pass: no table at $corner"; }
+  done
+  [ "$failed" = 0 ] || fail "pass $pass: a timing session failed"
+  "${PYTHON:-python3}" flow/fix_pick.py SS=$work/pass${pass}_SS.tsv TT=$work/pass${pass}_TT.tsv FF=$work/pass${pass}_FF.tsv \
+    --swaps "$work/swaps.txt" --out "$work/swaps.txt" --cells-out "$work/cells.txt" --status "$work/status" $margins \
+    > "$work/pass${pass}_pick.log" || { cat "$work/pass${pass}_pick.log"; fail "pass $pass: the pick failed"; }
+  grep -E "^fix: (SS|TT|FF) func|misses|status" "$work/pass${pass}_pick.log" | sed "s/^fix:/fix: pass $pass:/"
+  status=$(cat "$work/status")
+  [ "$status" = moved ] || break
+done
+grep "^fix: left" "$work/pass${pass}_pick.log" | head -40
+echo "fix: ended with status $status after pass $pass"
+
+touch "$work/swaps.txt"
+SWAP_DB_IN=$in SWAP_LIST=$work/swaps.txt SWAP_DB_OUT=$out "${OPENROAD:-openroad}" -no_init -exit flow/eco_swaps.tcl \
+  > "$work/apply.log" 2>&1 || { tail -20 "$work/apply.log"; fail "the swaps were not applied"; }
+grep "flavor swaps applied" "$work/apply.log"
+rm -f "$work/routed.spef"
