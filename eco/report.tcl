@@ -11,9 +11,10 @@ set out $::env(BUILD_DIR)
 set round $::env(ECO_ROUND)
 set stage [expr {[info exists ::env(ECO_REPORT_STAGE)] ? $::env(ECO_REPORT_STAGE) : "eco_$round"}]
 
-# A session of its own, because once repair_timing has run, the round's
-# session read the top's rst_n path against its set_max_delay at -4.8 ns
-# where a new session reads +987.7 ps
+# A session of its own, because the round's session reads functional mode
+# after shift mode (round_lib.tcl, timing_report), and read the top's rst_n
+# path against its set_max_delay at -4.8 ns where a new session reads
+# +987.7 ps
 read_db $out/$stage.odb
 set block [ord::get_db_block]
 read_timing_views $cts_flavors $design_macros

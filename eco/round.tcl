@@ -55,7 +55,8 @@ step_done setup
 # Timing before
 # ------------------------------------------------------------------------------
 eco_parasitics ${prefix}_work.spef
-set timing_before [timing_report "before round $round"]
+# Functional mode only: the setup repair below reads it (round_lib.tcl)
+set timing_before [timing_report "before round $round" 0]
 utl::report [format "eco: SLVT %.1f%% of standard cells before round %d" [slvt_share] $round]
 step_done timing_before
 
@@ -65,7 +66,13 @@ step_done timing_before
 # Vt swaps first, which keep every cell's outline and pins and so every
 # wire. Sizing and then buffering only where a miss remains after them. Pin
 # swaps and gate cloning change connections, so neither is used.
-set clock_marks [freeze_clock_tree]
+set swaps_only [expr {[info exists ::env(ECO_SWAPS_ONLY)] && $::env(ECO_SWAPS_ONLY) eq "1"}]
+# The swaps pass over clocked cells and clock nets (eco_lib.tcl), so a round
+# of swaps alone leaves the tree as it is without freezing it. Frozen, the
+# top's setup read -5,125.4 ps at SS where it had read -28.2 ps just before
+# (ECO trial on run T11h), so its swaps were chosen on wrong slacks.
+set clock_marks {}
+if {!$swaps_only} { set clock_marks [freeze_clock_tree] }
 set repair_margin [expr {[info exists ::env(ECO_SETUP_MARGIN_PS)] ? $::env(ECO_SETUP_MARGIN_PS) : 10.0}]
 set instances_before [llength [$block getInsts]]
 # ECO_SWAPS_ONLY=1 keeps the round to flavor swaps of the data-path cells and
@@ -73,7 +80,6 @@ set instances_before [llength [$block getInsts]]
 # needs no route, and the base flow's swap stage (flow/fix.sh) then mends
 # what is left at sign-off's corners. repair_timing -sequence vt_swap sized
 # cells up as well (run T11), which the router must then reach again.
-set swaps_only [expr {[info exists ::env(ECO_SWAPS_ONLY)] && $::env(ECO_SWAPS_ONLY) eq "1"}]
 if {$swaps_only} {
   set swapped [repair_setup_by_vt eco $repair_margin $cts_hold_margin 4]
   utl::report "eco: $swapped cells one or two flavors faster for setup"
@@ -108,6 +114,9 @@ foreach mode {func shift} {
     eco_parasitics ${prefix}_work.spef
   }
 }
+# Functional mode read after shift mode keeps shift mode's port budgets
+# (round_lib.tcl, timing_report); what follows reads timing only for the
+# route's critical nets
 read_mode func
 step_done hold
 

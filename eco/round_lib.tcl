@@ -57,17 +57,29 @@ proc slack_summary {scene delay} {
   return [list $worst $total $failing]
 }
 
-# Setup at SS in functional mode and hold at FF in both modes, which leaves
-# the functional mode read
-proc timing_report {label} {
+# Setup at SS in functional mode and hold at FF in both modes. read_sdc
+# adds to what an SDC read before it set, and OpenSTA can take a port's input
+# delay neither back nor over (views.tcl), so functional mode read after
+# shift mode keeps shift mode's budgets on the ports that it bounds by
+# set_max_delay alone: the top's rst_n path then read -5,125.4 ps at SS
+# (ECO trial on run T11h), where a session of its own reads it at +987.7 ps.
+# A report with the shift mode is therefore the session's last timing, and
+# a round that goes on to repair reads functional mode only (with_shift 0,
+# shift hold given as "").
+proc timing_report {label {with_shift 1}} {
   if {$::SIGNOFF_MODE ne "func"} { read_mode func }
   lassign [slack_summary ss max] worst total failing
   lassign [slack_summary ff min] hold
-  read_mode shift
-  lassign [slack_summary ff min] shift_hold
-  read_mode func
-  utl::report [format "eco: %s, setup at SS %.1f ps, TNS %.1f ps, %d endpoints failing; hold at FF %.1f ps, %.1f ps in shift mode" \
-    $label $worst $total $failing $hold $shift_hold]
+  set shift_hold ""
+  set shift_text "not read here"
+  if {$with_shift} {
+    read_mode shift
+    lassign [slack_summary ff min] shift_hold
+    set shift_hold [format %.1f $shift_hold]
+    set shift_text "$shift_hold ps"
+  }
+  utl::report [format "eco: %s, setup at SS %.1f ps, TNS %.1f ps, %d endpoints failing; hold at FF %.1f ps, %s in shift mode" \
+    $label $worst $total $failing $hold $shift_text]
   return [list $worst $total $failing $hold $shift_hold]
 }
 
@@ -245,7 +257,7 @@ proc counts_text {counts} {
 proc write_round {round rows counts total_rows total_counts budget timing file_name} {
   set file [open $file_name w]
   puts $file "round,touched,changes,total_touched,total_changes,budget,setup_before_ps,tns_before_ps,failing_before,hold_before_ps,hold_shift_before_ps"
-  puts $file [format "%d,%d,%d,%d,%d,%d,%.1f,%.1f,%d,%.1f,%.1f" $round [llength $rows] [dict get $counts changes] \
+  puts $file [format "%d,%d,%d,%d,%d,%d,%.1f,%.1f,%d,%.1f,%s" $round [llength $rows] [dict get $counts changes] \
     [llength $total_rows] [dict get $total_counts changes] $budget {*}$timing]
   close $file
 }

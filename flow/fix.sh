@@ -39,15 +39,23 @@ FIX_DB=$in FIX_SPEF=$work/routed.spef "${OPENROAD:-openroad}" -no_init -exit flo
 
 status=moved
 for pass in $(seq 1 "$passes"); do
+  # A session for each corner and mode, side by side; a corner's table is
+  # its two modes' tables together
   for corner in SS TT FF; do
-    FIX_DB=$in FIX_SPEF=$work/routed.spef FIX_SWAPS=$work/swaps.txt FIX_CORNER=$corner \
-      FIX_CHAIN_PS=30 FIX_PATH_PS=5.0 FIX_CELLS=$work/cells.txt FIX_OUT=$work/pass${pass}_$corner.tsv THREADS=$(( threads / 3 > 0 ? threads / 3 : 1 )) \
-      "${OPENROAD:-openroad}" -no_init -exit flow/fix_timing.tcl > "$work/pass${pass}_$corner.log" 2>&1 &
+    for mode in func shift; do
+      FIX_DB=$in FIX_SPEF=$work/routed.spef FIX_SWAPS=$work/swaps.txt FIX_CORNER=$corner FIX_MODE=$mode \
+        FIX_CHAIN_PS=30 FIX_PATH_PS=5.0 FIX_CELLS=$work/cells.txt FIX_OUT=$work/pass${pass}_${corner}_$mode.tsv \
+        THREADS=$(( threads / 6 > 0 ? threads / 6 : 1 )) \
+        "${OPENROAD:-openroad}" -no_init -exit flow/fix_timing.tcl > "$work/pass${pass}_${corner}_$mode.log" 2>&1 &
+    done
   done
   failed=0
   for job in $(jobs -p); do wait "$job" || failed=1; done
   for corner in SS TT FF; do
-    [ -f "$work/pass${pass}_$corner.tsv" ] || { tail -20 "$work/pass${pass}_$corner.log"; fail "pass $pass: no table at $corner"; }
+    for mode in func shift; do
+      [ -f "$work/pass${pass}_${corner}_$mode.tsv" ] || { tail -20 "$work/pass${pass}_${corner}_$mode.log"; fail "pass $pass: no table at $corner in $mode mode"; }
+    done
+    cat "$work/pass${pass}_${corner}_func.tsv" "$work/pass${pass}_${corner}_shift.tsv" > "$work/pass${pass}_$corner.tsv"
   done
   [ "$failed" = 0 ] || fail "pass $pass: a timing session failed"
   "${PYTHON:-python3}" flow/fix_pick.py SS=$work/pass${pass}_SS.tsv TT=$work/pass${pass}_TT.tsv FF=$work/pass${pass}_FF.tsv \

@@ -11,7 +11,9 @@
 #
 # FIX_DB is the routed database, FIX_SPEF its extraction, FIX_SWAPS the swaps
 # chosen so far (applied before timing, if the file exists), FIX_CORNER the
-# corner and FIX_OUT the table written. FIX_CELLS, if the file exists, names
+# corner, FIX_MODE the mode and FIX_OUT the table written. Each mode has a
+# session of its own, since read_sdc adds to what the SDC of the other mode
+# set (eco/round_lib.tcl, timing_report). FIX_CELLS, if the file exists, names
 # cells (one timer name a line) whose hold slack the table gives. Lines of
 # the table, tab-separated:
 #   worst   MODE SETUP HOLD
@@ -19,7 +21,7 @@
 #   chain   MODE INST CELL MASTER
 #   path    MODE INST CELL CELL_NAME MASTER HOLD
 #   cell    MODE CELL HOLD
-#   slew    PIN DRIVER DRIVER_MASTER
+#   slew    PIN DRIVER DRIVER_MASTER   (functional mode)
 # Slacks are in ps. DATA_* is the worst of a register's data pins, OUT_* the
 # worst path through its outputs. A chain line names a cell on the hold path
 # of a register whose hold slack is under FIX_CHAIN_PS: the buffers and
@@ -35,6 +37,8 @@ source $::env(FLOW_DIR)/settings/$::env(LEVEL).tcl
 source $::env(FLOW_DIR)/eco_lib.tcl
 set_thread_count $::env(THREADS)
 set corner $::env(FIX_CORNER)
+set mode $::env(FIX_MODE)
+if {$mode ni {func shift}} { error "fix: unknown mode $mode" }
 set chain_ps $::env(FIX_CHAIN_PS)
 set path_ps $::env(FIX_PATH_PS)
 set cell_names {}
@@ -90,101 +94,97 @@ proc driver_of {pin} {
 }
 
 set out [open $::env(FIX_OUT).tmp w]
-foreach mode {func shift} {
-  set ::SIGNOFF_MODE $mode
-  # Parasitics, then the SDC, whose port budgets count from the arrival at
-  # its reading, then the parasitics again for the loads that it sets
-  read_spef $::env(FIX_SPEF)
-  read_sdc $::env(SDC_FILE)
-  read_spef $::env(FIX_SPEF)
-  puts $out [join [list worst $mode [format %.2f [worst_slack -max]] [format %.2f [worst_slack -min]]] \t]
+set ::SIGNOFF_MODE $mode
+# Parasitics, then the SDC, whose port budgets count from the arrival at
+# its reading, then the parasitics again for the loads that it sets
+read_spef $::env(FIX_SPEF)
+read_sdc $::env(SDC_FILE)
+read_spef $::env(FIX_SPEF)
+puts $out [join [list worst $mode [format %.2f [worst_slack -max]] [format %.2f [worst_slack -min]]] \t]
 
-  set registers [dict create]
-  foreach cell [all_registers -cells] { dict set registers [get_full_name $cell] 1 }
-  foreach cell_name $cell_names {
-    set inst [get_cells -quiet $cell_name]
-    if {[llength $inst] != 1} { error "fix: no cell $cell_name of FIX_CELLS" }
-    puts $out [join [list cell $mode [db_name $inst] [format %.2f [output_hold $inst]]] \t]
+set registers [dict create]
+foreach cell [all_registers -cells] { dict set registers [get_full_name $cell] 1 }
+foreach cell_name $cell_names {
+  set inst [get_cells -quiet $cell_name]
+  if {[llength $inst] != 1} { error "fix: no cell $cell_name of FIX_CELLS" }
+  puts $out [join [list cell $mode [db_name $inst] [format %.2f [output_hold $inst]]] \t]
+}
+foreach cell [all_registers -cells] {
+  set lib_cell [get_property $cell liberty_cell]
+  set master [get_property $lib_cell name]
+  if {[flavor_of $master] eq ""} { continue }
+  set data_setup 1e9
+  set data_hold 1e9
+  set worst_data ""
+  set data_pins {}
+  set clock_pin ""
+  set out_setup 1e9
+  set out_hold 1e9
+  foreach pin [get_pins -of_objects $cell] {
+    set direction [get_property $pin direction]
+    if {[get_property $pin is_register_clock]} {
+      set clock_pin $pin
+    } elseif {$direction eq "input"} {
+      lappend data_pins $pin
+      set setup [slack_of $pin slack_max]
+      set hold [slack_of $pin slack_min]
+      set data_setup [expr {min($data_setup, $setup)}]
+      if {$hold < $data_hold} { set data_hold $hold; set worst_data $pin }
+    } elseif {$direction eq "output"} {
+      set out_setup [expr {min($out_setup, [slack_of $pin slack_max])}]
+      set out_hold [expr {min($out_hold, [slack_of $pin slack_min])}]
+    }
   }
-  foreach cell [all_registers -cells] {
-    set lib_cell [get_property $cell liberty_cell]
-    set master [get_property $lib_cell name]
-    if {[flavor_of $master] eq ""} { continue }
-    set data_setup 1e9
-    set data_hold 1e9
-    set worst_data ""
-    set clock_pin ""
-    set out_setup 1e9
-    set out_hold 1e9
-    foreach pin [get_pins -of_objects $cell] {
-      set direction [get_property $pin direction]
-      if {[get_property $pin is_register_clock]} {
-        set clock_pin $pin
-      } elseif {$direction eq "input"} {
-        set setup [slack_of $pin slack_max]
-        set hold [slack_of $pin slack_min]
-        set data_setup [expr {min($data_setup, $setup)}]
-        if {$hold < $data_hold} { set data_hold $hold; set worst_data $pin }
-      } elseif {$direction eq "output"} {
-        set out_setup [expr {min($out_setup, [slack_of $pin slack_max])}]
-        set out_hold [expr {min($out_hold, [slack_of $pin slack_min])}]
-      }
+  set leaf -
+  set leaf_master -
+  if {$clock_pin ne ""} {
+    lassign [driver_of $clock_pin] driver loads
+    if {$driver ne ""} {
+      set leaf_inst [get_cells -of_objects $driver]
+      set leaf [db_name $leaf_inst]
+      set leaf_master [get_property [get_property $leaf_inst liberty_cell] name]
     }
-    set leaf -
-    set leaf_master -
-    if {$clock_pin ne ""} {
-      lassign [driver_of $clock_pin] driver loads
-      if {$driver ne ""} {
-        set leaf_inst [get_cells -of_objects $driver]
-        set leaf [db_name $leaf_inst]
-        set leaf_master [get_property [get_property $leaf_inst liberty_cell] name]
-      }
-    }
-    set name [db_name $cell]
-    puts $out [join [list reg $mode $name $master $leaf $leaf_master \
-      [format %.2f $data_setup] [format %.2f $data_hold] [format %.2f $out_setup] [format %.2f $out_hold]] \t]
+  }
+  set name [db_name $cell]
+  puts $out [join [list reg $mode $name $master $leaf $leaf_master \
+    [format %.2f $data_setup] [format %.2f $data_hold] [format %.2f $out_setup] [format %.2f $out_hold]] \t]
 
-    # The kit's cells on the worst setup path of a register short of setup
-    if {$mode eq "func" && $data_setup < $path_ps} {
-      set path [lindex [find_timing_paths -to [get_pins -of_objects $cell -filter "direction == input"] -path_delay max] 0]
-      set seen {}
-      foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} { continue }
-        set inst [get_cells -of_objects $pin]
-        set inst_master [get_property [get_property $inst liberty_cell] name]
-        if {[flavor_of $inst_master] eq "" || [dict exists $registers [get_full_name $inst]]} { continue }
-        if {[dict exists $seen [get_full_name $inst]]} { continue }
-        dict set seen [get_full_name $inst] 1
-        puts $out [join [list path $mode $name [db_name $inst] [get_full_name $inst] $inst_master \
-          [format %.2f [output_hold $inst]]] \t]
-      }
+  # The kit's cells on the worst setup path of a register short of setup
+  if {$mode eq "func" && $data_setup < $path_ps} {
+    set path [lindex [find_timing_paths -to $data_pins -path_delay max] 0]
+    set seen {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} { continue }
+      set inst [get_cells -of_objects $pin]
+      set inst_master [get_property [get_property $inst liberty_cell] name]
+      if {[flavor_of $inst_master] eq "" || [dict exists $registers [get_full_name $inst]]} { continue }
+      if {[dict exists $seen [get_full_name $inst]]} { continue }
+      dict set seen [get_full_name $inst] 1
+      puts $out [join [list path $mode $name [db_name $inst] [get_full_name $inst] $inst_master \
+        [format %.2f [output_hold $inst]]] \t]
     }
+  }
 
-    # The single-load chain on the hold path of a register short of hold
-    if {$worst_data ne "" && $data_hold < $chain_ps} {
-      set pin $worst_data
-      for {set depth 0} {$depth < 24} {incr depth} {
-        lassign [driver_of $pin] driver loads
-        if {$driver eq "" || $loads != 1} { break }
-        set inst [get_cells -of_objects $driver]
-        set inst_cell [get_property $inst liberty_cell]
-        if {![get_property $inst_cell is_buffer] && ![get_property $inst_cell is_inverter]} { break }
-        set input [lindex [get_pins -quiet -of_objects $inst -filter "direction == input"] 0]
-        if {$input eq ""} { break }
-        puts $out [join [list chain $mode $name [db_name $inst] [get_property $inst_cell name]] \t]
-        set pin $input
-      }
+  # The single-load chain on the hold path of a register short of hold
+  if {$worst_data ne "" && $data_hold < $chain_ps} {
+    set pin $worst_data
+    for {set depth 0} {$depth < 24} {incr depth} {
+      lassign [driver_of $pin] driver loads
+      if {$driver eq "" || $loads != 1} { break }
+      set inst [get_cells -of_objects $driver]
+      set inst_cell [get_property $inst liberty_cell]
+      if {![get_property $inst_cell is_buffer] && ![get_property $inst_cell is_inverter]} { break }
+      set input [lindex [get_pins -quiet -of_objects $inst -filter "direction == input"] 0]
+      if {$input eq ""} { break }
+      puts $out [join [list chain $mode $name [db_name $inst] [get_property $inst_cell name]] \t]
+      set pin $input
     }
   }
 }
 
 # Slew misses in functional mode, with their drivers
-set ::SIGNOFF_MODE func
-read_spef $::env(FIX_SPEF)
-read_sdc $::env(SDC_FILE)
-read_spef $::env(FIX_SPEF)
-foreach name [slew_violators] {
+foreach name [expr {$mode eq "func" ? [slew_violators] : {}}] {
   set pin [report_pin $name]
   if {$pin eq ""} { error "fix: no pin $name of the slew report" }
   lassign [driver_of $pin] driver loads
