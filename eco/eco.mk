@@ -80,16 +80,18 @@ $(ECO_TOP_DIR)/eco_%: private export LANE_VIEWS = $(ECO_LANE_DIR)
 # ------------------------------------------------------------------------------
 # Levels
 # ------------------------------------------------------------------------------
-# The lane's GDS and views are the ECO lane's wherever the top reads them
+# The lane's GDS and views are the ECO lane's wherever the top reads them.
+# The finish of each ECO level runs the base flow's swap stage with the clock
+# tree left as it is, since sign-off freezes it ([frozen] clock_tree).
 ECO_LANE_MACRO = ldl_top_LEFS=$(ECO_LANE_DIR)/ldl_lane.lef ldl_top_GDS=$(ECO_LANE_DIR)/9_final.gds \
                  LANE_VIEWS=$(ECO_LANE_DIR)
 
 eco-lane: $(ECO_LANE_DIR)/8_eco.odb
 	$(MAKE) -o $(ECO_LANE_DIR)/8_eco.odb gds views LEVEL=ldl_lane BUILD_DIR=$(ECO_LANE_DIR) \
-	  SDC_FILE=$(ECO_LANE_DIR)/ldl_lane.sdc
+	  SDC_FILE=$(ECO_LANE_DIR)/ldl_lane.sdc FIX_CLOCK_MOVES=0
 
 eco-top: eco-lane $(ECO_TOP_DIR)/8_eco.odb
 	$(MAKE) -o $(ECO_TOP_DIR)/8_eco.odb gds views LEVEL=ldl_top BUILD_DIR=$(ECO_TOP_DIR) \
-	  SDC_FILE=$(ECO_TOP_DIR)/ldl_top.sdc $(ECO_LANE_MACRO)
+	  SDC_FILE=$(ECO_TOP_DIR)/ldl_top.sdc $(ECO_LANE_MACRO) FIX_CLOCK_MOVES=0
 
 endif

@@ -225,8 +225,11 @@ proc repair_setup_by_vt {prefix margin_ps hold_keep_ps passes {flop_hold_extra_p
       set hold_slack [get_property $pin slack_min]
       if {![string is double -strict $setup_slack] || $setup_slack >= $margin_ps} { continue }
       if {![string is double -strict $hold_slack] || $hold_slack < $hold_keep_ps + $flop_hold_extra_ps} { continue }
-      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-      if {$inst eq "NULL"} { continue }
+      # The timer's name of a flattened register (u_merge/capture[236]...)
+      # is not the database's (u_merge\/capture\[236\]...), so the
+      # instance is found through the timer
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {$inst eq "NULL" || $inst eq ""} { continue }
       set master [$inst getMaster]
       set flavor [flavor_of [$master getName]]
       if {$flavor ni {R L}} { continue }

@@ -34,6 +34,10 @@ fail() { echo "fix: $*" >&2; exit 1; }
 # through it.
 margins="--setup-ps 1.0 --hold-ps 2.0 --flop-step-ps 7.0 --leaf-step-ps 15.0 --chain-step-ps 5.0 --chain-gain-ps 3.5 --leaf-hold-ps 11.5 --cell-step-ps 5.0"
 
+# FIX_CLOCK_MOVES=0 leaves the clock tree as it is, for a revision that
+# freezes it (the ECO revision, eco/eco.mk)
+[ "${FIX_CLOCK_MOVES:-1}" = 0 ] && margins="$margins --no-clock"
+
 FIX_DB=$in FIX_SPEF=$work/routed.spef "${OPENROAD:-openroad}" -no_init -exit flow/fix_extract.tcl \
   > "$work/extract.log" 2>&1 || { tail -20 "$work/extract.log"; fail "extraction failed"; }
 

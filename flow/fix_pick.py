@@ -21,7 +21,8 @@ with this pass's moves added. Every move is one flavor step of one cell
 A cell's hold at TT and FF is known from the pass after the one whose SS
 table first named it on a path (--cells-out, read by fix_timing.tcl as
 FIX_CELLS), so a register whose path cells wait for it gets no clock move
-in that pass. What no move mends is listed. The status file reads met (nothing missed),
+in that pass. With --no-clock (a revision whose clock tree is frozen) no clock buffer
+moves. What no move mends is listed. The status file reads met (nothing missed),
 moved (swaps were added) or stuck (misses left and no move found).
 """
 
@@ -138,6 +139,8 @@ def main():
                         help="hold that a clock buffer one flavor slower costs its registers")
     parser.add_argument("--cell-step-ps", type=float, required=True,
                         help="hold that a path cell one flavor faster costs")
+    parser.add_argument("--no-clock", action="store_true",
+                        help="leave the clock tree as it is (a frozen tree)")
     parser.add_argument("--cells-out", required=True,
                         help="the path cells whose hold the next pass gives")
     args = parser.parse_args()
@@ -241,6 +244,10 @@ def main():
             left.append(f"{inst}: setup {slack:.2f} ps, {waiting} path cells wait for their hold")
             continue
         leaf = leaf_of[inst]
+        if args.no_clock:
+            left.append(f"{inst}: setup {slack:.2f} ps, hold {data_hold[inst]:.2f} ps, {master[inst]}: "
+                        f"no move, the clock tree is frozen")
+            continue
         slower = step(leaf_master.get(leaf, ""), -1) if leaf != "-" else None
         if leaf in moves:
             continue
