@@ -13,9 +13,13 @@ with this pass's moves added. Every move is one flavor step of one cell
   plus the step at every corner and mode; otherwise the clock buffer that
   drives it one flavor slower, where every register on that buffer has the
   setup slack for it through its outputs;
-- a register whose data pins miss hold: the cell nearest it, on its hold
-  path's single-load chain, one flavor slower, where its own setup slack
-  covers the step;
+- a register whose data pins miss setup with none of these left: a buffer
+  of its single-load hold chain taken out (--removals-out), the one that
+  leaves it the most hold, with chain cells slowed for the hold under the
+  margin; the stage then routes once (fix_route.tcl);
+- a register whose data pins miss hold: enough cells of its hold path's
+  single-load chain one flavor slower, where its own setup slack covers
+  the steps;
 - a pin over its slew limit: its driver one flavor faster.
 
 A cell's hold at TT and FF is known from the pass after the one whose SS
@@ -63,6 +67,7 @@ def read_table(path):
     paths = collections.defaultdict(list)
     cells = {}
     chains = collections.defaultdict(lambda: collections.defaultdict(list))
+    setup_chains = collections.defaultdict(lambda: collections.defaultdict(list))
     worst = {}
     slews = []
     with open(path) as handle:
@@ -75,9 +80,12 @@ def read_table(path):
                 mode, inst, master, leaf, leaf_master = fields[1:6]
                 values = [float(value) for value in fields[6:10]]
                 regs[mode][inst] = (master, leaf, leaf_master, *values)
-            elif kind == "chain" and len(fields) == 5:
-                mode, reg, cell, master = fields[1:5]
-                chains[mode][reg].append((cell, master))
+            elif kind == "chain" and len(fields) == 8:
+                mode, reg, tag, pin_hold, cell, master, delay = fields[1:8]
+                if tag not in ("hold", "setup"):
+                    sys.exit(f"fix_pick: {path}:{number}: unknown chain tag {tag}")
+                entry = (cell, master, None if delay == "-" else float(delay), float(pin_hold))
+                (chains if tag == "hold" else setup_chains)[mode][reg].append(entry)
             elif kind == "path" and len(fields) == 7:
                 mode, reg, cell, cell_name, master = fields[1:6]
                 paths[reg].append((cell, cell_name, master, float(fields[6])))
@@ -90,7 +98,7 @@ def read_table(path):
                 sys.exit(f"fix_pick: {path}:{number}: unparsed line: {line.rstrip()}")
     if set(worst) != {"func", "shift"} or not regs["func"] or not regs["shift"]:
         sys.exit(f"fix_pick: {path}: a mode's lines are missing")
-    return regs, chains, worst, slews, paths, cells
+    return regs, chains, worst, slews, paths, cells, setup_chains
 
 
 def read_swaps(path):
@@ -139,6 +147,10 @@ def main():
                         help="hold that a clock buffer one flavor slower costs its registers")
     parser.add_argument("--cell-step-ps", type=float, required=True,
                         help="hold that a path cell one flavor faster costs")
+    parser.add_argument("--removals-out",
+                        help="hold buffers to take out where no swap is left (no removal without it)")
+    parser.add_argument("--removal-gain", type=float, default=1.1,
+                        help="setup at SS that a removed buffer's early delay there gives, as a factor")
     parser.add_argument("--no-clock", action="store_true",
                         help="leave the clock tree as it is (a frozen tree)")
     parser.add_argument("--cells-out", required=True,
@@ -170,6 +182,55 @@ def main():
     for inst, leaf in leaf_of.items():
         sinks[leaf].append(inst)
 
+    def removal_plan(inst, slack):
+        """A buffer out of the chain of the data pin that misses setup, and
+        chain cells slower for the hold that it costs that pin."""
+        delays = {}
+        pin_holds = {}
+        for c in corners:
+            for m in modes:
+                for cell, cell_master, delay, pin_hold in tables[c][6][m].get(inst, []):
+                    pin_holds[c] = min(pin_holds.get(c, 1e9), pin_hold)
+                    if delay is not None and m == "func":
+                        delays.setdefault(cell, {})[c] = (cell_master, delay)
+        best = None
+        for cell, by_corner in delays.items():
+            if len(by_corner) != len(corners) or cell in moves or cell in removals:
+                continue
+            if not by_corner[corners[0]][0].startswith("BUF"):
+                continue
+            if "SS" not in by_corner:
+                continue
+            setup_after = slack + args.removal_gain * by_corner["SS"][1]
+            holds = [pin_holds.get(c) for c in corners]
+            if None in holds or setup_after < args.setup_ps:
+                continue
+            hold_after = min(h - by_corner[c][1] for h, c in zip(holds, corners))
+            if best is None or hold_after > best[2]:
+                best = (cell, setup_after, hold_after)
+        if best is None:
+            return None
+        cell, setup_after, hold_after = best
+        plan = []
+        if hold_after < args.hold_ps:
+            chain = tables["SS"][6]["func"].get(inst, []) if "SS" in tables else []
+            plan = chain_plan(inst, args.hold_ps - hold_after, setup_after - args.setup_ps, {cell}, chain)
+            if plan is None:
+                return None
+        return cell, setup_after, hold_after, plan
+
+    def try_removal(inst, slack):
+        if args.removals_out is None:
+            return False
+        found = removal_plan(inst, slack)
+        if found is None:
+            return False
+        cell, setup_after, hold_after, plan = found
+        removals[cell] = f"{inst}: setup {slack:.2f} to {setup_after:.2f} ps, hold down to {hold_after:.2f} ps"
+        for chain_cell, old, new in plan:
+            move(chain_cell, old, new, f"hold of {inst} after {cell} comes out")
+        return True
+
     # Path cells from every corner's table (the slow one names nearly all)
     path_cells = collections.defaultdict(dict)
     for c in corners:
@@ -179,6 +240,7 @@ def main():
 
     swaps, order = read_swaps(args.swaps)
     moves = {}
+    removals = {}
     left = []
 
     def move(inst, old_master, new_master, reason):
@@ -194,14 +256,14 @@ def main():
                     chain = tables[c][1][m].get(inst, [])
         return chain
 
-    def chain_plan(inst, need_ps, setup_room_ps, taken):
+    def chain_plan(inst, need_ps, setup_room_ps, taken, chain=None):
         """Enough chain cells one flavor slower for need_ps of hold, or None."""
         steps = max(1, math.ceil(need_ps / args.chain_gain_ps))
         if setup_room_ps < steps * args.chain_step_ps:
             return None
         plan = []
-        for cell, cell_master in worst_chain(inst):
-            if cell in moves or cell in taken:
+        for cell, cell_master, *_ in (worst_chain(inst) if chain is None else chain):
+            if cell in moves or cell in taken or cell in removals:
                 continue
             current = swaps.get(cell, cell_master)
             slower = step(current, -1)
@@ -245,6 +307,8 @@ def main():
             continue
         leaf = leaf_of[inst]
         if args.no_clock:
+            if try_removal(inst, slack):
+                continue
             left.append(f"{inst}: setup {slack:.2f} ps, hold {data_hold[inst]:.2f} ps, {master[inst]}: "
                         f"no move, the clock tree is frozen")
             continue
@@ -272,8 +336,12 @@ def main():
                     for cell, old, new in plan:
                         move(cell, old, new, f"hold of {sink} under the slower clock")
                 continue
+            if try_removal(inst, slack):
+                continue
             left.append(f"{inst}: setup {slack:.2f} ps; the clock buffer {leaf} would leave {blocked} "
                         f"short of hold with no chain to slow")
+            continue
+        if try_removal(inst, slack):
             continue
         left.append(f"{inst}: setup {slack:.2f} ps, hold {data_hold[inst]:.2f} ps, output hold {out_hold[inst]:.2f} ps, "
                     f"{master[inst]}, clock buffer {leaf} {leaf_master.get(leaf, '-')}: no move")
@@ -307,6 +375,8 @@ def main():
             order.append(inst)
         swaps[inst] = new
         print(f"fix: {inst} {old} -> {new} ({reason})")
+    for cell, reason in sorted(removals.items()):
+        print(f"fix: {cell} out ({reason})")
     for line in left:
         print(f"fix: left {line}")
     for c in corners:
@@ -314,7 +384,7 @@ def main():
             setup, hold = tables[c][2][m]
             print(f"fix: {c} {m} worst setup {setup:.2f} ps, hold {hold:.2f} ps")
     print(f"fix: {len(setup_misses)} setup misses, {len(hold_misses)} hold misses, {len(slew_misses)} slew misses, "
-          f"{len(moves)} moves, {len(swaps)} swaps in all")
+          f"{len(moves)} moves, {len(removals)} buffers out, {len(swaps)} swaps in all")
 
     with open(args.cells_out + ".tmp", "w") as handle:
         names = sorted({entry[0] for entries in path_cells.values() for entry in entries.values()})
@@ -324,8 +394,12 @@ def main():
         for inst in order:
             handle.write(f"{tcl_word(inst)} {swaps[inst]}\n")
     os.replace(args.out + ".tmp", args.out)
+    if args.removals_out is not None:
+        with open(args.removals_out + ".tmp", "w") as handle:
+            handle.write("".join(cell + "\n" for cell in sorted(removals)))
+        os.replace(args.removals_out + ".tmp", args.removals_out)
     misses = len(setup_misses) + len(hold_misses) + len(slew_misses)
-    status = "met" if not misses else ("moved" if moves else "stuck")
+    status = "met" if not misses else ("moved" if moves or removals else "stuck")
     with open(args.status, "w") as handle:
         handle.write(status + "\n")
     print(f"fix: status {status}")

@@ -18,15 +18,19 @@
 # the table, tab-separated:
 #   worst   MODE SETUP HOLD
 #   reg     MODE INST MASTER LEAF LEAF_MASTER DATA_SETUP DATA_HOLD OUT_SETUP OUT_HOLD
-#   chain   MODE INST CELL MASTER
+#   chain   MODE INST TAG PIN_HOLD CELL MASTER DELAY
 #   path    MODE INST CELL CELL_NAME MASTER HOLD
 #   cell    MODE CELL HOLD
 #   slew    PIN DRIVER DRIVER_MASTER   (functional mode)
 # Slacks are in ps. DATA_* is the worst of a register's data pins, OUT_* the
 # worst path through its outputs. A chain line names a cell on the hold path
-# of a register whose hold slack is under FIX_CHAIN_PS: the buffers and
-# inverters back from the register while each drives that one load alone,
-# so that their delay counts on no other endpoint. A path line names a
+# of a register's data pin with the least hold slack (TAG hold), while that
+# is under FIX_CHAIN_PS, or with the least setup slack (TAG setup), while
+# its hold is under FIX_CHAIN_PS or its setup under FIX_PATH_PS in
+# functional mode: the buffers and inverters back from the pin while each
+# drives that one load alone, so that their delay counts on no other
+# endpoint, with the pin's hold slack and the cell's delay on that path (-
+# where the path does not show it). A path line names a
 # cell of the kit's on the worst setup path of a register whose setup slack
 # is under FIX_PATH_PS in functional mode, with the hold slack through the
 # cell's outputs; CELL_NAME is the timer's name of it. Instance names are
@@ -93,6 +97,36 @@ proc driver_of {pin} {
   return [list $driver $loads]
 }
 
+# The buffers and inverters back from a data pin along its hold path while
+# each drives that one load alone, with each one's delay on the path
+proc write_chain {out mode name tag data_pin pin_hold} {
+  set arrivals [dict create]
+  set hold_path [lindex [find_timing_paths -to $data_pin -path_delay min] 0]
+  if {$hold_path ne ""} {
+    foreach point [get_property $hold_path points] {
+      dict set arrivals [get_full_name [get_property $point pin]] [get_property $point arrival]
+    }
+  }
+  set pin $data_pin
+  for {set depth 0} {$depth < 24} {incr depth} {
+    lassign [driver_of $pin] driver loads
+    if {$driver eq "" || $loads != 1} { break }
+    set inst [get_cells -of_objects $driver]
+    set inst_cell [get_property $inst liberty_cell]
+    if {![get_property $inst_cell is_buffer] && ![get_property $inst_cell is_inverter]} { break }
+    set input [lindex [get_pins -quiet -of_objects $inst -filter "direction == input"] 0]
+    if {$input eq ""} { break }
+    set delay -
+    set from [get_full_name $input]
+    set to [get_full_name $driver]
+    if {[dict exists $arrivals $from] && [dict exists $arrivals $to]} {
+      set delay [format %.2f [expr {[dict get $arrivals $to] - [dict get $arrivals $from]}]]
+    }
+    puts $out [join [list chain $mode $name $tag [format %.2f $pin_hold] [db_name $inst] [get_property $inst_cell name] $delay] \t]
+    set pin $input
+  }
+}
+
 set out [open $::env(FIX_OUT).tmp w]
 set ::SIGNOFF_MODE $mode
 # Parasitics, then the SDC, whose port budgets count from the arrival at
@@ -116,6 +150,8 @@ foreach cell [all_registers -cells] {
   set data_setup 1e9
   set data_hold 1e9
   set worst_data ""
+  set setup_pin ""
+  set setup_pin_hold 1e9
   set data_pins {}
   set clock_pin ""
   set out_setup 1e9
@@ -128,6 +164,7 @@ foreach cell [all_registers -cells] {
       lappend data_pins $pin
       set setup [slack_of $pin slack_max]
       set hold [slack_of $pin slack_min]
+      if {$setup < $data_setup} { set setup_pin $pin; set setup_pin_hold $hold }
       set data_setup [expr {min($data_setup, $setup)}]
       if {$hold < $data_hold} { set data_hold $hold; set worst_data $pin }
     } elseif {$direction eq "output"} {
@@ -166,20 +203,14 @@ foreach cell [all_registers -cells] {
     }
   }
 
-  # The single-load chain on the hold path of a register short of hold
+  # The single-load chains of a register: on the hold path of its data pin
+  # with the least hold slack (hold), and of the one with the least setup
+  # slack (setup), each while that pin is short of hold or of setup
   if {$worst_data ne "" && $data_hold < $chain_ps} {
-    set pin $worst_data
-    for {set depth 0} {$depth < 24} {incr depth} {
-      lassign [driver_of $pin] driver loads
-      if {$driver eq "" || $loads != 1} { break }
-      set inst [get_cells -of_objects $driver]
-      set inst_cell [get_property $inst liberty_cell]
-      if {![get_property $inst_cell is_buffer] && ![get_property $inst_cell is_inverter]} { break }
-      set input [lindex [get_pins -quiet -of_objects $inst -filter "direction == input"] 0]
-      if {$input eq ""} { break }
-      puts $out [join [list chain $mode $name [db_name $inst] [get_property $inst_cell name]] \t]
-      set pin $input
-    }
+    write_chain $out $mode $name hold $worst_data $data_hold
+  }
+  if {$setup_pin ne "" && ($setup_pin_hold < $chain_ps || ($mode eq "func" && $data_setup < $path_ps))} {
+    write_chain $out $mode $name setup $setup_pin $setup_pin_hold
   }
 }
 
