@@ -18,7 +18,7 @@ in=$1
 out=$2
 dir=$(dirname "$out")
 work=$dir/8_fix
-passes=${FIX_PASSES:-8}
+passes=${FIX_PASSES:-12}
 threads=${THREADS:-4}
 rm -rf "$work"
 mkdir -p "$work"

@@ -16,7 +16,8 @@ with this pass's moves added. Every move is one flavor step of one cell
 - a register whose data pins miss setup with none of these left: a buffer
   of its single-load hold chain taken out (--removals-out), the one that
   leaves it the most hold, with chain cells slowed for the hold under the
-  margin; the stage then routes once (fix_route.tcl);
+  margin, in a pass that has no swap to make; the stage then routes
+  (fix_route.tcl);
 - a register whose data pins miss hold: enough cells of its hold path's
   single-load chain one flavor slower, where its own setup slack covers
   the steps;
@@ -241,6 +242,7 @@ def main():
     swaps, order = read_swaps(args.swaps)
     moves = {}
     removals = {}
+    waiting_removal = []
     left = []
 
     def move(inst, old_master, new_master, reason):
@@ -307,10 +309,7 @@ def main():
             continue
         leaf = leaf_of[inst]
         if args.no_clock:
-            if try_removal(inst, slack):
-                continue
-            left.append(f"{inst}: setup {slack:.2f} ps, hold {data_hold[inst]:.2f} ps, {master[inst]}: "
-                        f"no move, the clock tree is frozen")
+            waiting_removal.append((inst, slack, "the clock tree is frozen"))
             continue
         slower = step(leaf_master.get(leaf, ""), -1) if leaf != "-" else None
         if leaf in moves:
@@ -336,15 +335,10 @@ def main():
                     for cell, old, new in plan:
                         move(cell, old, new, f"hold of {sink} under the slower clock")
                 continue
-            if try_removal(inst, slack):
-                continue
-            left.append(f"{inst}: setup {slack:.2f} ps; the clock buffer {leaf} would leave {blocked} "
-                        f"short of hold with no chain to slow")
+            waiting_removal.append((inst, slack, f"the clock buffer {leaf} would leave {blocked} "
+                                    f"short of hold with no chain to slow"))
             continue
-        if try_removal(inst, slack):
-            continue
-        left.append(f"{inst}: setup {slack:.2f} ps, hold {data_hold[inst]:.2f} ps, output hold {out_hold[inst]:.2f} ps, "
-                    f"{master[inst]}, clock buffer {leaf} {leaf_master.get(leaf, '-')}: no move")
+        waiting_removal.append((inst, slack, None))
 
     # Hold misses: enough cells of the chain at the corner and mode where the
     # miss is worst
@@ -369,6 +363,19 @@ def main():
             move(driver, swaps.get(driver, driver_master), faster, f"slew at {pin}")
         elif driver not in moves:
             left.append(f"{pin}: over its slew limit, driver {driver} {driver_master}: no move")
+
+    # Buffers come out only in a pass with no swap left to make, so that the
+    # one route comes after every swap that could have served instead
+    swap_moves = len(moves)
+    for inst, slack, reason in waiting_removal:
+        if not swap_moves and try_removal(inst, slack):
+            continue
+        why = reason or (f"hold {data_hold[inst]:.2f} ps, output hold {out_hold[inst]:.2f} ps, {master[inst]}, "
+                         f"clock buffer {leaf_of[inst]} {leaf_master.get(leaf_of[inst], '-')}")
+        if swap_moves and args.removals_out is not None:
+            left.append(f"{inst}: setup {slack:.2f} ps: {why}; a buffer may come out in a pass without swaps")
+        else:
+            left.append(f"{inst}: setup {slack:.2f} ps: {why}: no move")
 
     for inst, (old, new, reason) in sorted(moves.items()):
         if inst not in swaps:
