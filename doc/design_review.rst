@@ -137,7 +137,8 @@ the skew of the port registers against that mean.
 ================================
 
 A reading of the implementation after the first full sign-off (run T9) gave
-the findings C1 to C8, and run T10's sign-off C9. Each is listed in the
+the findings C1 to C8, run T10's sign-off C9, and runs T11g and T11h
+C10 and C11. Each is listed in the
 following table with the run or test that shows it, its severity, the fix
 and the run that covers the fix. Figures after the clock tree come from
 trial runs of the top's tree on run T9's placement (runs/top_route_5.rst,
@@ -193,11 +194,23 @@ section 2).
        hold against global route. The ECO stage therefore takes hold
        buffers out on the routed wires, judged at SS and FF apart (run
        T11e: 95 buffers, the inputs from -37.5 to -15.3 ps at sign-off).
-       Open: 104 inputs miss by up to 15.3 ps at sign-off with 17 to 30 ps
-       of hold slack left at SS, TT and FF (run T11e).
+       The inputs' setup and hold slack at SS add up to only 14 to 17 ps,
+       since the 5% derates apply to both clock paths beyond the root's
+       first 0.31 ns with no common-path credit, and one SLVT hold buffer
+       takes 15 to 17 ps. The swap stage (``8_fix``) times each corner and
+       mode in a session of its own, as sign-off does, and mends the rest
+       by flavor steps: the pin registers faster, the rib's leaf clock
+       buffers slower, hold chains slower. Fixed in run T11h (166 swaps, no
+       route): setup +1.4 ps at SS, hold +2.6 ps at SS, +4.3 ps at TT and
+       +1.9 ps at FF at sign-off. At 1.017 ns the window is 11 ps smaller
+       (2.9 to 16.9 ps on run T11h's inputs), the pin registers are SLVT
+       and the ECO revision freezes the clock tree, so there the inputs
+       need one hold buffer out each and a route: open for the ECO
+       revision.
      - Trials A3 to A6, run T10 at sign-off; run T11's trials 1 to 3 and
        global route (runs/top_route_7.rst); run T11e at sign-off
-       (runs/top_route_8.rst)
+       (runs/top_route_8.rst); run T11h at sign-off
+       (runs/top_route_9.rst)
    * - C3
      - Flat timing missed by 91.3 ps at SS from ``u_distributor/group_data``
        to ``u_lane0`` where sign-off with the lanes' views passed (run T9).
@@ -226,7 +239,8 @@ section 2).
        M3, M5 and M7 than the kit's table that global route uses
        (``make rc-fit``). The ECO stage closed them in run T11e with
        flavor swaps and 1,190 resized cells.
-     - Open; run T11e's count not yet measured
+     - Open: runs T11e and T11h count 311 endpoints and 3,371 instances
+       below 32 ps at SS, against 2,083 (own target check)
    * - C5
      - 3 pins over 320 ps of slew at SS (run T9).
      - Minor
@@ -247,7 +261,10 @@ section 2).
        global route had left under it. A 30% slew margin at global route
        did not finish (run T12), so the ECO stage buffers those nets with
        a 20% margin: 2 pins remain, at 84.4 and 82.2 ps (run T11e at
-       sign-off). Open.
+       sign-off). The ECO stage's slew swaps had passed over them, since
+       they looked bus pins up by an escaped pattern (C11). Fixed in run
+       T11h: the swap stage made both drivers LVT, and sign-off's
+       electrical check passes.
    * - C6
      - The signed-off figures came from runs of different stages and
        commits.
@@ -289,7 +306,11 @@ section 2).
        the stage, about 70 minutes of it detailed route), for 353 slew
        buffers, 1,190 resized cells and 95 hold buffers taken out. A second
        pass (T11f) was killed by the kernel in detailed route beside the
-       top's sign-off (24 GB and the DRC windows).
+       top's sign-off (24 GB and the DRC windows). The swap stage that
+       follows the ECO stage routes nothing; on the top a pass took about
+       8 minutes at 12 threads with both modes in each session (run T11h:
+       six passes, then two), and about 4 minutes with a session for each
+       mode (ECO trial on run T11h).
      - Runs L8, L9, T10, T11 and E1
    * - C8
      - Nine mutant survivors rested on reading alone.
@@ -316,3 +337,28 @@ section 2).
        passes at every corner, worst 27.6 ps at FF
        (``u_distributor/pin_beat[274]``). The inputs' setup is open (C2).
      - Run T11, ``signoff run --only clocks,electrical,macros``
+   * - C10
+     - An ECO round read functional mode after shift mode in one session,
+       and ``read_sdc`` adds to what the earlier SDC set: shift mode's
+       budget stayed on ``rst_n``, whose functional bound is a
+       ``set_max_delay`` alone, and setup read -5,125.4 ps at SS where it
+       had read -28.2 ps (ECO trial on run T11h). The swap stage's first
+       version timed both modes in one session the same way.
+     - Serious
+     - Fixed: a round reads functional mode alone before it repairs, and
+       the swap stage runs one session for each corner and mode. The ECO
+       stage and the round still read functional mode last after shift
+       mode, for reports and the route's critical nets only.
+     - ECO trial on run T11h (runs/top_route_9.rst)
+   * - C11
+     - Two lookups by name missed: the slew swaps looked a report's pin up
+       by an escaped pattern, which matches no bus bit
+       (``u_lane0/in_data[55]``), and the setup swaps looked registers up
+       by the timer's name, which for a flattened register is not the
+       database's (``u_merge\/capture\[236\]``). Both steps passed over
+       those cells without a message.
+     - Serious
+     - Fixed: the report's own name is matched as it stands, and a
+       register is found through the timer's instance. Run T11e's ECO
+       stage had swapped no flattened register.
+     - Run T11g's log (0 drivers swapped, 2 pins left); run T11h

@@ -79,11 +79,11 @@ Port budgets count from the mean clock arrival at the port registers of the
 block. The clock insertion delay of the block is therefore not part of the
 budget, and the SoC clock tree must balance the block's ``clk`` pin against
 the estimator and detector as for any register at that insertion delay.
-The mean clock arrival at the port registers of run T11e, the latest top at
-sign-off and not yet the release, is given in the following table
-(``signoff`` figures, both modes alike). The skew between all of the top's
-registers is 93.8 ps, and between its port registers 27.5 ps. The release
-run will replace these figures.
+The mean clock arrival at the port registers of run T11h, the latest top at
+sign-off (SIGNOFF PASS) and not yet the release, is given in the following
+table (``signoff`` figures, both modes alike). The skew between all of the
+top's registers is 93.8 ps, and between its port registers 27.6 ps. The
+release run will replace these figures.
 
 ======  ===============  ================
 Corner  ``clk`` (ns)     ``pclk`` (ns)
@@ -92,7 +92,8 @@ SS      0.981            0.096
 TT      0.754            0.069
 FF      0.624            0.054
 ======  ===============  ================
- The ``clk`` pin is on the north edge above the east strip, and
+
+The ``clk`` pin is on the north edge above the east strip, and
 ``pclk`` on the north edge with the APB pins. The estimator stream may use
 65% of the period outside the block, the detector stream 40% and APB 50% of
 ``pclk``.
@@ -127,10 +128,12 @@ Both revisions have the same pins.
 
 The ECO revision is made by timing ECO rounds on the routed base of each
 level. Function, floorplan, outline, pins, pin order, macro placement and
-clock tree are those of the base. The rounds swap cells between flavors,
-resize and buffer them, on at most 3% of each level's instances, and every
-instance that they touch is listed in ``eco_N_touched.csv`` of the ECO
-folder. The ECO constraints are the base constraints with the period of
+clock tree are those of the base. The lane's rounds swap cells between
+flavors, resize and buffer them, and the top's swap flavors only; each
+level's finish then swaps flavors at sign-off's corners and may take hold
+buffers out (the swap stage). All of it stays within 3% of each level's
+instances, and every instance that a round touches is listed in
+``eco_N_touched.csv`` of the ECO folder. The ECO constraints are the base constraints with the period of
 1.017 ns and a setup uncertainty of 30.5 ps. The port budgets keep their
 shares of the period.
 

@@ -599,6 +599,42 @@ produce.
      - \-
      - \-
      - `Routed top through the ECO stage <top_route_8.rst>`_
+   * - T11g
+     - ldl_top
+     - Third ECO stage on T11e (trim at SS and FF apart, 5 ps margin);
+       stopped twice with GRT-0703 in its setup repair
+     - -10.5 (flow, after the trim)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `Routed top through the ECO stage <top_route_8.rst>`_
+   * - T11h
+     - ldl_top
+     - Swap stage on T11e's ECO database (166 flavor swaps, no route),
+       ``signoff run``
+     - +1.4 (sign-off, SS)
+     - 0.00
+     - +1.9 at FF, +2.6 at SS (sign-off)
+     - \-
+     - 0 (T11e's route)
+     - 69,427
+     - \-
+     - `Routed top through the swap stage <top_route_9.rst>`_
+   * - E3
+     - ldl_top
+     - ECO revision trial at 1.017 ns on T11h: one round of 310 flavor
+       swaps, swap stage stopped after two passes
+     - -20.3 (swap stage, SS)
+     - \-
+     - +1.9 at SS (swap stage)
+     - \-
+     - \-
+     - 458 swaps of 1,528 allowed
+     - \-
+     - `Routed top through the swap stage <top_route_9.rst>`_
 
 Before run C1, hold is read before the clock tree and before hold repair, so
 it is given only to show the size of the repair to come. Slack up to run G1,

@@ -32,11 +32,11 @@ ldl_top,core_area_um2,312436
 ldl_top,die_area_um2,318288
 ldl_top,excepted_endpoints,238
 ldl_top,exceptions,12
-ldl_top,hold_slack_ns,0.005245
+ldl_top,hold_slack_ns,0.001903
 ldl_top,max_delays_ns,11.05
 ldl_top,period_ns,1.05
-ldl_top,power_mw,332.011
-ldl_top,setup_slack_ns,-0.015336
+ldl_top,power_mw,332.019
+ldl_top,setup_slack_ns,0.001405
 ldl_top,synth_cells,27202
 ldl_top,throughput_mtones_per_s,120
 ldl_top,timed_endpoints,37963

@@ -23,14 +23,16 @@ the pairs and the output stage at the east.
 
 ## Status
 
-The design is **not signed off**. The RTL of both levels is complete, passes
+The design is **not signed off** as a product: both levels of the base
+revision and the lane's ECO revision pass `signoff` on builds made from
+stages of several commits, the top's ECO revision does not pass yet, and no
+clean `make signoff` of one commit has run. The RTL of both levels is complete, passes
 its testbench with 100% line and branch coverage, and is frozen (see
 [runs/runs.rst](runs/runs.rst), section 2, which lists the changes since the
 freeze, the last a register stage for each lane on both sides of the top's
 lane interface).
 
-No single clean `make signoff` has run on the closure changes. The runs of
-this stage, each recorded in [runs/](runs/runs.rst):
+The runs of this stage, each recorded in [runs/](runs/runs.rst):
 
 - **Lane, run L9: SIGNOFF PASS** (28 checks,
   [runs/lane_route_6.rst](runs/lane_route_6.rst)). Its ECO stage mended
@@ -41,26 +43,27 @@ this stage, each recorded in [runs/](runs/runs.rst):
 - **ECO revision of the lane, run E2: SIGNOFF PASS** at 1.017 ns (29
   checks): one round of 3 flavor swaps, setup from -14.3 to +11.6 ps, no
   new route.
-- **Top, run T11e**: run T11's routed top on run L9's lane
-  ([runs/top_route_7.rst](runs/top_route_7.rst)) through the new ECO
-  stage ([runs/top_route_8.rst](runs/top_route_8.rst)), which swaps
-  flavors without resizing, takes hold buffers beyond need out of paths
-  short of setup on the routed wires, and routed every net again (6,669
-  s, 0 violations). `signoff run` ended **SIGNOFF OPEN** with 27 checks
-  passed, DRC and LVS among them, and two items open, both listed in
-  [signoff/pending](signoff/pending): setup misses by 15.3 ps at SS on
-  104 estimator inputs (hold +5.2 ps), and 2 lane input pins are over
-  their views' 80 ps of slew (84.4 ps). The merge's capture paths
-  (-41.9 ps before the stage) are closed. A second ECO pass on run T11e (T11f) was killed by the kernel in
-  its detailed route beside the sign-off, and a third (T11g, with the
-  trim timed at SS and FF apart and a 5 ps repair margin) stopped with
-  GRT-0703 in its setup repair.
-- **Top, run T10** (previous stage) was the last full sign-off of the
-  top: SIGNOFF FAIL on hold, port skew, slew and the lane's LEF
+- **Top, run T11h: SIGNOFF PASS** (29 checks,
+  [runs/top_route_9.rst](runs/top_route_9.rst)): run T11e's routed top
+  ([runs/top_route_8.rst](runs/top_route_8.rst), run T11's layout on run
+  L9's lane through the ECO stage) through the new swap stage, which
+  mended the last misses with 166 flavor swaps and no route: setup +1.4 ps
+  at SS (-15.3 ps before, on 104 estimator inputs), hold +1.9 ps at FF,
+  and the two lane input pins under their slew limit. The own checks pass
+  but the margin count (C4). Run T11h is built from stages of several
+  commits, so it is not the clean run (C6).
+- **ECO revision of the top**: not signed off. At 1.017 ns run T11h's top
+  misses by up to 28.2 ps, on 218 estimator inputs and 19 merge paths.
+  Trial E4 (one round of 422 flavor swaps, then the swap stage, which
+  takes hold buffers out of the estimator inputs and routes once) was
+  still running at the end of this stage's record.
+- **Top, run T11e** (the ECO stage on run T11): SIGNOFF OPEN, with setup
+  at SS and the slew of two lane input pins open, and **run T10** before
+  it: SIGNOFF FAIL on hold, port skew, slew and the lane's LEF
   ([runs/top_route_6.rst](runs/top_route_6.rst)).
 
 Every design-review finding
-of the implementation (C1 to C9) is listed in
+of the implementation (C1 to C11) is listed in
 [doc/design_review.rst](doc/design_review.rst), section 3, with its fix or
 what is open, and every open sign-off item stands in
 [signoff/pending](signoff/pending).
@@ -71,8 +74,8 @@ results. Each figure names the run that made it (see
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock, base revision | 1.050 ns (952.32 MHz) | lane: setup +17.7 ps, hold +2.5 ps, sign-off (L9); top: setup -15.3 ps at SS on 104 estimator inputs, hold +5.2 ps, sign-off after its ECO stage (T11e); -41.9 ps before that stage (T11, sign-off's slack check) | L9, T11e, T11 |
-| Main clock, ECO revision | 1.017 ns (983.04 MHz), at most 3% of each level's instances changed | lane: SIGNOFF PASS, setup +11.6 ps, hold +2.5 ps, 3 of 1,793 changes, no new route (E2); top not run on T11; tried up to global route on T9: -35.2 to +10.2 ps with 465 of 890 (E0) | E2, E0 |
+| Main clock, base revision | 1.050 ns (952.32 MHz) | lane: setup +17.7 ps, hold +2.5 ps, sign-off (L9); top: setup +1.4 ps at SS, hold +1.9 ps at FF, sign-off after the swap stage (T11h); -15.3 ps after the ECO stage (T11e), -41.9 ps before it (T11) | L9, T11h, T11e, T11 |
+| Main clock, ECO revision | 1.017 ns (983.04 MHz), at most 3% of each level's instances changed | lane: SIGNOFF PASS, setup +11.6 ps, hold +2.5 ps, 3 of 1,793 changes, no new route (E2); top: not signed off, -28.2 ps at SS on run T11h before its rounds, -12.4 ps after one round of 422 swaps (E4, round's own timing) | E2, E4 |
 | Throughput, tone-interleaved order | at least 105 M tones/s | 126 tones per 1000 cycles, 120 M tones/s at 1.050 ns | T10 |
 | Cells per lane (planned 24,000, limit 48,000) | synthesized netlist at most 72,000 logic cells | 51,824 cells at synthesis | C2 |
 | Cells of the top (planned 12,000, limit 24,000) | synthesized netlist at most 36,000 cells | 27,210 cells at synthesis | T10 |
@@ -80,13 +83,13 @@ results. Each figure names the run that made it (see
 | Die area | lane at most 28,450 um2, top at most 330,000 um2 | lane 28,358 um2; top 300.7 x 1058.4 um, 318,288 um2 | R2, T10 |
 | Channels between lanes | at most 12 um | 11.34 um (own check on the routed top) | T9 |
 | Pin edges | as planned | lane: 0 of 497 ports off their edge; top: 0 of 593, `clk` and `pclk` on the north edge | L9, T10 |
-| SLVT share | at most 28% (25% base) | lane 0.1%; top 13.6% | L9, T11e |
-| Endpoints below 32 ps of setup slack | at most 3% of instances | lane: 1 endpoint, 11 instances; top: 311 endpoints, 3,371 instances, over the 2,083 allowed | L9, T11e |
-| Clock slew | 60 ps | lane: worst 50.5 ps at SS, 43.4 ps at TT; top: 36.6 ps at TT (sign-off's figure), worst 54.4 ps at SS, 45.6 ps at TT (own check); extracted, both modes | L9, T11e |
-| Flat timing of the top with its eight lanes | setup at SS, hold at FF, functional mode | setup +2.8 ps (+9.2 ps across the lane boundary), hold +2.9 ps, clean | T10 |
+| SLVT share | at most 28% (25% base) | lane 0.1%; top 13.6% | L9, T11h |
+| Endpoints below 32 ps of setup slack | at most 3% of instances | lane: 1 endpoint, 11 instances; top: 311 endpoints, 3,371 instances, over the 2,083 allowed | L9, T11h |
+| Clock slew | 60 ps | lane: worst 50.5 ps at SS, 43.4 ps at TT; top: 36.6 ps at TT (sign-off's figure), worst 54.4 ps at SS, 45.6 ps at TT (own check); extracted, both modes | L9, T11h |
+| Flat timing of the top with its eight lanes | setup at SS, hold at FF, functional mode | setup +3.6 ps (+15.1 ps across the lane boundary), hold +1.9 ps at FF (+7.1 ps across it), clean | T11h |
 | Static IR drop | 1.5% per level | lane 0.38%; top VDD 1.12%, VSS 1.05% | L1, T9 |
-| Power, sustained workload | none | lane 38.8 mW at TT, 39.7 mW at 1.017 ns | L9, E2 |
-| Sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS, 28 checks (L9); lane ECO revision: SIGNOFF PASS, 29 checks (E2); top: slack (setup, estimator inputs) and electrical (2 lane input pins at 84.4 and 82.2 ps) open, every other check passes: SIGNOFF OPEN, 27 checks passed (T11e) | L9, E2, T11e |
+| Power, sustained workload | none | lane 38.8 mW at TT, 39.7 mW at 1.017 ns; top with its lanes 332.0 mW | L9, E2, T11h |
+| Sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS, 28 checks (L9); lane ECO revision: SIGNOFF PASS, 29 checks (E2); top: SIGNOFF PASS, 29 checks (T11h); top ECO revision: not signed off | L9, E2, T11h |
 
 ## Building and testing
 
@@ -122,12 +125,21 @@ the record check of later runs compares with. It ends with a line
 yet fit a working session: from the stage times of runs L9 and T11 the base
 alone takes about seven hours (design review, finding C7).
 
+After the routed database's ECO stage (`eco`), the swap stage (`fix`,
+`flow/fix.sh`) times the level one corner and one mode a session, as
+`signoff` does, and mends the last setup, hold and slew misses by flavor
+swaps, which keep every wire: registers and path cells faster, leaf clock
+buffers and hold chains slower, slew drivers faster. Where no swap is left
+on a setup miss it may take a hold buffer out, and then routes once.
+
 The ECO revision runs the main clock at 1.017 ns (983.04 MHz). It is made
 by timing ECO rounds on the routed databases of the base revision, which
 `make eco-lane` and `make eco-top` copy into `build/ldl_lane_eco/` and
-`build/ldl_top_eco/`. A round sizes, swaps Vt and buffers, with function,
-floorplan, pins, macro placement and clock tree left as in the base, and
-logs every instance that it touches (`eco_N_touched.csv`). The ECO
+`build/ldl_top_eco/`. A lane round sizes, swaps Vt and buffers; a top round
+swaps flavors only (`ECO_TOP_SWAPS_ONLY`), with no route. Function,
+floorplan, pins, macro placement and clock tree stay as in the base; each
+round logs every instance that it touches (`eco_N_touched.csv`), and each
+level's finish runs the swap stage with the clock tree left alone. The ECO
 constraints are the base SDC with the new period and setup uncertainty,
 made at build time by `eco/eco_sdc.py`, and the levels are signed off with
 `signoff/ldl_lane_eco.toml` and `signoff/ldl_top_eco.toml`.
@@ -138,7 +150,7 @@ Other targets:
 |---|---|
 | `make gds views LEVEL=ldl_lane` | routed lane, `9_final.gds`, `ldl_lane.lef` and `ldl_lane_{ss,tt,ff}.lib` in `build/ldl_lane/` |
 | `make cts LEVEL=ldl_top` | the top placed and with its clock tree |
-| `make STAGE LEVEL=...` | one stage and those before it: `synth floorplan pdn gplace place cts groute route eco final gds views` |
+| `make STAGE LEVEL=...` | one stage and those before it: `synth floorplan pdn gplace place cts groute route eco fix final gds views` |
 | `make check-targets check-clock-slew LEVEL=...` | the own target and clock slew checks on a routed level |
 | `make model-check` | fixed-point model against a floating-point LDL |
 | `make picture LEVEL=...` | `runs/LEVEL.png` from the routed level |
