@@ -134,7 +134,25 @@ extraction) and the GDS of ``8_fix.odb``. A first run was stopped after
 their pending rows (``nothing fails under the pending row ... remove the
 row``), which were then taken out of signoff/pending.
 
-VERDICT
+It ended in 8,066 s (the DRC check alone 8,049 s, beside the ECO trial E4
+from its second hour):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 966 s
+   PASS  slack        30 of 30 items passed, 970 s
+   PASS  clocks       16 of 16 items passed, 1420 s
+   PASS  lvs          7 of 7 items passed, 2171 s
+   PASS  routing      6 of 6 items passed, 2951 s
+   PASS  drc          3 of 3 items passed, 8049 s
+   figures: ... power_mw=332.02 period_ns=1.05 setup_slack_ns=0.001405 hold_slack_ns=0.001903 ...
+   SIGNOFF PASS ldl_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every other check passed as well (lock, size, structure, design, placement,
+crossings, equiv, bench, coverage, grid, gatesim, macros, parasitics,
+corners, power, mutants, constrained, exceptions, sdc, ir, rtl, levels,
+goals). The port registers' skew is 27.6 ps at FF against 52.5 ps, and the
+mean clock arrival at them 0.981, 0.754 and 0.624 ns at SS, TT and FF.
 
 The slack check's worst paths at each corner, from its own tables, equal
 the swap stage's last table:
@@ -160,7 +178,9 @@ The own checks, read on the sign-off's extraction:
    check flat_SS_hold_func: PASS worst 54.8 ps, u_apb/u_reset_status_sync/sync_first$_DFF_P_/QN to u_apb/u_reset_status_sync/sync_second$_DFF_P_/D
    check flat_FF_hold_func: PASS worst 1.9 ps, u_distributor/pin_beat[26]$_DFF_P_/QN to u_distributor/pin_beat[3]$_DFF_P_/SI
 
-SCAN
+The scan shift simulation through every chain of run T11h's final
+netlists with the lane's (``tests/scan_shift/run.sh``) passes: ``trace: 36
+passed, 0 failed``, 85,259 scan flops on chains.
 
 The margin count (C4) is unchanged from run T11e: the swaps moved the
 estimator inputs to just above zero, not above 32 ps. The layout is run

@@ -50,7 +50,8 @@ The runs of this stage, each recorded in [runs/](runs/runs.rst):
   mended the last misses with 166 flavor swaps and no route: setup +1.4 ps
   at SS (-15.3 ps before, on 104 estimator inputs), hold +1.9 ps at FF,
   and the two lane input pins under their slew limit. The own checks pass
-  but the margin count (C4). Run T11h is built from stages of several
+  (targets, clock slew, flat timing with the lanes, the scan shift through
+  every chain) but the margin count (C4). Run T11h is built from stages of several
   commits, so it is not the clean run (C6).
 - **ECO revision of the top**: not signed off. At 1.017 ns run T11h's top
   misses by up to 28.2 ps, on 218 estimator inputs and 19 merge paths.
