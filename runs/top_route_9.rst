@@ -201,12 +201,12 @@ sign-off freezes the clock tree, so the leaf moves of the base are not
 open to it.
 
 - **E3** (commit 67659e9 and later): one round of flavor swaps, then the
-  swap stage. The round's first try read setup at -5,125.4 ps after
-  reading shift mode (C10) and was stopped; the second swapped 310 cells
-  and left setup at -28.3 ps, since its register swaps found no flattened
-  register (C11). The swap stage's first two passes (moving two leaf
-  clock buffers, which the frozen tree forbids) took setup to -20.3 ps and
-  were stopped.
+  swap stage. The round's first two tries read setup at -5,125.4 ps once
+  they had read shift mode, with the clock tree frozen and without (C10),
+  and were stopped. The third swapped 310 cells and left setup at -28.3
+  ps, since its register swaps found no flattened register (C11). The
+  swap stage's first two passes (moving two leaf clock buffers, which the
+  frozen tree forbids) took setup to -20.3 ps and were stopped.
 - **Pick on E3's tables** (the current pick, clock tree frozen, after E3's
   second pass): 127 estimator inputs get a hold buffer out, with chain
   cells slowed for the hold it costs; 34 misses are left, 3 merge paths
