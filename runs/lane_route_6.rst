@@ -191,3 +191,21 @@ clock slew 50.5 ps at SS, and 8 of 8 shift traces. On the ECO lane, with
 sign-off's parasitics of the ECO run, they pass too: SLVT 0.2% (limit
 28%), clock slew 50.5 ps at SS, and 8 of 8 shift traces (the margin count
 is not taken at the ECO period).
+
+Release bars on run L9
+======================
+
+``signoff run --release signoff/ldl_lane.toml -j 6`` (this stop, on run
+L9's build as it stands, build/signoff/ldl_lane_release, without
+``--record``) passes; its record check compared the figures with
+runs/signoff.csv and passed:
+
+.. code-block:: text
+
+   PASS  record       ...
+   figures: ... power_mw=38.763 period_ns=1.05 setup_slack_ns=0.017733 hold_slack_ns=0.002472 ...
+   SIGNOFF PASS ldl_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Run L9 is built from stages of several commits, so this is not the release
+run that issue 13 asks for, which is of one clean build. The release bars
+were not run on the other three configurations.
