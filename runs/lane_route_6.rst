@@ -202,7 +202,7 @@ runs/signoff.csv and passed:
 
 .. code-block:: text
 
-   PASS  record       ...
+   PASS  record       15 of 15 items passed, 0 s
    figures: ... power_mw=38.763 period_ns=1.05 setup_slack_ns=0.017733 hold_slack_ns=0.002472 ...
    SIGNOFF PASS ldl_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
