@@ -216,7 +216,26 @@ open to it.
 - **E4**: the round with the register lookup fixed swapped 422 cells, setup
   from -28.2 to -12.4 ps in the round's own timing (746 s).
 
-ECO4
+  Its swap stage (the current version, clock tree left alone) swapped in
+  passes 1 and 2 and found no swap left in pass 3, which took 116
+  estimator inputs' hold buffers out (270 swaps in all) and routed: every
+  net again on its guides, 0 violations after seven iterations of the
+  detailed router at 8 threads (about two hours beside other runs).
+  After the route:
+
+  .. code-block:: text
+
+     fix: pass 4: SS func worst setup -13.48 ps, hold 1.25 ps
+     fix: pass 4: FF func worst setup 106.72 ps, hold -2.49 ps
+     fix: pass 4: 93 setup misses, 17 hold misses, 0 slew misses, 19 moves, 0 buffers out, 19 swaps in all
+     fix: pass 6: 79 setup misses, 12 hold misses, 0 slew misses, 3 moves, 0 buffers out, 25 swaps in all
+
+  What pass 6 leaves: 76 estimator inputs, 3 merge setup paths (down to
+  -13.5 ps, registers and path cells SLVT) and hold misses at FF on the
+  merge's output entries (down to -2.5 ps), which the round's path swaps
+  made faster and which have no single-load chain to slow. The stage's
+  one route is spent, so no more buffers come out. E4 is therefore not a
+  sign-off candidate.
 
 6 Not run
 =========
