@@ -635,6 +635,19 @@ produce.
      - 458 swaps of 1,528 allowed
      - \-
      - `Routed top through the swap stage <top_route_9.rst>`_
+   * - E4
+     - ldl_top
+     - ECO revision trial at 1.017 ns on T11h: one round of 422 flavor
+       swaps, swap stage with 116 hold buffers out and one route, six
+       passes
+     - -13.5 (swap stage, SS)
+     - \-
+     - -2.5 at FF (swap stage)
+     - \-
+     - 0 (detailed route)
+     - \-
+     - \-
+     - `Routed top through the swap stage <top_route_9.rst>`_
 
 Before run C1, hold is read before the clock tree and before hold repair, so
 it is given only to show the size of the repair to come. Slack up to run G1,

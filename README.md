@@ -56,8 +56,10 @@ The runs of this stage, each recorded in [runs/](runs/runs.rst):
 - **ECO revision of the top**: not signed off. At 1.017 ns run T11h's top
   misses by up to 28.2 ps, on 218 estimator inputs and 19 merge paths.
   Trial E4 (one round of 422 flavor swaps, then the swap stage, which
-  takes hold buffers out of the estimator inputs and routes once) was
-  still running at the end of this stage's record.
+  took 116 estimator inputs' hold buffers out and routed once) still
+  misses by 13.5 ps at SS, on 76 estimator inputs and 3 merge paths, with
+  hold misses at FF on the merge's output entries
+  ([runs/top_route_9.rst](runs/top_route_9.rst), section 5).
 - **Top, run T11e** (the ECO stage on run T11): SIGNOFF OPEN, with setup
   at SS and the slew of two lane input pins open, and **run T10** before
   it: SIGNOFF FAIL on hold, port skew, slew and the lane's LEF
