@@ -78,7 +78,7 @@ results. Each figure names the run that made it (see
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Main clock, base revision | 1.050 ns (952.32 MHz) | lane: setup +17.7 ps, hold +2.5 ps, sign-off (L9); top: setup +1.4 ps at SS, hold +1.9 ps at FF, sign-off after the swap stage (T11h); -15.3 ps after the ECO stage (T11e), -41.9 ps before it (T11) | L9, T11h, T11e, T11 |
-| Main clock, ECO revision | 1.017 ns (983.04 MHz), at most 3% of each level's instances changed | lane: SIGNOFF PASS, setup +11.6 ps, hold +2.5 ps, 3 of 1,793 changes, no new route (E2); top: not signed off, -28.2 ps at SS on run T11h before its rounds, -12.4 ps after one round of 422 swaps (E4, round's own timing) | E2, E4 |
+| Main clock, ECO revision | 1.017 ns (983.04 MHz), at most 3% of each level's instances changed | lane: SIGNOFF PASS, setup +11.6 ps, hold +2.5 ps, 3 of 1,793 changes, no new route (E2); top: not signed off, -28.2 ps at SS on run T11h before its rounds, -12.4 ps after one round of 422 swaps (round's own timing), -13.5 ps after the swap stage with 116 hold buffers out and one route (swap stage's timing) (E4) | E2, E4 |
 | Throughput, tone-interleaved order | at least 105 M tones/s | 126 tones per 1000 cycles, 120 M tones/s at 1.050 ns | T10 |
 | Cells per lane (planned 24,000, limit 48,000) | synthesized netlist at most 72,000 logic cells | 51,824 cells at synthesis | C2 |
 | Cells of the top (planned 12,000, limit 24,000) | synthesized netlist at most 36,000 cells | 27,210 cells at synthesis | T10 |
