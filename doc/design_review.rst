@@ -205,8 +205,9 @@ section 2).
        +1.9 ps at FF at sign-off. At 1.017 ns the window is 11 ps smaller
        (2.9 to 16.9 ps on run T11h's inputs), the pin registers are SLVT
        and the ECO revision freezes the clock tree, so there the inputs
-       need one hold buffer out each and a route: open for the ECO
-       revision.
+       need one hold buffer out each and a route. Trial E4 took 116 out
+       and routed once; 76 inputs still miss (-13.5 ps worst at SS, with
+       3 merge paths). Open for the ECO revision.
      - Trials A3 to A6, run T10 at sign-off; run T11's trials 1 to 3 and
        global route (runs/top_route_7.rst); run T11e at sign-off
        (runs/top_route_8.rst); run T11h at sign-off
@@ -310,7 +311,9 @@ section 2).
        follows the ECO stage routes nothing; on the top a pass took about
        8 minutes at 12 threads with both modes in each session (run T11h:
        six passes, then two), and about 4 minutes with a session for each
-       mode (ECO trial on run T11h).
+       mode (ECO trial on run T11h). Its one route, where it takes hold
+       buffers out, took about two hours at 8 threads beside other runs
+       (trial E4).
      - Runs L8, L9, T10, T11 and E1
    * - C8
      - Nine mutant survivors rested on reading alone.
