@@ -206,6 +206,13 @@ runs/signoff.csv and passed:
    figures: ... power_mw=38.763 period_ns=1.05 setup_slack_ns=0.017733 hold_slack_ns=0.002472 ...
    SIGNOFF PASS ldl_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Run L9 is built from stages of several commits, so this is not the release
-run that issue 13 asks for, which is of one clean build. The release bars
-were not run on the other three configurations.
+``signoff run --release signoff/ldl_lane_eco.toml -j 6`` on run E2's ECO
+lane (build/signoff/ldl_lane_eco_release) passes too:
+
+.. code-block:: text
+
+   SIGNOFF PASS ldl_lane_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Runs L9 and E2 are built from stages of several commits, so these are not
+the release run that issue 13 asks for, which is of one clean build. The
+release bars were not run on the top's two configurations.
