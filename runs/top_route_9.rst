@@ -237,6 +237,26 @@ open to it.
   one route is spent, so no more buffers come out. E4 is therefore not a
   sign-off candidate.
 
+  The stage ended stuck after pass 8 (79 setup and 11 hold misses under
+  its margins, 25 swaps after the route), and the finish, GDS and views
+  followed. ``signoff run signoff/ldl_top_eco.toml --only
+  slack,electrical,frozen,clocks,sdc`` (build/signoff/top_T11h_eco4_part)
+  reads it as the stage did:
+
+  .. code-block:: text
+
+     PASS  frozen       6 of 6 items passed, 223 s
+     PASS  electrical   13 of 13 items passed, 345 s
+     FAIL  slack        27 of 30 items passed, 347 s
+             fail setup/func/SS: -0.013478 ns (at least 0), reset_trunk_n$_DFF_P_/QN to u_merge/stage[313]$_DFF_P_/SI; 34 of 18764 endpoints miss, by 0.05227 ns in all
+             fail hold/func/FF: -0.002495 ns (at least 0), u_merge/capture[220]$_DFF_P_/QN to u_merge/u_output/entry[0][74]$_DFFE_PP_/D; 4 of 18759 endpoints miss, by 0.005404 ns in all
+     PASS  clocks       16 of 16 items passed, 781 s
+     PASS  sdc          21 of 21 items passed, 782 s
+     SIGNOFF FAIL ldl_top_eco (not signed off): 4 passed; failed: slack; ...
+
+  The frozen check passes with the swaps, the 116 buffers out and the
+  route, so the frozen clock tree and logic allow this kind of change.
+
 6 Not run
 =========
 

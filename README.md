@@ -59,7 +59,9 @@ The runs of this stage, each recorded in [runs/](runs/runs.rst):
   took 116 estimator inputs' hold buffers out and routed once) still
   misses by 13.5 ps at SS, on 76 estimator inputs and 3 merge paths, with
   hold misses at FF on the merge's output entries
-  ([runs/top_route_9.rst](runs/top_route_9.rst), section 5).
+  ([runs/top_route_9.rst](runs/top_route_9.rst), section 5). Sign-off's
+  slack check reads the same (-13.5 ps setup on 34 endpoints, -2.5 ps hold
+  on 4), and its frozen, electrical, clocks and constraint checks pass.
 - **Top, run T11e** (the ECO stage on run T11): SIGNOFF OPEN, with setup
   at SS and the slew of two lane input pins open, and **run T10** before
   it: SIGNOFF FAIL on hold, port skew, slew and the lane's LEF
