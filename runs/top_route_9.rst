@@ -57,6 +57,10 @@ times the routed database in one session for each corner and mode
 
 Swaps keep every outline and wire, so the stage needs no route; its output
 is the input database with the swaps applied (``flow/eco_swaps.tcl``).
+Since run T11h the stage may also take a buffer of a register's hold chain
+out where no swap is left, in a pass with no swap to make, and then routes
+once (``flow/fix_route.tcl``; trial E4, section 5). Each corner and mode
+now has a session of its own (C10).
 
 3 Run
 =====
@@ -261,4 +265,6 @@ open to it.
 =========
 
 - A clean ``make signoff`` of one commit (C6).
-- ``signoff run --release`` on any configuration.
+- A whole sign-off of the top's ECO revision: no trial closed its timing.
+- ``signoff run --release`` on ``ldl_top`` and ``ldl_top_eco`` (the lane's
+  two configurations pass it on runs L9 and E2, runs/lane_route_6.rst).
