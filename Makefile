@@ -269,9 +269,12 @@ flat-timing:
 ci:
 	tests/run_ci.sh
 
-# Every level to GDS, sign-off and the own checks. Takes hours.
+# Every level to GDS, sign-off and the own checks. Takes hours. The steps
+# share SIGNOFF_THREADS among them (flow/signoff.sh), apart from the stage
+# thread count of single-level targets.
+SIGNOFF_THREADS ?= 14
 signoff:
-	THREADS=$(THREADS) flow/signoff.sh
+	THREADS=$(SIGNOFF_THREADS) flow/signoff.sh
 
 # Fixed-point model against a floating-point LDL, 16 LSB bound
 model-check:

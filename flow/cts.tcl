@@ -193,6 +193,8 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 repair_clock_slew $cts_branch_clock $cts_slew_target_ps $cts_slew_step_um $cts_slew_rounds \
   $cts_slew_repeater $cts_slew_gate_sizes $cts_slew_buffer_sizes
+# A designed upper tree sizes its branches on the repaired tree
+if {[llength [info procs tune_ribs]]} { tune_ribs }
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)

@@ -401,50 +401,56 @@ proc chain_shrink {key stages} {
   dict set ribs $key [list $chain $tap $head]
 }
 
-for {set round 1} {$round <= $cts_tree_rounds} {incr round} {
-  estimate_parasitics -placement
-  set worst 0.0
-  set changes {}
-  dict for {key rib} $ribs {
-    lassign $rib chain tap head
-    lassign $key row side
-    set lane_early [early [lindex $lane_pins $row]]
-    set lead [expr {[rib_mean $key early] - $lane_early}]
-    # An empty chain counts its next stage at the delay of a loaded one
-    set stage $cts_tree_chain_stage_ps
-    if {[llength $chain]} {
-      set chain_in [early [[lindex $chain 0] findITerm A]]
-      set chain_out [early [[lindex $chain end] findITerm Y]]
-      set stage [expr {max(1.0, ($chain_out - $chain_in) / [llength $chain])}]
+# The chains are sized once the tree stage's slew repair (cts.tcl) has added
+# its repeaters, since a pair of them takes about 35 ps at FF and 66 ps at SS.
+proc tune_ribs {} {
+  global ribs lane_pins cts_tree_rounds cts_tree_chain_stage_ps cts_macro_lead_ps \
+    cts_tree_port_lead_offset_ps cts_macro_lead_tolerance_ps
+  for {set round 1} {$round <= $cts_tree_rounds} {incr round} {
+    estimate_parasitics -placement
+    set worst 0.0
+    set changes {}
+    dict for {key rib} $ribs {
+      lassign $rib chain tap head
+      lassign $key row side
+      set lane_early [early [lindex $lane_pins $row]]
+      set lead [expr {[rib_mean $key early] - $lane_early}]
+      # An empty chain counts its next stage at the delay of a loaded one
+      set stage $cts_tree_chain_stage_ps
+      if {[llength $chain]} {
+        set chain_in [early [[lindex $chain 0] findITerm A]]
+        set chain_out [early [[lindex $chain end] findITerm Y]]
+        set stage [expr {max(1.0, ($chain_out - $chain_in) / [llength $chain])}]
+      }
+      set target $cts_macro_lead_ps
+      if {[dict exists $cts_tree_port_lead_offset_ps $side]} {
+        set target [expr {$target + [dict get $cts_tree_port_lead_offset_ps $side]}]
+      }
+      set error [expr {$lead - $target}]
+      set worst [expr {max($worst, abs($error))}]
+      utl::report [format "top tree: round %d rib %s lead %.1f ps at FF, %d stages of %.1f ps" \
+        $round $key $lead [llength $chain] $stage]
+      if {abs($error) > $cts_macro_lead_tolerance_ps} {
+        lappend changes $key [expr {-int(round($error / $stage))}]
+      }
     }
-    set target $cts_macro_lead_ps
-    if {[dict exists $cts_tree_port_lead_offset_ps $side]} {
-      set target [expr {$target + [dict get $cts_tree_port_lead_offset_ps $side]}]
+    if {![llength $changes]} { break }
+    foreach {key stages} $changes {
+      if {$stages > 0} { chain_grow $key $stages } elseif {$stages < 0} { chain_shrink $key [expr {-$stages}] }
     }
-    set error [expr {$lead - $target}]
-    set worst [expr {max($worst, abs($error))}]
-    utl::report [format "top tree: round %d rib %s lead %.1f ps at FF, %d stages of %.1f ps" \
-      $round $key $lead [llength $chain] $stage]
-    if {abs($error) > $cts_macro_lead_tolerance_ps} {
-      lappend changes $key [expr {-int(round($error / $stage))}]
-    }
+    detailed_placement
   }
-  if {![llength $changes]} { break }
-  foreach {key stages} $changes {
-    if {$stages > 0} { chain_grow $key $stages } elseif {$stages < 0} { chain_shrink $key [expr {-$stages}] }
-  }
-  detailed_placement
-}
-utl::report [format "top tree: worst rib lead error %.1f ps at FF after %d rounds" $worst [expr {min($round, $cts_tree_rounds)}]]
+  utl::report [format "top tree: worst rib lead error %.1f ps at FF after %d rounds" $worst [expr {min($round, $cts_tree_rounds)}]]
 
-# The eight nodes and the lanes' pins
-estimate_parasitics -placement
-set early_values {}
-set late_values {}
-foreach iterm $lane_pins {
-  lappend early_values [early $iterm]
-  lappend late_values [late $iterm]
+  # The eight nodes and the lanes' pins
+  estimate_parasitics -placement
+  set early_values {}
+  set late_values {}
+  foreach iterm $lane_pins {
+    lappend early_values [early $iterm]
+    lappend late_values [late $iterm]
+  }
+  utl::report [format "top tree: lane pins %.1f to %.1f ps early (FF), %.1f to %.1f ps late (SS)" \
+    [tcl::mathfunc::min {*}$early_values] [tcl::mathfunc::max {*}$early_values] \
+    [tcl::mathfunc::min {*}$late_values] [tcl::mathfunc::max {*}$late_values]]
 }
-utl::report [format "top tree: lane pins %.1f to %.1f ps early (FF), %.1f to %.1f ps late (SS)" \
-  [tcl::mathfunc::min {*}$early_values] [tcl::mathfunc::max {*}$early_values] \
-  [tcl::mathfunc::min {*}$late_values] [tcl::mathfunc::max {*}$late_values]]

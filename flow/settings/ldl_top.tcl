@@ -218,8 +218,17 @@ set cts_slew_buffer_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_
 # pins came 0.75 ns behind the port at SS. At 80 um, routed trunk inputs
 # reached 70.7 ps of slew at SS (run T6), so they stand 60 um apart. Delay
 # chains at the head of each rib are sized in rounds by the lead at FF.
+# The tree's buffers are SLVT. The trunk took 664 ps of the top registers'
+# 996 ps mean arrival at SS in run T11h (BUFx16f in LVT, 33 ps a stage), and
+# the derates on that insertion close the estimator inputs' window (setup
+# plus hold slack at SS) to 13 to 27 ps. In the kit's SS tables a BUFx16f
+# stage is 17% faster in SLVT. Repeaters of INVx13 (run T13) took 23 to 24
+# ps a stage at 44 to 58 um, with inputs up to 47 ps at SS at 58 um, and
+# their nets took the slew repair's repeaters, which the binary tree does
+# not balance. The rib chains stay LVT, which scales from FF to SS as the
+# lanes' own trees do.
 set cts_tree_script      cts_top_tree.tcl
-set cts_tree_buffer      BUFx16f_ASAP7_75t_L
+set cts_tree_buffer      BUFx16f_ASAP7_75t_SL
 set cts_tree_branch_um   40.0
 set cts_tree_repeater_um 60.0
 set cts_tree_trunk_repeater_um 60.0
