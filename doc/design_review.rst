@@ -207,7 +207,12 @@ section 2).
        and the ECO revision freezes the clock tree, so there the inputs
        need one hold buffer out each and a route. Trial E4 took 116 out
        and routed once; 76 inputs still miss (-13.5 ps worst at SS, with
-       3 merge paths). Open for the ECO revision.
+       3 merge paths). The window shrinks by about 0.27 ps for each ps of
+       insertion at SS (plan, section 6.3), so the tree's buffers are SLVT
+       from commit 8f978f0: after the tree stage of trial T13c the inputs'
+       window at SS is 22.0 to 39.7 ps (median 34.4) with placement
+       parasitics, against -16.1 to 1.0 ps (median -2.4) after run T11's.
+       Open for the ECO revision.
      - Trials A3 to A6, run T10 at sign-off; run T11's trials 1 to 3 and
        global route (runs/top_route_7.rst); run T11e at sign-off
        (runs/top_route_8.rst); run T11h at sign-off
@@ -240,8 +245,13 @@ section 2).
        M3, M5 and M7 than the kit's table that global route uses
        (``make rc-fit``). The ECO stage closed them in run T11e with
        flavor swaps and 1,190 resized cells.
+       Timed at SS in functional mode alone, 395 of run T11h's 421
+       endpoints below 32 ps are port paths: 285 estimator inputs and 110
+       output entries behind ``det_ready``. They close at the window of C2,
+       which the tree's SLVT buffers widen (trial T13c).
      - Open: runs T11e and T11h count 311 endpoints and 3,371 instances
-       below 32 ps at SS, against 2,083 (own target check)
+       below 32 ps at SS, against 2,083 (own target check). The count of
+       commit 8f978f0 is not yet measured.
    * - C5
      - 3 pins over 320 ps of slew at SS (run T9).
      - Minor

@@ -244,16 +244,19 @@ tree is built by a script of its own (``flow/cts_top_tree.tcl``):
   down the strip to the root at the middle of the column. From there a
   binary tree runs up and down the east strip to a node in the channel
   north of each lane, straight over the lane's ``clk`` pin. The edges of
-  one level have the same length and shape, and repeaters (``BUFx16f``)
-  stand 60 um apart on every edge, so the eight nodes come out together. At 80 um the routed trunk inputs exceeded the clock slew limit
+  one level have the same length and shape, and repeaters (``BUFx16f``
+  in SLVT) stand 60 um apart on every edge, so the eight nodes come out
+  together. At 80 um the routed trunk inputs exceeded the clock slew limit
   at SS.
 - Each node drives its lane's ``clk`` pin.
 - Each node also drives a rib to the registers of its row in the west strip
   and one in the east strip; the band counts with row 0. A rib starts with a
   chain of delay buffers at the node, runs along the channel to the middle
   of its registers, and ends in a buffer below which the tree builder builds
-  the rib's own tree. The chains are sized in rounds so that each rib's
-  registers come out the lane's insertion delay at FF after the lane's pin.
+  the rib's own tree. The chains are sized in rounds, after the clock
+  slew repair, so that each rib's registers come out the lane's insertion
+  delay at FF after the lane's pin. The chains are LVT, whose delay grows
+  from FF to SS as the lanes' own trees do.
 
 The registers at each stream's pins hang on a rib of their own. Port
 budgets count from a reference register at the mean clock arrival, but the
@@ -261,7 +264,14 @@ budgets count from a reference register at the mean clock arrival, but the
 capturing register, with no common path removed, so every port path loses
 about a tenth of the insertion delay at setup, and at FF a hold window of
 about the same size opens, which hold buffers close at two to three times
-their FF delay at SS. The north entry adds about 230 ps of trunk at SS, so
+their FF delay at SS. At SS the setup and hold slack of an estimator input
+add up to about 326 ps less the register's setup and hold time, a tenth of
+the input path's delay and 0.135 of the two registers' arrivals (the
+derates and the spread of early and late slews). Each ps of insertion at
+SS therefore costs the window about 0.27 ps, which is why the tree's
+buffers are SLVT: with LVT ones the window was 13 to 27 ps at sign-off
+(run T11h), narrower than the ECO revision's 10.5 ps cut and one hold
+buffer's 19 ps. The north entry adds about 230 ps of trunk at SS, so
 the estimator's rib takes the distributor's framing registers up to the
 dispatch stage and starts at the root, 80 ps early at FF. Its inputs then
 need few hold buffers, and the dispatch registers, with a whole period of

@@ -648,6 +648,41 @@ produce.
      - \-
      - \-
      - `Routed top through the swap stage <top_route_9.rst>`_
+   * - T13a
+     - ldl_top
+     - Tree stage on T11's placement with INVx13 (SLVT) trunk repeaters
+     - -115.0 (estimator inputs, SS alone)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `Insertion delay of the top tree <top_cts_1.rst>`_
+   * - T13b
+     - ldl_top
+     - Tree stage with INVx13 (LVT) repeaters half a step from the ends;
+       stopped after the tree
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `Insertion delay of the top tree <top_cts_1.rst>`_
+   * - T13c
+     - ldl_top
+     - Tree stage with SLVT tree buffers, rib chains sized after the slew
+       repair (commit 8f978f0)
+     - -13.7 (estimator inputs, SS alone)
+     - \-
+     - +7.7 (SS alone)
+     - \-
+     - \-
+     - \-
+     - \-
+     - `Insertion delay of the top tree <top_cts_1.rst>`_
 
 Before run C1, hold is read before the clock tree and before hold repair, so
 it is given only to show the size of the repair to come. Slack up to run G1,
