@@ -375,3 +375,21 @@ section 2).
        register is found through the timer's instance. Run T11e's ECO
        stage had swapped no flattened register.
      - Run T11g's log (0 drivers swapped, 2 pins left); run T11h
+   * - C12
+     - The top's clk chains cross the lane column twice each, east through
+       the upper half of their band and west through the lower, and a
+       crossing times as a one-cycle path into the next flop's ``SI`` in
+       functional mode, since the kit's scan flops keep their ``SI`` checks
+       with ``SE`` held low. ``reset_trunk_n`` (76.8, 1050.6 um) feeds
+       ``u_merge/stage[313]`` (275.0, 757.6 um) through about 40 buffers:
+       -2.3 ps at global route in trial T13c, its worst path, and the worst
+       path of trial E4 at 1.017 ns (-13.5 ps).
+     - Moderate
+     - Open. On run T11's placement the top's three clk chains have 9, 2
+       and 8 hops over 100 um, up to 494 um. Counting only the columns
+       that hold flops, so that a crossing keeps its height, cut the third
+       chain's long hops from 8 to 4 but left its longest at 485 um, so the
+       cause lies in how the bands split the north band and the strips,
+       and a better order is not yet found. Stitching changes rebuild both levels from global
+       placement and were not made while run R1 ran.
+     - Trial T13c's global route report

@@ -106,10 +106,14 @@ proc scan_stitch {in_port out_port first count} {
       set low [expr {$band_index * $total / $chains}]
       set high [expr {($band_index + 1) * $total / $chains - 1}]
       set band [lrange $group $low $high]
-      set middle [expr {[llength $band] / 2}]
-      set order [concat \
-        [scan_order [lrange $band 0 [expr {$middle - 1}]] -increasing] \
-        [scan_order [lrange $band $middle end] -decreasing]]
+      if {[info exists ::scan_slab_um]} {
+        set order [scan_slab_order $band]
+      } else {
+        set middle [expr {[llength $band] / 2}]
+        set order [concat \
+          [scan_order [lrange $band 0 [expr {$middle - 1}]] -increasing] \
+          [scan_order [lrange $band $middle end] -decreasing]]
+      }
       scan_connect $in_port $out_port [expr {$first + $chain}] $order
       incr chain
     }
@@ -147,6 +151,44 @@ proc scan_order {entries direction} {
     lappend keyed [list [expr {wide($column) * $span + $along}] $entry]
   }
   return [lmap item [lsort -integer $direction -index 0 $keyed] { lindex $item 1 }]
+}
+
+# A band in slabs of scan_slab_um from its top, each walked in columns of
+# scan_column_um, east and west in turn, so that a chain crosses from one
+# side of the block to the other once a slab and at the slab's height. In
+# functional mode each hop is timed into the next flop's SI pin within one
+# cycle. Run T11's half bands put hops of up to 494 um on the top's chains,
+# slabs of 60 um up to 289 um, for about the same length of chain.
+proc scan_slab_order {band} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set height [expr {round($::scan_slab_um * $units)}]
+  set width [expr {round($::scan_column_um * $units)}]
+  set top [tcl::mathfunc::max {*}[lmap entry $band { lindex $entry 2 }]]
+  set slabs [dict create]
+  foreach entry $band {
+    dict lappend slabs [expr {($top - [lindex $entry 2]) / $height}] $entry
+  }
+  set order {}
+  foreach slab [lsort -integer [dict keys $slabs]] {
+    set members [dict get $slabs $slab]
+    set columns [lsort -integer -unique [lmap entry $members { expr {[lindex $entry 1] / $width} }]]
+    if {$slab % 2} { set columns [lreverse $columns] }
+    set rank [dict create]
+    set index 0
+    foreach column $columns {
+      dict set rank $column $index
+      incr index
+    }
+    set keyed {}
+    foreach entry $members {
+      lassign $entry inst x y
+      set column [dict get $rank [expr {$x / $width}]]
+      set along [expr {$column % 2 ? $y : $top - $y}]
+      lappend keyed [list [expr {wide($column) * ($top + 1) + $along}] $entry]
+    }
+    lappend order {*}[lmap item [lsort -integer -index 0 $keyed] { lindex $item 1 }]
+  }
+  return $order
 }
 
 proc scan_connect {in_port out_port bit order} {

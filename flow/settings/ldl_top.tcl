@@ -177,11 +177,13 @@ set scan_out_port        scan_out
 # Chains 0 to 31 run through the lanes, four each. The top's own chains are
 # split by clock: a chain from pclk to clk flops missed hold by 698 ps in
 # shift mode (run T6), and the pclk chain of 76 flops is still shorter than a
-# lane's. Its half bands are 175 um tall and run in columns.
+# lane's. Each band runs in slabs of 60 um from its top, and each slab in
+# columns of 5 um, so that a chain crosses the lane column at one height.
 set scan_first_chain     32
 set scan_chains          4
 set scan_domains         {clk 3 pclk 1}
 set scan_column_um       5.0
+set scan_slab_um         60.0
 set scan_out_gate        AND2x2_ASAP7_75t_R
 
 # ------------------------------------------------------------------------------
