@@ -385,11 +385,15 @@ section 2).
        -2.3 ps at global route in trial T13c, its worst path, and the worst
        path of trial E4 at 1.017 ns (-13.5 ps).
      - Moderate
-     - Open. On run T11's placement the top's three clk chains have 9, 2
-       and 8 hops over 100 um, up to 494 um. Counting only the columns
-       that hold flops, so that a crossing keeps its height, cut the third
-       chain's long hops from 8 to 4 but left its longest at 485 um, so the
-       cause lies in how the bands split the north band and the strips,
-       and a better order is not yet found. Stitching changes rebuild both levels from global
-       placement and were not made while run R1 ran.
-     - Trial T13c's global route report
+     - Fixed in the flow, not yet in a run. On run T11's placement the
+       top's three clk chains have 9, 2 and 8 hops over 100 um, up to 494
+       um. Counting only the columns that hold flops cut the third chain's
+       long hops from 8 to 4 but left its longest at 485 um. Each band now
+       runs in slabs of 60 um from its top, each slab in 5 um columns, east
+       and west in turn, so that a chain crosses the lane column once a
+       slab at one height: no hop over 289 um on the same placement, and
+       6,307 to 7,816 um a chain against 6,396 to 7,273 um. The change
+       reruns both levels from the floorplan, so run R1 (commit 8f978f0)
+       does not have it.
+     - Trial T13c's global route report; the stitching order computed on
+       run T11's placement
