@@ -281,7 +281,12 @@ section 2).
        commits.
      - Serious
      - One ``make signoff`` from a clean checkout, recorded with its commit.
-     - Not run yet
+       Run R1 is the first, of commit 8f978f0 from an empty build folder
+       (runs/clean_1.rst). The ``make signoff`` target had passed the
+       single-stage default of 4 threads to ``flow/signoff.sh``, which left
+       the top's layout one thread; it now passes ``SIGNOFF_THREADS``.
+     - Open: run R1's lane passes sign-off (28 checks) and its own checks;
+       its top had not ended at the stop
    * - C7
      - ``make signoff`` took longer than a working session: the ECO rounds
        routed every net again (77 and 57 minutes).
@@ -323,8 +328,16 @@ section 2).
        six passes, then two), and about 4 minutes with a session for each
        mode (ECO trial on run T11h). Its one route, where it takes hold
        buffers out, took about two hours at 8 threads beside other runs
-       (trial E4).
-     - Runs L8, L9, T10, T11 and E1
+       (trial E4). In run R1 the lane's layout took 7,742 s at 14
+       threads (detailed route 3,546 s) and its sign-off 4,273 s at 3
+       threads beside the top's build, whose tree stage took 637 s and
+       global route 2,192 s at 11 threads. From these and run T11e's and
+       T11h's stage times, the steps that must follow one another take
+       about ten hours: the lane's layout (2.2), the top's (about five, of
+       which the ECO stage's route is about 1.5) and the top ECO
+       revision's rounds and sign-off (about 2.5), since the top's tree
+       needs the lane's views and the ECO revision the routed top.
+     - Runs L8, L9, T10, T11, E1 and R1
    * - C8
      - Nine mutant survivors rested on reading alone.
      - Minor
@@ -397,3 +410,17 @@ section 2).
        does not have it.
      - Trial T13c's global route report; the stitching order computed on
        run T11's placement
+   * - C13
+     - Run R1's lane fails the own clock slew check at SS: 64.6 ps at
+       ``clk_macro_leaf0/A`` and one more pin over 60 ps, in both modes
+       (55.4 ps at TT, 51.5 ps at FF). The macro branch's trunk buffer
+       (135.6, 85.9 um) drives its four leaf buffers directly, the far ones
+       73 and 76 um away. The branch runs the clock slew repair before its
+       lead is read, but with placement parasitics the net stayed under the
+       50 ps target, so no repeater went in. In run L9 the same leaves hung
+       on three repeaters.
+     - Moderate
+     - Open. The fix is to be made at the tree stage, for example
+       repeaters on each branch edge over 40 um whatever the estimate, and
+       shown on a lane run.
+     - Run R1's own clock slew check

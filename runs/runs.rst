@@ -683,6 +683,29 @@ produce.
      - \-
      - \-
      - `Insertion delay of the top tree <top_cts_1.rst>`_
+   * - R1
+     - ldl_lane
+     - Clean ``make signoff`` of commit 8f978f0, lane through sign-off
+     - +31.2 (sign-off, SS)
+     - 0.00
+     - +7.4 at FF (sign-off)
+     - \-
+     - 0 (sign-off)
+     - 59,461
+     - 8,885
+     - `Clean run R1 <clean_1.rst>`_
+   * - R1
+     - ldl_top
+     - Clean ``make signoff`` of commit 8f978f0, top in detailed route at
+       the stop
+     - +7.1 (global route)
+     - 0.00
+     - +9.0 (global route)
+     - 0
+     - \-
+     - \-
+     - \-
+     - `Clean run R1 <clean_1.rst>`_
 
 Before run C1, hold is read before the clock tree and before hold repair, so
 it is given only to show the size of the repair to come. Slack up to run G1,

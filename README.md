@@ -23,52 +23,52 @@ the pairs and the output stage at the east.
 
 ## Status
 
-The design is **not signed off** as a product: both levels of the base
-revision and the lane's ECO revision pass `signoff` on builds made from
-stages of several commits, the top's ECO revision does not pass yet, and no
-clean `make signoff` of one commit has run. The RTL of both levels is complete, passes
-its testbench with 100% line and branch coverage, and is frozen (see
-[runs/runs.rst](runs/runs.rst), section 2, which lists the changes since the
-freeze, the last a register stage for each lane on both sides of the top's
-lane interface).
+The design is **not signed off** as a product. A clean `make signoff` of
+commit 8f978f0 (run R1, [runs/clean_1.rst](runs/clean_1.rst)) started from
+an empty build folder: its lane passes `signoff`, the scan shift and the
+targets, and fails the own clock slew check at SS (64.6 ps against 60 ps,
+finding C13); its top was in detailed route when this status was written. No clean
+run has yet ended, and the top's ECO revision has not passed in any run.
+The RTL of both levels is complete, passes its testbench with 100% line and
+branch coverage, and is frozen (see [runs/runs.rst](runs/runs.rst), section
+2, which lists the changes since the freeze).
 
 The runs of this stage, each recorded in [runs/](runs/runs.rst):
 
+- **Lane, run R1: SIGNOFF PASS** (28 checks, clean build of commit
+  8f978f0): setup +31.2 ps at SS, hold +7.4 ps at FF, 38.7 mW. The scan
+  shift through every chain and the targets pass (utilization 54.4%,
+  outline 1.956:1, pins, SLVT 0.2%, 1 endpoint and 13 instances below 32
+  ps). The own clock slew check fails at SS: the macro branch's far leaf
+  buffers read 64.6 ps (finding C13). The lane's layout took 7,742 s at 14 threads and
+  its sign-off 4,273 s at 3.
+- **Top tree, trial T13c** ([runs/top_cts_1.rst](runs/top_cts_1.rst)):
+  the tree's buffers are SLVT and the rib chains are sized after the clock
+  slew repair. After the tree stage the estimator inputs' window (setup
+  plus hold slack at SS) is 22.0 to 39.7 ps against -16.1 to 1.0 ps with
+  run T11's tree, and at global route their worst setup is +7.7 ps against
+  -20.6 ps (placement and global-route parasitics, SS alone). Run R1's top
+  has this tree: at global route its worst setup is +7.1 ps and its worst
+  hold +9.0 ps (stage report).
+- **Scan chains of the top** in 60 um slabs (design review, finding C12),
+  from commit 158555c, after run R1's commit: no hop over 289 um on run
+  T11's placement, where the half bands had hops of up to 494 um, one of
+  them the worst path of trial E4 at 1.017 ns. Not yet in a run.
 - **Lane, run L9: SIGNOFF PASS** (28 checks,
-  [runs/lane_route_6.rst](runs/lane_route_6.rst)). Its ECO stage mended
-  its one routed slew miss with an SLVT driver and kept every wire. The
-  own checks pass: targets, clock slew (50.5 ps at SS) and the scan shift
-  through every chain. Run L9 is built from stages of several commits,
-  so this is not the clean run (design review, finding C6).
-- **ECO revision of the lane, run E2: SIGNOFF PASS** at 1.017 ns (29
-  checks): one round of 3 flavor swaps, setup from -14.3 to +11.6 ps, no
-  new route.
+  [runs/lane_route_6.rst](runs/lane_route_6.rst)), and **its ECO revision,
+  run E2: SIGNOFF PASS** at 1.017 ns (29 checks, 3 flavor swaps, no new
+  route), both built from stages of several commits.
 - **Top, run T11h: SIGNOFF PASS** (29 checks,
-  [runs/top_route_9.rst](runs/top_route_9.rst)): run T11e's routed top
-  ([runs/top_route_8.rst](runs/top_route_8.rst), run T11's layout on run
-  L9's lane through the ECO stage) through the new swap stage, which
-  mended the last misses with 166 flavor swaps and no route: setup +1.4 ps
-  at SS (-15.3 ps before, on 104 estimator inputs), hold +1.9 ps at FF,
-  and the two lane input pins under their slew limit. The own checks pass
-  (targets, clock slew, flat timing with the lanes, the scan shift through
-  every chain) but the margin count (C4). Run T11h is built from stages of several
-  commits, so it is not the clean run (C6).
-- **ECO revision of the top**: not signed off. At 1.017 ns run T11h's top
-  misses by up to 28.2 ps, on 218 estimator inputs and 19 merge paths.
-  Trial E4 (one round of 422 flavor swaps, then the swap stage, which
-  took 116 estimator inputs' hold buffers out and routed once) still
-  misses by 13.5 ps at SS, on 76 estimator inputs and 3 merge paths, with
-  hold misses at FF on the merge's output entries
-  ([runs/top_route_9.rst](runs/top_route_9.rst), section 5). Sign-off's
-  slack check reads the same (-13.5 ps setup on 34 endpoints, -2.5 ps hold
-  on 4), and its frozen, electrical, clocks and constraint checks pass.
-- **Top, run T11e** (the ECO stage on run T11): SIGNOFF OPEN, with setup
-  at SS and the slew of two lane input pins open, and **run T10** before
-  it: SIGNOFF FAIL on hold, port skew, slew and the lane's LEF
-  ([runs/top_route_6.rst](runs/top_route_6.rst)).
+  [runs/top_route_9.rst](runs/top_route_9.rst)), built from stages of
+  several commits on run L9's lane, with run T11's tree: setup +1.4 ps at
+  SS, hold +1.9 ps at FF. Its own checks pass but the margin count (C4).
+- **ECO revision of the top**: not signed off. Trial E4 on run T11h still
+  misses by 13.5 ps at SS at sign-off's slack check, on the scan hop of
+  finding C12, estimator inputs and merge paths
+  ([runs/top_route_9.rst](runs/top_route_9.rst), section 5).
 
 Every design-review finding
-of the implementation (C1 to C11) is listed in
+of the implementation (C1 to C13) is listed in
 [doc/design_review.rst](doc/design_review.rst), section 3, with its fix or
 what is open, and every open sign-off item stands in
 [signoff/pending](signoff/pending).
@@ -79,7 +79,7 @@ results. Each figure names the run that made it (see
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock, base revision | 1.050 ns (952.32 MHz) | lane: setup +17.7 ps, hold +2.5 ps, sign-off (L9); top: setup +1.4 ps at SS, hold +1.9 ps at FF, sign-off after the swap stage (T11h); -15.3 ps after the ECO stage (T11e), -41.9 ps before it (T11) | L9, T11h, T11e, T11 |
+| Main clock, base revision | 1.050 ns (952.32 MHz) | lane: setup +31.2 ps, hold +7.4 ps, sign-off (R1); top: setup +1.4 ps at SS, hold +1.9 ps at FF, sign-off after the swap stage (T11h); -15.3 ps after the ECO stage (T11e), -41.9 ps before it (T11) | R1, T11h, T11e, T11 |
 | Main clock, ECO revision | 1.017 ns (983.04 MHz), at most 3% of each level's instances changed | lane: SIGNOFF PASS, setup +11.6 ps, hold +2.5 ps, 3 of 1,793 changes, no new route (E2); top: not signed off, -28.2 ps at SS on run T11h before its rounds, -12.4 ps after one round of 422 swaps (round's own timing), -13.5 ps after the swap stage with 116 hold buffers out and one route (swap stage's timing) (E4) | E2, E4 |
 | Throughput, tone-interleaved order | at least 105 M tones/s | 126 tones per 1000 cycles, 120 M tones/s at 1.050 ns | T10 |
 | Cells per lane (planned 24,000, limit 48,000) | synthesized netlist at most 72,000 logic cells | 51,824 cells at synthesis | C2 |
@@ -88,13 +88,13 @@ results. Each figure names the run that made it (see
 | Die area | lane at most 28,450 um2, top at most 330,000 um2 | lane 28,358 um2; top 300.7 x 1058.4 um, 318,288 um2 | R2, T10 |
 | Channels between lanes | at most 12 um | 11.34 um (own check on the routed top) | T9 |
 | Pin edges | as planned | lane: 0 of 497 ports off their edge; top: 0 of 593, `clk` and `pclk` on the north edge | L9, T10 |
-| SLVT share | at most 28% (25% base) | lane 0.1%; top 13.6% | L9, T11h |
-| Endpoints below 32 ps of setup slack | at most 3% of instances | lane: 1 endpoint, 11 instances; top: 311 endpoints, 3,371 instances, over the 2,083 allowed | L9, T11h |
-| Clock slew | 60 ps | lane: worst 50.5 ps at SS, 43.4 ps at TT; top: 36.6 ps at TT (sign-off's figure), worst 54.4 ps at SS, 45.6 ps at TT (own check); extracted, both modes | L9, T11h |
+| SLVT share | at most 28% (25% base) | lane 0.2%; top 13.6% | R1, T11h |
+| Endpoints below 32 ps of setup slack | at most 3% of instances | lane: 1 endpoint, 13 instances; top: 311 endpoints, 3,371 instances, over the 2,083 allowed | R1, T11h |
+| Clock slew | 60 ps | lane: worst 64.6 ps at SS, over the limit on 2 pins, 55.4 ps at TT (R1; 50.5 ps at SS in L9); top: 36.6 ps at TT (sign-off's figure), worst 54.4 ps at SS, 45.6 ps at TT (own check); extracted, both modes | R1, L9, T11h |
 | Flat timing of the top with its eight lanes | setup at SS, hold at FF, functional mode | setup +3.6 ps (+15.1 ps across the lane boundary), hold +1.9 ps at FF (+7.1 ps across it), clean | T11h |
 | Static IR drop | 1.5% per level | lane 0.38%; top VDD 1.12%, VSS 1.05% | L1, T9 |
-| Power, sustained workload | none | lane 38.8 mW at TT, 39.7 mW at 1.017 ns; top with its lanes 332.0 mW | L9, E2, T11h |
-| Sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS, 28 checks (L9); lane ECO revision: SIGNOFF PASS, 29 checks (E2); top: SIGNOFF PASS, 29 checks (T11h); top ECO revision: not signed off | L9, E2, T11h |
+| Power, sustained workload | none | lane 38.7 mW at TT, 39.7 mW at 1.017 ns; top with its lanes 332.0 mW | R1, E2, T11h |
+| Sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS, 28 checks (R1, clean build of commit 8f978f0); lane ECO revision: SIGNOFF PASS, 29 checks (E2); top: SIGNOFF PASS, 29 checks (T11h); top ECO revision: not signed off | R1, E2, T11h |
 
 ## Building and testing
 
@@ -126,9 +126,11 @@ the top's ECO rounds and their sign-off run beside the base top's sign-off.
 Each sign-off records its figures in `runs/signoff.csv` (`--record`), which
 the record check of later runs compares with. It ends with a line
 `signoff: N passed, N failed` and writes each step's wall time to
-`build/signoff_checks/times.txt`. A clean run of both revisions does not
-yet fit a working session: from the stage times of runs L9 and T11 the base
-alone takes about seven hours (design review, finding C7).
+`build/signoff_checks/times.txt`. The steps share `SIGNOFF_THREADS`
+(14). A clean run of both revisions does not yet fit a working session: in
+run R1 the lane's layout took 2.2 hours, and from the stage times of runs
+T11 and T11h the top's layout takes about five and its sign-off over two
+(design review, finding C7).
 
 After the routed database's ECO stage (`eco`), the swap stage (`fix`,
 `flow/fix.sh`) times the level one corner and one mode a session, as
