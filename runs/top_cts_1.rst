@@ -73,10 +73,21 @@ Tree stage, wall time (s)      1,133      \-         720
 The register arrival is the median late arrival at SS over the top's 8,205
 register clock pins. The tree stage of run T11 ran beside other runs.
 
-3 What follows
-==============
+3 Global route of trial T13c
+============================
 
-Run T13c's tree is the flow's from commit 8f978f0. Its global route was
-started at 4 threads as a trial beside the clean run of that commit, which
-builds both levels from an empty build folder. What the tree gives at
-sign-off, in the margin count and in the ECO revision is not yet known.
+Trial T13c's global route (2,078 s at 4 threads, beside run R1) ended with
+no overflow. Its stage report reads setup -2.3 ps at SS on one endpoint,
+the scan hop from ``reset_trunk_n`` to ``u_merge/stage[313]/SI`` (design
+review, finding C12), and hold +7.1 ps. Timed at SS alone with
+global-route parasitics, the estimator inputs' window is 39.6 to 51.7 ps
+(median 47.8) and their setup +7.7 ps at worst (median +24.2), against 7.1
+to 17.4 ps and -20.6 ps on run T11's global route. At that stage trial
+T13c counts 301 endpoints and 3,202 instances below 32 ps of setup, run
+T11 638 and 4,451: the 279 output entries behind ``det_ready`` are no
+longer among them.
+
+Its detailed route was stopped at 50% of the first pass, since run R1's
+lane route took 24 GB beside it. Run R1 (commit 8f978f0) carries the same
+tree. What the tree gives at sign-off, in the margin count and in the ECO
+revision is not yet known.
