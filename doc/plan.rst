@@ -270,8 +270,8 @@ the input path's delay and 0.135 of the two registers' arrivals (the
 derates and the spread of early and late slews). Each ps of insertion at
 SS therefore costs the window about 0.27 ps, which is why the tree's
 buffers are SLVT: with LVT ones the window was 13 to 27 ps at sign-off
-(run T11h), narrower than the ECO revision's 10.5 ps cut and one hold
-buffer's 19 ps. The north entry adds about 230 ps of trunk at SS, so
+(run T11h), less than the ECO revision's 10.5 ps cut and one hold buffer's
+19 ps together. The north entry adds about 230 ps of trunk at SS, so
 the estimator's rib takes the distributor's framing registers up to the
 dispatch stage and starts at the root, 80 ps early at FF. Its inputs then
 need few hold buffers, and the dispatch registers, with a whole period of
