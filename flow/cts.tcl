@@ -322,6 +322,14 @@ if {[llength $macro_pins] && ![info exists cts_macros_done]} {
       lassign [pin_center $iterm] x y
       set leaf [add_buffer $cts_macro_leaf_buffer clk_macro_leaf$index $x $y $source clk_macro$index]
       if {$input eq ""} { set input [$leaf findITerm A] }
+      # Every trunk edge gets a repeater halfway, so that the far leaves meet
+      # the slew limit after extraction and all leaves keep one stage count
+      if {$source ne "" && [info exists cts_macro_leaf_repeater]} {
+        add_buffer $cts_macro_leaf_repeater clk_macro_repeater$index \
+          [expr {($group_x + $x) / 2}] [expr {($group_y + $y) / 2}] $source clk_macro_feed$index
+        [$leaf findITerm A] disconnect
+        [$leaf findITerm A] connect [$block findNet clk_macro_feed$index]
+      }
       $iterm connect [$block findNet clk_macro$index]
       lappend clocks [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
       incr index

@@ -114,6 +114,10 @@ set cts_branch_clock     clk
 set cts_macro_clock_pin  clk
 set cts_macro_trunk_buffer BUFx12_ASAP7_75t_L
 set cts_macro_leaf_buffer  BUFx8_ASAP7_75t_L
+# The trunk sits between the two macro pairs and reaches the far leaves over
+# about 75 um. With no repeater, run R1 read 64.6 ps at clk_macro_leaf0/A at
+# SS after extraction, where placement parasitics had stayed under 50 ps.
+set cts_macro_leaf_repeater BUFx8_ASAP7_75t_L
 # Lead of the macro clock at FF, and the branch's own delay there
 set cts_macro_lead_ps    75.0
 set cts_macro_lead_tolerance_ps 10.0
