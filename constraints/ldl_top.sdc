@@ -89,8 +89,17 @@ set det_in      [get_ports det_ready]
 set det_out     [get_ports {det_valid det_data* det_last det_tag* det_err}]
 set apb_in      [get_ports {paddr* psel penable pwrite pwdata*}]
 set apb_out     [get_ports {prdata* pready pslverr}]
-set scan_in     [get_ports {scan_en scan_in*}]
-set scan_out    [get_ports scan_out*]
+# The last chain holds the APB file's pclk flops (scan_domains in the flow's
+# settings), so its two ports are timed on pclk in both modes
+set pclk_chain    35
+set scan_in       [get_ports scan_en]
+set scan_out      {}
+for {set chain 0} {$chain < $pclk_chain} {incr chain} {
+  lappend scan_in  [get_ports "scan_in\[$chain\]"]
+  lappend scan_out [get_ports "scan_out\[$chain\]"]
+}
+set pclk_scan_in  [get_ports "scan_in\[$pclk_chain\]"]
+set pclk_scan_out [get_ports "scan_out\[$pclk_chain\]"]
 set resets      [get_ports {rst_n presetn}]
 
 set clk_outside  [at_mean_arrival clk]
@@ -108,10 +117,12 @@ if {$mode eq "shift"} {
   set_output_delay {*}$clk_outside -max $budget $clk_out
   set_output_delay {*}$clk_outside -min 0.0     $clk_out
   set budget [expr {0.5 * $pclk_period}]
-  set_input_delay  {*}$pclk_outside -max $budget $apb_in
-  set_input_delay  {*}$pclk_outside -min 0.0     $apb_in
-  set_output_delay {*}$pclk_outside -max $budget $apb_out
-  set_output_delay {*}$pclk_outside -min 0.0     $apb_out
+  set pclk_in  [concat $apb_in $pclk_scan_in]
+  set pclk_out [concat $apb_out $pclk_scan_out]
+  set_input_delay  {*}$pclk_outside -max $budget $pclk_in
+  set_input_delay  {*}$pclk_outside -min 0.0     $pclk_in
+  set_output_delay {*}$pclk_outside -max $budget $pclk_out
+  set_output_delay {*}$pclk_outside -min 0.0     $pclk_out
 } else {
   # ----------------------------------------------------------------------------
   # Estimator stream: 65% of the clk period outside
@@ -148,6 +159,11 @@ if {$mode eq "shift"} {
   set_input_delay  {*}$clk_outside -min 0.0     $scan_in
   set_output_delay {*}$clk_outside -max $budget $scan_out
   set_output_delay {*}$clk_outside -min 0.0     $scan_out
+  set budget [expr {0.5 * $pclk_period}]
+  set_input_delay  {*}$pclk_outside -max $budget $pclk_scan_in
+  set_input_delay  {*}$pclk_outside -min 0.0     $pclk_scan_in
+  set_output_delay {*}$pclk_outside -max $budget $pclk_scan_out
+  set_output_delay {*}$pclk_outside -min 0.0     $pclk_scan_out
 }
 
 # ------------------------------------------------------------------------------
@@ -167,7 +183,8 @@ set_false_path -hold -from [get_ports presetn]
 # acknowledge handshake, so each path is bounded to one period of the
 # destination clock, and hold between the unrelated clocks has no meaning.
 # Shift mode keeps these bounds, since each clock has scan chains of its own
-# and no chain crosses between the two.
+# and no chain crosses between the two. The pclk chain's ports are timed on
+# pclk above, so their paths are not crossings.
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_max_delay $pclk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
