@@ -187,11 +187,18 @@ marks the covariance faulty, including one of the discarded imaginary part. Fact
 ------------
 
 The reference model compares these rules with a floating-point LDL and
-floating-point updates (``make model-check``, 2,000 random cases). For
-covariances whose pivots are at least 0.125 and channel entries whose parts
-are below 0.5 in magnitude, the largest error of any factor entry is
-16 LSB (2^-8). In that run the largest errors were 2.2 LSB after factoring
-and 4.5 LSB after the four updates of a tone, and no overflow was flagged.
+floating-point updates (``make model-check``). It draws 2,000 covariances
+with a noise floor of 0.2 to 1.0, entries below 7 and pivots of at least
+0.125 (smallest eigenvalue 0.22 or more, condition number 14.5 or less), and
+channel entries whose parts are below 0.5 in magnitude. The largest errors
+of any factor entry were 2.2 LSB after factoring and 4.5 LSB after the four
+updates of a tone, and no overflow was flagged. The check fails above
+16 LSB or on an overflow.
+
+An ill-conditioned covariance can have a much larger error. One with pivots
+of 3.295, 1.167, 0.221 and 0.199 but a smallest eigenvalue of 0.0028 gives
+``D3`` = 714 after factoring against 813.6 LSB in floating point, an error of
+99.6 LSB.
 
 3 Top-level ports
 =================
@@ -306,11 +313,11 @@ reset therefore loses its second beat after the reset.
 
 Factors leave in the order in which their tones were forwarded, over all
 lanes. ``det_valid`` and the beat stay unchanged while ``det_ready`` is 0.
-A lane holds at most 10 tones (6 in its staging buffer and 4 in its output
-buffer). The order of tones is kept in a 128-entry buffer, more than the
-lanes, register stages and merge can hold together, and a tone is forwarded
-only with a free entry. When ``det_ready`` is held at 0 the engine fills and
-then drops ``est_ready``.
+A lane holds at most 11 tones (6 in its staging buffer, 4 finished in its
+tone contexts and 1 in its output and skid registers). The order of tones is
+kept in a 128-entry buffer, more than the lanes, register stages and merge
+can hold together, and a tone is forwarded only with a free entry. When
+``det_ready`` is held at 0 the engine fills and then drops ``est_ready``.
 No tone is lost or reordered, whatever the pattern of ``det_ready``.
 
 4.4 Covariance against tones of its RB
@@ -473,8 +480,10 @@ below.
   after the ``CTRL`` write completes. While ``HOLD`` is 1, ``est_ready`` is 1
   only for the beat that follows an accepted first beat, so a tone whose
   first beat was accepted is completed.
-* A counter counts an event no later than 4 ``clk`` cycles after the port
-  transfer that completes it.
+* A counter counts an event no later than 4 ``clk`` cycles after it occurs.
+  For ``TONES_OUT`` the event is the port transfer of the factor's second
+  beat. For ``TONES_IN`` and ``DROPPED`` the event is the framing of the
+  beat, which waits while a beat ahead of it has no staging credit.
 * ``RBSEL`` written while a window read is in progress does not affect that
   read.
 

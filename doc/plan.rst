@@ -91,12 +91,13 @@ Store               Four ``fakeram_256x128`` macros: covariance words 0 and
                     1, factor words 0 and 1. Registered inputs, read
                     registers, RB loaded and faulty bits
 Tone contexts       Working factor, layer vectors, update vector and weight
-                    of four tones
+                    of four tones. A finished tone keeps its context until
+                    its second beat enters the output stage
 Weight recurrence   The column step as a pipeline of six stages
 Multiplier array    ``LANE_MULTS`` complex 16-bit multipliers in three
                     stages, performing row operations and the products of
                     factoring
-Output stage        Buffer of four factors, reserved when a tone starts,
+Output stage        Output register and skid register of one beat each,
                     ``out_*`` towards the merge
 ==================  ===========================================================
 
@@ -119,12 +120,13 @@ The sustained workload measures 126 tones per 1000 cycles, which is 120
 million tones per second at 952.32 MHz, 14% above the requirement.
 
 The order buffer needs an entry for every tone between the distributor and
-the merge. A lane holds at most 6 tones in its staging buffer and 4 in its
-output buffer, because the distributor sends a beat only with a staging
-credit and a tone starts only with output space reserved. Eight lanes
-therefore hold 80 tones, and the merge pipeline holds a few more. The order
-buffer has 128 entries, and a tone is forwarded only with a free entry, so it
-cannot overflow whatever the detector does.
+the merge. A lane holds at most 11 tones. The distributor sends a beat only
+with a staging credit, so the staging buffer holds 6. A tone starts only
+with a free context and keeps it until its second beat enters the output
+stage, so the four contexts and the output and skid registers hold 5 more.
+Eight lanes therefore hold 88 tones, and the merge pipeline holds a few
+more. The order buffer has 128 entries, and a tone is forwarded only with a
+free entry, so it cannot overflow whatever the detector does.
 
 The staging buffer covers the credit loop. A credit returns through the
 lane's output register, two register stages and the distributor's counter,
