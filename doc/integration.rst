@@ -68,9 +68,13 @@ chains rests on the top's sign-off in shift mode.
 
 ``clk`` and ``pclk`` are asynchronous. Both must run while their reset is
 low, because both edges of each reset are synchronized on its own clock.
-``rst_n`` must stay low for at least 16 ``clk`` cycles and ``presetn`` for
-at least 4 ``pclk`` cycles. After every scan shift a functional reset must
-follow, because the resets are held inactive while ``scan_en`` is 1.
+``pclk`` may stop between APB accesses, and ``clk`` while the engine is idle
+and no access to a ``clk``-domain register is in progress. Both domains keep
+their state. ``rst_n`` must stay low for at least 16 ``clk`` cycles and
+``presetn`` for at least 4 ``pclk`` cycles. After every scan shift a
+functional reset must follow, because the resets are held inactive while
+``scan_en`` is 1. ``rst_n`` may be low when ``scan_en`` falls. It then stays
+low for 16 ``clk`` cycles after ``scan_en`` falls.
 
 3 Port timing
 =============

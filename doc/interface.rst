@@ -251,8 +251,9 @@ hold the top's own registers.
 
 Both streams follow the valid/ready rule: a beat is transferred on a rising
 edge of ``clk`` at which valid and ready are both 1. A source must hold a
-beat and its valid until it is transferred. ``est_ready`` may fall while
-``est_valid`` is 0 or 1, and it comes straight from a register.
+beat and its valid until it is transferred. ``est_ready`` does not depend
+on ``est_valid``. It may fall while ``est_valid`` is 0 or 1, and it comes
+straight from a register.
 
 A covariance is one beat with ``est_kind = 0`` (``est_last`` is ignored). A
 tone is two beats with ``est_kind = 1`` for one RB: layers 0 and 1 with
@@ -271,8 +272,9 @@ The estimator must send RBs in groups of eight consecutive RBs ``8g`` to
 ``8g+7``, one for each lane. Within a group the covariance beats come first,
 when they are refreshed, followed by the tones in tone-interleaved order:
 tone 0 of each of the eight RBs, then tone 1 of each, and so on. In this
-order all lanes work at once and the engine completes at least 111 tones per
-1000 ``clk`` cycles, which is 105.7 million tones per second at 952.32 MHz.
+order all lanes work at once. With 12 tones for each RB and a covariance for
+each RB in every group, the engine completes at least 111 tones per 1000
+``clk`` cycles, which is 105.7 million tones per second at 952.32 MHz.
 
 Any other order is processed correctly and in order, but at a lower rate,
 because the output is delivered in input order and a lane holds only a few
@@ -362,8 +364,10 @@ no test depends on its value.
 
 Each reset is asserted and released through a two-stage synchronizer on its
 own clock, so neither edge of a reset input changes an output between clock
-edges. Both clocks must run while a reset is low. The effect of each reset
-is listed in the following table.
+edges. Both clocks must run while a reset is low. ``pclk`` may stop between
+APB accesses, and ``clk`` while the engine is idle and no access to a
+``clk``-domain register is in progress. Both domains keep their state. The
+effect of each reset is listed in the following table.
 
 ============  ============================  ======================================
 Reset         Minimum length                Effect
@@ -386,18 +390,23 @@ and an APB access to a ``clk``-domain register completes with
 the sixth rising ``clk`` edge after ``rst_n`` falls. A beat transferred at an
 earlier edge is transferred, and its effect is cleared by the reset.
 ``est_ready`` is 0 at the first five rising ``clk`` edges after ``rst_n``
-rises, so the first beat can be accepted at the sixth. ``pready`` stays 0 until the
+rises, so the first beat can be accepted at the sixth. ``pready`` is 0 from
+the fourth rising ``pclk`` edge after ``presetn`` falls and stays 0 until the
 ``pclk`` domain has left reset, so the first access after ``presetn`` rises
 completes only when the register file can take it.
 
 An APB access that overlaps a ``rst_n`` reset completes before the reset
 (its effect is then cleared), completes during it with ``pslverr = 1`` and
-``prdata = 0`` and has no effect, or is carried out after it.
-A write abandoned by ``presetn`` is either carried out completely or not at
-all.
+``prdata = 0`` and has no effect, or is carried out after it. An access that
+completes before the reset is carried out before the sixth rising ``clk``
+edge after ``rst_n`` falls, and its ``pready`` can follow up to four ``pclk``
+cycles later. A write abandoned by ``presetn`` is either carried out
+completely or not at all.
 
 While ``scan_en`` is 1 both synchronized resets are held inactive, so shifted
 data cannot reset the design. A functional reset must follow every shift.
+``rst_n`` may be low when ``scan_en`` falls. It then stays low for 16 ``clk``
+cycles after ``scan_en`` falls.
 
 6 Registers
 ===========
@@ -436,7 +445,9 @@ Offset  Name              Access  Domain   Contents
 0x00C   ``RBSEL``         RW      pclk     Bits 10:0: RB number. Bits 13:12:
                                            store (0 covariance word 0,
                                            1 covariance word 1, 2 factor word 0,
-                                           3 factor word 1)
+                                           3 factor word 1). Word 0 holds values
+                                           0 to 7 of section 2.2 and word 1
+                                           values 8 to 15
 0x010   ``TONES_IN``      RO      clk      Tones forwarded to the lanes
 0x014   ``TONES_OUT``     RO      clk      Factors whose second beat left
                                            its lane
@@ -483,7 +494,11 @@ below.
 * A counter counts an event no later than 4 ``clk`` cycles after it occurs.
   For ``TONES_OUT`` the event is the port transfer of the factor's second
   beat. For ``TONES_IN`` and ``DROPPED`` the event is the framing of the
-  beat, which waits while a beat ahead of it has no staging credit.
+  beat, which waits while a beat ahead of it has no staging credit. The
+  ``ERR`` counters count a tone no later than 4 ``clk`` cycles after its
+  factor's second beat leaves the engine, and ``COVS`` and ``COV_FAULTS`` a
+  covariance no later than 4 cycles after the factor of any later tone of
+  its RB leaves.
 * ``RBSEL`` written while a window read is in progress does not affect that
   read.
 
@@ -508,10 +523,10 @@ Port                  Dir   Width  Function
 ``dbg_req``           in    1      Readback request, held until acknowledged
 ``dbg_store``         in    2      Store of the readback
 ``dbg_rb``            in    8      RB address of the readback
-``dbg_word``          in    2      32-bit word of the 128-bit store word
+``dbg_word``          in    2      Word n of the store word, bits 32n+31 to 32n
 ``dbg_ack``           out   1      Readback done (one cycle)
 ``dbg_rdata``         out   32     Word read, valid with ``dbg_ack``
-``dbg_flags``         out   2      Loaded and faulty bits of the RB
+``dbg_flags``         out   2      RB flags, bit 0 loaded, bit 1 faulty
 ``stat_tone``         out   1      A factor left the lane (second beat)
 ``stat_cov``          out   1      A covariance was factored
 ``stat_cov_fault``    out   1      The covariance was faulty
@@ -530,8 +545,17 @@ Port                  Dir   Width  Function
 ``scan_out``          out   4      Scan chain outputs
 ====================  ====  =====  ================================================
 
+The lane registers ``rst_n`` twice. ``out_valid`` is 0 from the fourth
+rising edge with ``rst_n`` low, and the first beat may come at the third
+rising edge with ``rst_n`` high.
+
 ``dbg_req`` falls, or carries a new request, in the cycle after ``dbg_ack``.
 The lane ignores ``dbg_req`` in the cycle of ``dbg_ack``.
+
+Each ``stat_*`` output pulses for one cycle: ``stat_unloaded`` and
+``stat_faulty`` as the tone starts, ``stat_overflow`` as its updates finish,
+``stat_cov`` and ``stat_cov_fault`` as the factor is stored, and
+``stat_tone`` in the cycle after the ``out_*`` transfer of a second beat.
 
 The staging buffer holds 12 beats. The distributor starts with 12 credits for
 each lane and sends a beat only with a credit in hand, so ``in_valid`` has no

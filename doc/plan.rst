@@ -108,8 +108,8 @@ The requirement of 105 million tones per second is 0.1103 tones per cycle at
 952.32 MHz and 0.1068 at 983.04 MHz, so the engine must complete at least
 110.3 tones per 1000 cycles in the base revision.
 
-A tone takes 16 column steps and 24 row operations. ``LANE_MULTS`` is 1,
-the value within the accepted range of 1 to 3 that comes nearest the
+A tone takes 16 column steps and 24 row operations. ``LANE_MULTS`` takes
+1 or 2 and is 1, the value that comes nearest the
 planned 24,000 cells a lane (51,828 cells at synthesis against 56,569 with
 2). With one complex multiplier a row operation takes two cycles, so the
 array is busy for 48 cycles per tone and a lane completes at most one tone
@@ -361,8 +361,9 @@ pins to their views' limit.
 The levels are ``ldl_lane`` and ``ldl_top``, each with its limits from the
 specification, at the base revision. The ECO revision has its own
 configurations, ``ldl_lane_eco`` and ``ldl_top_eco``, with the same limits
-at 1.017 ns and a frozen table. The sizing parameter is ``LANE_MULTS``. The
-top's sustained workload prints ``FIGURE tones_per_kcycle N``.
+at 1.017 ns and a frozen table. The sizing parameter is ``LANE_MULTS``,
+which takes 1 or 2. The top's sustained workload prints ``FIGURE
+tones_per_kcycle N``.
 
 9 Run schedule
 ==============
