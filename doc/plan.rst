@@ -91,12 +91,13 @@ Store               Four ``fakeram_256x128`` macros: covariance words 0 and
                     1, factor words 0 and 1. Registered inputs, read
                     registers, RB loaded and faulty bits
 Tone contexts       Working factor, layer vectors, update vector and weight
-                    of four tones
+                    of four tones. A finished tone keeps its context until
+                    its second beat enters the output stage
 Weight recurrence   The column step as a pipeline of six stages
 Multiplier array    ``LANE_MULTS`` complex 16-bit multipliers in three
                     stages, performing row operations and the products of
                     factoring
-Output stage        Buffer of four factors, reserved when a tone starts,
+Output stage        Output register and skid register of one beat each,
                     ``out_*`` towards the merge
 ==================  ===========================================================
 
@@ -107,8 +108,8 @@ The requirement of 105 million tones per second is 0.1103 tones per cycle at
 952.32 MHz and 0.1068 at 983.04 MHz, so the engine must complete at least
 110.3 tones per 1000 cycles in the base revision.
 
-A tone takes 16 column steps and 24 row operations. ``LANE_MULTS`` is 1,
-the value within the accepted range of 1 to 3 that comes nearest the
+A tone takes 16 column steps and 24 row operations. ``LANE_MULTS`` takes
+1 or 2 and is 1, the value that comes nearest the
 planned 24,000 cells a lane (51,828 cells at synthesis against 56,569 with
 2). With one complex multiplier a row operation takes two cycles, so the
 array is busy for 48 cycles per tone and a lane completes at most one tone
@@ -119,12 +120,13 @@ The sustained workload measures 126 tones per 1000 cycles, which is 120
 million tones per second at 952.32 MHz, 14% above the requirement.
 
 The order buffer needs an entry for every tone between the distributor and
-the merge. A lane holds at most 6 tones in its staging buffer and 4 in its
-output buffer, because the distributor sends a beat only with a staging
-credit and a tone starts only with output space reserved. Eight lanes
-therefore hold 80 tones, and the merge pipeline holds a few more. The order
-buffer has 128 entries, and a tone is forwarded only with a free entry, so it
-cannot overflow whatever the detector does.
+the merge. A lane holds at most 11 tones. The distributor sends a beat only
+with a staging credit, so the staging buffer holds 6. A tone starts only
+with a free context and keeps it until its second beat enters the output
+stage, so the four contexts and the output and skid registers hold 5 more.
+Eight lanes therefore hold 88 tones, and the merge pipeline holds a few
+more. The order buffer has 128 entries, and a tone is forwarded only with a
+free entry, so it cannot overflow whatever the detector does.
 
 The staging buffer covers the credit loop. A credit returns through the
 lane's output register, two register stages and the distributor's counter,
@@ -359,8 +361,9 @@ pins to their views' limit.
 The levels are ``ldl_lane`` and ``ldl_top``, each with its limits from the
 specification, at the base revision. The ECO revision has its own
 configurations, ``ldl_lane_eco`` and ``ldl_top_eco``, with the same limits
-at 1.017 ns and a frozen table. The sizing parameter is ``LANE_MULTS``. The
-top's sustained workload prints ``FIGURE tones_per_kcycle N``.
+at 1.017 ns and a frozen table. The sizing parameter is ``LANE_MULTS``,
+which takes 1 or 2. The top's sustained workload prints ``FIGURE
+tones_per_kcycle N``.
 
 9 Run schedule
 ==============
