@@ -26,6 +26,10 @@ module ldl_tb;
   localparam int HOLD_SLACK = 8;
   localparam int ORDER_ENTRIES = 128;
   localparam int MIN_TONES_PER_KCYCLE = 111;
+  localparam int LANE_RBS = 4;
+  localparam int LANE_TONES = 420;
+  localparam int LANE_WARMUP_TONES = 20;
+  localparam real MAX_LANE_CYCLES_PER_TONE = 49.0;
   localparam int SWEEP_ROUNDS = 20;
   localparam int SWEEP_TONES = 6;
   localparam int SWEEP_START = 40;
@@ -979,6 +983,48 @@ module ldl_tb;
     check_counters("frequency");
     $display("frequency order: %0d tones, %0d tones per 1000 cycles", tones_checked,
              tones_checked * 1000 / (delivered_at[delivered_at.size() - 1] - delivered_at[0] + 1));
+
+    test_one_lane();
+  endtask
+
+  // ==========================================================================
+  // Run: frequency, one lane alone
+  // ==========================================================================
+
+  // Four RBs of one lane and tones of those RBs only, with est_valid held at 1
+  // by a full stream. The window ends with the last accepted beat, so that
+  // the lane never runs dry inside it.
+  task automatic test_one_lane();
+    int lane = $urandom_range(0, LANES - 1);
+    int group = random_group();
+    int rbs[LANE_RBS];
+    int first;
+    int last;
+    real per_tone;
+
+    foreach (rbs[i]) begin
+      rbs[i] = 8 * ((group + 41 * i) % (RBS / LANES)) + lane;
+      push_cov(rbs[i], random_clean());
+    end
+    for (int k = 0; k < LANE_TONES; k++)
+      push_tone(rbs[k % LANE_RBS], k / LANE_RBS);
+    delivered_at.delete();
+    wait_idle("one lane", 60000);
+    check_counters("one lane");
+
+    first = LANE_WARMUP_TONES;
+    last = delivered_at.size() - 1;
+    while (last > first && delivered_at[last] > last_accept_cycle)
+      last--;
+    if (last - first < 100) begin
+      fail($sformatf("one lane: %0d tones in the steady window, too few", last - first));
+    end else begin
+      per_tone = real'(delivered_at[last] - delivered_at[first]) / real'(last - first);
+      $display("one lane: lane %0d, %0d RBs, %0d tones over %0d cycles, %0.2f cycles per tone",
+               lane, LANE_RBS, last - first, delivered_at[last] - delivered_at[first], per_tone);
+      if (per_tone > MAX_LANE_CYCLES_PER_TONE)
+        fail($sformatf("one lane: %0.2f cycles per tone, more than %0.1f", per_tone, MAX_LANE_CYCLES_PER_TONE));
+    end
   endtask
 
   // ==========================================================================
@@ -1669,7 +1715,7 @@ module ldl_tb;
 
     case (test_name)
       "workload":     limit_cycles = 60000;
-      "frequency":    limit_cycles = 40000;
+      "frequency":    limit_cycles = 60000;
       "framing":      limit_cycles = 60000;
       "resets":       limit_cycles = 150000;
       "backpressure": limit_cycles = 80000;
