@@ -263,7 +263,7 @@ flat-timing:
 # ------------------------------------------------------------------------------
 # Tests and records
 # ------------------------------------------------------------------------------
-.PHONY: ci model-check picture signoff
+.PHONY: ci model-check power-up lane-rate picture signoff
 
 # Integration checks, as .ci/run runs them
 ci:
@@ -279,6 +279,14 @@ signoff:
 # Fixed-point model against a floating-point LDL, 16 LSB bound
 model-check:
 	$(PYTHON) model/check_accuracy.py --cases 2000 --seed 1
+
+# CTRL and est_ready after power-up resets, from set request states
+power-up:
+	tests/power_up/run.sh
+
+# Cycles per tone of one loaded lane with one and two multipliers
+lane-rate:
+	tests/lane_rate/run.sh
 
 # Layout picture of the routed level after its ECO round, before fill
 ldl_lane_PICTURE_WIDTH = 900

@@ -17,6 +17,8 @@ checks_parallel=(
   "top_function|signoff run signoff/ldl_top.toml --only lock,design,bench,coverage,mutants -j $threads --out $out/top_function"
   "lane_flow|make ci-flow THREADS=$threads && signoff run signoff/ldl_lane.toml --early build/ldl_lane/5_place.odb -j 2 --out $out/lane_early"
   "top_synthesis|make synth LEVEL=ldl_top THREADS=$threads && signoff run signoff/ldl_top.toml --early build/ldl_top/1_synth.v -j 2 --out $out/top_early"
+  "power_up|tests/power_up/run.sh --out $out/power_up"
+  "lane_rate|tests/lane_rate/run.sh --out $out/lane_rate"
 )
 
 # Model accuracy first: it takes seconds
