@@ -32,7 +32,9 @@ Run               Checks
 workload          12 groups of 8 RBs with 12 tones each in the tone-interleaved
                   order, ``est_valid`` always 1, ``det_ready`` 97%. Prints
                   ``FIGURE tones_per_kcycle`` and fails below 111
-frequency         8 RBs of 12 tones in frequency order. Prints its rate
+frequency         8 RBs of 12 tones in frequency order. Prints its rate. Then
+                  420 tones of four RBs of one lane (section 6.3), which fail
+                  above 49 cycles per tone
 framing           Every row of the framing table, 60 random fragments, and
                   ``rst_n`` at 7 points around a tone. ``DROPPED`` and the
                   other counters
@@ -372,7 +374,7 @@ is still high (``ldl_apb``). It is reached by the back-to-back accesses of
 the second ``registers`` run, where ``clk`` is slower.
 
 5 Gate level, scan and four-state runs
-=====================================
+======================================
 
 ``signoff`` ran the twelve runs on the lane's synthesized and final netlists
 from three random starts and from all ones (run L1). They first failed on
@@ -397,7 +399,115 @@ short burst of traffic, and fails where a control output (``est_ready``,
 ``prdata`` while ``pready`` is 1) is X or Z after reset. It passed 14 of 14.
 It failed, as it must, with the reset of one register of the merge removed.
 
-6 Not tested
+6 Power-up and lane rate
+========================
+
+6.1 Power-up reset
+------------------
+
+``tests/power_up/run.sh`` (``make power-up``) simulates ``ldl_top`` in
+Icarus from a power-up state in which the request flop of ``ldl_apb`` and
+its fields hold values that no access has written. They are set before the
+first clock edge, and every other flop starts unknown. ``clk`` runs at
+1.050 ns and ``pclk`` at 10.021 ns. ``rst_n`` and ``presetn`` are low from
+power-up and rise after exactly 16 ``clk`` and 4 ``pclk`` cycles, and no
+access and no beat is sent. Each case checks two rules of the interface
+specification, section 5:
+
+- ``est_ready`` is 0 at the first five rising ``clk`` edges after ``rst_n``
+  rises and 1 at every edge from the sixth to the 300th.
+- An APB read of ``CTRL`` eight ``pclk`` cycles after both resets completes
+  within 64 cycles, without ``pslverr``, and reads 0.
+
+Each case is a simulation of its own, and the script prints PASS or FAIL for
+each. The cases are listed in the following table. Index 2 is ``CTRL`` and
+16 is ``WINDOW0``, and the phase is the time of the first rising ``pclk``
+edge after 0.1 ns.
+
+=======================  =======  =====  =====  =====  ======  ======  ===========
+Case                     request  write  index  wdata  Phase   rst_n   Present RTL
+=======================  =======  =====  =====  =====  ======  ======  ===========
+ctrl_write               1        1      2      3      4.9 ns  16      FAIL
+ctrl_write_early_pclk    1        1      2      3      0.0 ns  16      FAIL
+ctrl_hold_only           1        1      2      1      7.5 ns  16      FAIL
+window_read              1        0      16     0      0.0 ns  16      PASS
+no_request               0        1      2      3      0.0 ns  16      PASS
+presetn_first            1        1      2      3      0.0 ns  64      PASS
+=======================  =======  =====  =====  =====  ======  ======  ===========
+
+The first case is a pending ``CTRL`` write of ``HOLD`` and ``CLEAR`` whose
+request clears at about 25 ns. In ``window_read`` the fields also select
+RB 5 and store 2. In
+``presetn_first``, ``rst_n`` is held for 64 cycles (67.2 ns), so ``presetn``
+rises first (40.1 ns).
+
+On the present RTL the three ``CTRL`` write cases fail. ``CTRL`` reads 1,
+and ``est_ready`` is 1 at the sixth and seventh edges and 0 from the eighth,
+because ``ldl_regs`` carries out the write as soon as its own reset ends,
+before the ``pclk`` side has cleared the request. The ready check also
+failed with the first ready edge moved to the seventh, and the read check
+with a time-out of one ``pclk`` cycle. The test names the request flop and
+its fields inside ``u_apb``, so a repair that renames them must rename them
+in ``tests/power_up/power_up_tb.sv`` as well.
+
+6.2 Lane rate
+-------------
+
+``tests/lane_rate/run.sh`` (``make lane-rate``) builds ``ldl_lane`` in
+Verilator once with ``LANE_MULTS`` 1 and once with 2, each in a harness
+that stands in for the distributor. After reset the harness sends the
+covariances of four RB addresses, taken from the clean cases of
+``tests/cases``, and then tones of those RBs in turn. A beat is sent only
+with a staging credit in hand (12 after reset, one more for each
+``in_credit`` pulse), and the two beats of a tone go in consecutive cycles.
+``out_ready`` is held at 1. Every factor is compared bit for bit with the
+model's result, tag and error flag. Cycles per tone are measured between
+the first and the last factor that completes in a window of 20,000 cycles,
+after 3,000 cycles of warm-up.
+
+The customer's requirements give a tone every 49 cycles with one multiplier
+and about every 25 with two, and the four tones in flight are sized for a
+weight recurrence of six cycles per column (plan, section 3.2). With one
+multiplier the array alone is busy for 48 cycles a tone (plan, section 4),
+so the limit is the stated 49, one cycle above that bound. The figure for
+two multipliers is approximate, and its limit adds one cycle (4%) to it.
+The limits and the present figures are listed in the following table.
+
+==========  ===========  ===================
+LANE_MULTS  Limit        Present RTL
+==========  ===========  ===================
+1           49.0 cycles  53.54 cycles, FAIL
+2           26.0 cycles  38.55 cycles, FAIL
+==========  ===========  ===================
+
+The plusargs ``+rbs`` (1 to 8), ``+warmup``, ``+window`` and ``+limit``
+change a run and are passed on by the script. With 1, 2 and 8 RBs the
+present RTL gives 53.50, 53.88 and 53.88 cycles with one multiplier and
+40.02, 38.55 and 38.55 with two. With ``+limit=60`` both runs pass. A
+planted fault that inverts bit 0 of ``out_data`` on some second beats was
+caught by the factor comparison, and a window of 20 cycles fails for want
+of a finished tone.
+
+6.3 One lane in the testbench
+-----------------------------
+
+The ``frequency`` run of ``ldl_tb`` ends with the rate of one lane through
+the ports of ``ldl_top``. It loads four RBs of a lane chosen at random and
+sends 420 tones of those RBs, with ``est_valid`` held at 1 by a full stream
+and ``det_ready`` at 1. Cycles per tone are measured from the 20th factor
+delivered to the last one delivered before the last beat is accepted, and
+the run fails above 49. The bench cannot read ``LANE_MULTS``, so the limit
+is the one of ``ldl_top`` as built, with one multiplier, and a top built
+with more multipliers is held to the same bound.
+
+On the present RTL the run measures 53.52 cycles per tone (lane 6, 387
+tones over 20,712 cycles) and fails, and the other eleven runs pass. With
+the limit at 60 all twelve runs passed, and with 100 tones the run failed on
+a window that is too short. The ``frequency`` run takes about 2 s instead of
+0.2 s, and the twelve runs took 16.4 s together on a loaded machine. The
+mutant draw and coverage have not been run with this change.
+
+7 Not tested
 ============
 
 An ``RBSEL`` write during a window read and window values of unloaded RBs
