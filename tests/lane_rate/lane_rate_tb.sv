@@ -297,7 +297,7 @@ module lane_rate_tb #(
     if (errors == 0) begin
       $display("PASS lane_rate_%0d", LANE_MULTS);
     end else begin
-      $display("FAIL lane_rate_%0d: %0d errors", LANE_MULTS, errors);
+      $display("FAIL lane_rate_%0d: %0.2f cycles per tone, limit %0.2f, %0d errors", LANE_MULTS, per_tone, limit, errors);
     end
     $finish;
   end

@@ -74,7 +74,8 @@ for count in $mults; do
     echo "PASS $name"
   else
     failed=$((failed + 1))
-    echo "FAIL $name"
+    reason=$(grep -m1 "^FAIL $name:" "$log" | sed "s/^FAIL $name: //")
+    echo "FAIL $name: ${reason:-status $status, no result line}"
   fi
 done
 echo "run time $(( $(date +%s) - start )) s"

@@ -147,6 +147,8 @@ module power_up_tb;
   int errors = 0;
   int edges = 0;
   int first_ready = 0;
+  int ready_misses = 0;
+  int first_miss = 0;
   bit watching = 1'b1;
 
   function automatic void fail(string message);
@@ -163,11 +165,12 @@ module power_up_tb;
       if (est_ready === 1'b1 && first_ready == 0) begin
         first_ready = edges;
       end
-      if (edges < READY_EDGE && est_ready !== 1'b0) begin
+      if (est_ready !== (edges >= READY_EDGE)) begin
         fail($sformatf("est_ready is %b at clk edge %0d after rst_n rose", est_ready, edges));
-      end
-      if (edges >= READY_EDGE && est_ready !== 1'b1) begin
-        fail($sformatf("est_ready is %b at clk edge %0d after rst_n rose", est_ready, edges));
+        ready_misses++;
+        if (first_miss == 0) begin
+          first_miss = edges;
+        end
       end
     end
   end
@@ -228,7 +231,8 @@ module power_up_tb;
     if (errors == 0) begin
       $display("PASS %s", case_name);
     end else begin
-      $display("FAIL %s: %0d errors", case_name, errors);
+      $display("FAIL %s: CTRL %08h, est_ready wrong at %0d clk edges from edge %0d", case_name, ctrl,
+               ready_misses, first_miss);
     end
     $finish;
   end
