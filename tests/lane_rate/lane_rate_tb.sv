@@ -9,11 +9,11 @@ module lane_rate_tb #(
   parameter int LANE_MULTS = 1
 );
 
-  localparam int COVARIANCES = 64;
-  localparam int TONES       = 16;
-  localparam int CREDITS     = 12;
+  localparam int COVARIANCES  = 64;
+  localparam int TONES        = 16;
+  localparam int CREDITS      = 12;
   localparam int RESET_CYCLES = 16;
-  localparam int MAX_RBS     = 8;
+  localparam int MAX_RBS      = 8;
 
   // --------------------------------------------------------------------------
   // Settings
@@ -136,16 +136,16 @@ module lane_rate_tb #(
     bit [255:0] word;
   } factor_t;
 
-  int      credits = CREDITS;
-  bit      running = 1'b0;
-  int      loads = 0;
-  int      sent = 0;
-  bit      second = 1'b0;
-  int      rb_cov [MAX_RBS];
-  int      next_rb = 0;
-  int      next_tone [MAX_RBS];
-  bit [15:0] tag = '0;
-  factor_t expected [$];
+  int           credits = CREDITS;
+  bit           running = 1'b0;
+  int           loads = 0;
+  int           sent = 0;
+  bit           second = 1'b0;
+  int           rb_cov [MAX_RBS];
+  int           next_rb = 0;
+  int           next_tone [MAX_RBS];
+  bit [15:0]    tag = '0;
+  factor_t      expected [$];
   logic [255:0] second_data;
 
   function automatic logic [7:0] address(int index);
