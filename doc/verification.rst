@@ -13,9 +13,10 @@ Abergele-LDL verification
 The bit-exact model implements factoring, the four rank-one updates of a
 tone and the stream behaviour of the interface specification. ``make
 model-check`` compares its fixed-point results with a floating-point LDL on
-2,000 random covariances and tones within the stated input range and fails
-when any factor entry is more than 16 LSB off. A bound of 1 LSB makes it
-fail, as it must.
+2,000 random covariances and tones of the population given in the interface
+specification, section 2.8, and fails when any factor entry is more than
+16 LSB off or an overflow is flagged. A bound of 1 LSB makes it fail, as it
+must.
 
 2 Testbench runs
 ================
@@ -67,9 +68,8 @@ next access starts. Every run also checks that the detector beat holds while
 after a rising ``clk`` edge.
 
 The frequency run prints 27 tones per 1000 cycles with ``LANE_MULTS`` at 1,
-below the figure of about 40 in the interface specification, section 4.1.
-The run does not judge it, because the specification gives no bound for
-that order.
+as the interface specification, section 4.1, states. The run does not judge
+it, because the specification gives no bound for that order.
 
 3 Faults and mutants
 ====================
