@@ -36,6 +36,8 @@ step() {
 # The mutant proofs need no layout and run beside the lane's build
 step mutant_proofs env THREADS=2 tests/mutants/run.sh &
 proofs=$!
+step power_up tests/power_up/run.sh &
+step lane_rate tests/lane_rate/run.sh &
 # The top needs the lane's GDS and views, so a failed lane stops here
 step lane_layout make -j4 gds views LEVEL=ldl_lane THREADS="$threads"
 [ "$(cat $log/lane_layout.status)" = PASS ] || { echo "signoff: ldl_lane did not build"; exit 1; }
