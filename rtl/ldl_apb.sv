@@ -26,6 +26,7 @@ module ldl_apb (
   output logic [10:0] request_rb,
   output logic [1:0]  request_store,
   input  logic        acknowledge,
+  input  logic        refused,
   input  logic [31:0] read_data
 );
 
@@ -36,6 +37,8 @@ module ldl_apb (
   // --------------------------------------------------------------------------
 
   logic acknowledge_sync;
+  logic refused_sync;
+  logic handshake_idle;
   logic clk_reset_sync_n;
   logic clk_in_reset;
 
@@ -44,6 +47,14 @@ module ldl_apb (
     .level      (acknowledge),
     .level_sync (acknowledge_sync)
   );
+
+  ldl_sync u_refused_sync (
+    .clk        (pclk),
+    .level      (refused),
+    .level_sync (refused_sync)
+  );
+
+  assign handshake_idle = ~acknowledge_sync & ~refused_sync;
 
   ldl_sync u_reset_status_sync (
     .clk        (pclk),
@@ -141,18 +152,24 @@ module ldl_apb (
               pready  <= 1'b1;
               pslverr <= 1'b1;
               prdata  <= 32'd0;
-            end else if (!acknowledge_sync) begin
+            end else if (handshake_idle) begin
               state   <= WAIT;
               request <= 1'b1;
             end
           end
         end
         default: begin
+          // A refused request leaves the transfer open, so it starts again
+          // from IDLE and then ends with an error if STATUS still shows the
+          // reset. An acknowledge cut short by the reset takes precedence.
           if (acknowledge_sync) begin
             state   <= IDLE;
             request <= 1'b0;
             pready  <= 1'b1;
             prdata  <= request_write ? 32'd0 : read_data;
+          end else if (refused_sync) begin
+            state   <= IDLE;
+            request <= 1'b0;
           end
         end
       endcase
@@ -162,7 +179,7 @@ module ldl_apb (
   // Loaded only as request rises, and never in reset, so the fields of an
   // access abandoned by presetn stay as the main clock side may still see them.
   always_ff @(posedge pclk) begin
-    if (preset_n && access && clk_register && !clk_in_reset && !acknowledge_sync) begin
+    if (preset_n && access && clk_register && !clk_in_reset && handshake_idle) begin
       request_index <= index;
       request_write <= pwrite;
       request_wdata <= pwdata[1:0];

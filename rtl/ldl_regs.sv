@@ -15,6 +15,7 @@ module ldl_regs (
   input  logic [10:0]           request_rb,
   input  logic [1:0]            request_store,
   output logic                  acknowledge,
+  output logic                  refused,
   output logic [31:0]           read_data,
 
   // Control and events
@@ -120,6 +121,7 @@ module ldl_regs (
 
   state_t      state;
   logic        request_sync;
+  logic        request_dropped;
   logic [4:0]  access_index;
   logic        access_write;
   logic [1:0]  access_wdata;
@@ -159,16 +161,29 @@ module ldl_regs (
     end
   end
 
+  // A request is carried out only if it was seen low since reset or since
+  // the last request was taken. One that is already high as reset ends may
+  // be the APB side's power-up value or an access from before the reset, so
+  // it is refused, and the APB side starts a real access again.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state       <= IDLE;
-      acknowledge <= 1'b0;
-      hold        <= 1'b0;
+      state           <= IDLE;
+      acknowledge     <= 1'b0;
+      refused         <= 1'b0;
+      hold            <= 1'b0;
+      request_dropped <= 1'b0;
     end else begin
+      if (!request_sync) begin
+        request_dropped <= 1'b1;
+      end
       case (state)
         IDLE: begin
-          if (request_sync) begin
-            state <= EXECUTE;
+          if (request_sync && request_dropped) begin
+            state           <= EXECUTE;
+            request_dropped <= 1'b0;
+          end else if (request_sync) begin
+            state   <= ACKNOWLEDGE;
+            refused <= 1'b1;
           end
         end
         EXECUTE: begin
@@ -192,6 +207,7 @@ module ldl_regs (
           if (!request_sync) begin
             state       <= IDLE;
             acknowledge <= 1'b0;
+            refused     <= 1'b0;
           end
         end
       endcase

@@ -207,6 +207,7 @@ module ldl_top (
   logic [10:0]      request_rb;
   logic [1:0]       request_store;
   logic             acknowledge;
+  logic             refused;
   logic [31:0]      read_data;
   logic [7:0]       stat_tone;
   logic [7:0]       stat_cov;
@@ -241,6 +242,7 @@ module ldl_top (
     .request_rb    (request_rb),
     .request_store (request_store),
     .acknowledge   (acknowledge),
+    .refused       (refused),
     .read_data     (read_data)
   );
 
@@ -254,6 +256,7 @@ module ldl_top (
     .request_rb     (request_rb),
     .request_store  (request_store),
     .acknowledge    (acknowledge),
+    .refused        (refused),
     .read_data      (read_data),
     .hold           (hold),
     .tone_event     (tone_event),

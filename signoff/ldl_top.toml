@@ -67,8 +67,8 @@ reason = "asserted asynchronously, released through the two-stage reset synchron
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.request", "u_regs.acknowledge", "regs_reset_n"]
-reason = "request and acknowledge levels of the four-phase handshake, and the clk domain's reset state read by the APB file"
+from = ["u_apb.request", "u_regs.acknowledge", "u_regs.refused", "regs_reset_n"]
+reason = "request, acknowledge and refusal levels of the four-phase handshake, and the clk domain's reset state read by the APB file"
 
 [[crossing]]
 scheme = "qualified"
