@@ -197,8 +197,13 @@ module ldl_regs (
             hold <= access_wdata[0];
           end
         end
+        // A read whose request fell meanwhile was abandoned by presetn. It
+        // ends without an acknowledge, which the next access would take as
+        // its own.
         READBACK: begin
-          if (return_valid) begin
+          if (return_valid && request_dropped) begin
+            state <= IDLE;
+          end else if (return_valid) begin
             state       <= ACKNOWLEDGE;
             acknowledge <= 1'b1;
           end
