@@ -400,8 +400,12 @@ An APB access that overlaps a ``rst_n`` reset completes before the reset
 ``prdata = 0`` and has no effect, or is carried out after it. An access that
 completes before the reset is carried out before the sixth rising ``clk``
 edge after ``rst_n`` falls, and its ``pready`` can follow up to four ``pclk``
-cycles later. A write abandoned by ``presetn`` is either carried out
-completely or not at all.
+cycles later. The register file carries out only a request that it has seen
+low since its own reset, so a request that is still pending as the ``clk``
+domain leaves reset is refused and the access starts again. A request left
+on the APB side by power-up is therefore never carried out. A write
+abandoned by ``presetn`` is either carried out completely or not at all, and
+a window read abandoned by ``presetn`` is dropped.
 
 While ``scan_en`` is 1 both synchronized resets are held inactive, so shifted
 data cannot reset the design. A functional reset must follow every shift.
@@ -425,7 +429,7 @@ ignored without an error. Bits that are not listed read 0 and ignore writes.
 ``pclk`` cycles under any traffic. Addresses at or above 0x080 are not
 listed. ``prdata`` is 0 on writes. An access to a ``clk``-domain register
 completes with ``pslverr = 1`` only if ``STATUS`` bit 0 is set when the
-access starts. ``STATUS`` bit 0 follows the ``clk`` domain's reset through a
+access starts, or when it starts again after a refusal (section 5). ``STATUS`` bit 0 follows the ``clk`` domain's reset through a
 two-stage synchronizer on ``pclk``.
 
 6.2 Register map
