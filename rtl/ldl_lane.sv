@@ -49,7 +49,7 @@ module ldl_lane #(
   output logic [3:0]   scan_out
 );
 
-  localparam int STEP_TAG = 7;
+  localparam int STEP_TAG = 8;
   localparam int JOB_TAG  = 9;
 
   // Chains are stitched by the flow
@@ -188,45 +188,61 @@ module ldl_lane #(
   logic                issue_valid;
   logic [31:0]         issue_entry;
   logic [14:0]         issue_pivot;
+  logic [16:0]         issue_inverse;
+  logic [3:0]          issue_exponent;
   logic [STEP_TAG-1:0] issue_tag;
   logic [STEP_TAG-1:0] weight_request_tag;
   logic [15:0]         weight;
-  logic                ahead2_valid;
-  logic [STEP_TAG-1:0] ahead2_tag;
-  logic                ahead1_valid;
-  logic [STEP_TAG-1:0] ahead1_tag;
+  logic                quotient_ahead_valid;
+  logic [STEP_TAG-1:0] quotient_ahead_tag;
+  logic                quotient_valid;
+  logic [STEP_TAG-1:0] quotient_tag;
+  logic                product_ahead_valid;
+  logic [STEP_TAG-1:0] product_ahead_tag;
   logic                product_valid;
   logic [STEP_TAG-1:0] product_tag;
   logic [31:0]         product_u;
   logic [31:0]         product_q;
   logic [14:0]         product_pivot;
   logic                product_overflow;
+  logic                inverse_valid;
+  logic [STEP_TAG-1:0] inverse_tag;
+  logic [16:0]         next_inverse;
+  logic [3:0]          next_exponent;
   logic                next_valid;
   logic [STEP_TAG-1:0] next_tag;
   logic [15:0]         next_weight;
 
   ldl_lane_recurrence #(.TAG(STEP_TAG)) u_recurrence (
-    .clk                (clk),
-    .rst_n              (reset_n[RECURRENCE]),
-    .issue_valid        (issue_valid),
-    .issue_entry        (issue_entry),
-    .issue_pivot        (issue_pivot),
-    .issue_tag          (issue_tag),
-    .weight_request_tag (weight_request_tag),
-    .weight             (weight),
-    .ahead2_valid       (ahead2_valid),
-    .ahead2_tag         (ahead2_tag),
-    .ahead1_valid       (ahead1_valid),
-    .ahead1_tag         (ahead1_tag),
-    .product_valid      (product_valid),
-    .product_tag        (product_tag),
-    .product_u          (product_u),
-    .product_q          (product_q),
-    .product_pivot      (product_pivot),
-    .product_overflow   (product_overflow),
-    .next_valid         (next_valid),
-    .next_tag           (next_tag),
-    .next_weight        (next_weight)
+    .clk                  (clk),
+    .rst_n                (reset_n[RECURRENCE]),
+    .issue_valid          (issue_valid),
+    .issue_entry          (issue_entry),
+    .issue_pivot          (issue_pivot),
+    .issue_inverse        (issue_inverse),
+    .issue_exponent       (issue_exponent),
+    .issue_tag            (issue_tag),
+    .weight_request_tag   (weight_request_tag),
+    .weight               (weight),
+    .quotient_ahead_valid (quotient_ahead_valid),
+    .quotient_ahead_tag   (quotient_ahead_tag),
+    .quotient_valid       (quotient_valid),
+    .quotient_tag         (quotient_tag),
+    .product_q            (product_q),
+    .product_ahead_valid  (product_ahead_valid),
+    .product_ahead_tag    (product_ahead_tag),
+    .product_valid        (product_valid),
+    .product_tag          (product_tag),
+    .product_u            (product_u),
+    .product_pivot        (product_pivot),
+    .product_overflow     (product_overflow),
+    .inverse_valid        (inverse_valid),
+    .inverse_tag          (inverse_tag),
+    .next_inverse         (next_inverse),
+    .next_exponent        (next_exponent),
+    .next_valid           (next_valid),
+    .next_tag             (next_tag),
+    .next_weight          (next_weight)
   );
 
   // ==========================================================================
@@ -234,13 +250,13 @@ module ldl_lane #(
   // ==========================================================================
 
   logic               op_valid;
-  logic               op_second;
   logic               op_factoring;
   logic               target_valid;
   logic [31:0]        op_a0;
   logic [31:0]        op_b0;
   logic [31:0]        op_c0;
   logic [JOB_TAG-1:0] op_tag0;
+  logic               op_valid1;
   logic [31:0]        op_a1;
   logic [31:0]        op_b1;
   logic [31:0]        op_c1;
@@ -262,13 +278,13 @@ module ldl_lane #(
     .clk                 (clk),
     .rst_n               (reset_n[ARRAY]),
     .op_valid            (op_valid),
-    .op_second           (op_second),
     .op_factoring        (op_factoring),
     .target_valid        (target_valid),
     .op_a0               (op_a0),
     .op_b0               (op_b0),
     .op_c0               (op_c0),
     .op_tag0             (op_tag0),
+    .op_valid1           (op_valid1),
     .op_a1               (op_a1),
     .op_b1               (op_b1),
     .op_c1               (op_c1),
@@ -332,30 +348,38 @@ module ldl_lane #(
     .issue_valid           (issue_valid),
     .issue_entry           (issue_entry),
     .issue_pivot           (issue_pivot),
+    .issue_inverse         (issue_inverse),
+    .issue_exponent        (issue_exponent),
     .issue_tag             (issue_tag),
     .weight_request_tag    (weight_request_tag),
     .weight                (weight),
-    .ahead2_valid          (ahead2_valid),
-    .ahead2_tag            (ahead2_tag),
-    .ahead1_valid          (ahead1_valid),
-    .ahead1_tag            (ahead1_tag),
+    .quotient_ahead_valid  (quotient_ahead_valid),
+    .quotient_ahead_tag    (quotient_ahead_tag),
+    .quotient_valid        (quotient_valid),
+    .quotient_tag          (quotient_tag),
+    .product_q             (product_q),
+    .product_ahead_valid   (product_ahead_valid),
+    .product_ahead_tag     (product_ahead_tag),
     .product_valid         (product_valid),
     .product_tag           (product_tag),
     .product_u             (product_u),
-    .product_q             (product_q),
     .product_pivot         (product_pivot),
     .product_overflow      (product_overflow),
+    .inverse_valid         (inverse_valid),
+    .inverse_tag           (inverse_tag),
+    .next_inverse          (next_inverse),
+    .next_exponent         (next_exponent),
     .next_valid            (next_valid),
     .next_tag              (next_tag),
     .next_weight           (next_weight),
     .op_valid              (op_valid),
-    .op_second             (op_second),
     .op_factoring          (op_factoring),
     .target_valid          (target_valid),
     .op_a0                 (op_a0),
     .op_b0                 (op_b0),
     .op_c0                 (op_c0),
     .op_tag0               (op_tag0),
+    .op_valid1             (op_valid1),
     .op_a1                 (op_a1),
     .op_b1                 (op_b1),
     .op_c1                 (op_c1),

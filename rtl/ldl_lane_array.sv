@@ -10,16 +10,19 @@ module ldl_lane_array #(
   input  logic           clk,
   input  logic           rst_n,
 
-  // Operation: job 0 and an optional job 1. Job 0 subtracts and job 1 adds.
-  // A factoring product conjugates b and takes the c loaded before it.
+  // Job 0 subtracts from c. A factoring product conjugates b and takes the
+  // c loaded before it.
   input  logic           op_valid,
-  input  logic           op_second,
   input  logic           op_factoring,
   input  logic           target_valid,
   input  logic [31:0]    op_a0,
   input  logic [31:0]    op_b0,
   input  logic [31:0]    op_c0,
   input  logic [TAG-1:0] op_tag0,
+
+  // Job 1 adds to c. With two lanes it follows a job 0 by two cycles and
+  // takes that job's c as a and its a as c, so only b and the tag are read.
+  input  logic           op_valid1,
   input  logic [31:0]    op_a1,
   input  logic [31:0]    op_b1,
   input  logic [31:0]    op_c1,
@@ -64,7 +67,7 @@ module ldl_lane_array #(
       second_valid <= 1'b0;
     end else begin
       first_valid <= op_valid;
-      second_valid <= op_valid & op_second;
+      second_valid <= op_valid1;
     end
   end
 
@@ -74,10 +77,6 @@ module ldl_lane_array #(
       first_b <= op_b0;
       first_factoring <= op_factoring;
       first_tag <= op_tag0;
-      second_a <= op_a1;
-      second_b <= op_b1;
-      second_c <= op_c1;
-      second_tag <= op_tag1;
     end
     if (target_valid || (op_valid && !op_factoring)) begin
       first_c <= op_c0;
@@ -86,7 +85,20 @@ module ldl_lane_array #(
 
   if (LANE_MULTS == 2) begin : two_lanes
 
-    // Both jobs in the same cycle
+    logic [31:0] delay_a;
+    logic [31:0] delay_c;
+
+    always_ff @(posedge clk) begin
+      delay_a <= first_a;
+      delay_c <= first_c;
+      if (op_valid1) begin
+        second_a <= delay_c;
+        second_b <= op_b1;
+        second_c <= delay_a;
+        second_tag <= op_tag1;
+      end
+    end
+
     ldl_lane_multiplier #(.TAG(TAG)) u_lane0 (
       .clk             (clk),
       .rst_n           (rst_n),
@@ -125,9 +137,7 @@ module ldl_lane_array #(
 
   end else if (LANE_MULTS == 1) begin : one_lane
 
-    // Job 1 follows job 0 one cycle later. The scheduler leaves that cycle
-    // free.
-    logic           phase;
+    // One job in a cycle
     logic           lane_valid;
     logic           ahead_valid;
     logic [TAG:0]   ahead_tag;
@@ -137,25 +147,26 @@ module ldl_lane_array #(
     logic [TAG:0]   result_tag;
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        phase <= 1'b0;
-      end else begin
-        phase <= first_valid & second_valid;
+      if (op_valid1) begin
+        second_a <= op_a1;
+        second_b <= op_b1;
+        second_c <= op_c1;
+        second_tag <= op_tag1;
       end
     end
 
-    assign lane_valid = first_valid | phase;
+    assign lane_valid = first_valid | second_valid;
 
     ldl_lane_multiplier #(.TAG(TAG + 1)) u_lane0 (
       .clk             (clk),
       .rst_n           (rst_n),
       .valid           (lane_valid),
-      .a               (phase ? second_a : first_a),
-      .b               (phase ? second_b : first_b),
-      .c               (phase ? second_c : first_c),
-      .subtract        (!phase),
-      .conjugate       (!phase && first_factoring),
-      .tag             (phase ? {1'b1, second_tag} : {1'b0, first_tag}),
+      .a               (second_valid ? second_a : first_a),
+      .b               (second_valid ? second_b : first_b),
+      .c               (second_valid ? second_c : first_c),
+      .subtract        (!second_valid),
+      .conjugate       (!second_valid && first_factoring),
+      .tag             (second_valid ? {1'b1, second_tag} : {1'b0, first_tag}),
       .ahead_valid     (ahead_valid),
       .ahead_tag       (ahead_tag),
       .result_valid    (result_valid),

@@ -5,7 +5,7 @@
 
 module ldl_lane_scheduler #(
   parameter int LANE_MULTS = 2,
-  localparam int STEP_TAG  = 7,
+  localparam int STEP_TAG  = 8,
   localparam int JOB_TAG   = 9
 ) (
   input  logic                clk,
@@ -48,32 +48,40 @@ module ldl_lane_scheduler #(
   output logic                issue_valid,
   output logic [31:0]         issue_entry,
   output logic [14:0]         issue_pivot,
+  output logic [16:0]         issue_inverse,
+  output logic [3:0]          issue_exponent,
   output logic [STEP_TAG-1:0] issue_tag,
   input  logic [STEP_TAG-1:0] weight_request_tag,
   output logic [15:0]         weight,
-  input  logic                ahead2_valid,
-  input  logic [STEP_TAG-1:0] ahead2_tag,
-  input  logic                ahead1_valid,
-  input  logic [STEP_TAG-1:0] ahead1_tag,
+  input  logic                quotient_ahead_valid,
+  input  logic [STEP_TAG-1:0] quotient_ahead_tag,
+  input  logic                quotient_valid,
+  input  logic [STEP_TAG-1:0] quotient_tag,
+  input  logic [31:0]         product_q,
+  input  logic                product_ahead_valid,
+  input  logic [STEP_TAG-1:0] product_ahead_tag,
   input  logic                product_valid,
   input  logic [STEP_TAG-1:0] product_tag,
   input  logic [31:0]         product_u,
-  input  logic [31:0]         product_q,
   input  logic [14:0]         product_pivot,
   input  logic                product_overflow,
+  input  logic                inverse_valid,
+  input  logic [STEP_TAG-1:0] inverse_tag,
+  input  logic [16:0]         next_inverse,
+  input  logic [3:0]          next_exponent,
   input  logic                next_valid,
   input  logic [STEP_TAG-1:0] next_tag,
   input  logic [15:0]         next_weight,
 
   // Multiplier array
   output logic                op_valid,
-  output logic                op_second,
   output logic                op_factoring,
   output logic                target_valid,
   output logic [31:0]         op_a0,
   output logic [31:0]         op_b0,
   output logic [31:0]         op_c0,
   output logic [JOB_TAG-1:0]  op_tag0,
+  output logic                op_valid1,
   output logic [31:0]         op_a1,
   output logic [31:0]         op_b1,
   output logic [31:0]         op_c1,
@@ -117,6 +125,12 @@ module ldl_lane_scheduler #(
   localparam logic [1:0] RUN  = 2'd2;
   localparam logic [1:0] DONE = 2'd3;
 
+  // Step kinds. A reciprocal step carries a zero entry and weight, so that
+  // the recurrence returns 1/D of its pivot.
+  localparam logic [1:0] TONE       = 2'd0;
+  localparam logic [1:0] QUOTIENT   = 2'd1;
+  localparam logic [1:0] RECIPROCAL = 2'd2;
+
   // Job destinations. CARRY is the entry that the next column step reads.
   localparam logic [1:0] VECTOR = 2'd0;
   localparam logic [1:0] LOWER  = 2'd1;
@@ -134,10 +148,12 @@ module ldl_lane_scheduler #(
   localparam logic [3:0] PRODUCT_WAIT    = 4'd7;
   localparam logic [3:0] STORE_LOW       = 4'd8;
   localparam logic [3:0] STORE_HIGH      = 4'd9;
+  localparam logic [3:0] INVERSE         = 4'd10;
+  localparam logic [3:0] INVERSE_WAIT    = 4'd11;
 
-  // Step tag {factoring, j, k or s, slot} and job tag {factoring, kind, index, slot}
-  function automatic logic [STEP_TAG-1:0] step_tag(logic factoring, logic [1:0] column, logic [1:0] row, logic [1:0] slot);
-    return {factoring, column, row, slot};
+  // Step tag {kind, j, k or s, slot} and job tag {factoring, kind, index, slot}
+  function automatic logic [STEP_TAG-1:0] step_tag(logic [1:0] kind, logic [1:0] column, logic [1:0] row, logic [1:0] slot);
+    return {kind, column, row, slot};
   endfunction
 
   function automatic logic [JOB_TAG-1:0] job_tag(logic factoring, logic [1:0] kind, logic [3:0] index, logic [1:0] slot);
@@ -175,7 +191,8 @@ module ldl_lane_scheduler #(
   // ==========================================================================
 
   // slot_v is the update vector w. The layers of a tone stay in the staging
-  // buffer until their update starts.
+  // buffer until their update starts. slot_y holds 1/D of each pivot as the
+  // table value and exponent.
   logic [3:0][1:0]       slot_state;
   logic [3:0]            slot_factor_wait;
   logic [3:0]            slot_layer_request;
@@ -183,25 +200,21 @@ module ldl_lane_scheduler #(
   logic [3:0][1:0]       slot_k;
   logic [3:0][1:0]       slot_j;
   logic [3:0]            slot_last_issued;
-  logic [3:0]            slot_leaf;
-  logic [3:0][1:0]       slot_leaf_k;
-  logic [3:0]            slot_critical;
-  logic [3:0][1:0]       slot_remaining;
-  logic [3:0][1:0]       slot_row;
-  logic [3:0][1:0]       slot_step_k;
-  logic [3:0][1:0]       slot_step_j;
-  logic [3:0]            slot_held;
+  logic [3:0]            slot_layer_ready;
+  logic [3:0]            slot_carried;
+  logic [3:0][2:0]       slot_prepared;
+  logic [3:0][3:0]       slot_inverse_ready;
   logic [3:0]            slot_unloaded;
   logic [3:0]            slot_faulty;
   logic [3:0]            slot_overflow;
 
   logic [3:0][15:0]      slot_tag;
   logic [3:0][3:0][15:0] slot_d;
+  logic [3:0][3:0][20:0] slot_y;
   logic [3:0][5:0][31:0] slot_l;
   logic [3:0][3:0][31:0] slot_v;
   logic [3:0][31:0]      slot_leaf_entry;
   logic [3:0][15:0]      slot_t;
-  logic [3:0][15:0]      slot_leaf_t;
   logic [3:0][31:0]      slot_u;
   logic [3:0][31:0]      slot_q;
 
@@ -212,7 +225,7 @@ module ldl_lane_scheduler #(
   logic        beat_pending;
   logic [1:0]  beat_slot;
   logic [1:0]  step_pointer;
-  logic [1:0]  op_pointer;
+  logic [1:0]  prepare_pointer;
 
   logic [3:0]  sequencer;
   logic [1:0]  workspace;
@@ -229,10 +242,12 @@ module ldl_lane_scheduler #(
 
   // Flat views for the AND-OR loops, which index them by loop variables
   logic [255:0] pivots;
+  logic [335:0] inverses;
   logic [767:0] lowers;
   logic [511:0] vectors;
 
   assign pivots = slot_d;
+  assign inverses = slot_y;
   assign lowers = slot_l;
   assign vectors = slot_v;
 
@@ -240,11 +255,16 @@ module ldl_lane_scheduler #(
   // order of the flat views
   logic [15:0] entry_select;
   logic [3:0]  leaf_select;
+  logic        carry_select;
   logic        quotient_entry;
   logic [15:0] pivot_select;
+  logic [15:0] inverse_select;
   logic [23:0] lower_select;
   logic [15:0] vector_select;
   logic [3:0]  operand_select;
+  logic [3:0]  operand1_select;
+  logic        operand_direct;
+  logic        operand1_direct;
   logic [7:0]  word_select;
   logic        word_store;
 
@@ -349,61 +369,138 @@ module ldl_lane_scheduler #(
     end
   end
 
+
   // ==========================================================================
   // Step grant
   // ==========================================================================
 
   // Steps are granted one cycle before they enter the recurrence, where the
-  // entry and the pivot are read with the registered selects. The selects
-  // are decoded for every slot and the one-hot grant picks one. A slot runs
-  // the steps j = 0 to 2 of each update in order and leaves the step j = 3,
-  // which feeds no row operation, for a free cycle before the step j = 1 of
-  // the next update. With one multiplier a row operation holds the array
-  // for two cycles, so two main steps are never granted back to back.
-  logic [3:0]  carry;
-  logic [3:0]  main_ready;
-  logic [3:0]  leaf_ready;
-  logic        main_issue;
-  logic        leaf_issue;
-  logic        quotient_issue;
-  logic        short_step_last;
-  logic [3:0]  main_grant;
-  logic [3:0]  leaf_grant;
+  // entry, the pivot and its reciprocal are read with registered selects. A
+  // slot runs the steps j = 0 to 3 of each update in order. A step j > 0
+  // waits for its entry, the critical result of the step before, and is
+  // granted in the cycle that result is one stage from the array's output,
+  // which then goes straight to the recurrence. Its T' leaves the
+  // recurrence in the cycle the step needs it. A step reserves the array
+  // for all its row operations when it is granted, and waits while any of
+  // those cycles is taken.
+  logic [3:0] carry_now;
+  logic [3:0] main_ready;
+  logic [3:0] bypass_ready;
+  logic [3:0] prepare_ready;
+  logic       main_issue;
+  logic       prepare_issue;
+  logic       quotient_issue;
+  logic       inverse_issue;
+  logic [3:0] main_grant;
+  logic [3:0] prepare_grant;
 
-  for (genvar s = 0; s < 4; s++) begin : ready
-    assign main_ready[s] = slot_state[s] == RUN && !slot_last_issued[s] && slot_remaining[s] == 2'd0
-                        && (!slot_critical[s] || carry[s])
-                        && !(slot_leaf[s] && slot_j[s] != 2'd0)
-                        && !(LANE_MULTS == 1 && short_step_last);
-    assign leaf_ready[s] = slot_state[s] == RUN && slot_leaf[s];
+  // Jobs planned for the next cycles, index d for the operation in d + 1
+  // cycles. With two lanes only the jobs 0 are planned, and each job 1
+  // follows its job 0 two cycles later.
+  typedef struct packed {
+    logic       valid;
+    logic       second;
+    logic       critical;
+    logic [1:0] slot;
+    logic [1:0] row;
+    logic [1:0] column;
+    logic [1:0] k;
+  } job_t;
+
+  localparam int PLAN = 9;
+
+  job_t [PLAN-1:0] plan;
+  logic [PLAN-1:0] reserved;
+
+  for (genvar d = 0; d < PLAN; d++) begin : reserve
+    assign reserved[d] = plan[d].valid;
   end
 
-  assign main_issue = main_ready != 4'd0;
-  assign leaf_issue = !main_issue && leaf_ready != 4'd0;
-  assign main_grant = grant_of(main_ready, step_pointer);
-  assign leaf_grant = main_issue ? 4'd0 : grant_of(leaf_ready, step_pointer);
+  // Cycles of the row operations of a step j, counted from its grant. Job 0
+  // of row j+1 is planned when Q leaves the recurrence and its job 1 when U
+  // does. The other rows follow in the free cycles, each job 1 within three
+  // cycles of its job 0, as both read what the other writes.
+  function automatic logic [PLAN-1:0] pattern(logic [1:0] step);
+    if (LANE_MULTS == 1) begin
+      case (step)
+        2'd0:    return 9'b1_1111_1000;
+        2'd1:    return 9'b0_0111_1000;
+        2'd2:    return 9'b0_0010_1000;
+        default: return '0;
+      endcase
+    end else begin
+      case (step)
+        2'd0:    return 9'b0_0011_1000;
+        2'd1:    return 9'b0_0001_1000;
+        2'd2:    return 9'b0_0000_1000;
+        default: return '0;
+      endcase
+    end
+  endfunction
+
+  // Job planned at index d by a step j: {second, row - j - 1}
+  function automatic logic [2:0] planned(logic [1:0] step, int d);
+    if (LANE_MULTS == 1) begin
+      case (d)
+        3:       return 3'b000;
+        4:       return 3'b001;
+        5:       return 3'b100;
+        6:       return step == 2'd0 ? 3'b010 : 3'b101;
+        7:       return 3'b101;
+        default: return 3'b110;
+      endcase
+    end else begin
+      return 3'(d - 3);
+    end
+  endfunction
+
+  for (genvar s = 0; s < 4; s++) begin : ready
+    logic entry_ready;
+
+    assign carry_now[s] = result0_ahead_valid && !result0_ahead_tag[8] && result0_ahead_tag[7:6] == CARRY
+                       && result0_ahead_tag[1:0] == 2'(s);
+    assign entry_ready = (slot_j[s] == 2'd0) ? slot_layer_ready[s] : (carry_now[s] || slot_carried[s]);
+    assign main_ready[s] = slot_state[s] == RUN && !slot_last_issued[s] && entry_ready
+                        && slot_inverse_ready[s][slot_j[s]] && (reserved & pattern(slot_j[s])) == '0;
+    assign bypass_ready[s] = main_ready[s] && carry_now[s];
+    assign prepare_ready[s] = slot_state[s] == RUN && !slot_prepared[s][2];
+  end
+
   assign quotient_issue = sequencer == QUOTIENTS;
+  assign inverse_issue = sequencer == INVERSE;
+  assign main_issue = !quotient_issue && !inverse_issue && main_ready != 4'd0;
+  assign prepare_issue = !quotient_issue && !inverse_issue && !main_issue && prepare_ready != 4'd0;
+  assign main_grant = (quotient_issue || inverse_issue) ? 4'd0
+                    : (bypass_ready != 4'd0) ? bypass_ready : grant_of(main_ready, step_pointer);
+  assign prepare_grant = prepare_issue ? grant_of(prepare_ready, prepare_pointer) : 4'd0;
 
   logic                step_valid_next;
   logic [STEP_TAG-1:0] step_tag_next;
   logic [15:0]         entry_select_next;
   logic [3:0]          leaf_select_next;
+  logic                carry_select_next;
   logic [15:0]         step_pivot_next;
+  logic [15:0]         inverse_select_next;
 
   always_comb begin
-    step_valid_next = main_issue | leaf_issue | quotient_issue;
-    step_tag_next = quotient_issue ? step_tag(1'b1, column, product_column, workspace) : '0;
+    step_valid_next = main_issue | prepare_issue | quotient_issue | inverse_issue;
+    step_tag_next = quotient_issue ? step_tag(QUOTIENT, column, product_column, workspace)
+                  : inverse_issue ? step_tag(RECIPROCAL, column, 2'd0, workspace) : '0;
+    carry_select_next = (main_grant & carry_now) != 4'd0;
     for (int s = 0; s < 4; s++) begin
       step_tag_next = step_tag_next
-                    | (step_tag(1'b0, slot_j[s], slot_k[s], 2'(s)) & {STEP_TAG{main_grant[s]}})
-                    | (step_tag(1'b0, 2'd3, slot_leaf_k[s], 2'(s)) & {STEP_TAG{leaf_grant[s]}});
+                    | (step_tag(TONE, slot_j[s], slot_k[s], 2'(s)) & {STEP_TAG{main_grant[s]}})
+                    | (step_tag(RECIPROCAL, slot_prepared[s][1:0], 2'd0, 2'(s)) & {STEP_TAG{prepare_grant[s]}});
+      leaf_select_next[s] = main_grant[s] && !carry_now[s] && slot_j[s] == 2'd3;
       for (int i = 0; i < 4; i++) begin
-        entry_select_next[4*s+i] = main_grant[s] && slot_j[s] == 2'(i);
-        step_pivot_next[4*s+i] = (main_grant[s] && slot_j[s] == 2'(i)) || (leaf_grant[s] && i == 3)
-                              || (quotient_issue && workspace == 2'(s) && column == 2'(i));
+        entry_select_next[4*s+i] = main_grant[s] && !carry_now[s] && slot_j[s] == 2'(i) && i != 3;
+        step_pivot_next[4*s+i] = (main_grant[s] && slot_j[s] == 2'(i))
+                              || (prepare_grant[s] && slot_prepared[s][1:0] == 2'(i))
+                              || ((quotient_issue || inverse_issue) && workspace == 2'(s) && column == 2'(i));
+        inverse_select_next[4*s+i] = (main_grant[s] && slot_j[s] == 2'(i))
+                                  || (quotient_issue && workspace == 2'(s) && column == 2'(i));
       end
     end
-    leaf_select_next = leaf_grant;
   end
 
   always_ff @(posedge clk) begin
@@ -418,6 +515,8 @@ module ldl_lane_scheduler #(
     issue_tag <= step_tag_next;
     entry_select <= entry_select_next;
     leaf_select <= leaf_select_next;
+    carry_select <= carry_select_next;
+    inverse_select <= inverse_select_next;
     quotient_entry <= quotient_issue;
   end
 
@@ -425,83 +524,85 @@ module ldl_lane_scheduler #(
   // Array grant
   // ==========================================================================
 
-  // The row operation r = j + 1 carries the next column's entry. It is
-  // granted while its step is one stage ahead of Q and U, and reads its
-  // operands in the cycle Q and U leave the recurrence, taking them from
-  // there. A factoring product reads S[r][c] in one cycle and its operands
-  // in the next.
-  logic        critical;
-  logic        array_free;
-  logic [3:0]  row_ready;
-  logic        row_issue;
-  logic        product_target;
-  logic        product_issue;
-  logic [3:0]  row_grant;
+  // A granted step adds its jobs to the plan, which moves one place a cycle
+  job_t [PLAN-1:0] plan_new;
+  job_t [PLAN-2:0] plan_next;
 
-  assign critical = ahead1_valid && !ahead1_tag[6] && ahead1_tag[5:4] != 2'd3;
-
-  // With one multiplier an operation also takes the next cycle
-  if (LANE_MULTS == 1) begin : one_lane
-    logic critical_next;
-
-    assign critical_next = ahead2_valid && !ahead2_tag[6] && ahead2_tag[5:4] != 2'd3;
-    assign array_free = !critical && !critical_next && !op_valid;
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        short_step_last <= 1'b0;
-      end else begin
-        short_step_last <= main_issue;
+  always_comb begin
+    plan_new = '0;
+    for (int d = 3; d < PLAN; d++) begin
+      for (int s = 0; s < 4; s++) begin
+        logic [2:0]      job;
+        logic [PLAN-1:0] cycles;
+        job = planned(slot_j[s], d);
+        cycles = pattern(slot_j[s]);
+        if (main_grant[s] && cycles[d]) begin
+          plan_new[d].valid = 1'b1;
+          plan_new[d].second = job[2];
+          plan_new[d].critical = job[1:0] == 2'd0;
+          plan_new[d].slot = 2'(s);
+          plan_new[d].row = slot_j[s] + 2'd1 + job[1:0];
+          plan_new[d].column = slot_j[s];
+          plan_new[d].k = slot_k[s];
+        end
       end
     end
-  end else begin : two_lanes
-    assign array_free = !critical;
-    assign short_step_last = 1'b0;
+    for (int d = 0; d < PLAN - 1; d++) begin
+      plan_next[d] = plan[d+1] | plan_new[d+1];
+    end
   end
 
-  logic [3:0][2:0] row_position;
-
-  for (genvar s = 0; s < 4; s++) begin : row_request
-    assign row_ready[s] = slot_state[s] == RUN && slot_held[s] && slot_remaining[s] != 2'd0;
-    assign row_position[s] = lower_index(slot_row[s], slot_step_j[s]);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      plan <= '0;
+    end else begin
+      plan <= {job_t'('0), plan_next};
+    end
   end
 
-  assign row_issue = array_free && row_ready != 4'd0;
-  assign row_grant = array_free ? grant_of(row_ready, op_pointer) : 4'd0;
+  // A factoring product reads S[r][c] in one cycle and its operands in the
+  // next. The quotient steps of factoring read Lb[s][j] through the lower
+  // port.
+  logic product_target;
+  logic product_issue;
+
   assign product_target = sequencer == PRODUCTS && !product_phase;
   assign product_issue = sequencer == PRODUCTS && product_phase;
 
+  job_t               job;
+  job_t               presented;
+  job_t               presented_last;
+  job_t               second_job;
   logic               op_valid_next;
+  logic               op_valid1_next;
   logic               op_factoring_next;
   logic [JOB_TAG-1:0] op_tag0_next;
   logic [JOB_TAG-1:0] op_tag1_next;
   logic [23:0]        lower_select_next;
   logic [15:0]        vector_select_next;
   logic [3:0]         operand_select_next;
+  logic [3:0]         operand1_select_next;
+  logic               operand_direct_next;
+  logic               operand1_direct_next;
   logic [15:0]        target_pivot_next;
 
-  // Job 0 updates w (or S in factoring), job 1 updates Lb. The quotient
-  // steps of factoring read Lb[s][j] through the lower port too. For tone
-  // operations the selects and tags of every slot are decoded in parallel
-  // with the arbitration.
-  logic [1:0] critical_slot;
-  logic [1:0] critical_k;
-  logic [1:0] critical_column;
-  logic [1:0] critical_row;
+  assign job = plan[0];
+  assign second_job = (LANE_MULTS == 1) ? job : presented_last;
 
-  assign critical_slot = ahead1_tag[1:0];
-  assign critical_k = ahead1_tag[3:2];
-  assign critical_column = ahead1_tag[5:4];
-  assign critical_row = ahead1_tag[5:4] + 2'd1;
-
+  // Job 0 updates w (or S in factoring), job 1 updates Lb. Q and U of the
+  // critical row come straight from the recurrence.
   always_comb begin
     op_valid_next = 1'b0;
+    op_valid1_next = 1'b0;
     op_factoring_next = 1'b0;
     op_tag0_next = '0;
     op_tag1_next = '0;
     lower_select_next = '0;
     vector_select_next = '0;
     operand_select_next = '0;
+    operand1_select_next = '0;
+    operand_direct_next = 1'b0;
+    operand1_direct_next = 1'b0;
     target_pivot_next = '0;
     if (quotient_issue) begin
       lower_select_next[6*workspace+lower_index(product_column, column)] = 1'b1;
@@ -521,49 +622,50 @@ module ldl_lane_scheduler #(
       end else begin
         op_tag0_next = job_tag(1'b1, LOWER, {1'b0, lower_index(product_row, product_column)}, workspace);
       end
-    end else if (critical) begin
-      op_valid_next = 1'b1;
-      op_tag0_next = job_tag(1'b0, CARRY, {critical_k, critical_row}, critical_slot);
-      op_tag1_next = job_tag(1'b0, LOWER, {1'b0, lower_index(critical_row, critical_column)}, critical_slot);
-      lower_select_next[6*critical_slot+lower_index(critical_row, critical_column)] = 1'b1;
-      vector_select_next[4*critical_slot+critical_row] = 1'b1;
-    end else begin
-      op_valid_next = row_issue;
-      operand_select_next = row_grant;
-      for (int s = 0; s < 4; s++) begin
-        op_tag0_next = op_tag0_next | (job_tag(1'b0, VECTOR, {slot_step_k[s], slot_row[s]}, 2'(s)) & {JOB_TAG{row_grant[s]}});
-        op_tag1_next = op_tag1_next | (job_tag(1'b0, LOWER, {1'b0, row_position[s]}, 2'(s)) & {JOB_TAG{row_grant[s]}});
-        for (int i = 0; i < 6; i++) begin
-          lower_select_next[6*s+i] = row_grant[s] && row_position[s] == 3'(i);
-        end
-        for (int i = 0; i < 4; i++) begin
-          vector_select_next[4*s+i] = row_grant[s] && slot_row[s] == 2'(i);
-        end
+    end else if (job.valid) begin
+      lower_select_next[6*job.slot+lower_index(job.row, job.column)] = 1'b1;
+      vector_select_next[4*job.slot+job.row] = 1'b1;
+      if (!job.second) begin
+        op_valid_next = 1'b1;
+        op_tag0_next = job_tag(1'b0, job.critical ? CARRY : VECTOR, {job.k, job.row}, job.slot);
+        operand_select_next[job.slot] = !job.critical;
+        operand_direct_next = job.critical;
       end
+    end
+    if (second_job.valid && (LANE_MULTS == 2 || second_job.second)) begin
+      op_valid1_next = 1'b1;
+      op_tag1_next = job_tag(1'b0, LOWER, {1'b0, lower_index(second_job.row, second_job.column)}, second_job.slot);
+      operand1_select_next[second_job.slot] = !second_job.critical;
+      operand1_direct_next = second_job.critical;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       op_valid <= 1'b0;
+      op_valid1 <= 1'b0;
       target_valid <= 1'b0;
+      presented <= '0;
+      presented_last <= '0;
     end else begin
       op_valid <= op_valid_next;
+      op_valid1 <= op_valid1_next;
       target_valid <= product_target;
+      presented <= (job.valid && !job.second) ? job : '0;
+      presented_last <= presented;
     end
   end
 
-  logic operand_direct;
-
   always_ff @(posedge clk) begin
-    operand_direct <= critical;
-    op_second <= !op_factoring_next;
     op_factoring <= op_factoring_next;
     op_tag0 <= op_tag0_next;
     op_tag1 <= op_tag1_next;
     lower_select <= lower_select_next;
     vector_select <= vector_select_next;
     operand_select <= operand_select_next;
+    operand1_select <= operand1_select_next;
+    operand_direct <= operand_direct_next;
+    operand1_direct <= operand1_direct_next;
   end
 
   // ==========================================================================
@@ -576,6 +678,7 @@ module ldl_lane_scheduler #(
   logic [31:0] q_read;
   logic [31:0] u_read;
   logic [15:0] pivot_read;
+  logic [20:0] inverse_read;
 
   always_comb begin
     entry_read = '0;
@@ -584,42 +687,53 @@ module ldl_lane_scheduler #(
     q_read = '0;
     u_read = '0;
     pivot_read = '0;
+    inverse_read = '0;
     for (int s = 0; s < 4; s++) begin
       for (int i = 0; i < 4; i++) begin
         entry_read = entry_read | (vectors[32*(4*s+i) +: 32] & {32{entry_select[4*s+i]}});
         vector_read = vector_read | (vectors[32*(4*s+i) +: 32] & {32{vector_select[4*s+i]}});
         pivot_read = pivot_read | (pivots[16*(4*s+i) +: 16] & {16{pivot_select[4*s+i]}});
+        inverse_read = inverse_read | (inverses[21*(4*s+i) +: 21] & {21{inverse_select[4*s+i]}});
       end
       for (int i = 0; i < 6; i++) begin
         lower_read = lower_read | (lowers[32*(6*s+i) +: 32] & {32{lower_select[6*s+i]}});
       end
       entry_read = entry_read | (slot_leaf_entry[s] & {32{leaf_select[s]}});
       q_read = q_read | (slot_q[s] & {32{operand_select[s]}});
-      u_read = u_read | (slot_u[s] & {32{operand_select[s]}});
+      u_read = u_read | (slot_u[s] & {32{operand1_select[s]}});
     end
   end
 
-  assign issue_entry = entry_read | (lower_read & {32{quotient_entry}});
+  // The entry of a step granted on its carry is the array's result
+  assign issue_entry = entry_read | (lower_read & {32{quotient_entry}}) | (result0 & {32{carry_select}});
   assign issue_pivot = pivot_read[14:0];
+  assign issue_inverse = inverse_read[16:0];
+  assign issue_exponent = inverse_read[20:17];
 
   assign op_a0 = lower_read;
   assign op_b0 = q_read | (product_q & {32{operand_direct}});
   assign op_c0 = target_valid ? (lower_read | {16'd0, pivot_read}) : vector_read;
   assign op_a1 = vector_read;
-  assign op_b1 = u_read | (product_u & {32{operand_direct}});
+  assign op_b1 = u_read | (product_u & {32{operand1_direct}});
   assign op_c1 = lower_read;
 
-  // The weight joins at the second stage. T' of the previous column has
-  // been written back by then, so it is read from the slot.
+  // The weight joins at the second stage. T' of the step before comes from
+  // the recurrence in that cycle, or from the slot if the step was granted
+  // later.
+  logic       weight_bypass;
+  logic [1:0] request_slot;
+
+  assign request_slot = weight_request_tag[1:0];
+  assign weight_bypass = next_valid && next_tag[7:6] == TONE && next_tag[1:0] == request_slot
+                      && next_tag[3:2] == weight_request_tag[3:2] && next_tag[5:4] + 2'd1 == weight_request_tag[5:4];
+
   always_comb begin
-    if (weight_request_tag[6]) begin
+    if (weight_request_tag[7:6] != TONE) begin
       weight = 16'd0;
     end else if (weight_request_tag[5:4] == 2'd0) begin
       weight = 16'h8000;
-    end else if (weight_request_tag[5:4] == 2'd3) begin
-      weight = slot_leaf_t[weight_request_tag[1:0]];
     end else begin
-      weight = slot_t[weight_request_tag[1:0]];
+      weight = (next_weight & {16{weight_bypass}}) | (slot_t[request_slot] & {16{!weight_bypass}});
     end
   end
 
@@ -636,6 +750,7 @@ module ldl_lane_scheduler #(
   logic [15:0] pivot_write0;
   logic [15:0] pivot_write_step;
   logic [3:0]  operand_write;
+  logic [3:0]  conjugate_write;
   logic [3:0]  covariance_load_low;
   logic [3:0]  covariance_load_high;
 
@@ -645,23 +760,22 @@ module ldl_lane_scheduler #(
       logic factoring0;
       tone0 = result0_ahead_valid && !result0_ahead_tag[8] && result0_ahead_tag[1:0] == 2'(s);
       factoring0 = result0_ahead_valid && result0_ahead_tag[8] && result0_ahead_tag[1:0] == 2'(s);
-      carry[s] <= tone0 && result0_ahead_tag[7:6] == CARRY;
       advance[s] <= tone0 && result0_ahead_tag[7:6] == CARRY && result0_ahead_tag[3:2] == 2'd3;
       for (int i = 0; i < 4; i++) begin
         vector_write[4*s+i] <= tone0 && result0_ahead_tag[3:2] == 2'(i)
                            && !(result0_ahead_tag[7:6] == CARRY && i == 3);
         pivot_write0[4*s+i] <= factoring0 && result0_ahead_tag[7:6] == PIVOT && result0_ahead_tag[3:2] == 2'(i);
-        pivot_write_step[4*s+i] <= ahead1_valid && !ahead1_tag[6] && ahead1_tag[1:0] == 2'(s) && ahead1_tag[5:4] == 2'(i);
+        pivot_write_step[4*s+i] <= product_ahead_valid && product_ahead_tag[7:6] == TONE && product_ahead_tag[1:0] == 2'(s)
+                                && product_ahead_tag[5:4] == 2'(i);
       end
       for (int i = 0; i < 6; i++) begin
         lower_write0[6*s+i] <= factoring0 && result0_ahead_tag[7:6] == LOWER && result0_ahead_tag[4:2] == 3'(i);
         lower_write1[6*s+i] <= result1_ahead_valid && result1_ahead_tag[1:0] == 2'(s) && result1_ahead_tag[4:2] == 3'(i);
       end
-      // Q and U of a step j = 3 return after the next step has been granted.
-      // In factoring the registers of Q hold q[s], as no tone is running.
-      quotient_write[s] <= ahead1_valid && ahead1_tag[6] && ahead1_tag[3:2] == 2'(s);
-      operand_write[s] <= ahead1_valid && !ahead1_tag[6] && ahead1_tag[1:0] == 2'(s)
-                       && ahead1_tag[5:2] == {slot_step_j[s], slot_step_k[s]};
+      // In factoring the registers of Q hold q[s], as no tone is running
+      quotient_write[s] <= quotient_ahead_valid && quotient_ahead_tag[7:6] == QUOTIENT && quotient_ahead_tag[3:2] == 2'(s);
+      operand_write[s] <= quotient_ahead_valid && quotient_ahead_tag[7:6] == TONE && quotient_ahead_tag[1:0] == 2'(s);
+      conjugate_write[s] <= product_ahead_valid && product_ahead_tag[7:6] == TONE && product_ahead_tag[1:0] == 2'(s);
       covariance_load_low[s] <= start_covariance && allocate == 2'(s);
       covariance_load_high[s] <= sequencer == COVARIANCE_LOW && workspace == 2'(s);
     end
@@ -677,6 +791,8 @@ module ldl_lane_scheduler #(
       assign pivot_fix[4*s+i] = sequencer == PIVOT_FIX && pivot_invalid && pivot_select[4*s+i];
     end
   end
+
+  // ==========================================================================
 
   // ==========================================================================
   // Slot data
@@ -728,24 +844,26 @@ module ldl_lane_scheduler #(
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
-      // The entry of the deferred step j = 3 is the last result of its update
+      // The entry of step j = 3 is the critical result of step j = 2, as
+      // the next layer replaces w in that cycle
       if (advance[s]) begin
         slot_leaf_entry[s] <= result0;
       end
 
-      if (operand_write[s]) begin
-        slot_u[s] <= product_u;
-      end
       if (operand_write[s] || quotient_write[s]) begin
         slot_q[s] <= product_q;
       end
+      if (conjugate_write[s]) begin
+        slot_u[s] <= product_u;
+      end
 
-      // T' of column 2 belongs to the deferred step j = 3
-      if (next_valid && !next_tag[6] && next_tag[1:0] == 2'(s)) begin
-        if (next_tag[5:4] == 2'd2) begin
-          slot_leaf_t[s] <= next_weight;
-        end else if (next_tag[5:4] != 2'd3) begin
-          slot_t[s] <= next_weight;
+      if (next_valid && next_tag[7:6] == TONE && next_tag[1:0] == 2'(s) && next_tag[5:4] != 2'd3) begin
+        slot_t[s] <= next_weight;
+      end
+
+      for (int i = 0; i < 4; i++) begin
+        if (inverse_valid && inverse_tag[7:6] != QUOTIENT && inverse_tag[1:0] == 2'(s) && inverse_tag[5:4] == 2'(i)) begin
+          slot_y[s][i] <= {next_exponent, next_inverse};
         end
       end
     end
@@ -760,7 +878,7 @@ module ldl_lane_scheduler #(
   logic       release_tone;
 
   for (genvar s = 0; s < 4; s++) begin : finishing
-    assign finish[s] = product_valid && !product_tag[6] && product_tag[1:0] == 2'(s)
+    assign finish[s] = product_valid && product_tag[7:6] == TONE && product_tag[1:0] == 2'(s)
                     && product_tag[5:2] == 4'hF;
   end
 
@@ -816,60 +934,27 @@ module ldl_lane_scheduler #(
         slot_k[s] <= 2'd0;
         slot_j[s] <= 2'd0;
         slot_last_issued[s] <= 1'b0;
-        slot_leaf[s] <= 1'b0;
-        slot_critical[s] <= 1'b0;
-        slot_remaining[s] <= 2'd0;
-        slot_held[s] <= 1'b0;
+        slot_prepared[s] <= 3'd0;
       end
 
       if (factor_valid_slot[s]) begin
         slot_factor_wait[s] <= 1'b0;
       end
 
-      // Step grant: row operations r = j+1 to 3, of which r >= j+2 wait for
-      // the array. The next step needs only the result of r = j+1 and the
-      // grant of the others, which then return before the next step's own
-      // row operations read them.
       if (main_grant[s]) begin
-        if (slot_j[s] == 2'd2) begin
+        slot_j[s] <= slot_j[s] + 2'd1;
+        if (slot_j[s] == 2'd3) begin
           slot_k[s] <= slot_k[s] + 2'd1;
-          slot_j[s] <= 2'd0;
           slot_last_issued[s] <= slot_k[s] == 2'd3;
-        end else begin
-          slot_j[s] <= slot_j[s] + 2'd1;
         end
-        slot_step_k[s] <= slot_k[s];
-        slot_step_j[s] <= slot_j[s];
-        slot_remaining[s] <= (slot_j[s] < 2'd2) ? 2'd2 - slot_j[s] : 2'd0;
-        slot_row[s] <= slot_j[s] + 2'd2;
-        slot_held[s] <= 1'b0;
       end
 
-      if (main_grant[s]) begin
-        slot_critical[s] <= 1'b1;
-      end else if (carry[s]) begin
-        slot_critical[s] <= 1'b0;
+      if (prepare_grant[s]) begin
+        slot_prepared[s] <= slot_prepared[s] + 3'd1;
       end
 
-      // The row operation r = 3 of step j = 2 completes the entry of step j = 3
-      if (advance[s]) begin
-        slot_leaf[s] <= 1'b1;
-        slot_leaf_k[s] <= result0_tag[5:4];
-      end else if (leaf_grant[s]) begin
-        slot_leaf[s] <= 1'b0;
-      end
-
-      if (operand_write[s]) begin
-        slot_held[s] <= 1'b1;
-      end
-
-      if (product_valid && !product_tag[6] && product_tag[1:0] == 2'(s) && product_overflow) begin
+      if (product_valid && product_tag[7:6] == TONE && product_tag[1:0] == 2'(s) && product_overflow) begin
         slot_overflow[s] <= 1'b1;
-      end
-
-      if (row_grant[s]) begin
-        slot_remaining[s] <= slot_remaining[s] - 2'd1;
-        slot_row[s] <= slot_row[s] + 2'd1;
       end
 
       if (result0_valid && !result0_tag[8] && result0_tag[1:0] == 2'(s) && result0_overflow) begin
@@ -878,6 +963,40 @@ module ldl_lane_scheduler #(
 
       if (result1_valid && result1_tag[1:0] == 2'(s) && result1_overflow) begin
         slot_overflow[s] <= 1'b1;
+      end
+    end
+  end
+
+  // Readiness of the entry and of 1/D of each pivot
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      if (!rst_n) begin
+        slot_layer_ready[s] <= 1'b0;
+        slot_carried[s] <= 1'b0;
+        slot_inverse_ready[s] <= '0;
+      end else begin
+        if (start_tone && allocate == 2'(s)) begin
+          slot_layer_ready[s] <= 1'b0;
+        end else if (layer_target[s]) begin
+          slot_layer_ready[s] <= 1'b1;
+        end else if (main_grant[s] && slot_j[s] == 2'd0) begin
+          slot_layer_ready[s] <= 1'b0;
+        end
+
+        if (main_grant[s] || (start_tone && allocate == 2'(s))) begin
+          slot_carried[s] <= 1'b0;
+        end else if (carry_now[s]) begin
+          slot_carried[s] <= 1'b1;
+        end
+
+        for (int i = 0; i < 4; i++) begin
+          if ((start_tone || start_covariance) && allocate == 2'(s)) begin
+            slot_inverse_ready[s][i] <= 1'b0;
+          end else if (inverse_valid && inverse_tag[7:6] != QUOTIENT && inverse_tag[1:0] == 2'(s)
+                       && inverse_tag[5:4] == 2'(i)) begin
+            slot_inverse_ready[s][i] <= 1'b1;
+          end
+        end
       end
     end
   end
@@ -895,7 +1014,7 @@ module ldl_lane_scheduler #(
       beat_pending <= 1'b0;
       beat_slot <= '0;
       step_pointer <= '0;
-      op_pointer <= '0;
+      prepare_pointer <= '0;
     end else begin
       if (start_tone) begin
         allocate <= allocate + 2'd1;
@@ -913,11 +1032,11 @@ module ldl_lane_scheduler #(
       end else if (load_beat) begin
         beat_pending <= 1'b0;
       end
-      if (main_issue || leaf_issue) begin
-        step_pointer <= slot_of(main_grant | leaf_grant) + 2'd1;
+      if (main_issue) begin
+        step_pointer <= slot_of(main_grant) + 2'd1;
       end
-      if (row_issue) begin
-        op_pointer <= slot_of(row_grant) + 2'd1;
+      if (prepare_issue) begin
+        prepare_pointer <= slot_of(prepare_grant) + 2'd1;
       end
     end
   end
@@ -968,7 +1087,15 @@ module ldl_lane_scheduler #(
           sequencer <= PIVOT_FIX;
         end
         PIVOT_FIX: begin
-          sequencer <= (column == 2'd3) ? STORE_LOW : QUOTIENTS;
+          sequencer <= (column == 2'd3) ? STORE_LOW : INVERSE;
+        end
+        INVERSE: begin
+          sequencer <= INVERSE_WAIT;
+        end
+        INVERSE_WAIT: begin
+          if (slot_inverse_ready[workspace][column]) begin
+            sequencer <= QUOTIENTS;
+          end
         end
         QUOTIENTS: begin
           if (product_column == 2'd3) begin
@@ -1045,7 +1172,7 @@ module ldl_lane_scheduler #(
       end
     endcase
 
-    if (product_valid && product_tag[6]) begin
+    if (product_valid && product_tag[7:6] == QUOTIENT) begin
       quotients_left <= quotients_left - 2'd1;
       if (product_overflow) begin
         fault <= 1'b1;
@@ -1059,6 +1186,7 @@ module ldl_lane_scheduler #(
       end
     end
   end
+
 
   // ==========================================================================
   // Output and status
