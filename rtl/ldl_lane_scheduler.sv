@@ -396,9 +396,13 @@ module ldl_lane_scheduler #(
 
   // Jobs planned for the next cycles, index d for the operation in d + 1
   // cycles. With two lanes only the jobs 0 are planned, and each job 1
-  // follows its job 0 two cycles later.
+  // follows its job 0 two cycles later. With two lanes a step also claims
+  // the critical cycle of the next step of its slot, which is granted on
+  // the carry six cycles later, so that other slots do not push it back.
+  // With one lane the claims starve steps j = 0 and are left out.
   typedef struct packed {
     logic       valid;
+    logic       claim;
     logic       second;
     logic       critical;
     logic [1:0] slot;
@@ -407,63 +411,87 @@ module ldl_lane_scheduler #(
     logic [1:0] k;
   } job_t;
 
-  localparam int PLAN = 9;
+  localparam int PLAN = 10;
+  localparam bit CLAIM = LANE_MULTS == 2;
 
-  job_t [PLAN-1:0] plan;
-  logic [PLAN-1:0] reserved;
+  job_t [PLAN-1:0]      plan;
+  logic [PLAN-1:0]      reserved;
+  logic [3:0][PLAN-1:0] claimed;
 
   for (genvar d = 0; d < PLAN; d++) begin : reserve
     assign reserved[d] = plan[d].valid;
+    for (genvar s = 0; s < 4; s++) begin : owner
+      assign claimed[s][d] = plan[d].claim && plan[d].slot == 2'(s);
+    end
   end
 
-  // Cycles of the row operations of a step j, counted from its grant. Job 0
-  // of row j+1 is planned when Q leaves the recurrence and its job 1 when U
-  // does. The other rows follow in the free cycles, each job 1 within three
-  // cycles of its job 0, as both read what the other writes.
-  function automatic logic [PLAN-1:0] pattern(logic [1:0] step);
+  // Layouts of the row operations of a step j, as the job at each plan
+  // index 3 to 8: {second, row - j} with row - j = 0 for no job. Job 0 of
+  // row j+1 is planned when Q leaves the recurrence and, with one lane, its
+  // job 1 when U does or one cycle later. The other rows take the free
+  // cycles in which w(j+2) is written before the next step reads it, and
+  // each job 1 within three cycles of its job 0, as both read what the
+  // other writes. The first layout that fits is taken.
+  typedef logic [8:3][2:0] layout_t;
+
+  function automatic layout_t layout(logic [1:0] step, int option);
     if (LANE_MULTS == 1) begin
-      case (step)
-        2'd0:    return 9'b1_1111_1000;
-        2'd1:    return 9'b0_0111_1000;
-        2'd2:    return 9'b0_0010_1000;
-        default: return '0;
+      case ({step, 2'(option)})
+        4'b00_00: return {3'd7, 3'd6, 3'd3, 3'd5, 3'd2, 3'd1};
+        4'b00_01: return {3'd7, 3'd6, 3'd5, 3'd3, 3'd2, 3'd1};
+        4'b01_00: return {3'd0, 3'd0, 3'd6, 3'd5, 3'd2, 3'd1};
+        4'b01_01: return {3'd0, 3'd6, 3'd5, 3'd0, 3'd2, 3'd1};
+        4'b01_10: return {3'd0, 3'd6, 3'd5, 3'd2, 3'd0, 3'd1};
+        4'b10_00: return {3'd0, 3'd0, 3'd0, 3'd5, 3'd0, 3'd1};
+        4'b10_01: return {3'd0, 3'd0, 3'd5, 3'd0, 3'd0, 3'd1};
+        default:  return '0;
       endcase
     end else begin
-      case (step)
-        2'd0:    return 9'b0_0011_1000;
-        2'd1:    return 9'b0_0001_1000;
-        2'd2:    return 9'b0_0000_1000;
-        default: return '0;
+      case ({step, 2'(option)})
+        4'b00_00: return {3'd0, 3'd0, 3'd0, 3'd3, 3'd2, 3'd1};
+        4'b00_01: return {3'd0, 3'd0, 3'd3, 3'd0, 3'd2, 3'd1};
+        4'b00_10: return {3'd0, 3'd0, 3'd3, 3'd2, 3'd0, 3'd1};
+        4'b01_00: return {3'd0, 3'd0, 3'd0, 3'd0, 3'd2, 3'd1};
+        4'b01_01: return {3'd0, 3'd0, 3'd0, 3'd2, 3'd0, 3'd1};
+        4'b10_00: return {3'd0, 3'd0, 3'd0, 3'd0, 3'd0, 3'd1};
+        default:  return '0;
       endcase
     end
   endfunction
 
-  // Job planned at index d by a step j: {second, row - j - 1}
-  function automatic logic [2:0] planned(logic [1:0] step, int d);
-    if (LANE_MULTS == 1) begin
-      case (d)
-        3:       return 3'b000;
-        4:       return 3'b001;
-        5:       return 3'b100;
-        6:       return step == 2'd0 ? 3'b010 : 3'b101;
-        7:       return 3'b101;
-        default: return 3'b110;
-      endcase
-    end else begin
-      return 3'(d - 3);
+  function automatic logic [PLAN-1:0] cycles_of(layout_t jobs);
+    logic [PLAN-1:0] cycles;
+    cycles = '0;
+    for (int d = 3; d < 9; d++) begin
+      cycles[d] = jobs[d][1:0] != 2'd0;
     end
+    return cycles;
   endfunction
+
+  layout_t [3:0] chosen;
 
   for (genvar s = 0; s < 4; s++) begin : ready
-    logic entry_ready;
+    logic            entry_ready;
+    logic [PLAN-1:0] taken;
+    logic [2:0]      fits;
+
+    assign taken = reserved & ~claimed[s];
+
+    for (genvar option = 0; option < 3; option++) begin : fit
+      assign fits[option] = (slot_j[s] == 2'd3) ? option == 0
+                          : layout(slot_j[s], option) != '0 && (taken & cycles_of(layout(slot_j[s], option))) == '0;
+    end
+
+    assign chosen[s] = fits[0] ? layout(slot_j[s], 0) : fits[1] ? layout(slot_j[s], 1) : layout(slot_j[s], 2);
 
     assign carry_now[s] = result0_ahead_valid && !result0_ahead_tag[8] && result0_ahead_tag[7:6] == CARRY
                        && result0_ahead_tag[1:0] == 2'(s);
-    assign entry_ready = (slot_j[s] == 2'd0) ? slot_layer_ready[s] : (carry_now[s] || slot_carried[s]);
+    assign entry_ready = (slot_j[s] == 2'd0) ? (slot_layer_ready[s] || layer_target[s]) : (carry_now[s] || slot_carried[s]);
     assign main_ready[s] = slot_state[s] == RUN && !slot_last_issued[s] && entry_ready
-                        && slot_inverse_ready[s][slot_j[s]] && (reserved & pattern(slot_j[s])) == '0;
+                        && slot_inverse_ready[s][slot_j[s]] && fits != 3'd0;
     assign bypass_ready[s] = main_ready[s] && carry_now[s];
-    assign prepare_ready[s] = slot_state[s] == RUN && !slot_prepared[s][2];
+    assign prepare_ready[s] = (slot_state[s] == RUN || (slot_state[s] == LOAD && !slot_factor_wait[s] && !slot_unloaded[s]))
+                           && !slot_prepared[s][2];
   end
 
   assign quotient_issue = sequencer == QUOTIENTS;
@@ -530,25 +558,26 @@ module ldl_lane_scheduler #(
 
   always_comb begin
     plan_new = '0;
-    for (int d = 3; d < PLAN; d++) begin
-      for (int s = 0; s < 4; s++) begin
-        logic [2:0]      job;
-        logic [PLAN-1:0] cycles;
-        job = planned(slot_j[s], d);
-        cycles = pattern(slot_j[s]);
-        if (main_grant[s] && cycles[d]) begin
+    for (int s = 0; s < 4; s++) begin
+      if (main_grant[s] && slot_j[s] < 2'd2 && CLAIM) begin
+        plan_new[9].valid = 1'b1;
+        plan_new[9].claim = 1'b1;
+        plan_new[9].slot = 2'(s);
+      end
+      for (int d = 3; d < 9; d++) begin
+        if (main_grant[s] && slot_j[s] != 2'd3 && chosen[s][d][1:0] != 2'd0) begin
           plan_new[d].valid = 1'b1;
-          plan_new[d].second = job[2];
-          plan_new[d].critical = job[1:0] == 2'd0;
+          plan_new[d].second = chosen[s][d][2];
+          plan_new[d].critical = chosen[s][d][1:0] == 2'd1;
           plan_new[d].slot = 2'(s);
-          plan_new[d].row = slot_j[s] + 2'd1 + job[1:0];
+          plan_new[d].row = slot_j[s] + chosen[s][d][1:0];
           plan_new[d].column = slot_j[s];
           plan_new[d].k = slot_k[s];
         end
       end
     end
     for (int d = 0; d < PLAN - 1; d++) begin
-      plan_next[d] = plan[d+1] | plan_new[d+1];
+      plan_next[d] = plan_new[d+1].valid ? plan_new[d+1] : plan[d+1];
     end
   end
 
@@ -586,7 +615,7 @@ module ldl_lane_scheduler #(
   logic               operand1_direct_next;
   logic [15:0]        target_pivot_next;
 
-  assign job = plan[0];
+  assign job = plan[0].claim ? job_t'('0) : plan[0];
   assign second_job = (LANE_MULTS == 1) ? job : presented_last;
 
   // Job 0 updates w (or S in factoring), job 1 updates Lb. Q and U of the
