@@ -418,7 +418,6 @@ module ldl_lane_recurrence #(
     .sum (inverse_sum)
   );
 
-  // 1/D' goes into the next stage as the registered Booth digits of u_weight
   logic [44:0] aligned_scaled_6;
 
   always_ff @(posedge clk) begin
@@ -437,10 +436,12 @@ module ldl_lane_recurrence #(
   logic [9:0][61:0] weight_rows;
   logic [1:0][61:0] weight_partial;
 
-  ldl_lane_booth #(.MULTIPLICAND(46), .MULTIPLIER(18), .WIDTH(62), .ROUND(29), .REGISTERED(1'b1)) u_weight (
+  // The digits of 1/D' are encoded in this stage, as the stage before
+  // holds the interpolation and its carry-propagate add
+  ldl_lane_booth #(.MULTIPLICAND(46), .MULTIPLIER(18), .WIDTH(62), .ROUND(29)) u_weight (
     .clk          (clk),
     .multiplicand ({1'b0, aligned_scaled_6}),
-    .multiplier   ({1'b0, inverse_sum[24:8]}),
+    .multiplier   ({1'b0, next_inverse}),
     .negate       (1'b0),
     .rows         (weight_rows)
   );
