@@ -190,18 +190,19 @@ module ldl_lane_scheduler #(
   // Slot registers
   // ==========================================================================
 
-  // slot_v is the update vector w. The layers of a tone stay in the staging
-  // buffer until their update starts. slot_y holds 1/D of each pivot as the
-  // table value and exponent.
+  // slot_v holds the update vectors w of two updates, in the bank of the
+  // parity of k. The layers of a tone stay in the staging buffer until their
+  // bank is free. slot_y holds 1/D of each pivot as the table value and
+  // exponent.
   logic [3:0][1:0]       slot_state;
   logic [3:0]            slot_factor_wait;
-  logic [3:0]            slot_layer_request;
   logic [3:0][11:0]      slot_position;
-  logic [3:0][1:0]       slot_k;
-  logic [3:0][1:0]       slot_j;
-  logic [3:0]            slot_last_issued;
-  logic [3:0]            slot_layer_ready;
-  logic [3:0]            slot_carried;
+  logic [3:0][2:0]       slot_requested;
+  logic [3:0][2:0]       slot_retired;
+  logic [3:0][1:0]       slot_bank_ready;
+  logic [3:0][1:0][1:0]  slot_cursor_k;
+  logic [3:0][1:0][1:0]  slot_cursor_j;
+  logic [3:0][1:0]       slot_carried;
   logic [3:0][2:0]       slot_prepared;
   logic [3:0][3:0]       slot_inverse_ready;
   logic [3:0]            slot_unloaded;
@@ -211,12 +212,11 @@ module ldl_lane_scheduler #(
   logic [3:0][15:0]      slot_tag;
   logic [3:0][3:0][15:0] slot_d;
   logic [3:0][3:0][20:0] slot_y;
-  logic [3:0][5:0][31:0] slot_l;
-  logic [3:0][3:0][31:0] slot_v;
-  logic [3:0][31:0]      slot_leaf_entry;
-  logic [3:0][15:0]      slot_t;
-  logic [3:0][31:0]      slot_u;
-  logic [3:0][31:0]      slot_q;
+  logic [3:0][5:0][31:0]      slot_l;
+  logic [3:0][1:0][3:0][31:0] slot_v;
+  logic [3:0][1:0][15:0]      slot_t;
+  logic [3:0][1:0][31:0]      slot_u;
+  logic [3:0][1:0][31:0]      slot_q;
 
   logic [1:0]  allocate;
   logic [1:0]  deliver;
@@ -244,7 +244,7 @@ module ldl_lane_scheduler #(
   logic [255:0] pivots;
   logic [335:0] inverses;
   logic [767:0] lowers;
-  logic [511:0] vectors;
+  logic [1023:0] vectors;
 
   assign pivots = slot_d;
   assign inverses = slot_y;
@@ -253,16 +253,15 @@ module ldl_lane_scheduler #(
 
   // Registered selects of the read ports, one bit for each source, in the
   // order of the flat views
-  logic [15:0] entry_select;
-  logic [3:0]  leaf_select;
+  logic [31:0] entry_select;
   logic        carry_select;
   logic        quotient_entry;
   logic [15:0] pivot_select;
   logic [15:0] inverse_select;
   logic [23:0] lower_select;
-  logic [15:0] vector_select;
-  logic [3:0]  operand_select;
-  logic [3:0]  operand1_select;
+  logic [31:0] vector_select;
+  logic [7:0]  operand_select;
+  logic [7:0]  operand1_select;
   logic        operand_direct;
   logic        operand1_direct;
   logic [7:0]  word_select;
@@ -308,44 +307,50 @@ module ldl_lane_scheduler #(
   // Layer reads
   // ==========================================================================
 
-  // The layer of the next update is read while the last result of the
-  // update is in the array's last stage, so w is replaced in the cycle that
-  // result is written. A tone start reads layer 0 in a cycle without that.
-  logic [3:0]  layer_target;
-  logic [3:0]  layer_target_next;
-  logic        layer_advance;
-  logic [1:0]  layer_advance_slot;
-  logic [1:0]  layer_index;
-  logic [11:0] advance_position;
-  logic        layer_start;
-  logic [1:0]  layer_start_slot;
+  // Layers are read in order, each into the bank of its parity. Layer 0 is
+  // read while the tone loads and layer 1 once it runs. Layer k + 2 is read
+  // no earlier than the cycle after step j = 3 of update k is granted, as
+  // that step reads its entry from the bank in that cycle and the carry
+  // before it is written there at its end.
+  logic [3:0]      layer_request;
+  logic [3:0]      layer_grant;
+  logic            layer_read;
+  logic [1:0]      layer_slot;
+  logic [1:0]      layer_index;
+  logic [11:0]     layer_position;
+  logic [3:0][1:0] layer_target;
+  logic [3:0][1:0] layer_target_next;
+  logic [1:0]      layer_number;
 
-  assign layer_advance_slot = result0_ahead_tag[1:0];
-  assign layer_advance = result0_ahead_valid && !result0_ahead_tag[8] && result0_ahead_tag[7:6] == CARRY
-                      && result0_ahead_tag[3:2] == 2'd3 && result0_ahead_tag[5:4] != 2'd3;
-  assign layer_index = result0_ahead_tag[5:4] + 2'd1;
-  assign advance_position = slot_position[layer_advance_slot];
-  assign layer_start = !layer_advance && slot_layer_request != 4'd0;
+  for (genvar s = 0; s < 4; s++) begin : layer_slot_request
+    assign layer_request[s] = !slot_unloaded[s]
+                           && ((slot_state[s] == LOAD && slot_requested[s] == 3'd0)
+                               || (slot_state[s] == RUN && slot_requested[s] != 3'd4
+                                   && slot_requested[s] < slot_retired[s] + 3'd2));
+  end
 
   always_comb begin
-    layer_start_slot = 2'd0;
+    layer_slot = 2'd0;
     for (int s = 3; s >= 0; s--) begin
-      if (slot_layer_request[s]) begin
-        layer_start_slot = 2'(s);
+      if (layer_request[s]) begin
+        layer_slot = 2'(s);
       end
     end
   end
+
+  assign layer_read = layer_request != 4'd0;
+  assign layer_grant = layer_read ? 4'd1 << layer_slot : 4'd0;
+  assign layer_index = slot_requested[layer_slot][1:0];
+  assign layer_position = slot_position[layer_slot];
 
   always_comb begin
     read_valid = 1'b1;
     read_half = 1'b0;
     read_last = 1'b0;
-    if (layer_advance) begin
-      read_position = layer_index[1] ? {advance_position[10:0], advance_position[11]} : advance_position;
+    if (layer_read) begin
+      read_position = layer_index[1] ? {layer_position[10:0], layer_position[11]} : layer_position;
       read_half = layer_index[0];
       read_last = layer_index[0];
-    end else if (layer_start) begin
-      read_position = slot_position[layer_start_slot];
     end else if (sequencer == COVARIANCE_LOW) begin
       read_position = covariance_position;
       read_half = 1'b1;
@@ -356,9 +361,9 @@ module ldl_lane_scheduler #(
     end
   end
 
-  for (genvar s = 0; s < 4; s++) begin : layer_slot
-    assign layer_target_next[s] = (layer_advance && layer_advance_slot == 2'(s))
-                               || (layer_start && layer_start_slot == 2'(s));
+  for (genvar s = 0; s < 4; s++) begin : layer_slot_target
+    assign layer_target_next[s][0] = layer_grant[s] && !layer_index[0];
+    assign layer_target_next[s][1] = layer_grant[s] && layer_index[0];
   end
 
   always_ff @(posedge clk) begin
@@ -367,6 +372,7 @@ module ldl_lane_scheduler #(
     end else begin
       layer_target <= layer_target_next;
     end
+    layer_number <= layer_index;
   end
 
 
@@ -376,14 +382,24 @@ module ldl_lane_scheduler #(
 
   // Steps are granted one cycle before they enter the recurrence, where the
   // entry, the pivot and its reciprocal are read with registered selects. A
-  // slot runs the steps j = 0 to 3 of each update in order. A step j > 0
+  // slot runs the steps j = 0 to 3 of each update in order, and two updates
+  // at once, the younger one column behind the older at least. A step j > 0
   // waits for its entry, the critical result of the step before, and is
   // granted in the cycle that result is one stage from the array's output,
   // which then goes straight to the recurrence. Its T' leaves the
   // recurrence in the cycle the step needs it. A step reserves the array
   // for all its row operations when it is granted, and waits while any of
   // those cycles is taken.
-  logic [3:0] carry_now;
+  //
+  // Step (k, j) also waits until 1/D' of step (k - 1, j) is written, nine
+  // cycles after that step's grant. By then the last row operation of that
+  // step has read Lb(r, j), and the first row operation of step (k, j)
+  // reads it after the write.
+  logic [3:0][1:0] carry_now;
+  logic [3:0]      candidate_bank;
+  logic [3:0][1:0] candidate_j;
+  logic [3:0][1:0] candidate_k;
+  logic [3:0]      candidate_carry;
   logic [3:0] main_ready;
   logic [3:0] bypass_ready;
   logic [3:0] prepare_ready;
@@ -471,25 +487,41 @@ module ldl_lane_scheduler #(
   layout_t [3:0] chosen;
 
   for (genvar s = 0; s < 4; s++) begin : ready
-    logic            entry_ready;
+    logic            older;
+    logic [1:0]      wanted;
     logic [PLAN-1:0] taken;
     logic [2:0]      fits;
+
+    // Candidate of the slot: a step on its carry first, then the older update
+    assign older = slot_retired[s][0];
+
+    for (genvar bank = 0; bank < 2; bank++) begin : cursor
+      assign carry_now[s][bank] = result0_ahead_valid && !result0_ahead_tag[8] && result0_ahead_tag[7:6] == CARRY
+                               && result0_ahead_tag[1:0] == 2'(s) && result0_ahead_tag[4] == 1'(bank);
+      assign wanted[bank] = slot_bank_ready[s][bank] && slot_inverse_ready[s][slot_cursor_j[s][bank]]
+                         && (slot_cursor_j[s][bank] == 2'd0 || slot_carried[s][bank] || carry_now[s][bank])
+                         && (older == 1'(bank) || !slot_bank_ready[s][older]
+                             || slot_cursor_j[s][older] > slot_cursor_j[s][bank]);
+    end
+
+    assign candidate_bank[s] = (wanted[0] && carry_now[s][0]) ? 1'b0
+                             : (wanted[1] && carry_now[s][1]) ? 1'b1
+                             : wanted[older] ? older : !older;
+    assign candidate_j[s] = slot_cursor_j[s][candidate_bank[s]];
+    assign candidate_k[s] = slot_cursor_k[s][candidate_bank[s]];
+    assign candidate_carry[s] = carry_now[s][candidate_bank[s]];
 
     assign taken = reserved & ~claimed[s];
 
     for (genvar option = 0; option < 3; option++) begin : fit
-      assign fits[option] = (slot_j[s] == 2'd3) ? option == 0
-                          : layout(slot_j[s], option) != '0 && (taken & cycles_of(layout(slot_j[s], option))) == '0;
+      assign fits[option] = (candidate_j[s] == 2'd3) ? option == 0
+                          : layout(candidate_j[s], option) != '0 && (taken & cycles_of(layout(candidate_j[s], option))) == '0;
     end
 
-    assign chosen[s] = fits[0] ? layout(slot_j[s], 0) : fits[1] ? layout(slot_j[s], 1) : layout(slot_j[s], 2);
+    assign chosen[s] = fits[0] ? layout(candidate_j[s], 0) : fits[1] ? layout(candidate_j[s], 1) : layout(candidate_j[s], 2);
 
-    assign carry_now[s] = result0_ahead_valid && !result0_ahead_tag[8] && result0_ahead_tag[7:6] == CARRY
-                       && result0_ahead_tag[1:0] == 2'(s);
-    assign entry_ready = (slot_j[s] == 2'd0) ? (slot_layer_ready[s] || layer_target[s]) : (carry_now[s] || slot_carried[s]);
-    assign main_ready[s] = slot_state[s] == RUN && !slot_last_issued[s] && entry_ready
-                        && slot_inverse_ready[s][slot_j[s]] && fits != 3'd0;
-    assign bypass_ready[s] = main_ready[s] && carry_now[s];
+    assign main_ready[s] = slot_state[s] == RUN && wanted[candidate_bank[s]] && fits != 3'd0;
+    assign bypass_ready[s] = main_ready[s] && candidate_carry[s];
     assign prepare_ready[s] = (slot_state[s] == RUN || (slot_state[s] == LOAD && !slot_factor_wait[s] && !slot_unloaded[s]))
                            && !slot_prepared[s][2];
   end
@@ -499,13 +531,12 @@ module ldl_lane_scheduler #(
   assign main_issue = !quotient_issue && !inverse_issue && main_ready != 4'd0;
   assign prepare_issue = !quotient_issue && !inverse_issue && !main_issue && prepare_ready != 4'd0;
   assign main_grant = (quotient_issue || inverse_issue) ? 4'd0
-                    : (bypass_ready != 4'd0) ? bypass_ready : grant_of(main_ready, step_pointer);
+                    : (bypass_ready != 4'd0) ? bypass_ready : grant_of(main_ready, deliver);
   assign prepare_grant = prepare_issue ? grant_of(prepare_ready, prepare_pointer) : 4'd0;
 
   logic                step_valid_next;
   logic [STEP_TAG-1:0] step_tag_next;
-  logic [15:0]         entry_select_next;
-  logic [3:0]          leaf_select_next;
+  logic [31:0]         entry_select_next;
   logic                carry_select_next;
   logic [15:0]         step_pivot_next;
   logic [15:0]         inverse_select_next;
@@ -514,18 +545,20 @@ module ldl_lane_scheduler #(
     step_valid_next = main_issue | prepare_issue | quotient_issue | inverse_issue;
     step_tag_next = quotient_issue ? step_tag(QUOTIENT, column, product_column, workspace)
                   : inverse_issue ? step_tag(RECIPROCAL, column, 2'd0, workspace) : '0;
-    carry_select_next = (main_grant & carry_now) != 4'd0;
+    carry_select_next = (main_grant & candidate_carry) != 4'd0;
     for (int s = 0; s < 4; s++) begin
       step_tag_next = step_tag_next
-                    | (step_tag(TONE, slot_j[s], slot_k[s], 2'(s)) & {STEP_TAG{main_grant[s]}})
+                    | (step_tag(TONE, candidate_j[s], candidate_k[s], 2'(s)) & {STEP_TAG{main_grant[s]}})
                     | (step_tag(RECIPROCAL, slot_prepared[s][1:0], 2'd0, 2'(s)) & {STEP_TAG{prepare_grant[s]}});
-      leaf_select_next[s] = main_grant[s] && !carry_now[s] && slot_j[s] == 2'd3;
       for (int i = 0; i < 4; i++) begin
-        entry_select_next[4*s+i] = main_grant[s] && !carry_now[s] && slot_j[s] == 2'(i) && i != 3;
-        step_pivot_next[4*s+i] = (main_grant[s] && slot_j[s] == 2'(i))
+        for (int bank = 0; bank < 2; bank++) begin
+          entry_select_next[8*s+4*bank+i] = main_grant[s] && !candidate_carry[s] && candidate_bank[s] == 1'(bank)
+                                         && candidate_j[s] == 2'(i);
+        end
+        step_pivot_next[4*s+i] = (main_grant[s] && candidate_j[s] == 2'(i))
                               || (prepare_grant[s] && slot_prepared[s][1:0] == 2'(i))
                               || ((quotient_issue || inverse_issue) && workspace == 2'(s) && column == 2'(i));
-        inverse_select_next[4*s+i] = (main_grant[s] && slot_j[s] == 2'(i))
+        inverse_select_next[4*s+i] = (main_grant[s] && candidate_j[s] == 2'(i))
                                   || (quotient_issue && workspace == 2'(s) && column == 2'(i));
       end
     end
@@ -542,7 +575,6 @@ module ldl_lane_scheduler #(
   always_ff @(posedge clk) begin
     issue_tag <= step_tag_next;
     entry_select <= entry_select_next;
-    leaf_select <= leaf_select_next;
     carry_select <= carry_select_next;
     inverse_select <= inverse_select_next;
     quotient_entry <= quotient_issue;
@@ -559,20 +591,20 @@ module ldl_lane_scheduler #(
   always_comb begin
     plan_new = '0;
     for (int s = 0; s < 4; s++) begin
-      if (main_grant[s] && slot_j[s] < 2'd2 && CLAIM) begin
+      if (main_grant[s] && candidate_j[s] < 2'd2 && CLAIM) begin
         plan_new[9].valid = 1'b1;
         plan_new[9].claim = 1'b1;
         plan_new[9].slot = 2'(s);
       end
       for (int d = 3; d < 9; d++) begin
-        if (main_grant[s] && slot_j[s] != 2'd3 && chosen[s][d][1:0] != 2'd0) begin
+        if (main_grant[s] && candidate_j[s] != 2'd3 && chosen[s][d][1:0] != 2'd0) begin
           plan_new[d].valid = 1'b1;
           plan_new[d].second = chosen[s][d][2];
           plan_new[d].critical = chosen[s][d][1:0] == 2'd1;
           plan_new[d].slot = 2'(s);
-          plan_new[d].row = slot_j[s] + chosen[s][d][1:0];
-          plan_new[d].column = slot_j[s];
-          plan_new[d].k = slot_k[s];
+          plan_new[d].row = candidate_j[s] + chosen[s][d][1:0];
+          plan_new[d].column = candidate_j[s];
+          plan_new[d].k = candidate_k[s];
         end
       end
     end
@@ -608,9 +640,9 @@ module ldl_lane_scheduler #(
   logic [JOB_TAG-1:0] op_tag0_next;
   logic [JOB_TAG-1:0] op_tag1_next;
   logic [23:0]        lower_select_next;
-  logic [15:0]        vector_select_next;
-  logic [3:0]         operand_select_next;
-  logic [3:0]         operand1_select_next;
+  logic [31:0]        vector_select_next;
+  logic [7:0]         operand_select_next;
+  logic [7:0]         operand1_select_next;
   logic               operand_direct_next;
   logic               operand1_direct_next;
   logic [15:0]        target_pivot_next;
@@ -645,7 +677,7 @@ module ldl_lane_scheduler #(
       op_valid_next = 1'b1;
       op_factoring_next = 1'b1;
       lower_select_next[6*workspace+lower_index(product_row, column)] = 1'b1;
-      operand_select_next[product_column] = 1'b1;
+      operand_select_next[2*product_column] = 1'b1;
       if (product_row == product_column) begin
         op_tag0_next = job_tag(1'b1, PIVOT, {2'd0, product_row}, workspace);
       end else begin
@@ -653,18 +685,18 @@ module ldl_lane_scheduler #(
       end
     end else if (job.valid) begin
       lower_select_next[6*job.slot+lower_index(job.row, job.column)] = 1'b1;
-      vector_select_next[4*job.slot+job.row] = 1'b1;
+      vector_select_next[{job.slot, job.k[0], job.row}] = 1'b1;
       if (!job.second) begin
         op_valid_next = 1'b1;
         op_tag0_next = job_tag(1'b0, job.critical ? CARRY : VECTOR, {job.k, job.row}, job.slot);
-        operand_select_next[job.slot] = !job.critical;
+        operand_select_next[2*job.slot+job.k[0]] = !job.critical;
         operand_direct_next = job.critical;
       end
     end
     if (second_job.valid && (LANE_MULTS == 2 || second_job.second)) begin
       op_valid1_next = 1'b1;
       op_tag1_next = job_tag(1'b0, LOWER, {1'b0, lower_index(second_job.row, second_job.column)}, second_job.slot);
-      operand1_select_next[second_job.slot] = !second_job.critical;
+      operand1_select_next[2*second_job.slot+second_job.k[0]] = !second_job.critical;
       operand1_direct_next = second_job.critical;
     end
   end
@@ -718,18 +750,21 @@ module ldl_lane_scheduler #(
     pivot_read = '0;
     inverse_read = '0;
     for (int s = 0; s < 4; s++) begin
+      for (int i = 0; i < 8; i++) begin
+        entry_read = entry_read | (vectors[32*(8*s+i) +: 32] & {32{entry_select[8*s+i]}});
+        vector_read = vector_read | (vectors[32*(8*s+i) +: 32] & {32{vector_select[8*s+i]}});
+      end
       for (int i = 0; i < 4; i++) begin
-        entry_read = entry_read | (vectors[32*(4*s+i) +: 32] & {32{entry_select[4*s+i]}});
-        vector_read = vector_read | (vectors[32*(4*s+i) +: 32] & {32{vector_select[4*s+i]}});
         pivot_read = pivot_read | (pivots[16*(4*s+i) +: 16] & {16{pivot_select[4*s+i]}});
         inverse_read = inverse_read | (inverses[21*(4*s+i) +: 21] & {21{inverse_select[4*s+i]}});
       end
       for (int i = 0; i < 6; i++) begin
         lower_read = lower_read | (lowers[32*(6*s+i) +: 32] & {32{lower_select[6*s+i]}});
       end
-      entry_read = entry_read | (slot_leaf_entry[s] & {32{leaf_select[s]}});
-      q_read = q_read | (slot_q[s] & {32{operand_select[s]}});
-      u_read = u_read | (slot_u[s] & {32{operand1_select[s]}});
+      for (int bank = 0; bank < 2; bank++) begin
+        q_read = q_read | (slot_q[s][bank] & {32{operand_select[2*s+bank]}});
+        u_read = u_read | (slot_u[s][bank] & {32{operand1_select[2*s+bank]}});
+      end
     end
   end
 
@@ -762,7 +797,7 @@ module ldl_lane_scheduler #(
     end else if (weight_request_tag[5:4] == 2'd0) begin
       weight = 16'h8000;
     end else begin
-      weight = (next_weight & {16{weight_bypass}}) | (slot_t[request_slot] & {16{!weight_bypass}});
+      weight = (next_weight & {16{weight_bypass}}) | (slot_t[request_slot][weight_request_tag[2]] & {16{!weight_bypass}});
     end
   end
 
@@ -771,15 +806,14 @@ module ldl_lane_scheduler #(
   // ==========================================================================
 
   // Decoded from the tags one stage ahead of the data and registered
-  logic [3:0]  advance;
-  logic [15:0] vector_write;
+  logic [31:0] vector_write;
   logic [3:0]  quotient_write;
   logic [23:0] lower_write0;
   logic [23:0] lower_write1;
   logic [15:0] pivot_write0;
   logic [15:0] pivot_write_step;
-  logic [3:0]  operand_write;
-  logic [3:0]  conjugate_write;
+  logic [7:0]  operand_write;
+  logic [7:0]  conjugate_write;
   logic [3:0]  covariance_load_low;
   logic [3:0]  covariance_load_high;
 
@@ -789,10 +823,10 @@ module ldl_lane_scheduler #(
       logic factoring0;
       tone0 = result0_ahead_valid && !result0_ahead_tag[8] && result0_ahead_tag[1:0] == 2'(s);
       factoring0 = result0_ahead_valid && result0_ahead_tag[8] && result0_ahead_tag[1:0] == 2'(s);
-      advance[s] <= tone0 && result0_ahead_tag[7:6] == CARRY && result0_ahead_tag[3:2] == 2'd3;
       for (int i = 0; i < 4; i++) begin
-        vector_write[4*s+i] <= tone0 && result0_ahead_tag[3:2] == 2'(i)
-                           && !(result0_ahead_tag[7:6] == CARRY && i == 3);
+        for (int bank = 0; bank < 2; bank++) begin
+          vector_write[8*s+4*bank+i] <= tone0 && result0_ahead_tag[4] == 1'(bank) && result0_ahead_tag[3:2] == 2'(i);
+        end
         pivot_write0[4*s+i] <= factoring0 && result0_ahead_tag[7:6] == PIVOT && result0_ahead_tag[3:2] == 2'(i);
         pivot_write_step[4*s+i] <= product_ahead_valid && product_ahead_tag[7:6] == TONE && product_ahead_tag[1:0] == 2'(s)
                                 && product_ahead_tag[5:4] == 2'(i);
@@ -803,8 +837,12 @@ module ldl_lane_scheduler #(
       end
       // In factoring the registers of Q hold q[s], as no tone is running
       quotient_write[s] <= quotient_ahead_valid && quotient_ahead_tag[7:6] == QUOTIENT && quotient_ahead_tag[3:2] == 2'(s);
-      operand_write[s] <= quotient_ahead_valid && quotient_ahead_tag[7:6] == TONE && quotient_ahead_tag[1:0] == 2'(s);
-      conjugate_write[s] <= product_ahead_valid && product_ahead_tag[7:6] == TONE && product_ahead_tag[1:0] == 2'(s);
+      for (int bank = 0; bank < 2; bank++) begin
+        operand_write[2*s+bank] <= quotient_ahead_valid && quotient_ahead_tag[7:6] == TONE && quotient_ahead_tag[1:0] == 2'(s)
+                                && quotient_ahead_tag[2] == 1'(bank);
+        conjugate_write[2*s+bank] <= product_ahead_valid && product_ahead_tag[7:6] == TONE && product_ahead_tag[1:0] == 2'(s)
+                                  && product_ahead_tag[2] == 1'(bank);
+      end
       covariance_load_low[s] <= start_covariance && allocate == 2'(s);
       covariance_load_high[s] <= sequencer == COVARIANCE_LOW && workspace == 2'(s);
     end
@@ -829,16 +867,16 @@ module ldl_lane_scheduler #(
 
   // The sources of each register never coincide. Each next value is an
   // AND-OR of the sources and the held value.
-  logic [511:0] vector_next;
+  logic [1023:0] vector_next;
   logic [767:0] lower_next;
   logic [255:0] pivot_next;
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      for (int i = 0; i < 4; i++) begin
-        vector_next[32*(4*s+i) +: 32] = (read_data[32*i +: 32] & {32{layer_target[s]}})
-                                      | (result0 & {32{vector_write[4*s+i]}})
-                                      | (vectors[32*(4*s+i) +: 32] & {32{!(layer_target[s] || vector_write[4*s+i])}});
+      for (int i = 0; i < 8; i++) begin
+        vector_next[32*(8*s+i) +: 32] = (read_data[32*(i%4) +: 32] & {32{layer_target[s][i/4]}})
+                                      | (result0 & {32{vector_write[8*s+i]}})
+                                      | (vectors[32*(8*s+i) +: 32] & {32{!(layer_target[s][i/4] || vector_write[8*s+i])}});
       end
       for (int i = 0; i < 6; i++) begin
         logic covariance;
@@ -873,21 +911,18 @@ module ldl_lane_scheduler #(
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
-      // The entry of step j = 3 is the critical result of step j = 2, as
-      // the next layer replaces w in that cycle
-      if (advance[s]) begin
-        slot_leaf_entry[s] <= result0;
-      end
-
-      if (operand_write[s] || quotient_write[s]) begin
-        slot_q[s] <= product_q;
-      end
-      if (conjugate_write[s]) begin
-        slot_u[s] <= product_u;
-      end
-
-      if (next_valid && next_tag[7:6] == TONE && next_tag[1:0] == 2'(s) && next_tag[5:4] != 2'd3) begin
-        slot_t[s] <= next_weight;
+      // In factoring bank 0 of Q holds q[s]
+      for (int bank = 0; bank < 2; bank++) begin
+        if (operand_write[2*s+bank] || (quotient_write[s] && bank == 0)) begin
+          slot_q[s][bank] <= product_q;
+        end
+        if (conjugate_write[2*s+bank]) begin
+          slot_u[s][bank] <= product_u;
+        end
+        if (next_valid && next_tag[7:6] == TONE && next_tag[1:0] == 2'(s) && next_tag[5:4] != 2'd3
+            && next_tag[2] == 1'(bank)) begin
+          slot_t[s][bank] <= next_weight;
+        end
       end
 
       for (int i = 0; i < 4; i++) begin
@@ -917,7 +952,6 @@ module ldl_lane_scheduler #(
     for (int s = 0; s < 4; s++) begin
       if (!rst_n) begin
         slot_state[s] <= FREE;
-        slot_layer_request[s] <= 1'b0;
       end else begin
         case (slot_state[s])
           FREE: begin
@@ -927,7 +961,7 @@ module ldl_lane_scheduler #(
           end
           LOAD: begin
             if (!slot_factor_wait[s] && !(beat_pending && beat_slot == 2'(s))
-                && !slot_layer_request[s] && !layer_target[s]) begin
+                && (slot_unloaded[s] || slot_requested[s] != 3'd0) && layer_target[s] == 2'd0) begin
               slot_state[s] <= slot_unloaded[s] ? DONE : RUN;
             end
           end
@@ -942,11 +976,6 @@ module ldl_lane_scheduler #(
             end
           end
         endcase
-        if (start_tone && allocate == 2'(s)) begin
-          slot_layer_request[s] <= query_loaded;
-        end else if (layer_start && layer_start_slot == 2'(s)) begin
-          slot_layer_request[s] <= 1'b0;
-        end
       end
     end
   end
@@ -960,22 +989,11 @@ module ldl_lane_scheduler #(
         slot_unloaded[s] <= !query_loaded;
         slot_faulty[s] <= query_faulty;
         slot_overflow[s] <= 1'b0;
-        slot_k[s] <= 2'd0;
-        slot_j[s] <= 2'd0;
-        slot_last_issued[s] <= 1'b0;
         slot_prepared[s] <= 3'd0;
       end
 
       if (factor_valid_slot[s]) begin
         slot_factor_wait[s] <= 1'b0;
-      end
-
-      if (main_grant[s]) begin
-        slot_j[s] <= slot_j[s] + 2'd1;
-        if (slot_j[s] == 2'd3) begin
-          slot_k[s] <= slot_k[s] + 2'd1;
-          slot_last_issued[s] <= slot_k[s] == 2'd3;
-        end
       end
 
       if (prepare_grant[s]) begin
@@ -996,30 +1014,64 @@ module ldl_lane_scheduler #(
     end
   end
 
-  // Readiness of the entry and of 1/D of each pivot
+  // Update cursors, one for each bank
   always_ff @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
       if (!rst_n) begin
-        slot_layer_ready[s] <= 1'b0;
-        slot_carried[s] <= 1'b0;
+        slot_requested[s] <= '0;
+        slot_retired[s] <= '0;
+        slot_bank_ready[s] <= '0;
+        slot_carried[s] <= '0;
+      end else if (start_tone && allocate == 2'(s)) begin
+        slot_requested[s] <= '0;
+        slot_retired[s] <= '0;
+        slot_bank_ready[s] <= '0;
+        slot_carried[s] <= '0;
+      end else begin
+        if (layer_grant[s]) begin
+          slot_requested[s] <= slot_requested[s] + 3'd1;
+        end
+        if (main_grant[s] && candidate_j[s] == 2'd3) begin
+          slot_retired[s] <= slot_retired[s] + 3'd1;
+        end
+        for (int bank = 0; bank < 2; bank++) begin
+          if (layer_target[s][bank]) begin
+            slot_bank_ready[s][bank] <= 1'b1;
+          end else if (main_grant[s] && candidate_bank[s] == 1'(bank) && candidate_j[s] == 2'd3) begin
+            slot_bank_ready[s][bank] <= 1'b0;
+          end
+          if (layer_target[s][bank] || (main_grant[s] && candidate_bank[s] == 1'(bank))) begin
+            slot_carried[s][bank] <= 1'b0;
+          end else if (carry_now[s][bank]) begin
+            slot_carried[s][bank] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      for (int bank = 0; bank < 2; bank++) begin
+        if (layer_target[s][bank]) begin
+          slot_cursor_k[s][bank] <= layer_number;
+          slot_cursor_j[s][bank] <= 2'd0;
+        end else if (main_grant[s] && candidate_bank[s] == 1'(bank)) begin
+          slot_cursor_j[s][bank] <= slot_cursor_j[s][bank] + 2'd1;
+        end
+      end
+    end
+  end
+
+  // 1/D of each pivot, taken by a step and returned with D'
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      if (!rst_n) begin
         slot_inverse_ready[s] <= '0;
       end else begin
-        if (start_tone && allocate == 2'(s)) begin
-          slot_layer_ready[s] <= 1'b0;
-        end else if (layer_target[s]) begin
-          slot_layer_ready[s] <= 1'b1;
-        end else if (main_grant[s] && slot_j[s] == 2'd0) begin
-          slot_layer_ready[s] <= 1'b0;
-        end
-
-        if (main_grant[s] || (start_tone && allocate == 2'(s))) begin
-          slot_carried[s] <= 1'b0;
-        end else if (carry_now[s]) begin
-          slot_carried[s] <= 1'b1;
-        end
-
         for (int i = 0; i < 4; i++) begin
-          if ((start_tone || start_covariance) && allocate == 2'(s)) begin
+          if (((start_tone || start_covariance) && allocate == 2'(s))
+              || (main_grant[s] && candidate_j[s] == 2'(i))) begin
             slot_inverse_ready[s][i] <= 1'b0;
           end else if (inverse_valid && inverse_tag[7:6] != QUOTIENT && inverse_tag[1:0] == 2'(s)
                        && inverse_tag[5:4] == 2'(i)) begin
