@@ -224,7 +224,6 @@ module ldl_lane_scheduler #(
   logic        second;
   logic        beat_pending;
   logic [1:0]  beat_slot;
-  logic [1:0]  step_pointer;
   logic [1:0]  prepare_pointer;
 
   logic [3:0]  sequencer;
@@ -375,7 +374,6 @@ module ldl_lane_scheduler #(
     layer_number <= layer_index;
   end
 
-
   // ==========================================================================
   // Step grant
   // ==========================================================================
@@ -429,6 +427,7 @@ module ldl_lane_scheduler #(
 
   localparam int PLAN = 10;
   localparam bit CLAIM = LANE_MULTS == 2;
+  localparam bit ONE_LANE = LANE_MULTS == 1;
 
   job_t [PLAN-1:0]      plan;
   logic [PLAN-1:0]      reserved;
@@ -452,15 +451,17 @@ module ldl_lane_scheduler #(
 
   function automatic layout_t layout(logic [1:0] step, int option);
     if (LANE_MULTS == 1) begin
-      case ({step, 2'(option)})
-        4'b00_00: return {3'd7, 3'd6, 3'd3, 3'd5, 3'd2, 3'd1};
-        4'b00_01: return {3'd7, 3'd6, 3'd5, 3'd3, 3'd2, 3'd1};
-        4'b01_00: return {3'd0, 3'd0, 3'd6, 3'd5, 3'd2, 3'd1};
-        4'b01_01: return {3'd0, 3'd6, 3'd5, 3'd0, 3'd2, 3'd1};
-        4'b01_10: return {3'd0, 3'd6, 3'd5, 3'd2, 3'd0, 3'd1};
-        4'b10_00: return {3'd0, 3'd0, 3'd0, 3'd5, 3'd0, 3'd1};
-        4'b10_01: return {3'd0, 3'd0, 3'd5, 3'd0, 3'd0, 3'd1};
-        default:  return '0;
+      case ({step, 3'(option)})
+        5'b00_000: return {3'd7, 3'd6, 3'd3, 3'd5, 3'd2, 3'd1};
+        5'b00_001: return {3'd7, 3'd6, 3'd5, 3'd3, 3'd2, 3'd1};
+        5'b01_000: return {3'd0, 3'd0, 3'd6, 3'd5, 3'd2, 3'd1};
+        5'b01_001: return {3'd0, 3'd6, 3'd5, 3'd0, 3'd2, 3'd1};
+        5'b01_010: return {3'd0, 3'd6, 3'd5, 3'd2, 3'd0, 3'd1};
+        5'b01_011: return {3'd0, 3'd6, 3'd0, 3'd5, 3'd2, 3'd1};
+        5'b01_100: return {3'd6, 3'd0, 3'd5, 3'd2, 3'd0, 3'd1};
+        5'b10_000: return {3'd0, 3'd0, 3'd0, 3'd5, 3'd0, 3'd1};
+        5'b10_001: return {3'd0, 3'd0, 3'd5, 3'd0, 3'd0, 3'd1};
+        default:   return '0;
       endcase
     end else begin
       case ({step, 2'(option)})
@@ -484,54 +485,114 @@ module ldl_lane_scheduler #(
     return cycles;
   endfunction
 
-  layout_t [3:0] chosen;
+  // Every term of a request but the carry comes from registers, and the
+  // carry has a register of its own, to keep the grant to plan path short
+  logic [3:0][1:0] usable;
+  logic [3:0][1:0] carry_usable;
+  logic [3:0][1:0] first_usable;
+  logic [3:0][1:0] working_usable;
+  logic [3:0][1:0] picked;
+  logic [3:0][3:0] column_picked;
+  logic [3:0][3:0] column_taken;
+  logic [3:0][1:0] granted;
+  logic [3:0][1:0] granted_last;
+  layout_t [3:0][1:0] layouts;
 
   for (genvar s = 0; s < 4; s++) begin : ready
     logic            older;
-    logic [1:0]      wanted;
+    logic [1:0]      waiting;
     logic [PLAN-1:0] taken;
-    logic [2:0]      fits;
+    logic [1:0][4:0] fits;
 
-    // Candidate of the slot: a step on its carry first, then the older update
+    assign taken = reserved & ~claimed[s];
     assign older = slot_retired[s][0];
 
     for (genvar bank = 0; bank < 2; bank++) begin : cursor
-      assign carry_now[s][bank] = result0_ahead_valid && !result0_ahead_tag[8] && result0_ahead_tag[7:6] == CARRY
-                               && result0_ahead_tag[1:0] == 2'(s) && result0_ahead_tag[4] == 1'(bank);
-      assign wanted[bank] = slot_bank_ready[s][bank] && slot_inverse_ready[s][slot_cursor_j[s][bank]]
-                         && (slot_cursor_j[s][bank] == 2'd0 || slot_carried[s][bank] || carry_now[s][bank])
-                         && (older == 1'(bank) || !slot_bank_ready[s][older]
-                             || slot_cursor_j[s][older] > slot_cursor_j[s][bank]);
+      logic [1:0] position;
+
+      assign position = slot_cursor_j[s][bank];
+
+      for (genvar option = 0; option < 5; option++) begin : fit
+        assign fits[bank][option] = (position == 2'd3) ? option == 0
+                                  : layout(position, option) != '0 && (taken & cycles_of(layout(position, option))) == '0;
+      end
+
+      always_comb begin
+        layouts[s][bank] = '0;
+        for (int option = 4; option >= 0; option--) begin
+          if (fits[bank][option]) begin
+            layouts[s][bank] = layout(position, option);
+          end
+        end
+      end
+
+      // The younger update stays a column behind the older
+      assign waiting[bank] = slot_bank_ready[s][bank] && !granted_last[s][bank]
+                          && slot_inverse_ready[s][position] && !column_taken[s][position]
+                          && fits[bank] != '0
+                          && (older == 1'(bank) || !slot_bank_ready[s][older] || slot_cursor_j[s][older] > position);
+      assign usable[s][bank] = waiting[bank] && (position == 2'd0 || slot_carried[s][bank] || carry_now[s][bank]);
+      assign carry_usable[s][bank] = waiting[bank] && carry_now[s][bank];
+      assign first_usable[s][bank] = waiting[bank] && position == 2'd0;
+      assign working_usable[s][bank] = usable[s][bank] && position != 2'd3;
     end
 
-    assign candidate_bank[s] = (wanted[0] && carry_now[s][0]) ? 1'b0
-                             : (wanted[1] && carry_now[s][1]) ? 1'b1
-                             : wanted[older] ? older : !older;
+    // Bank of the slot's step. With one lane the younger update goes first,
+    // as its step has more row operations. With two the step on its carry
+    // goes first, then the older update.
+    if (ONE_LANE) begin : younger_first
+      assign candidate_bank[s] = usable[s][!older] ? !older : older;
+    end else begin : carry_first
+      assign candidate_bank[s] = carry_usable[s][0] ? 1'b0 : carry_usable[s][1] ? 1'b1
+                               : usable[s][older] ? older : !older;
+    end
+
+    assign picked[s][0] = !candidate_bank[s];
+    assign picked[s][1] = candidate_bank[s];
+
+    for (genvar i = 0; i < 4; i++) begin : column_pick
+      assign column_picked[s][i] = (picked[s][0] && slot_cursor_j[s][0] == 2'(i))
+                                || (picked[s][1] && slot_cursor_j[s][1] == 2'(i));
+    end
     assign candidate_j[s] = slot_cursor_j[s][candidate_bank[s]];
     assign candidate_k[s] = slot_cursor_k[s][candidate_bank[s]];
     assign candidate_carry[s] = carry_now[s][candidate_bank[s]];
 
-    assign taken = reserved & ~claimed[s];
-
-    for (genvar option = 0; option < 3; option++) begin : fit
-      assign fits[option] = (candidate_j[s] == 2'd3) ? option == 0
-                          : layout(candidate_j[s], option) != '0 && (taken & cycles_of(layout(candidate_j[s], option))) == '0;
-    end
-
-    assign chosen[s] = fits[0] ? layout(candidate_j[s], 0) : fits[1] ? layout(candidate_j[s], 1) : layout(candidate_j[s], 2);
-
-    assign main_ready[s] = slot_state[s] == RUN && wanted[candidate_bank[s]] && fits != 3'd0;
-    assign bypass_ready[s] = main_ready[s] && candidate_carry[s];
+    assign main_ready[s] = usable[s] != 2'd0;
+    assign bypass_ready[s] = carry_usable[s] != 2'd0;
     assign prepare_ready[s] = (slot_state[s] == RUN || (slot_state[s] == LOAD && !slot_factor_wait[s] && !slot_unloaded[s]))
                            && !slot_prepared[s][2];
   end
 
   assign quotient_issue = sequencer == QUOTIENTS;
   assign inverse_issue = sequencer == INVERSE;
-  assign main_issue = !quotient_issue && !inverse_issue && main_ready != 4'd0;
+
+  // With one lane a step j = 0 goes first, then a step with row operations,
+  // and reciprocals of a tone start before a step j = 3, so that every
+  // free cycle of the array is offered to a step that can take it
+  logic [3:0] working_ready;
+  logic [3:0] first_ready;
+  logic [3:0] step_ready;
+
+  for (genvar s = 0; s < 4; s++) begin : working_slot
+    assign working_ready[s] = working_usable[s] != 2'd0;
+    assign first_ready[s] = first_usable[s] != 2'd0;
+  end
+
+  if (ONE_LANE) begin : one_lane_grant
+    assign step_ready = (prepare_ready != 4'd0) ? working_ready : main_ready;
+    assign main_grant = (quotient_issue || inverse_issue) ? 4'd0
+                      : (first_ready != 4'd0) ? grant_of(first_ready, deliver)
+                      : (working_ready != 4'd0) ? grant_of(working_ready, deliver)
+                      : grant_of(step_ready, deliver);
+  end else begin : two_lane_grant
+    assign step_ready = main_ready;
+    assign main_grant = (quotient_issue || inverse_issue) ? 4'd0
+                      : (bypass_ready != 4'd0) ? bypass_ready : grant_of(main_ready, deliver);
+  end
+
+  assign main_issue = !quotient_issue && !inverse_issue && step_ready != 4'd0;
   assign prepare_issue = !quotient_issue && !inverse_issue && !main_issue && prepare_ready != 4'd0;
-  assign main_grant = (quotient_issue || inverse_issue) ? 4'd0
-                    : (bypass_ready != 4'd0) ? bypass_ready : grant_of(main_ready, deliver);
   assign prepare_grant = prepare_issue ? grant_of(prepare_ready, prepare_pointer) : 4'd0;
 
   logic                step_valid_next;
@@ -552,14 +613,11 @@ module ldl_lane_scheduler #(
                     | (step_tag(RECIPROCAL, slot_prepared[s][1:0], 2'd0, 2'(s)) & {STEP_TAG{prepare_grant[s]}});
       for (int i = 0; i < 4; i++) begin
         for (int bank = 0; bank < 2; bank++) begin
-          entry_select_next[8*s+4*bank+i] = main_grant[s] && !candidate_carry[s] && candidate_bank[s] == 1'(bank)
-                                         && candidate_j[s] == 2'(i);
+          entry_select_next[8*s+4*bank+i] = granted[s][bank] && !carry_now[s][bank] && slot_cursor_j[s][bank] == 2'(i);
         end
-        step_pivot_next[4*s+i] = (main_grant[s] && candidate_j[s] == 2'(i))
-                              || (prepare_grant[s] && slot_prepared[s][1:0] == 2'(i))
+        step_pivot_next[4*s+i] = (prepare_grant[s] && slot_prepared[s][1:0] == 2'(i))
                               || ((quotient_issue || inverse_issue) && workspace == 2'(s) && column == 2'(i));
-        inverse_select_next[4*s+i] = (main_grant[s] && candidate_j[s] == 2'(i))
-                                  || (quotient_issue && workspace == 2'(s) && column == 2'(i));
+        inverse_select_next[4*s+i] = quotient_issue && workspace == 2'(s) && column == 2'(i);
       end
     end
   end
@@ -584,32 +642,49 @@ module ldl_lane_scheduler #(
   // Array grant
   // ==========================================================================
 
-  // A granted step adds its jobs to the plan, which moves one place a cycle
-  job_t [PLAN-1:0] plan_new;
-  job_t [PLAN-2:0] plan_next;
+  // A granted step adds its jobs to the plan, which moves one place a cycle.
+  // The jobs of each bank are formed ahead of the grant, which only selects
+  // them. A new job lands on a free cycle or on its own slot's claim, so the
+  // plan takes it by an OR, and the claim is dropped.
+  job_t [3:0][1:0][PLAN-1:0] offered;
+  job_t [PLAN-1:0]           plan_new;
+  job_t [PLAN-2:0]           plan_next;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      for (int bank = 0; bank < 2; bank++) begin
+        granted[s][bank] = main_grant[s] && picked[s][bank];
+        offered[s][bank] = '0;
+        if (CLAIM && slot_cursor_j[s][bank] < 2'd2) begin
+          offered[s][bank][9].valid = 1'b1;
+          offered[s][bank][9].claim = 1'b1;
+          offered[s][bank][9].slot = 2'(s);
+        end
+        for (int d = 3; d < 9; d++) begin
+          if (layouts[s][bank][d][1:0] != 2'd0) begin
+            offered[s][bank][d].valid = 1'b1;
+            offered[s][bank][d].second = layouts[s][bank][d][2];
+            offered[s][bank][d].critical = layouts[s][bank][d][1:0] == 2'd1 && (!layouts[s][bank][d][2] || d == 5);
+            offered[s][bank][d].slot = 2'(s);
+            offered[s][bank][d].row = slot_cursor_j[s][bank] + layouts[s][bank][d][1:0];
+            offered[s][bank][d].column = slot_cursor_j[s][bank];
+            offered[s][bank][d].k = slot_cursor_k[s][bank];
+          end
+        end
+      end
+    end
+  end
 
   always_comb begin
     plan_new = '0;
     for (int s = 0; s < 4; s++) begin
-      if (main_grant[s] && candidate_j[s] < 2'd2 && CLAIM) begin
-        plan_new[9].valid = 1'b1;
-        plan_new[9].claim = 1'b1;
-        plan_new[9].slot = 2'(s);
-      end
-      for (int d = 3; d < 9; d++) begin
-        if (main_grant[s] && candidate_j[s] != 2'd3 && chosen[s][d][1:0] != 2'd0) begin
-          plan_new[d].valid = 1'b1;
-          plan_new[d].second = chosen[s][d][2];
-          plan_new[d].critical = chosen[s][d][1:0] == 2'd1;
-          plan_new[d].slot = 2'(s);
-          plan_new[d].row = candidate_j[s] + chosen[s][d][1:0];
-          plan_new[d].column = candidate_j[s];
-          plan_new[d].k = candidate_k[s];
-        end
+      for (int bank = 0; bank < 2; bank++) begin
+        plan_new = plan_new | (offered[s][bank] & {$bits(plan_new){granted[s][bank]}});
       end
     end
     for (int d = 0; d < PLAN - 1; d++) begin
-      plan_next[d] = plan_new[d+1].valid ? plan_new[d+1] : plan[d+1];
+      plan_next[d] = plan_new[d+1] | plan[d+1];
+      plan_next[d].claim = plan_new[d+1].claim || (plan[d+1].claim && !plan_new[d+1].valid);
     end
   end
 
@@ -701,6 +776,28 @@ module ldl_lane_scheduler #(
     end
   end
 
+  // The critical result is one stage from the array's output three cycles
+  // after its operation is sent, which marks its slot and bank as carried
+  logic [3:0][1:0] carry_sent;
+  logic [3:0][1:0] carry_array;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      carry_sent <= '0;
+      carry_array <= '0;
+      carry_now <= '0;
+    end else begin
+      for (int s = 0; s < 4; s++) begin
+        for (int bank = 0; bank < 2; bank++) begin
+          carry_sent[s][bank] <= op_valid_next && !op_factoring_next && op_tag0_next[7:6] == CARRY
+                              && op_tag0_next[1:0] == 2'(s) && op_tag0_next[4] == 1'(bank);
+        end
+      end
+      carry_array <= carry_sent;
+      carry_now <= carry_array;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       op_valid <= 1'b0;
@@ -755,8 +852,8 @@ module ldl_lane_scheduler #(
         vector_read = vector_read | (vectors[32*(8*s+i) +: 32] & {32{vector_select[8*s+i]}});
       end
       for (int i = 0; i < 4; i++) begin
-        pivot_read = pivot_read | (pivots[16*(4*s+i) +: 16] & {16{pivot_select[4*s+i]}});
-        inverse_read = inverse_read | (inverses[21*(4*s+i) +: 21] & {21{inverse_select[4*s+i]}});
+        pivot_read = pivot_read | (pivots[16*(4*s+i) +: 16] & {16{pivot_select[4*s+i] || column_taken[s][i]}});
+        inverse_read = inverse_read | (inverses[21*(4*s+i) +: 21] & {21{inverse_select[4*s+i] || column_taken[s][i]}});
       end
       for (int i = 0; i < 6; i++) begin
         lower_read = lower_read | (lowers[32*(6*s+i) +: 32] & {32{lower_select[6*s+i]}});
@@ -1014,7 +1111,16 @@ module ldl_lane_scheduler #(
     end
   end
 
-  // Update cursors, one for each bank
+  // Update cursors, one for each bank. A grant moves its cursor a cycle
+  // later through a register, and its bank is not offered in that cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      granted_last <= '0;
+    end else begin
+      granted_last <= granted;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
       if (!rst_n) begin
@@ -1031,16 +1137,16 @@ module ldl_lane_scheduler #(
         if (layer_grant[s]) begin
           slot_requested[s] <= slot_requested[s] + 3'd1;
         end
-        if (main_grant[s] && candidate_j[s] == 2'd3) begin
+        if ((granted_last[s][0] && slot_cursor_j[s][0] == 2'd3) || (granted_last[s][1] && slot_cursor_j[s][1] == 2'd3)) begin
           slot_retired[s] <= slot_retired[s] + 3'd1;
         end
         for (int bank = 0; bank < 2; bank++) begin
           if (layer_target[s][bank]) begin
             slot_bank_ready[s][bank] <= 1'b1;
-          end else if (main_grant[s] && candidate_bank[s] == 1'(bank) && candidate_j[s] == 2'd3) begin
+          end else if (granted_last[s][bank] && slot_cursor_j[s][bank] == 2'd3) begin
             slot_bank_ready[s][bank] <= 1'b0;
           end
-          if (layer_target[s][bank] || (main_grant[s] && candidate_bank[s] == 1'(bank))) begin
+          if (layer_target[s][bank] || granted_last[s][bank]) begin
             slot_carried[s][bank] <= 1'b0;
           end else if (carry_now[s][bank]) begin
             slot_carried[s][bank] <= 1'b1;
@@ -1056,22 +1162,34 @@ module ldl_lane_scheduler #(
         if (layer_target[s][bank]) begin
           slot_cursor_k[s][bank] <= layer_number;
           slot_cursor_j[s][bank] <= 2'd0;
-        end else if (main_grant[s] && candidate_bank[s] == 1'(bank)) begin
+        end else if (granted_last[s][bank]) begin
           slot_cursor_j[s][bank] <= slot_cursor_j[s][bank] + 2'd1;
         end
       end
     end
   end
 
-  // 1/D of each pivot, taken by a step and returned with D'
+  // 1/D of each pivot, taken by a step and returned with D'. The grant
+  // clears it through a register, which also masks it for that one cycle
+  // and selects the step's pivot and 1/D, to keep the grant off the paths
+  // into the flags and the selects.
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      if (!rst_n) begin
+        column_taken[s] <= '0;
+      end else begin
+        column_taken[s] <= column_picked[s] & {4{main_grant[s]}};
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
       if (!rst_n) begin
         slot_inverse_ready[s] <= '0;
       end else begin
         for (int i = 0; i < 4; i++) begin
-          if (((start_tone || start_covariance) && allocate == 2'(s))
-              || (main_grant[s] && candidate_j[s] == 2'(i))) begin
+          if (((start_tone || start_covariance) && allocate == 2'(s)) || column_taken[s][i]) begin
             slot_inverse_ready[s][i] <= 1'b0;
           end else if (inverse_valid && inverse_tag[7:6] != QUOTIENT && inverse_tag[1:0] == 2'(s)
                        && inverse_tag[5:4] == 2'(i)) begin
@@ -1094,7 +1212,6 @@ module ldl_lane_scheduler #(
       second <= 1'b0;
       beat_pending <= 1'b0;
       beat_slot <= '0;
-      step_pointer <= '0;
       prepare_pointer <= '0;
     end else begin
       if (start_tone) begin
@@ -1112,9 +1229,6 @@ module ldl_lane_scheduler #(
         beat_pending <= 1'b1;
       end else if (load_beat) begin
         beat_pending <= 1'b0;
-      end
-      if (main_issue) begin
-        step_pointer <= slot_of(main_grant) + 2'd1;
       end
       if (prepare_issue) begin
         prepare_pointer <= slot_of(prepare_grant) + 2'd1;
@@ -1267,7 +1381,6 @@ module ldl_lane_scheduler #(
       end
     end
   end
-
 
   // ==========================================================================
   // Output and status
