@@ -205,6 +205,7 @@ module ldl_lane_scheduler #(
   logic [3:0][1:0]       slot_carried;
   logic [3:0][2:0]       slot_prepared;
   logic [3:0][3:0]       slot_inverse_ready;
+  logic [15:0]           inverse_flags;
   logic [3:0]            slot_unloaded;
   logic [3:0]            slot_faulty;
   logic [3:0]            slot_overflow;
@@ -245,10 +246,18 @@ module ldl_lane_scheduler #(
   logic [767:0] lowers;
   logic [1023:0] vectors;
 
+  logic [255:0] quotients;
+  logic [255:0] conjugates;
+  logic [127:0] weights;
+
   assign pivots = slot_d;
   assign inverses = slot_y;
   assign lowers = slot_l;
   assign vectors = slot_v;
+  assign quotients = slot_q;
+  assign conjugates = slot_u;
+  assign weights = slot_t;
+  assign inverse_flags = slot_inverse_ready;
 
   // Registered selects of the read ports, one bit for each source, in the
   // order of the flat views
@@ -315,9 +324,11 @@ module ldl_lane_scheduler #(
   logic [3:0]      layer_grant;
   logic            layer_read;
   logic [1:0]      layer_slot;
+  logic [2:0]      layer_count;
   logic [1:0]      layer_index;
   logic [11:0]     layer_position;
   logic [3:0][1:0] layer_target;
+  logic [7:0]      layer_targets;
   logic [3:0][1:0] layer_target_next;
   logic [1:0]      layer_number;
 
@@ -339,7 +350,8 @@ module ldl_lane_scheduler #(
 
   assign layer_read = layer_request != 4'd0;
   assign layer_grant = layer_read ? 4'd1 << layer_slot : 4'd0;
-  assign layer_index = slot_requested[layer_slot][1:0];
+  assign layer_count = slot_requested[layer_slot];
+  assign layer_index = layer_count[1:0];
   assign layer_position = slot_position[layer_slot];
 
   always_comb begin
@@ -364,6 +376,8 @@ module ldl_lane_scheduler #(
     assign layer_target_next[s][0] = layer_grant[s] && !layer_index[0];
     assign layer_target_next[s][1] = layer_grant[s] && layer_index[0];
   end
+
+  assign layer_targets = layer_target;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -480,7 +494,9 @@ module ldl_lane_scheduler #(
     logic [PLAN-1:0] cycles;
     cycles = '0;
     for (int d = 3; d < 9; d++) begin
-      cycles[d] = jobs[d][1:0] != 2'd0;
+      logic [2:0] code;
+      code = jobs[d];
+      cycles[d] = code[1:0] != 2'd0;
     end
     return cycles;
   endfunction
@@ -494,6 +510,7 @@ module ldl_lane_scheduler #(
   logic [3:0][1:0] picked;
   logic [3:0][3:0] column_picked;
   logic [3:0][3:0] column_taken;
+  logic [15:0]     columns_taken;
   logic [3:0][1:0] granted;
   logic [3:0][1:0] granted_last;
   layout_t [3:0][1:0] layouts;
@@ -608,16 +625,23 @@ module ldl_lane_scheduler #(
                   : inverse_issue ? step_tag(RECIPROCAL, column, 2'd0, workspace) : '0;
     carry_select_next = (main_grant & candidate_carry) != 4'd0;
     for (int s = 0; s < 4; s++) begin
+      logic [2:0] prepared;
+      prepared = slot_prepared[s];
       step_tag_next = step_tag_next
                     | (step_tag(TONE, candidate_j[s], candidate_k[s], 2'(s)) & {STEP_TAG{main_grant[s]}})
-                    | (step_tag(RECIPROCAL, slot_prepared[s][1:0], 2'd0, 2'(s)) & {STEP_TAG{prepare_grant[s]}});
+                    | (step_tag(RECIPROCAL, prepared[1:0], 2'd0, 2'(s)) & {STEP_TAG{prepare_grant[s]}});
       for (int i = 0; i < 4; i++) begin
-        for (int bank = 0; bank < 2; bank++) begin
-          entry_select_next[8*s+4*bank+i] = granted[s][bank] && !carry_now[s][bank] && slot_cursor_j[s][bank] == 2'(i);
-        end
-        step_pivot_next[4*s+i] = (prepare_grant[s] && slot_prepared[s][1:0] == 2'(i))
+        step_pivot_next[4*s+i] = (prepare_grant[s] && prepared[1:0] == 2'(i))
                               || ((quotient_issue || inverse_issue) && workspace == 2'(s) && column == 2'(i));
         inverse_select_next[4*s+i] = quotient_issue && workspace == 2'(s) && column == 2'(i);
+      end
+    end
+  end
+
+  for (genvar s = 0; s < 4; s++) begin : entry_slot
+    for (genvar bank = 0; bank < 2; bank++) begin : entry_bank
+      for (genvar i = 0; i < 4; i++) begin : entry
+        assign entry_select_next[8*s+4*bank+i] = granted[s][bank] && !carry_now[s][bank] && slot_cursor_j[s][bank] == 2'(i);
       end
     end
   end
@@ -646,45 +670,61 @@ module ldl_lane_scheduler #(
   // The jobs of each bank are formed ahead of the grant, which only selects
   // them. A new job lands on a free cycle or on its own slot's claim, so the
   // plan takes it by an OR, and the claim is dropped.
-  job_t [3:0][1:0][PLAN-1:0] offered;
-  job_t [PLAN-1:0]           plan_new;
-  job_t [PLAN-2:0]           plan_next;
+  job_t [PLAN-1:0] offered [8];
+  job_t [PLAN-1:0] plan_new;
+  job_t [PLAN-2:0] plan_next;
 
-  always_comb begin
-    for (int s = 0; s < 4; s++) begin
-      for (int bank = 0; bank < 2; bank++) begin
-        granted[s][bank] = main_grant[s] && picked[s][bank];
-        offered[s][bank] = '0;
+  for (genvar s = 0; s < 4; s++) begin : offer
+    for (genvar bank = 0; bank < 2; bank++) begin : cursor
+      job_t [PLAN-1:0] jobs;
+      layout_t         chosen;
+
+      assign granted[s][bank] = main_grant[s] && picked[s][bank];
+      assign chosen = layouts[s][bank];
+
+      always_comb begin
+        jobs = '0;
         if (CLAIM && slot_cursor_j[s][bank] < 2'd2) begin
-          offered[s][bank][9].valid = 1'b1;
-          offered[s][bank][9].claim = 1'b1;
-          offered[s][bank][9].slot = 2'(s);
+          jobs[9].valid = 1'b1;
+          jobs[9].claim = 1'b1;
+          jobs[9].slot = 2'(s);
         end
         for (int d = 3; d < 9; d++) begin
-          if (layouts[s][bank][d][1:0] != 2'd0) begin
-            offered[s][bank][d].valid = 1'b1;
-            offered[s][bank][d].second = layouts[s][bank][d][2];
-            offered[s][bank][d].critical = layouts[s][bank][d][1:0] == 2'd1 && (!layouts[s][bank][d][2] || d == 5);
-            offered[s][bank][d].slot = 2'(s);
-            offered[s][bank][d].row = slot_cursor_j[s][bank] + layouts[s][bank][d][1:0];
-            offered[s][bank][d].column = slot_cursor_j[s][bank];
-            offered[s][bank][d].k = slot_cursor_k[s][bank];
+          logic [2:0] code;
+          job_t       job_of;
+          code = chosen[d];
+          job_of = '0;
+          if (code[1:0] != 2'd0) begin
+            job_of.valid = 1'b1;
+            job_of.second = code[2];
+            job_of.critical = code[1:0] == 2'd1 && (!code[2] || d == 5);
+            job_of.slot = 2'(s);
+            job_of.row = slot_cursor_j[s][bank] + code[1:0];
+            job_of.column = slot_cursor_j[s][bank];
+            job_of.k = slot_cursor_k[s][bank];
           end
+          jobs[d] = job_of;
         end
       end
+
+      assign offered[2*s+bank] = granted[s][bank] ? jobs : '0;
     end
   end
 
   always_comb begin
     plan_new = '0;
-    for (int s = 0; s < 4; s++) begin
-      for (int bank = 0; bank < 2; bank++) begin
-        plan_new = plan_new | (offered[s][bank] & {$bits(plan_new){granted[s][bank]}});
-      end
+    for (int n = 0; n < 8; n++) begin
+      plan_new = plan_new | offered[n];
     end
     for (int d = 0; d < PLAN - 1; d++) begin
-      plan_next[d] = plan_new[d+1] | plan[d+1];
-      plan_next[d].claim = plan_new[d+1].claim || (plan[d+1].claim && !plan_new[d+1].valid);
+      job_t planned;
+      job_t added;
+      job_t merged;
+      planned = plan[d+1];
+      added = plan_new[d+1];
+      merged = added | planned;
+      merged.claim = added.claim || (planned.claim && !added.valid);
+      plan_next[d] = merged;
     end
   end
 
@@ -778,8 +818,16 @@ module ldl_lane_scheduler #(
 
   // The critical result is one stage from the array's output three cycles
   // after its operation is sent, which marks its slot and bank as carried
-  logic [3:0][1:0] carry_sent;
-  logic [3:0][1:0] carry_array;
+  logic [7:0] carry_mark;
+  logic [7:0] carry_sent;
+  logic [7:0] carry_array;
+
+  always_comb begin
+    for (int n = 0; n < 8; n++) begin
+      carry_mark[n] = op_valid_next && !op_factoring_next && op_tag0_next[7:6] == CARRY
+                   && op_tag0_next[1:0] == 2'(n / 2) && op_tag0_next[4] == 1'(n % 2);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -787,12 +835,7 @@ module ldl_lane_scheduler #(
       carry_array <= '0;
       carry_now <= '0;
     end else begin
-      for (int s = 0; s < 4; s++) begin
-        for (int bank = 0; bank < 2; bank++) begin
-          carry_sent[s][bank] <= op_valid_next && !op_factoring_next && op_tag0_next[7:6] == CARRY
-                              && op_tag0_next[1:0] == 2'(s) && op_tag0_next[4] == 1'(bank);
-        end
-      end
+      carry_sent <= carry_mark;
       carry_array <= carry_sent;
       carry_now <= carry_array;
     end
@@ -852,15 +895,15 @@ module ldl_lane_scheduler #(
         vector_read = vector_read | (vectors[32*(8*s+i) +: 32] & {32{vector_select[8*s+i]}});
       end
       for (int i = 0; i < 4; i++) begin
-        pivot_read = pivot_read | (pivots[16*(4*s+i) +: 16] & {16{pivot_select[4*s+i] || column_taken[s][i]}});
-        inverse_read = inverse_read | (inverses[21*(4*s+i) +: 21] & {21{inverse_select[4*s+i] || column_taken[s][i]}});
+        pivot_read = pivot_read | (pivots[16*(4*s+i) +: 16] & {16{pivot_select[4*s+i] || columns_taken[4*s+i]}});
+        inverse_read = inverse_read | (inverses[21*(4*s+i) +: 21] & {21{inverse_select[4*s+i] || columns_taken[4*s+i]}});
       end
       for (int i = 0; i < 6; i++) begin
         lower_read = lower_read | (lowers[32*(6*s+i) +: 32] & {32{lower_select[6*s+i]}});
       end
       for (int bank = 0; bank < 2; bank++) begin
-        q_read = q_read | (slot_q[s][bank] & {32{operand_select[2*s+bank]}});
-        u_read = u_read | (slot_u[s][bank] & {32{operand1_select[2*s+bank]}});
+        q_read = q_read | (quotients[32*(2*s+bank) +: 32] & {32{operand_select[2*s+bank]}});
+        u_read = u_read | (conjugates[32*(2*s+bank) +: 32] & {32{operand1_select[2*s+bank]}});
       end
     end
   end
@@ -894,7 +937,7 @@ module ldl_lane_scheduler #(
     end else if (weight_request_tag[5:4] == 2'd0) begin
       weight = 16'h8000;
     end else begin
-      weight = (next_weight & {16{weight_bypass}}) | (slot_t[request_slot][weight_request_tag[2]] & {16{!weight_bypass}});
+      weight = (next_weight & {16{weight_bypass}}) | (weights[16*{request_slot, weight_request_tag[2]} +: 16] & {16{!weight_bypass}});
     end
   end
 
@@ -971,9 +1014,9 @@ module ldl_lane_scheduler #(
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       for (int i = 0; i < 8; i++) begin
-        vector_next[32*(8*s+i) +: 32] = (read_data[32*(i%4) +: 32] & {32{layer_target[s][i/4]}})
+        vector_next[32*(8*s+i) +: 32] = (read_data[32*(i%4) +: 32] & {32{layer_targets[2*s+i/4]}})
                                       | (result0 & {32{vector_write[8*s+i]}})
-                                      | (vectors[32*(8*s+i) +: 32] & {32{!(layer_target[s][i/4] || vector_write[8*s+i])}});
+                                      | (vectors[32*(8*s+i) +: 32] & {32{!(layer_targets[2*s+i/4] || vector_write[8*s+i])}});
       end
       for (int i = 0; i < 6; i++) begin
         logic covariance;
@@ -1006,10 +1049,10 @@ module ldl_lane_scheduler #(
     slot_d <= pivot_next;
   end
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 4; s++) begin
-      // In factoring bank 0 of Q holds q[s]
-      for (int bank = 0; bank < 2; bank++) begin
+  // In factoring bank 0 of Q holds q[s]
+  for (genvar s = 0; s < 4; s++) begin : operand_slot
+    for (genvar bank = 0; bank < 2; bank++) begin : operand_bank
+      always_ff @(posedge clk) begin
         if (operand_write[2*s+bank] || (quotient_write[s] && bank == 0)) begin
           slot_q[s][bank] <= product_q;
         end
@@ -1021,8 +1064,10 @@ module ldl_lane_scheduler #(
           slot_t[s][bank] <= next_weight;
         end
       end
+    end
 
-      for (int i = 0; i < 4; i++) begin
+    for (genvar i = 0; i < 4; i++) begin : inverse_column
+      always_ff @(posedge clk) begin
         if (inverse_valid && inverse_tag[7:6] != QUOTIENT && inverse_tag[1:0] == 2'(s) && inverse_tag[5:4] == 2'(i)) begin
           slot_y[s][i] <= {next_exponent, next_inverse};
         end
@@ -1121,29 +1166,34 @@ module ldl_lane_scheduler #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 4; s++) begin
-      if (!rst_n) begin
+  for (genvar s = 0; s < 4; s++) begin : cursor_slot
+    logic [1:0] retire;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || (start_tone && allocate == 2'(s))) begin
         slot_requested[s] <= '0;
         slot_retired[s] <= '0;
-        slot_bank_ready[s] <= '0;
-        slot_carried[s] <= '0;
-      end else if (start_tone && allocate == 2'(s)) begin
-        slot_requested[s] <= '0;
-        slot_retired[s] <= '0;
-        slot_bank_ready[s] <= '0;
-        slot_carried[s] <= '0;
       end else begin
         if (layer_grant[s]) begin
           slot_requested[s] <= slot_requested[s] + 3'd1;
         end
-        if ((granted_last[s][0] && slot_cursor_j[s][0] == 2'd3) || (granted_last[s][1] && slot_cursor_j[s][1] == 2'd3)) begin
+        if (retire != 2'd0) begin
           slot_retired[s] <= slot_retired[s] + 3'd1;
         end
-        for (int bank = 0; bank < 2; bank++) begin
+      end
+    end
+
+    for (genvar bank = 0; bank < 2; bank++) begin : cursor_bank
+      assign retire[bank] = granted_last[s][bank] && slot_cursor_j[s][bank] == 2'd3;
+
+      always_ff @(posedge clk) begin
+        if (!rst_n || (start_tone && allocate == 2'(s))) begin
+          slot_bank_ready[s][bank] <= 1'b0;
+          slot_carried[s][bank] <= 1'b0;
+        end else begin
           if (layer_target[s][bank]) begin
             slot_bank_ready[s][bank] <= 1'b1;
-          end else if (granted_last[s][bank] && slot_cursor_j[s][bank] == 2'd3) begin
+          end else if (retire[bank]) begin
             slot_bank_ready[s][bank] <= 1'b0;
           end
           if (layer_target[s][bank] || granted_last[s][bank]) begin
@@ -1153,12 +1203,8 @@ module ldl_lane_scheduler #(
           end
         end
       end
-    end
-  end
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 4; s++) begin
-      for (int bank = 0; bank < 2; bank++) begin
+      always_ff @(posedge clk) begin
         if (layer_target[s][bank]) begin
           slot_cursor_k[s][bank] <= layer_number;
           slot_cursor_j[s][bank] <= 2'd0;
@@ -1173,6 +1219,8 @@ module ldl_lane_scheduler #(
   // clears it through a register, which also masks it for that one cycle
   // and selects the step's pivot and 1/D, to keep the grant off the paths
   // into the flags and the selects.
+  assign columns_taken = column_taken;
+
   always_ff @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
       if (!rst_n) begin
@@ -1183,18 +1231,14 @@ module ldl_lane_scheduler #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 4; s++) begin
-      if (!rst_n) begin
-        slot_inverse_ready[s] <= '0;
-      end else begin
-        for (int i = 0; i < 4; i++) begin
-          if (((start_tone || start_covariance) && allocate == 2'(s)) || column_taken[s][i]) begin
-            slot_inverse_ready[s][i] <= 1'b0;
-          end else if (inverse_valid && inverse_tag[7:6] != QUOTIENT && inverse_tag[1:0] == 2'(s)
-                       && inverse_tag[5:4] == 2'(i)) begin
-            slot_inverse_ready[s][i] <= 1'b1;
-          end
+  for (genvar s = 0; s < 4; s++) begin : inverse_slot
+    for (genvar i = 0; i < 4; i++) begin : inverse_flag
+      always_ff @(posedge clk) begin
+        if (!rst_n || ((start_tone || start_covariance) && allocate == 2'(s)) || column_taken[s][i]) begin
+          slot_inverse_ready[s][i] <= 1'b0;
+        end else if (inverse_valid && inverse_tag[7:6] != QUOTIENT && inverse_tag[1:0] == 2'(s)
+                     && inverse_tag[5:4] == 2'(i)) begin
+          slot_inverse_ready[s][i] <= 1'b1;
         end
       end
     end
@@ -1288,7 +1332,7 @@ module ldl_lane_scheduler #(
           sequencer <= INVERSE_WAIT;
         end
         INVERSE_WAIT: begin
-          if (slot_inverse_ready[workspace][column]) begin
+          if (inverse_flags[4*workspace+column]) begin
             sequencer <= QUOTIENTS;
           end
         end
