@@ -706,6 +706,29 @@ produce.
      - \-
      - \-
      - `Clean run R1 <clean_1.rst>`_
+   * - L12
+     - ldl_lane
+     - Trial of commit d22533b (R1's RTL, macro branch repeaters) to GDS
+       and views, sign-off's extraction and the own clock slew check
+     - +9.7 (global route)
+     - 0.00
+     - +7.7 (global route)
+     - 0
+     - \-
+     - 51,828 (synthesis)
+     - 12,723 (synthesis)
+     - `Lane trials L11 and L12 <lane_place_3.rst>`_
+   * - L11
+     - ldl_lane
+     - Trial of the six-cycle column loop (commit a20ccc2) to global route
+     - +12.8 (global route)
+     - 0.00
+     - +17.7 (global route)
+     - 0
+     - \-
+     - 52,377 (synthesis)
+     - 12,781 (synthesis)
+     - `Lane trials L11 and L12 <lane_place_3.rst>`_
 
 Before run C1, hold is read before the clock tree and before hold repair, so
 it is given only to show the size of the repair to come. Slack up to run G1,
@@ -758,3 +781,19 @@ Changes after the freeze:
   passes all 16 runs, coverage stays at 100% of lines (1,156) and branches
   (446) at the top, the workload reaches 126 tones per 1,000 cycles, and
   synthesis gives 27,210 cells against 21,389 (limit 36,000).
+- The register file carries out only a request that it has seen low since
+  its own reset, and refuses one that is still high as its reset ends; the
+  APB side then starts the access again. With both resets at their minimum
+  length, a request left set on the APB side by power-up had written
+  ``CTRL`` and set ``HOLD`` (``tests/power_up``, 3 of 6 cases failing
+  before, 6 of 6 passing after). A window read abandoned by ``presetn`` is
+  now dropped, where its late acknowledge had completed the next access.
+- The lane's column loop closes in six cycles. 1/D of each pivot is held
+  for each tone context and column, so Q is formed right after the step
+  enters the recurrence, T' goes straight from the recurrence's last stage
+  to the next step, and each context holds two update vectors, so that an
+  update runs a column behind the one before it. One lane finished a tone
+  every 53.5 cycles with one multiplier and every 38.6 with two, against
+  49 and about 25 in the requirements (``tests/lane_rate``); it now takes
+  47.97 and 26.00. The sustained workload reaches 134 tones per 1,000
+  cycles.
