@@ -137,9 +137,10 @@ the skew of the port registers against that mean.
 ================================
 
 A reading of the implementation after the first full sign-off (run T9) gave
-the findings C1 to C8, run T10's sign-off C9, and runs T11g and T11h
-C10 and C11. Each is listed in the
-following table with the run or test that shows it, its severity, the fix
+the findings C1 to C8, run T10's sign-off C9, runs T11g and T11h C10 and
+C11, trials T13c and E4 C12, run R1 C13, and a reading of the constraints,
+the reset handshake and the lane's tone rate C14 to C16. Each is listed in
+the following table with the run or test that shows it, its severity, the fix
 and the run that covers the fix. Figures after the clock tree come from
 trial runs of the top's tree on run T9's placement (runs/top_route_5.rst,
 section 2).
@@ -405,9 +406,8 @@ section 2).
        runs in slabs of 60 um from its top, each slab in 5 um columns, east
        and west in turn, so that a chain crosses the lane column once a
        slab at one height: no hop over 289 um on the same placement, and
-       6,307 to 7,816 um a chain against 6,396 to 7,273 um. The change
-       reruns both levels from the floorplan, so run R1 (commit 8f978f0)
-       does not have it.
+       6,307 to 7,816 um a chain against 6,396 to 7,273 um. Run R2
+       (commit 8714a11) is the first layout run with it.
      - Trial T13c's global route report; the stitching order computed on
        run T11's placement
    * - C13
@@ -420,7 +420,41 @@ section 2).
        50 ps target, so no repeater went in. In run L9 the same leaves hung
        on three repeaters.
      - Moderate
-     - Open. The fix is to be made at the tree stage, for example
-       repeaters on each branch edge over 40 um whatever the estimate, and
-       shown on a lane run.
-     - Run R1's own clock slew check
+     - Fixed: every trunk edge of the macro branch has a ``BUFx8`` repeater
+       halfway, so all four leaves keep one stage count. In trial L12 (run
+       R1's RTL with the repeaters) the lead is 73.2 ps at FF and the
+       clock slew check passes on sign-off's extraction, worst 49.6 ps at
+       SS with no pin over 60 ps.
+     - Run R1's own clock slew check; trial L12 (runs/lane_place_3.rst)
+   * - C14
+     - In shift mode the pclk chain's ports (``scan_in[35]``,
+       ``scan_out[35]``) were referenced to ``clk``, so the clock crossing
+       bounds took them: a bare 10 ns maximum delay and no hold check in
+       any mode, where the limits give every port half the shift period
+       outside.
+     - Moderate
+     - Fixed in the constraints: both ports are timed on ``pclk`` in both
+       modes. Not yet in a layout run.
+     - The top's early check on the synthesized netlist; run R2
+   * - C15
+     - With both resets at their minimum length, a request left set on the
+       APB side by power-up was carried out once the ``clk`` domain left
+       reset, before the ``pclk`` domain's reset cleared it, and could set
+       ``HOLD``.
+     - Serious
+     - Fixed in the RTL: the register file carries out only a request seen
+       low since its own reset and refuses one still high as its reset
+       ends, and the APB side starts a refused access again.
+     - ``tests/power_up`` (fails before the change, passes after); the
+       bench's resets run
+   * - C16
+     - A tone context ran its column steps 10 to 11 cycles apart, so a lane
+       finished a tone every 53.5 cycles with one multiplier and 38.6 with
+       two, against 49 and about 25.
+     - Serious
+     - Fixed in the RTL: the column loop closes in six cycles and each
+       context holds two update vectors (plan, section 4). A lane takes
+       47.97 and 26.00 cycles a tone. Trial L11 reached global route at
+       +12.8 ps with an earlier version of the loop.
+     - ``tests/lane_rate`` and the bench's frequency run (both fail before
+       the change); trial L11; run R2
