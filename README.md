@@ -23,49 +23,44 @@ the pairs and the output stage at the east.
 
 ## Status
 
-The design is **not signed off** as a product. A clean `make signoff` of
-commit 8f978f0 (run R1, [runs/clean_1.rst](runs/clean_1.rst)) started from
-an empty build folder: its lane passes `signoff`, the scan shift and the
-targets, and fails the own clock slew check at SS (64.6 ps against 60 ps,
-finding C13); its top was in detailed route when this status was written. No clean
-run has yet ended, and the top's ECO revision has not passed in any run.
-The RTL of both levels is complete, passes its testbench with 100% line and
-branch coverage, and is frozen (see [runs/runs.rst](runs/runs.rst), section
-2, which lists the changes since the freeze).
+The design is **not signed off**. The RTL of this commit has not yet been
+laid out as a whole. Since the last layout runs it has three repairs, each
+with a test that failed before it (design review, findings C14 to C16):
 
-The runs of this stage, each recorded in [runs/](runs/runs.rst):
+- The lane's column loop closes in six cycles and each tone context holds
+  two update vectors, so one lane finishes a tone every 47.97 cycles with
+  one multiplier and every 26.00 with two (`tests/lane_rate`, limits 49
+  and 26), where it took 53.5 and 38.6.
+- The register file refuses an APB request that is still set as its reset
+  ends, and the APB side starts the access again, so a request left by
+  power-up is never carried out (`tests/power_up`).
+- The pclk scan chain's ports are timed on `pclk` in shift mode, so
+  sign-off checks their budget and hold.
 
-- **Lane, run R1: SIGNOFF PASS** (28 checks, clean build of commit
-  8f978f0): setup +31.2 ps at SS, hold +7.4 ps at FF, 38.7 mW. The scan
-  shift through every chain and the targets pass (utilization 54.4%,
-  outline 1.956:1, pins, SLVT 0.2%, 1 endpoint and 13 instances below 32
-  ps). The own clock slew check fails at SS: the macro branch's far leaf
-  buffers read 64.6 ps (finding C13). The lane's layout took 7,742 s at 14 threads and
-  its sign-off 4,273 s at 3.
-- **Top tree, trial T13c** ([runs/top_cts_1.rst](runs/top_cts_1.rst)):
-  the tree's buffers are SLVT and the rib chains are sized after the clock
-  slew repair. After the tree stage the estimator inputs' window (setup
-  plus hold slack at SS) is 22.0 to 39.7 ps against -16.1 to 1.0 ps with
-  run T11's tree, and at global route their worst setup is +7.7 ps against
-  -20.6 ps (placement and global-route parasitics, SS alone). Run R1's top
-  has this tree: at global route its worst setup is +7.1 ps and its worst
-  hold +9.0 ps (stage report).
-- **Scan chains of the top** in 60 um slabs (design review, finding C12),
-  from commit 158555c, after run R1's commit: no hop over 289 um on run
-  T11's placement, where the half bands had hops of up to 494 um, one of
-  them the worst path of trial E4 at 1.017 ns. Not yet in a run.
-- **Lane, run L9: SIGNOFF PASS** (28 checks,
-  [runs/lane_route_6.rst](runs/lane_route_6.rst)), and **its ECO revision,
-  run E2: SIGNOFF PASS** at 1.017 ns (29 checks, 3 flavor swaps, no new
-  route), both built from stages of several commits.
+The flow has two fixes that no complete run has yet: the lane's macro clock
+branch has a repeater on each trunk edge (C13; trial L12 passes the clock
+slew check at 49.6 ps) and the top's scan chains run in 60 um slabs (C12).
+The bench passes on both levels (16 and 15 runs), with coverage and the
+mutant bars met.
+
+A clean `make signoff` of commit 8714a11 (run R2) started from an empty
+build folder at 20:05 UTC on 2026-12-28 and had not ended when this status
+was written. The layout figures below come from runs of the earlier RTL:
+the clean run R1 (commit 8f978f0) for the lane, and runs built from stages
+of several commits for the top ([runs/runs.rst](runs/runs.rst)):
+
+- **Lane, run R1: SIGNOFF PASS** (28 checks): setup +31.2 ps at SS, hold
+  +7.4 ps at FF, 38.7 mW. The scan shift and the targets pass, and the own
+  clock slew check failed at SS (64.6 ps, finding C13). Layout 7,742 s at
+  14 threads, sign-off 4,273 s at 3.
+- **Lane ECO revision, run E2: SIGNOFF PASS** at 1.017 ns (29 checks, 3
+  flavor swaps, no new route).
 - **Top, run T11h: SIGNOFF PASS** (29 checks,
-  [runs/top_route_9.rst](runs/top_route_9.rst)), built from stages of
-  several commits on run L9's lane, with run T11's tree: setup +1.4 ps at
-  SS, hold +1.9 ps at FF. Its own checks pass but the margin count (C4).
-- **ECO revision of the top**: not signed off. Trial E4 on run T11h still
-  misses by 13.5 ps at SS at sign-off's slack check, on the scan hop of
-  finding C12, estimator inputs and merge paths
-  ([runs/top_route_9.rst](runs/top_route_9.rst), section 5).
+  [runs/top_route_9.rst](runs/top_route_9.rst)): setup +1.4 ps at SS, hold
+  +1.9 ps at FF. Its own checks pass but the margin count (C4).
+- **Top ECO revision**: not signed off. Trial E4 on run T11h missed by 13.5
+  ps at SS, on the scan hop of finding C12, estimator inputs and merge
+  paths ([runs/top_route_9.rst](runs/top_route_9.rst), section 5).
 
 Every design-review finding
 of the implementation (C1 to C13) is listed in
@@ -109,9 +104,10 @@ The test command is
     make ci
 
 It runs the reference model's accuracy check, `signoff run --only
-lock,design,bench,coverage,mutants` on both levels, the flow of `ldl_lane`
-through placement with its constraint and floorplan checks, and `signoff run
---early` on both levels, side by side, in about 25 minutes on 15 cores. It
+lock,design,bench,coverage,mutants` on both levels, the power-up test and
+the lane rate test, the flow of `ldl_lane` through placement with its
+constraint and floorplan checks, and `signoff run --early` on both levels,
+side by side, in about 25 minutes on 15 cores. It
 ends with a line `ci: N passed, N failed`. `.ci/run` calls it.
 
 `make signoff` builds both levels of the base revision to GDS and views and
@@ -160,6 +156,8 @@ Other targets:
 | `make STAGE LEVEL=...` | one stage and those before it: `synth floorplan pdn gplace place cts groute route eco fix final gds views` |
 | `make check-targets check-clock-slew LEVEL=...` | the own target and clock slew checks on a routed level |
 | `make model-check` | fixed-point model against a floating-point LDL |
+| `make power-up` | `CTRL` and `est_ready` after both resets from set power-up states of the APB request (Icarus) |
+| `make lane-rate` | cycles per tone of one loaded lane with one and with two multipliers (Verilator) |
 | `make picture LEVEL=...` | `runs/LEVEL.png` from the routed level |
 | `make eco-lane`, `make eco-top` | the ECO revision's levels in `build/ldl_lane_eco/` and `build/ldl_top_eco/`, from the routed base |
 | `tests/mutants/run.sh` | the equivalence proofs of the mutant survivors |
