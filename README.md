@@ -115,7 +115,8 @@ runs `signoff` on each, then the project's own checks: the scan shift
 simulation through every chain with both resets high and low, the
 four-state simulation of the top, the targets that `signoff` does not
 measure, the clock slew at every tree pin, flat timing of the top with its
-eight lanes, and the mutant proofs (`tests/mutants/run.sh`). It then builds
+eight lanes, the mutant proofs (`tests/mutants/run.sh`), and the power-up
+and lane rate tests. It then builds
 the ECO revision and runs the same on it. The lane's sign-off and checks,
 and then the lane's ECO round and its sign-off, run beside the top's build;
 the top's ECO rounds and their sign-off run beside the base top's sign-off.
