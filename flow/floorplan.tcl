@@ -45,6 +45,15 @@ set core_area [expr {($cell_area * (1 + $floor_growth) + $macro_area) / $floor_u
 set rows [expr {int(ceil(sqrt($core_area / $floor_aspect) / $row_height))}]
 set core_height [expr {$rows * $row_height}]
 set sites [expr {int(ceil($core_area / $core_height / $site_width))}]
+
+# A frozen outline overrides the sizing
+if {[info exists floor_rows]} {
+  utl::report [format "floorplan: sized %.3f x %.3f um, frozen outline %d rows, %d sites" \
+    [expr {$sites * $site_width}] $core_height $floor_rows $floor_sites]
+  set rows $floor_rows
+  set sites $floor_sites
+  set core_height [expr {$rows * $row_height}]
+}
 set core_width [expr {$sites * $site_width}]
 utl::report [format "floorplan: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um (%d rows, %d sites)" \
   $cell_area $macro_area $core_width $core_height $rows $sites]

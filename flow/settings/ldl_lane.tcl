@@ -29,6 +29,12 @@ set synth_gate_min_flops 4
 set floor_utilization    0.54
 set floor_aspect         2.0
 set floor_growth         0.12
+# The outline joined the limits at the RTL freeze (die 235.49 x 120.42 um,
+# the die area goal) and the top's lane column is built on it, so the core
+# keeps those rows and sites. The repaired column loop has about 9% more
+# cells, which raise the routed utilization from 54% to about 57%.
+set floor_rows           430
+set floor_sites          4281
 # A margin of 2.16 um puts the macro pins, flush with the south core edge, on M4 tracks
 set floor_margin         2.160
 set floor_site           asap7sc7p5t
