@@ -455,6 +455,9 @@ section 2).
      - Fixed in the RTL: the column loop closes in six cycles and each
        context holds two update vectors (plan, section 4). A lane takes
        47.97 and 26.00 cycles a tone. Trial L11 reached global route at
-       +12.8 ps with an earlier version of the loop.
+       +12.8 ps with an earlier version of the loop. The lane has about 9%
+       more cells, and it keeps the outline frozen at the RTL freeze under
+       the die area goal, so its utilization rises from 54% to about 57%,
+       over the own target (signoff/pending).
      - ``tests/lane_rate`` and the bench's frequency run (both fail before
        the change); trial L11; run R2
