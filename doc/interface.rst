@@ -279,7 +279,7 @@ each RB in every group, the engine completes at least 111 tones per 1000
 Any other order is processed correctly and in order, but at a lower rate,
 because the output is delivered in input order and a lane holds only a few
 tones. With all tones of one RB sent before the next RB (frequency order),
-few lanes work at a time and the engine completes about 27 tones per 1000
+few lanes work at a time and the engine completes about 30 tones per 1000
 cycles.
 
 4.2 Tone framing
@@ -355,9 +355,10 @@ A tone with ``det_err = 0`` is bit-exact to the reference model.
 4.6 Latency
 -----------
 
-A tone's factor leaves about 150 cycles after its second beat is accepted
-when the engine is otherwise idle. The latency is not fixed at the ports and
-no test depends on its value.
+A tone's factor leaves about 100 cycles after its second beat is accepted
+when the engine is otherwise idle (99 cycles to the first beat and 100 to
+the second). The latency is not fixed at the ports and no test depends on
+its value.
 
 5 Resets
 ========
