@@ -90,10 +90,17 @@ Staging buffer      12 beat slots, each clock-gated by its write enable, in
 Store               Four ``fakeram_256x128`` macros: covariance words 0 and
                     1, factor words 0 and 1. Registered inputs, read
                     registers, RB loaded and faulty bits
-Tone contexts       Working factor, layer vectors, update vector and weight
-                    of four tones. A finished tone keeps its context until
-                    its second beat enters the output stage
-Weight recurrence   The column step as a pipeline of six stages
+Tone contexts       Working factor, 1/D of each pivot, and two banks of
+                    update vector, weight, U and Q for each of four tones.
+                    Update k uses the bank of the parity of k, so update
+                    k + 1 runs a column behind update k. A finished tone
+                    keeps its context until its second beat enters the
+                    output stage
+Weight recurrence   The column step over eight register stages, issued with
+                    the stored 1/D of its pivot. T' leaves before the last
+                    register straight into the next step of the update,
+                    which can issue six cycles after the step before.
+                    1/D' returns to the tone context
 Multiplier array    ``LANE_MULTS`` complex 16-bit multipliers in three
                     stages, performing row operations and the products of
                     factoring
@@ -108,16 +115,33 @@ The requirement of 105 million tones per second is 0.1103 tones per cycle at
 952.32 MHz and 0.1068 at 983.04 MHz, so the engine must complete at least
 110.3 tones per 1000 cycles in the base revision.
 
-A tone takes 16 column steps and 24 row operations. ``LANE_MULTS`` takes
-1 or 2 and is 1, the value that comes nearest the
-planned 24,000 cells a lane (51,828 cells at synthesis against 56,569 with
-2). With one complex multiplier a row operation takes two cycles, so the
-array is busy for 48 cycles per tone and a lane completes at most one tone
-every 48 cycles. Eight lanes then give at most 0.167 tones per cycle. The
+A tone takes 16 column steps and 24 row operations of two complex products
+each. ``LANE_MULTS`` takes 1 or 2 and is 1, the value that comes nearest the
+planned 24,000 cells a lane (56,363 cells at synthesis against 61,847 with
+2). The array is busy for 48 cycles per tone with one multiplier and for 24
+with two.
+
+The column steps of an update form a chain through the weight, which the
+recurrence closes in six cycles, and step j of update k also waits nine
+cycles for 1/D' of step j of update k - 1. The 16 steps of a lone tone
+therefore span at least 45 cycles (49 with two multipliers and 67 with one,
+where the entries of the next steps wait for the array). Its first factor
+beat leaves the lane 90 cycles after its second beat arrives with one
+multiplier and 72 with two. Four tone contexts keep enough steps and row
+operations ready to cover that time. The lane rate test measures 47.97
+cycles per tone with one multiplier, with the array busy in every cycle, and
+26.00 with two, where 3.96 of the four contexts are held on average and only
+22 of every 26 cycles issue two products. A tone also takes four reciprocal
+steps for 1/D of its stored pivots, so the recurrence is busy in 42% and 77%
+of cycles.
+
+Eight lanes give at most 0.167 tones per cycle, and the tone-interleaved
+order without covariance refresh reaches 166 tones per 1000 cycles. The
 merge passes a tone of two beats in three cycles, because a lane's beats
 reach its tone sequencer one cycle late, so it allows 0.333 tones per cycle.
-The sustained workload measures 126 tones per 1000 cycles, which is 120
-million tones per second at 952.32 MHz, 14% above the requirement.
+The sustained workload, with a covariance for every RB in each group,
+measures 134 tones per 1000 cycles, which is 128 million tones per second at
+952.32 MHz, 22% above the requirement.
 
 The order buffer needs an entry for every tone between the distributor and
 the merge. A lane holds at most 11 tones. The distributor sends a beat only
