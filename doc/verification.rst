@@ -67,7 +67,7 @@ next access starts. Every run also checks that the detector beat holds while
 ``det_ready`` is 0 and that ``est_ready`` and ``det_valid`` change only just
 after a rising ``clk`` edge.
 
-The frequency run prints 27 tones per 1000 cycles with ``LANE_MULTS`` at 1,
+The frequency run prints 30 tones per 1000 cycles with ``LANE_MULTS`` at 1,
 as the interface specification, section 4.1, states. The run does not judge
 it, because the specification gives no bound for that order.
 
@@ -100,7 +100,8 @@ named.
        factoring
      - covariance, both seeds
    * - A lane that runs only two tones at a time
-     - workload (92 tones per 1000 cycles)
+     - frequency (56.42 cycles per tone in one lane). The workload gives
+       120 tones per 1000 cycles and passes
    * - An access that starts while the last acknowledge is high completes
        at once with ``prdata`` 0
      - registers with ``clk_ns=4``
@@ -476,14 +477,14 @@ The limits and the present figures are listed in the following table.
 ==========  ===========  ===================
 LANE_MULTS  Limit        Present RTL
 ==========  ===========  ===================
-1           49.0 cycles  53.54 cycles, FAIL
-2           26.0 cycles  38.55 cycles, FAIL
+1           49.0 cycles  47.97 cycles, PASS
+2           26.0 cycles  26.00 cycles, PASS
 ==========  ===========  ===================
 
 The plusargs ``+rbs`` (1 to 8), ``+warmup``, ``+window`` and ``+limit``
 change a run and are passed on by the script. With 1, 2 and 8 RBs the
-present RTL gives 53.50, 53.88 and 53.88 cycles with one multiplier and
-40.02, 38.55 and 38.55 with two. With ``+limit=60`` both runs pass. A
+present RTL gives 48.00 cycles with one multiplier and 26.00 with two, and
+with ``+limit=40`` the run with one multiplier fails. A
 planted fault that inverts bit 0 of ``out_data`` on some second beats was
 caught by the factor comparison, and a window of 20 cycles fails for want
 of a finished tone.
@@ -500,8 +501,8 @@ the run fails above 49. The bench cannot read ``LANE_MULTS``, so the limit
 is the one of ``ldl_top`` as built, with one multiplier, and a top built
 with more multipliers is held to the same bound.
 
-On the present RTL the run measures 53.52 cycles per tone (lane 6, 387
-tones over 20,712 cycles) and fails, and the other eleven runs pass. With
+On the present RTL the run measures 47.94 cycles per tone (lane 4, 390
+tones over 18,696 cycles) and passes, as do the other eleven runs. With
 the limit at 60 all twelve runs passed, and with 100 tones the run failed on
 a window that is too short. The ``frequency`` run takes about 2 s instead of
 0.2 s, and the twelve runs took 16.4 s together on a loaded machine. The
