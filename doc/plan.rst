@@ -199,13 +199,15 @@ The lane outline is about 2:1 with the long side west to east, sized for 54%
 utilization. Utilization counts standard cells (taps and repair buffers
 included, fill excluded) and macros over the core, on the routed lane.
 
-The floorplan script sizes the core from the synthesized netlist. It allows
-12% of cell growth from the scan netlist to routing, so with 7,922 um2 of
-cells after the scan swap and 5,618 um2 of macros the core needs
+The outline was sized at the RTL freeze from the synthesized netlist,
+allowing 12% of cell growth from the scan netlist to routing. With 7,922
+um2 of cells after the scan swap and 5,618 um2 of macros the core needed
 (1.12 x 7,922 + 5,618) / 0.54 = 26,835 um2. At 2:1 and on the row and site
-grid this gives a core of 231.2 x 116.1 um, and a margin of 2.16 um gives a
-die of 235.5 x 120.4 um. Placement reaches 51% (run P5), which leaves the
-growth of the clock tree and repair to reach 54%.
+grid this gave a core of 231.2 x 116.1 um (430 rows of 4,281 sites), and a
+margin of 2.16 um gives a die of 235.5 x 120.4 um. The die area goal and the
+top's lane column hold this outline, so the floorplan script keeps its rows
+and sites. The six-cycle column loop brings the cells to 8,622 um2, which
+puts the routed lane at about 57% instead of 54%.
 
 The four macros (16.72 x 84 um, pins on the west edge in R0, on M4) stand as
 two back-to-back pairs flush with the south core edge. Data flows west to
@@ -234,7 +236,7 @@ The top stacks the eight lanes in one column, lane 0 at the north, each in
 R0. A channel is the largest multiple of the row height and the M4 track
 pitch below 12 um, 11.34 um, so that every lane pin stays on the top's
 tracks. The column is 8 x 120.42 + 7 x 11.34 = 1,042.7 um tall, more than
-the first estimate of 820 um, because the lane holds about 52,000 cells
+the first estimate of 820 um, because the lane holds over 50,000 cells
 instead of the planned 24,000.
 
 A west strip holds the distributor and an east strip the merge. The APB
