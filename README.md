@@ -76,10 +76,10 @@ results. Each figure names the run that made it (see
 |---|---|---|---|
 | Main clock, base revision | 1.050 ns (952.32 MHz) | lane: setup +31.2 ps, hold +7.4 ps, sign-off (R1); top: setup +1.4 ps at SS, hold +1.9 ps at FF, sign-off after the swap stage (T11h); -15.3 ps after the ECO stage (T11e), -41.9 ps before it (T11) | R1, T11h, T11e, T11 |
 | Main clock, ECO revision | 1.017 ns (983.04 MHz), at most 3% of each level's instances changed | lane: SIGNOFF PASS, setup +11.6 ps, hold +2.5 ps, 3 of 1,793 changes, no new route (E2); top: not signed off, -28.2 ps at SS on run T11h before its rounds, -12.4 ps after one round of 422 swaps (round's own timing), -13.5 ps after the swap stage with 116 hold buffers out and one route (swap stage's timing) (E4) | E2, E4 |
-| Throughput, tone-interleaved order | at least 105 M tones/s | 126 tones per 1000 cycles, 120 M tones/s at 1.050 ns | T10 |
-| Cells per lane (planned 24,000, limit 48,000) | synthesized netlist at most 72,000 logic cells | 51,824 cells at synthesis | C2 |
+| Throughput, tone-interleaved order | at least 105 M tones/s | 134 tones per 1000 cycles, 128 M tones/s at 1.050 ns (testbench on the RTL of commit 8714a11); 126 with the earlier RTL | bench, T10 |
+| Cells per lane (planned 24,000, limit 48,000) | synthesized netlist at most 72,000 logic cells | 56,359 cells at synthesis, 52,223 of them logic cells (commit 8714a11, `signoff --only size`); 51,824 with the earlier RTL | synthesis, C2 |
 | Cells of the top (planned 12,000, limit 24,000) | synthesized netlist at most 36,000 cells | 27,210 cells at synthesis | T10 |
-| Lane outline | about 2:1 at 54% | core 231.2 x 116.1 um, die 235.5 x 120.4 um (1.956:1), 53.4% | R2 |
+| Lane outline | about 2:1 at 54% | core 231.2 x 116.1 um, die 235.5 x 120.4 um (1.956:1), frozen at the RTL freeze; 53.4% with the earlier RTL, about 57% expected with the current one (pending) | R2 |
 | Die area | lane at most 28,450 um2, top at most 330,000 um2 | lane 28,358 um2; top 300.7 x 1058.4 um, 318,288 um2 | R2, T10 |
 | Channels between lanes | at most 12 um | 11.34 um (own check on the routed top) | T9 |
 | Pin edges | as planned | lane: 0 of 497 ports off their edge; top: 0 of 593, `clk` and `pclk` on the north edge | L9, T10 |
