@@ -43,9 +43,11 @@ slew check at 49.6 ps) and the top's scan chains run in 60 um slabs (C12).
 The bench passes on both levels (16 and 15 runs), with coverage and the
 mutant bars met.
 
-A clean `make signoff` of commit 8714a11 (run R2) started from an empty
-build folder at 20:05 UTC on 2026-12-28 and had not ended when this status
-was written. The layout figures below come from runs of the earlier RTL:
+A clean `make signoff` of commit 8714a11 (run R2) was stopped after the
+lane's tree stage, because the lane's floorplan, sized from the netlist,
+came out over the die area goal. Run R3, of commit 1a8abe6, keeps the
+outline frozen at the RTL freeze. It started from an empty build folder at
+20:49 UTC on 2026-12-28 and had not ended when this status was written. The layout figures below come from runs of the earlier RTL:
 the clean run R1 (commit 8f978f0) for the lane, and runs built from stages
 of several commits for the top ([runs/runs.rst](runs/runs.rst)):
 
