@@ -1,11 +1,11 @@
 .. ============================================================================
 .. lane_place_3.rst
-.. Record of lane trials L11 and L12
+.. Record of trials L11, L12 and T14
 .. ============================================================================
 
-==============================================================
-Lane trials L11 and L12: column loop and macro branch repeater
-==============================================================
+================================================================
+Trials L11, L12 and T14: column loop, macro branch repeater, top
+================================================================
 
 1 Causes
 ========
@@ -70,7 +70,21 @@ ps), and the clock slew check on sign-off's extraction passes in both modes:
 
 Detailed route of trial L12 took 3,596 s at 6 threads.
 
-3 Not run
+3 Top trial T14
+===============
+
+Trial T14 ran the top's flow of commit b42b096 (the repaired APB handshake,
+the pclk chain's ports timed on ``pclk``, the scan slabs of C12) through
+global route at 6 threads, on trial L12's lane views, which have the
+ports and outline of the current lane. Global route took 1,595 s with no
+overflow. Its worst setup path at SS is an estimator input, +4.6 ps
+(``est_data[195]`` to ``u_distributor/pin_beat[195]``), worst hold +10.6 ps,
+and no scan hop is among its worst paths. Timed in shift mode after the tree
+with placement parasitics, the pclk chain's ports now have their hold
+checks on ``pclk``: +10.3 ps into ``u_apb/request_rb[6]/SI`` and +73.9 ps
+at ``scan_out[35]``, with 4.5 ns of setup slack on each.
+
+4 Not run
 =========
 
 Trial L12 was not signed off (only ``signoff run --only

@@ -717,7 +717,7 @@ produce.
      - \-
      - 51,828 (synthesis)
      - 12,723 (synthesis)
-     - `Lane trials L11 and L12 <lane_place_3.rst>`_
+     - `Trials L11, L12 and T14 <lane_place_3.rst>`_
    * - L11
      - ldl_lane
      - Trial of the six-cycle column loop (commit a20ccc2) to global route
@@ -728,7 +728,18 @@ produce.
      - \-
      - 52,377 (synthesis)
      - 12,781 (synthesis)
-     - `Lane trials L11 and L12 <lane_place_3.rst>`_
+     - `Trials L11, L12 and T14 <lane_place_3.rst>`_
+   * - T14
+     - ldl_top
+     - Trial of commit b42b096 to global route on trial L12's lane views
+     - +4.6 (global route)
+     - 0.00
+     - +10.6 (global route)
+     - 0
+     - \-
+     - \-
+     - \-
+     - `Trials L11, L12 and T14 <lane_place_3.rst>`_
 
 Before run C1, hold is read before the clock tree and before hold repair, so
 it is given only to show the size of the repair to come. Slack up to run G1,
