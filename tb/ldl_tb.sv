@@ -34,6 +34,7 @@ module ldl_tb;
   localparam int SWEEP_TONES = 6;
   localparam int SWEEP_START = 40;
   localparam int SWEEP_STEP = 2;
+  localparam real SLOW_CLK_NS = 12.0;
 
   // ==========================================================================
   // Design under test
@@ -199,10 +200,13 @@ module ldl_tb;
   longint  cycle = 0;
   realtime clk_rise_time = 0.0;
 
+  // The period is read in every cycle, so a run can slow clk between accesses
   task automatic run_clk();
-    realtime high = $floor(period_ns * 500.0 + 0.5) / 1000.0;
-    realtime low = period_ns - high;
+    realtime high;
+    realtime low;
     forever begin
+      high = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+      low = period_ns - high;
       #(low);
       cycle++;
       clk_rise_time = $realtime;
@@ -612,13 +616,17 @@ module ldl_tb;
       fail($sformatf("est_ready/det_valid changed between clk edges (est_ready %0d det_valid %0d)", est_ready, det_valid));
   end
 
+  realtime rst_n_falls[$];
+
   task automatic set_rst_n(logic value);
     logic ready_before = est_ready;
     logic valid_before = det_valid;
     realtime next_edge = clk_rise_time + period_ns;
     rst_n = value;
-    if (!value)
+    if (!value) begin
       edges_since_fall = 0;
+      rst_n_falls.push_back($realtime);
+    end
     if (judging && next_edge - $realtime > 0.004) begin
       #(next_edge - $realtime - 0.002);
       if (est_ready !== ready_before || det_valid !== valid_before)
@@ -673,16 +681,19 @@ module ldl_tb;
   realtime rst_agent_delay = 0.0;
   int      rst_agent_cycles = 0;
   bit      rst_agent_on_pclk = '0;
+  realtime rst_agent_spacing = 0.0;
   bit      presetn_agent_busy = '0;
   realtime presetn_agent_delay = 0.0;
   int      presetn_agent_cycles = 0;
   bit      presetn_agent_on_pclk = '0;
 
-  // The delay counts from now, or from the next pclk edge, where an access starts
-  task automatic start_rst_n(realtime delay, int cycles, bit on_pclk);
+  // The delay counts from now, or from the next pclk edge, where an access starts.
+  // A spacing above 0 adds a second pulse that falls that long after the first.
+  task automatic start_rst_n(realtime delay, int cycles, bit on_pclk, realtime spacing = 0.0);
     rst_agent_delay = delay;
     rst_agent_cycles = cycles;
     rst_agent_on_pclk = on_pclk;
+    rst_agent_spacing = spacing;
     rst_agent_busy = 1'b1;
   endtask
 
@@ -700,6 +711,10 @@ module ldl_tb;
         @(posedge pclk);
       #(rst_agent_delay);
       rst_n_low_now(rst_agent_cycles);
+      if (rst_agent_spacing > 0.0) begin
+        #(rst_n_falls[$] + rst_agent_spacing - $realtime);
+        rst_n_low_now(rst_agent_cycles);
+      end
       rst_agent_busy = 1'b0;
     end
   end
@@ -1180,6 +1195,127 @@ module ldl_tb;
     end
   endtask
 
+  // An access to a clk register hit by two rst_n pulses, so that it can be refused, started again
+  // and refused once more. CTRL and RBVALID are read in the cycles after pready, while the second
+  // pulse may still run, and CTRL once more after both.
+  task automatic twice_reset_access(int kind, realtime offset, realtime spacing);
+    string where = $sformatf("access kind %0d under rst_n twice, %0.1f ns apart", kind, spacing);
+    logic [31:0] value;
+    logic [31:0] ctrl;
+    logic [31:0] flags;
+    logic [31:0] final_ctrl;
+    logic slverr;
+    logic ctrl_error;
+    logic flags_error;
+    int status;
+    int ctrl_status;
+    int flags_status;
+    longint sent_before;
+    longint low, high;
+    realtime ready_edge;
+    realtime last_fall;
+    realtime done_bound;
+    bit fall_after;
+
+    counter_bounds(C_TONES_OUT, cycle, cycle, low, high);
+    sent_before = high;
+    rst_n_falls.delete();
+    start_rst_n(offset, 16, 1'b1, spacing);
+    case (kind)
+      0: apb_transfer(1'b1, REG_CTRL, CTRL_HOLD, value, slverr, status);
+      1: apb_transfer(1'b0, REG_TONES_OUT, 32'h0, value, slverr, status);
+      2: apb_transfer(1'b0, REG_RBVALID, 32'h0, value, slverr, status);
+      default: apb_transfer(1'b0, REG_WINDOW0 + 12'h8, 32'h0, value, slverr, status);
+    endcase
+    ready_edge = apb_done_time - DRIVE_DELAY - pclk_period_ns;
+    apb_chained = 1'b1;
+    apb_transfer(1'b0, REG_CTRL, 32'h0, ctrl, ctrl_error, ctrl_status);
+    apb_transfer(1'b0, REG_RBVALID, 32'h0, flags, flags_error, flags_status);
+    apb_chained = 1'b0;
+    wait (!rst_agent_busy);
+
+    // the access itself
+    if (status != APB_DONE)
+      fail($sformatf("%s: did not complete", where));
+    else if (slverr && value !== 32'h0)
+      fail($sformatf("%s: pslverr with prdata %08h", where, value));
+    else if (!slverr && kind == 0 && value !== 32'h0)
+      fail($sformatf("%s: CTRL write gave prdata %08h", where, value));
+    else if (!slverr && kind == 1 && value > sent_before)
+      fail($sformatf("%s: TONES_OUT reads %0d, more than the %0d sent", where, value, sent_before));
+    else if (!slverr && kind == 2 && value > 32'h1)
+      fail($sformatf("%s: RBVALID reads %08h for a clean RB", where, value));
+
+    // the two reads that follow it
+    if (ctrl_status != APB_DONE || flags_status != APB_DONE)
+      fail($sformatf("%s: reads after pready did not complete", where));
+    if (ctrl_error ? ctrl !== 32'h0 : ctrl > 32'(kind == 0 && !slverr))
+      fail($sformatf("%s: CTRL read after pready gave pslverr %0d prdata %08h", where, ctrl_error, ctrl));
+    if (flags_error ? flags !== 32'h0 : flags > 32'h1)
+      fail($sformatf("%s: RBVALID read after pready gave pslverr %0d prdata %08h", where, flags_error, flags));
+
+    // A write that completes after a pulse has fallen, later than the sixth clk edge and four pclk
+    // cycles, was carried out after that pulse. A pulse that falls after pready clears it.
+    wait_cycles(8);
+    apb_read(REG_CTRL, final_ctrl);
+    last_fall = -1.0;
+    fall_after = 1'b0;
+    foreach (rst_n_falls[i]) begin
+      if (rst_n_falls[i] < ready_edge)
+        last_fall = rst_n_falls[i];
+      else
+        fall_after = 1'b1;
+    end
+    done_bound = last_fall + 6 * period_ns + 4 * pclk_period_ns;
+    if (kind != 0 || slverr || fall_after) begin
+      if (final_ctrl !== 32'h0)
+        fail($sformatf("%s: CTRL reads %08h after both pulses (pslverr %0d, pready %0.1f ns after the last fall)",
+                       where, final_ctrl, slverr, ready_edge - last_fall));
+    end else if (last_fall >= 0.0 && ready_edge > done_bound && final_ctrl !== CTRL_HOLD) begin
+      fail($sformatf("%s: write completed %0.1f ns after a fall and was not carried out (CTRL %08h)",
+                     where, ready_edge - last_fall, final_ctrl));
+    end else if (final_ctrl > CTRL_HOLD) begin
+      fail($sformatf("%s: CTRL reads %08h", where, final_ctrl));
+    end
+
+    if (final_ctrl[0]) begin
+      hold_from = cycle;
+      wait_cycles(20);
+      if (est_ready)
+        fail($sformatf("%s: HOLD reads 1 but est_ready is 1", where));
+      write_ctrl(32'h0);
+    end
+  endtask
+
+  // A window read abandoned by presetn, then a read of CTRL and of the window in the first cycles
+  // after presetn rises. Each must complete with its own data.
+  task automatic abandoned_window_read(int rb, realtime offset);
+    string where = $sformatf("window read abandoned by presetn %0.1f ns into the access", offset);
+    logic [127:0] word;
+    logic [31:0] value;
+    logic slverr;
+    int status;
+
+    apb_write(REG_RBSEL, 32'h3000 | 32'(rb));
+    word = store_word(rb, 3);
+    start_presetn(offset, 4, 1'b1);
+    apb_transfer(1'b0, REG_WINDOW0 + 12'h4, 32'h0, value, slverr, status);
+    wait (!presetn_agent_busy);
+    if (status == APB_DONE && (slverr || value !== word[63:32]))
+      fail($sformatf("%s: completed with pslverr %0d prdata %08h, expected %08h", where, slverr, value, word[63:32]));
+    else if (status != APB_DONE && status != APB_ABANDONED)
+      fail($sformatf("%s: neither completed nor abandoned", where));
+
+    apb_strict = 1'b0;
+    expect_read(REG_CTRL, 32'h0);
+    apb_strict = 1'b1;
+    apb_chained = 1'b1;
+    apb_write(REG_RBSEL, 32'h3000 | 32'(rb));
+    expect_read(REG_WINDOW0 + 12'h4, word[63:32]);
+    expect_read(REG_WINDOW0, word[31:0]);
+    apb_chained = 1'b0;
+  endtask
+
   task automatic test_resets();
     int base = 8 * random_group();
     int other = 8 * ((base / 8 + 100) % (RBS / LANES));
@@ -1323,6 +1459,32 @@ module ldl_tb;
       if (ctrl[1])
         fail("CTRL bit CLEAR reads 1");
     end
+
+    // rst_n twice over an access, the first pulse swept over the request and the second
+    // 40 to 80 ns later, over the access started again
+    for (int step = 0; step < 16; step++) begin
+      push_cov(base + 6, random_clean());
+      push_tone(base + 6, step);
+      wait_idle("before access under two pulses");
+      apb_write(REG_RBSEL, 32'h2000 | 32'(base + 6));
+      twice_reset_access(step % 4, pclk_period_ns * (0.05 + 0.125 * (step / 2) + $urandom_range(0, 100) / 1000.0),
+                         40.0 + 2.5 * $urandom_range(0, 16));
+      push_tone(base + 6, step + 1);
+      wait_idle("after access under two pulses");
+      check_counters("after access under two pulses", (1 << C_TONES_IN) | (1 << C_TONES_OUT) | (1 << C_ERR_UNLOADED));
+    end
+
+    // presetn swept over a window read, with tones of the lane running
+    push_cov(base + 7, random_clean());
+    wait_idle("before abandoned window reads");
+    for (int step = 0; step < 12; step++) begin
+      for (int k = 0; k < 4; k++)
+        push_tone(base + 7, step + k);
+      wait_cycles(40);
+      abandoned_window_read(base + 7, pclk_period_ns * (0.05 + 0.2 * step + $urandom_range(0, 100) / 1000.0));
+    end
+    wait_idle("abandoned window reads");
+    check_counters("abandoned window reads");
   endtask
 
   // ==========================================================================
@@ -1586,6 +1748,24 @@ module ldl_tb;
     for (int w = 0; w < 4; w++)
       expect_read(REG_WINDOW0 + 12'(4 * w), chained_word[32*w +: 32]);
     apb_chained = 1'b0;
+
+    // The same with clk slower than pclk. The acknowledge of each access then falls more than two
+    // pclk cycles after its request falls, and is still in the synchronizer as the next access starts.
+    begin
+      real run_period = period_ns;
+      period_ns = SLOW_CLK_NS;
+      wait_cycles(4);
+      apb_chained = 1'b1;
+      apb_write(REG_RBSEL, 32'h2000 | 32'(base + 3));
+      for (int w = 0; w < 4; w++)
+        expect_read(REG_WINDOW0 + 12'(4 * w), chained_word[32*w +: 32]);
+      expect_read(REG_RBVALID, {30'h0, cov_flags[plan_cov[base + 3]][0], 1'b1});
+      expect_read(REG_CTRL, 32'h0);
+      check_counters("back-to-back reads, clk slower than pclk");
+      apb_chained = 1'b0;
+      wait_cycles(4);
+      period_ns = run_period;
+    end
 
     // CLEAR during tone traffic
     push_group(base / 8, 12, 1'b0);
