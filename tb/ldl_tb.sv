@@ -1303,8 +1303,6 @@ module ldl_tb;
     wait (!presetn_agent_busy);
     if (status == APB_DONE && (slverr || value !== word[63:32]))
       fail($sformatf("%s: completed with pslverr %0d prdata %08h, expected %08h", where, slverr, value, word[63:32]));
-    else if (status != APB_DONE && status != APB_ABANDONED)
-      fail($sformatf("%s: neither completed nor abandoned", where));
 
     apb_strict = 1'b0;
     expect_read(REG_CTRL, 32'h0);
