@@ -1195,11 +1195,12 @@ module ldl_tb;
     end
   endtask
 
-  // An access to a clk register hit by two rst_n pulses, so that it can be refused, started again
-  // and refused once more. CTRL and RBVALID are read in the cycles after pready, while the second
-  // pulse may still run, and CTRL once more after both.
-  task automatic twice_reset_access(int kind, realtime offset, realtime spacing);
-    string where = $sformatf("access kind %0d under rst_n twice, %0.1f ns apart", kind, spacing);
+  // An access to a clk register hit by one rst_n pulse, or by two so that it can be refused, started
+  // again and refused once more. CTRL and RBVALID are read in the cycles after pready, while a
+  // pulse may still run, and CTRL once more after the pulses.
+  task automatic access_under_resets(int kind, realtime offset, realtime spacing);
+    string where = spacing > 0.0 ? $sformatf("access kind %0d under rst_n twice, %0.1f ns apart", kind, spacing)
+                                 : $sformatf("access kind %0d under rst_n once, %0.1f ns in", kind, offset);
     logic [31:0] value;
     logic [31:0] ctrl;
     logic [31:0] flags;
@@ -1267,15 +1268,15 @@ module ldl_tb;
         fall_after = 1'b1;
     end
     done_bound = last_fall + 6 * period_ns + 4 * pclk_period_ns;
-    if (kind != 0 || slverr || fall_after) begin
+    if (final_ctrl > CTRL_HOLD) begin
+      fail($sformatf("%s: CTRL reads %08h", where, final_ctrl));
+    end else if (kind != 0 || slverr || fall_after) begin
       if (final_ctrl !== 32'h0)
-        fail($sformatf("%s: CTRL reads %08h after both pulses (pslverr %0d, pready %0.1f ns after the last fall)",
+        fail($sformatf("%s: CTRL reads %08h after the pulses (pslverr %0d, pready %0.1f ns after the last fall)",
                        where, final_ctrl, slverr, ready_edge - last_fall));
     end else if (last_fall >= 0.0 && ready_edge > done_bound && final_ctrl !== CTRL_HOLD) begin
       fail($sformatf("%s: write completed %0.1f ns after a fall and was not carried out (CTRL %08h)",
                      where, ready_edge - last_fall, final_ctrl));
-    end else if (final_ctrl > CTRL_HOLD) begin
-      fail($sformatf("%s: CTRL reads %08h", where, final_ctrl));
     end
 
     if (final_ctrl[0]) begin
@@ -1465,21 +1466,29 @@ module ldl_tb;
       push_tone(base + 6, step);
       wait_idle("before access under two pulses");
       apb_write(REG_RBSEL, 32'h2000 | 32'(base + 6));
-      twice_reset_access(step % 4, pclk_period_ns * (0.05 + 0.125 * (step / 2) + $urandom_range(0, 100) / 1000.0),
+      access_under_resets(step % 4, pclk_period_ns * (0.05 + 0.125 * (step / 2) + $urandom_range(0, 100) / 1000.0),
                          40.0 + 2.5 * $urandom_range(0, 16));
       push_tone(base + 6, step + 1);
       wait_idle("after access under two pulses");
       check_counters("after access under two pulses", (1 << C_TONES_IN) | (1 << C_TONES_OUT) | (1 << C_ERR_UNLOADED));
     end
 
-    // presetn swept over a window read, with tones of the lane running
+    // rst_n once over the request of a CTRL write, so that it is refused and started again
+    for (int step = 0; step < 8; step++) begin
+      wait_idle("before CTRL write under one pulse");
+      access_under_resets(0, pclk_period_ns * (0.05 + 0.23 * step + $urandom_range(0, 20) / 1000.0), 0.0);
+    end
+
+    // presetn swept over a window read, with tones of the lane running. The first eight points
+    // drop the request while the register file waits for the lane, the last two let the read end.
     push_cov(base + 7, random_clean());
     wait_idle("before abandoned window reads");
     for (int step = 0; step < 12; step++) begin
+      real delay = step < 8 ? 0.05 + 0.125 * step : 2.0 * (step - 7);
       for (int k = 0; k < 4; k++)
         push_tone(base + 7, step + k);
       wait_cycles(40);
-      abandoned_window_read(base + 7, pclk_period_ns * (0.05 + 0.2 * step + $urandom_range(0, 100) / 1000.0));
+      abandoned_window_read(base + 7, pclk_period_ns * (delay + $urandom_range(0, 100) / 1000.0));
     end
     wait_idle("abandoned window reads");
     check_counters("abandoned window reads");
