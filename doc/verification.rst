@@ -40,10 +40,12 @@ framing           Every row of the framing table, 60 random fragments, and
                   ``rst_n`` at 7 points around a tone. ``DROPPED`` and the
                   other counters
 resets            Each reset alone during traffic, both at minimum length,
-                  ``rst_n`` swept over 12 points of an APB access, ``presetn``
-                  over 10 points of a ``CTRL`` write, accesses and beats in the
-                  first cycle after each reset, outputs sampled at the reset
-                  edge
+                  ``rst_n`` swept over 12 points of an APB access, over the
+                  request of 8 ``CTRL`` writes and twice, 40 to 80 ns apart,
+                  over 16 more accesses, ``presetn`` over 10 points of a
+                  ``CTRL`` write and 12 of a window read, accesses and beats
+                  in the first cycle after each reset, outputs sampled at the
+                  reset edge
 backpressure      ``det_ready`` at 0 for 3,000 cycles under full traffic, then
                   random and bursty. No loss, duplicate or reordering
 covariance        A covariance replaced twice behind queued and in-flight tones
@@ -52,11 +54,12 @@ covariance        A covariance replaced twice behind queued and in-flight tones
                   cycles after the covariance), unloaded RBs, faulty
                   covariances, overflow tones
 registers         Readback of all four stores in every lane, reads racing a
-                  reload, counters during traffic, back-to-back accesses,
-                  ``CLEAR`` and ``HOLD`` in traffic, 8 lone second beats in
-                  consecutive cycles, unlisted addresses, writes to read-only
-                  registers, ``ID``, ``RBSEL``, ``WINDOW``, ``RBVALID`` and
-                  ``DROPPED`` at byte offsets 1 to 3
+                  reload, counters during traffic, back-to-back accesses at
+                  the run's ``clk`` and at 12 ns, ``CLEAR`` and ``HOLD`` in
+                  traffic, 8 lone second beats in consecutive cycles, unlisted
+                  addresses, writes to read-only registers, ``ID``,
+                  ``RBSEL``, ``WINDOW``, ``RBVALID`` and ``DROPPED`` at byte
+                  offsets 1 to 3
 ================  ==============================================================
 
 The runs ``resets``, ``framing``, ``backpressure``, ``covariance`` and
@@ -66,6 +69,38 @@ that the acknowledge of one ``clk``-domain access is still high when the
 next access starts. Every run also checks that the detector beat holds while
 ``det_ready`` is 0 and that ``est_ready`` and ``det_valid`` change only just
 after a rising ``clk`` edge.
+
+In the ``resets`` run a single ``rst_n`` pulse falls while the request of a
+``CTRL`` write is pending, so that the write is refused and started again.
+In 16 more steps the first of two pulses falls while the request of a
+``CTRL`` write or of a ``TONES_OUT``, ``RBVALID`` or ``WINDOW2`` read is
+pending, and the second falls while the access is started again. Each
+access must complete with ``pslverr = 1``, ``prdata = 0`` and no effect, or
+without error and with a value that it can have (interface specification,
+section 5). A write whose ``pready`` rises more than six ``clk`` and four
+``pclk`` cycles after the last fall before it must be found in ``CTRL``
+afterwards, and one followed by a further fall must not. ``CTRL`` and
+``RBVALID`` are read back to back after each access, while a pulse may still
+run, and ``CTRL`` again after the pulses.
+
+``presetn`` falls at 8 points of the first ``pclk`` cycle of a window read,
+where its request is dropped while the register file waits for the lane,
+and at 2, 4, 6 and 8 cycles, where the read can end first. A read that ends
+must return its word. In the first cycles after ``presetn`` rises,
+reads of ``CTRL`` and of the window must return their own values.
+
+Both ``registers`` runs repeat the back-to-back reads of ``WINDOW0`` to
+``WINDOW3``, ``RBVALID``, ``CTRL`` and the counters with ``clk`` slowed to
+12 ns while the engine is idle, as the interface specification sets no
+ratio between the two clocks. The acknowledge of each access then falls more
+than two ``pclk`` cycles after its request falls, and is still in the
+``pclk`` synchronizer when the next access first looks at it. An APB side
+that takes that acknowledge as the next access's own returns the data of the
+access before it. At the specified clocks (1.05 ns and 10 ns) the
+acknowledge leaves the synchronizer within one ``pclk`` cycle, and an access
+that is started again after a refusal keeps its fields, so a request raised
+while the refusal is still in the synchronizer changes only the number of
+wait states, which the specification leaves free.
 
 The frequency run prints 27 tones per 1000 cycles with ``LANE_MULTS`` at 1,
 as the interface specification, section 4.1, states. The run does not judge
@@ -104,6 +139,27 @@ named.
    * - An access that starts while the last acknowledge is high completes
        at once with ``prdata`` 0
      - registers with ``clk_ns=4``
+   * - A request raised while an acknowledge or refusal is still in its
+       synchronizer (``handshake_idle`` at 1 in ``ldl_apb``)
+     - registers, both seeds (the reads at 12 ns)
+   * - A refused ``CTRL`` write ends with ``pslverr`` and is carried out
+     - resets, both seeds (7 and 8 of 8 single-pulse writes)
+   * - A refused ``CTRL`` write ends without error and is never carried
+       out
+     - resets, both seeds (3 and 4 of 8 single-pulse writes)
+   * - A refused access never gets ``pready``
+     - resets, both seeds
+   * - ``prdata`` of a ``CTRL`` write is not 0
+     - resets, both seeds
+   * - ``pslverr`` with ``prdata`` 0x100
+     - resets, both seeds
+   * - ``RBVALID`` bit 2 set
+     - resets and registers, both seeds
+   * - ``CTRL`` reads ``HOLD`` in bits 0 and 1
+     - resets and registers, both seeds
+   * - A window read abandoned by ``presetn`` is acknowledged, and the
+       lane returns a readback 120 cycles late
+     - resets, both seeds
 
 3.2 Mutants
 -----------
