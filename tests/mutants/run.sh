@@ -39,11 +39,18 @@ mkdir -p "$out"
 # ----------------------------------------------------------------------------
 declare -A sources=(
   [ldl_lane_scheduler]="ldl_lane_scheduler.sv"
-  [ldl_lane_recurrence]="ldl_lane_adder.sv ldl_lane_booth.sv ldl_lane_compressor.sv ldl_lane_reciprocal.sv ldl_lane_recurrence.sv"
+  [ldl_lane_store]="ldl_sram.sv ldl_lane_store.sv"
 )
 declare -A parameters=(
   [ldl_lane_scheduler]="LANE_MULTS=1"
-  [ldl_lane_recurrence]="TAG=7"
+  [ldl_lane_store]=""
+)
+
+# Models shared by the proofs, copied beside each proof that reads them
+declare -A extras=(
+  [lane14_inverse]="recurrence_model.svh"
+  [top23_issue]="recurrence_model.svh"
+  [top109_store]="macro_model.sv"
 )
 
 # ----------------------------------------------------------------------------
@@ -60,6 +67,9 @@ prepare() {
   mkdir -p "$dir/gold"
   cp rtl/*.sv "$dir/gold/"
   cp "$here/$name.sby" "$here/$name.sv" "$dir/"
+  for file in ${extras[$name]:-}; do
+    cp "$here/$file" "$dir/"
+  done
   [ -n "${patch_swap[$name]:-}" ] && patch_file=${patch_swap[$name]}
 
   if [ "$mode" = miter ]; then
@@ -81,17 +91,23 @@ prepare() {
   for file in ${sources[$top]}; do
     files+=("$dir/$design/$file")
   done
-  (cd "$dir" && python3 "$here/wrap.py" "$mode" --top "$top" --param "${parameters[$top]}" \
+  for file in ${extras[$name]:-}; do
+    [[ $file == *.sv ]] && files+=("$dir/$file")
+  done
+  local options=()
+  [ -n "${parameters[$top]}" ] && options+=(--param "${parameters[$top]}")
+  (cd "$dir" && python3 "$here/wrap.py" "$mode" --top "$top" "${options[@]}" \
      --files "${files[@]}" --props "$name.sv" --out wrapper.sv --exposed exposed.sv "$@")
 }
 
 # check NAME TASK EXPECTED: EXPECTED is PASS for a proof and FAIL for a run
-# without the assumptions, which must find a counterexample
+# without its assumption (bare) or with another mutant (planted), which must
+# find a counterexample
 check() {
   local name=$1 task=$2 expected=$3
   local dir=$out/$name
   local label=$name
-  [ "$task" = bare ] && label=${name}_bare
+  [ "$task" != proof ] && label=${name}_$task
   local log=$dir/$label.log
 
   local start=$(date +%s)
@@ -110,17 +126,18 @@ check() {
 # Proofs
 # ----------------------------------------------------------------------------
 declare -A setup=(
-  [lane09_recurrence]="unknown ldl_lane_recurrence $here/lane09.patch --registers --exempt product_q,product_overflow"
-  [product_use]="miter ldl_lane_scheduler '' --registers --separate product_u,product_q,product_pivot,product_overflow,next_weight"
-  [lane103_scheduler]="miter ldl_lane_scheduler $here/lane103.patch --registers"
-  [lane103_tags]="single ldl_lane_scheduler ''"
-  [lane103_tag_pipeline]="single ldl_lane_recurrence ''"
-  [top24_scheduler]="miter ldl_lane_scheduler $here/top24.patch --registers --exempt issue_valid --separate product_u,product_q,product_pivot,product_overflow,next_weight"
-  [top24_recurrence]="unknown ldl_lane_recurrence '' --registers --unknown issue_valid --exempt product_u,product_q,product_pivot,product_overflow,next_weight"
-  [lane14_scheduler]="miter ldl_lane_scheduler $here/lane14.patch --registers --exempt word_data"
+  [lane14_inverse]="single ldl_lane_scheduler ''"
+  [top23_issue]="single ldl_lane_scheduler ''"
+  [top109_store]="unknown ldl_lane_store $here/top109.patch --registers --exempt factor_word"
 )
-order="lane09_recurrence product_use lane103_scheduler lane103_tags lane103_tag_pipeline top24_scheduler top24_recurrence lane14_scheduler"
-with_assumptions="lane09_recurrence lane103_scheduler top24_scheduler lane14_scheduler"
+order="lane14_inverse top23_issue top109_store"
+
+# The run of each proof that must fail
+declare -A checks=(
+  [lane14_inverse]=planted
+  [top23_issue]=bare
+  [top109_store]=planted
+)
 
 runs=()
 for name in $order; do
@@ -129,8 +146,7 @@ for name in $order; do
     runs+=("fail:$name")
     continue
   fi
-  runs+=("$name:proof:PASS")
-  [[ " $with_assumptions " == *" $name "* ]] && runs+=("$name:bare:FAIL")
+  runs+=("$name:proof:PASS" "$name:${checks[$name]}:FAIL")
 done
 
 results=$out/results.txt
