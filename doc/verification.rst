@@ -109,37 +109,25 @@ named.
 -----------
 
 The mutant draw of ``signoff`` (``signoff run --only mutants``, default
-seed, ``LANE_MULTS`` 1) passes at both levels. Its figures before and after
-the detector sweep of the covariance run are listed in the following table.
-At the lane level two further mutants were proved to change no output, and
-at the top level one control mutant was set aside as a change of idle RAM
-pins and redrawn.
+seed, ``LANE_MULTS`` 1) was run on the RTL with the six-cycle column loop.
+It passes at both levels with the counts in the following table, and the
+top's draw of 30 is exactly at its bar.
 
-==========  ========  ==============  ==============  ===========
-Level       Draw      Before          After           Bar
-==========  ========  ==============  ==============  ===========
-ldl_lane    all       26 of 30        26 of 30        26 of 30
-ldl_lane    control   16 of 20        17 of 20        14 of 20
-ldl_top     all       28 of 30        28 of 30        26 of 30
-ldl_top     control   20 of 20        20 of 20        14 of 20
-==========  ========  ==============  ==============  ===========
+==========  ========  ==========  ===========
+Level       Draw      Caught      Bar
+==========  ========  ==========  ===========
+ldl_lane    all       27 of 30    26 of 30
+ldl_lane    control   17 of 20    14 of 20
+ldl_top     all       26 of 30    26 of 30
+ldl_top     control   19 of 20    14 of 20
+==========  ========  ==========  ===========
 
-With the lane stages of the distributor and the merge (runs/runs.rst,
-section 2) the top's draw gives 28 of 30 and 19 of 20. The control mutant
-that was set aside before as a change of idle RAM pins (number 108,
-``rst_n`` of ``u_lane1.u_store.u_cov0`` stuck at 1 in the SRAM model) now
-stays a survivor, because ``signoff`` no longer tries survivors for
-differences that no output uses at the top's size. Both counts are above
-their bars.
-
-The lane mutant that left the factor word port open to tone beats during
-the store cycles of factoring (number 98, ``word_store`` stuck at 0) was
-caught once the covariance run held finished tones in the lane across a
-factoring. The survivors that remain are listed in the following table with
-the result for each. The proofs named there are described in section 3.3.
-Each survivor was also planted by hand and run through all twelve runs with
-a monitor on every lane output. The clock gate mutant of the top was number
-21 in an earlier draw of the top and is number 22 in the present one.
+The survivors are listed in the following table with the result for each.
+The proofs named there are described in section 3.3. Each survivor is also
+a patch in ``tests/mutants/survivors``, and ``tests/mutants/trace.sh``
+compares every output of every lane, in every cycle of all twelve runs,
+between the RTL and the patched copy. A patch of a top survivor changes its
+module in all lanes, not only in the lane that was drawn.
 
 .. list-table::
    :header-rows: 1
@@ -150,203 +138,175 @@ a monitor on every lane output. The clock gate mutant of the top was number
      - Mutant
      - Result
    * - ldl_lane
-     - 9
-     - Reciprocal of ``D``, leading-one window, ``value[0]`` stuck at 1
-     - Proved equivalent at the lane's outputs (``lane09_recurrence``,
-       ``product_use``). It assumes that a step enters the recurrence with
-       a pivot of at least 1 (interface specification, sections 2.4 and
-       2.7). The recurrence then differs only in ``product_q`` and
-       ``product_overflow`` of cycles in which the scheduler does not read
-       them.
-   * - ldl_lane
      - 14
-     - Pivot clamp of D2 in slot 0 enabled outside the ``PIVOT_FIX`` state
-     - Proved equivalent at the lane's outputs, with ``out_data`` compared
-       under ``out_valid`` (``lane14_scheduler``). The mutant sets a pivot
-       of 0 or below to 1 in the cycle after a factoring product reads it
-       as ``S[2][2]``, and that product's own result overwrites D2 before
-       the next read. It assumes that every step reads a pivot of 1 to
-       32767 (interface specification, sections 2.4 and 2.7).
+     - 1/D of a pivot also written by the quotient steps of factoring
+       (``inverse_tag[7:6] != QUOTIENT`` stuck at 1 in the write of
+       ``slot_y``)
+     - Proved equivalent at the lane's outputs (``lane14_inverse``). No
+       1/D that a quotient step has written is read before the original
+       writes it again.
    * - ldl_lane
-     - 17
-     - Row operation pointer, bit 0 inverted
-     - Still surviving. The order of row operations among the slots
-       changes, so outputs leave in other cycles and no equivalence proof
-       can hold. The factors are bit-exact and the workload run gives 123
-       instead of 127 tones per 1000 cycles.
+     - 16
+     - Round-robin pointer of the reciprocal steps, bit 0 of the granted
+       slot inverted
+     - Still surviving. It changes the order in which the reciprocal steps
+       of tones in different slots are issued, and so at most the cycles of
+       their steps. The traces of all twelve runs are identical. No proof
+       was attempted, and no test can depend on the latency (interface
+       specification, section 4.6).
    * - ldl_lane
-     - 23
-     - Factor wait of a tone start cleared
-     - Still surviving. The tone leaves the load state one cycle sooner,
-       still after its factor words are written three cycles after its
-       start, so only its latency changes and no equivalence proof can
-       hold.
+     - 18
+     - Pivot clamp enabled outside ``PIVOT_FIX``
+     - Not proved. The mutant writes 1 into a selected pivot of zero or
+       below. In factoring that is the pivot read by a diagonal product,
+       whose result overwrites it four cycles later. ``out_data`` follows
+       the factor word port while ``out_valid`` is 0, so it differs then in
+       7 of the 12 traces, and no beat differs. An induction in the style
+       of ``lane14_inverse`` was begun and does not close yet.
    * - ldl_lane
-     - 103
-     - Factoring tags accepted as a tone finish
-     - Proved equivalent at the scheduler's outputs, and so at the lane's
-       (``lane103_scheduler``). It assumes that no factoring result carries
-       ``j = 3``, which ``lane103_tags`` and ``lane103_tag_pipeline`` prove
-       for the scheduler and the recurrence as connected in the lane.
+     - 98
+     - ``word_store`` stuck at 0, which lets a tone beat leave in the two
+       store cycles of factoring
+     - Needs a test. A factoring now reaches ``STORE_LOW`` 99 cycles after
+       its start, and the detector sweep of the covariance run (section 2)
+       releases ``det_ready`` 40 to 78 cycles after the covariance, before
+       the store cycles. With the sweep starting at 70 cycles (70 to 108),
+       both covariance runs fail on the mutant and pass on the RTL.
    * - ldl_lane
-     - 104, 107
-     - Count of products left in factoring, one bit each
-     - Still surviving. The products of factoring return at fixed times,
-       and the miscount only moves the end of a column. The entries that a
-       column still waits for are written before the next column reads
-       them, so only the length of factoring changes and no equivalence
-       proof can hold.
+     - 103, 107
+     - Count of products left in a factoring column, one bit each
+     - Still surviving. Each changes the end of a column, and so the length
+       of a factoring, with bit-exact factors. The workload run takes 9,367
+       and 9,300 cycles against 9,348. No equivalence can hold, and the
+       latency is left free by the interface specification (section 4.6).
    * - ldl_top
-     - 22
+     - 1
+     - Quotient adder of lane 6, imaginary part, group propagate of bits 7
+       and 6 inverted
+     - Needs a test. The carry into bit 8 is wrong, which changes the last
+       bit of about 1 in 10,000 quotients of random entries and pivots in a
+       bit-level model of the quotient path.
+       A covariance of an RB of lane 6 with a diagonal of 16384 and
+       ``S[1][0]`` = -3086j, all else 0, exposes it: a tone of that RB then
+       returns D1 = 15802 against 15803 of the model.
+   * - ldl_top
+     - 19
+     - ``handshake_idle`` of the APB side stuck at 1
+     - Needs a test. A ``clk``-domain access then starts while the last
+       acknowledge is still high, and it completes at once with the data of
+       the last access. The second registers run with ``clk_ns=10`` or
+       ``clk_ns=12``, a ``clk`` no faster than ``pclk``, fails on the mutant
+       (149 errors at 12 ns) and passes on the RTL. At 4 ns the acknowledge
+       falls in time.
+   * - ldl_top
+     - 21
      - Staging slot 4 of lane 0 clocked on the falling edge
      - Still surviving, not proved. The slot takes its beat half a cycle
        early, which only the head registers of an empty buffer see, while
-       ``head_valid`` is 0. The RB lookup of the store follows ``head_rb``
-       in every cycle and can be fresh a cycle sooner, but only a tone
-       start uses it, and that also needs ``head_pair``, which is still 0.
-       A proof needs a model of both clock edges and of the clock gate's
+       ``head_valid`` is 0. The traces of all twelve runs are identical. A
+       proof needs a model of both clock edges and of the clock gate's
        latch, which was not built.
    * - ldl_top
-     - 24
+     - 23
      - Step issue valid of lane 2 without reset
-     - Proved equivalent at the lane's outputs (``top24_scheduler``,
-       ``top24_recurrence``). It assumes that ``rst_n`` stays low for at
-       least two cycles (interface specification, section 5, gives 16).
-       The extra issue pulse comes only while the recurrence is in reset,
-       and its data reach no result that the scheduler reads.
+     - Proved equivalent at the lane's outputs (``top23_issue``), for a
+       reset of two cycles at least (interface specification, section 5,
+       gives 16). The extra pulse only loads stage 0 of the recurrence in
+       reset, and no result from that data is read.
+   * - ldl_top
+     - 109
+     - Macro enable of factor store 0 in lane 1 without reset
+     - Proved equivalent at the lane's outputs (``top109_store``). The
+       mutant only adds a read of the macro in the first cycle of a reset,
+       and that word is not used.
 
-Mutants 17, 23, 104 and 107 change only latency, which the interface
-specification leaves free (section 4.6). It bounds only the rate of the
-tone-interleaved order (section 4.1), which the workload run still meets,
-so no test drawn from it can catch them. A factoring takes the same cycles
-for every covariance, so the bit-exact factors of the covariance runs also
-show that the moved end of a column in mutants 104 and 107 never reads an
-entry before its product is written.
+Mutant 98 is the fault of the third row of the table in section 3.1, which
+the covariance runs no longer catch on this RTL. Mutants 16, 103 and 107
+change only latency, so no test drawn from the interface specification can
+catch them. A factoring takes the same cycles for every covariance, so the
+bit-exact factors of the covariance runs also show that the moved end of a
+column never reads an entry before its product is written.
 
 3.3 Equivalence proofs
 ----------------------
 
 ``tests/mutants/run.sh`` runs the proofs with SBY and prints one line for
-each, then ``mutants: N proved, N failed``. Each mutant is a patch in
-``tests/mutants`` that is applied to a copy of ``rtl`` in
-``build/mutant_proofs``, and ``tests/mutants/wrap.py`` writes the wrapper
-from the module's ports. Every proof is a k-induction of depth 1 or 2 with
-``yosys-smtbmc`` and Yices, except ``lane103_tags``, which uses ABC's PDR,
-and ``lane103_tag_pipeline``, of depth 8. All registers start at zero, as in
-the mutant check, and the inputs that are not named in an assumption are
-free.
+each run, then ``mutants: N proved, N failed``. Each proof reads a copy of
+``rtl`` in ``build/mutant_proofs`` and, for a merged model, the mutant's
+patch in ``tests/mutants``. ``tests/mutants/wrap.py`` writes the wrapper
+from the module's ports. Every proof is a k-induction with ``yosys-smtbmc``
+and Yices. All registers start at zero, as in the mutant check, and the
+inputs that are not named in an assumption are free.
 
-Two kinds of proof are used. A miter holds the original and the mutant side
-by side on the same inputs and asserts that every output and every register
-is equal, apart from the exceptions in the table below. Where the mutant
-differs only in cycles whose results are discarded, a merged model is used
-instead. One copy of the module reads an unknown bit wherever the original
-and the mutant differ, the ``xprop`` pass of Yosys carries unknown values
-through the logic, and the proof asserts that no output the lane reads is
-unknown. Its result holds for the original and for the mutant, as both are
-values the unknown bit can take. A miter of mutant 9 against the recurrence,
-which has to show two copies of the multipliers equal, was still undecided
-after 20 minutes.
+Two kinds of proof are used. In the first, one copy of the original holds
+a register of the properties that marks where the mutant's state would
+differ, set by the mutant's extra write and cleared by any write that both
+make. The proof asserts that no marked value is read where it can reach an
+output. As the mutant then reads the same values, its state differs only in
+the marked registers, and its outputs are those of the original. The second
+kind is the merged model: one copy reads an unknown bit wherever the
+original and the mutant differ, the ``xprop`` pass of Yosys carries unknown
+values through the logic, and the proof asserts that no output the lane
+uses is unknown.
 
-``lane14_scheduler`` holds the original scheduler and mutant 14 side by side
-with the array, the factor read return of the store and one output stage for
-each copy. Only the valid and tag pipelines of the array and the store stay
-in the model, so the results and the factor words are free, and the RAM
-macro is an empty box. D2 of slot 0 is the only register that may differ.
-The proof asserts that a difference of D2 is carried by the product of
-``S[2][2]`` on its way through the array, in the four cycles before that
-product writes D2, or is left by a reset in a slot that is loaded before D2
-is read, and that D2 is not selected while it differs. It also asserts the
-order of the slots, the factor loads in flight and the place of the products
-in their column. The store uses ``word_data`` only in the two factor write
-cycles, where it is compared, so the result holds at the lane's outputs.
-Unrolling every comparison as far as the first tone step that reads D2 (step
-15) does not finish, so its run without the assumption checks only the
-invariant on D2, by BMC at step 16, where it fails on a tone step that reads
-a D2 of 0. The counterexample breaks that invariant and no lane output.
+The scheduler proofs hold the valid and tag pipeline of the recurrence as
+connected in the lane (``recurrence_model.svh``), and its results are free.
+``lane14_inverse`` also asserts invariants of the tone slots (layers
+requested and retired against the banks that hold them, the last step of a
+tone, free slots without layers), of the factoring sequencer and of the
+quotient steps in flight. It makes the layout fit and the carry of each
+step free inputs, which only adds grants and keeps the array plan out of
+the model. ``top109_store`` models each RAM macro as returning the word at
+its write port on a read and an unknown word in any other cycle, as the
+kit's model does, so a word used later than the cycle after its read would
+show as unknown.
 
 The proofs are listed in the following table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 12 44 22
+   :widths: 20 14 42 24
 
    * - Proof
-     - Module
+     - Model
      - Result
      - Assumption
-   * - ``lane09_recurrence``
-     - recurrence
-     - Merged with mutant 9, every output is known, and ``product_q`` and
-       ``product_overflow`` are known in a cycle with ``product_valid`` and
-       in the cycle after ``ahead1_valid``
-     - ``issue_pivot`` at least 1 with ``issue_valid``
-   * - ``product_use``
-     - scheduler
-     - Every output is unchanged when U, Q, ``D'`` and the overflow bit
-       differ outside the cycles above and ``T'`` differs outside
-       ``next_valid``
+   * - ``lane14_inverse``
+     - scheduler, recurrence pipeline
+     - With ``issue_valid``, no 1/D is read that a quotient step has
+       written since the original last wrote it. ``issue_inverse`` and
+       ``issue_exponent`` go only to the recurrence, which takes them only
+       with ``issue_valid``.
      - None
-   * - ``lane103_scheduler``
-     - scheduler
-     - Mutant 103 equals the original
-     - No ``product_tag`` with bit 6 and ``j = 3`` under
-       ``product_valid``
-   * - ``lane103_tags``
-     - scheduler
-     - No factoring step is issued with ``j = 3``
-     - None
-   * - ``lane103_tag_pipeline``
-     - recurrence
-     - No factoring result with ``j = 3`` returns under ``product_valid``
-     - The result of ``lane103_tags``
-   * - ``top24_scheduler``
-     - scheduler
-     - Mutant 24 of the top equals the original, apart from
-       ``issue_valid`` while ``rst_n`` is 0, also when its step results
-       differ as in ``product_use``
+   * - ``top23_issue``
+     - scheduler, recurrence pipeline
+     - The extra pulse comes only while ``rst_n`` is 0. The stage data it
+       loads are not read as Q, U, ``D'``, the overflow bit, 1/D' or
+       ``T'``, nor as a critical operand of the array
      - ``rst_n`` low for two cycles at least
-   * - ``top24_recurrence``
-     - recurrence
-     - With ``issue_valid`` unknown while ``rst_n`` is 0, every output is
-       known, the step results as in ``lane09_recurrence`` and ``T'`` with
-       ``next_valid``
+   * - ``top109_store``
+     - store, merged
+     - Every output of the store is known, and ``factor_word`` with
+       ``factor_valid_slot``
      - None
-   * - ``lane14_scheduler``
-     - scheduler
-     - Mutant 14 equals the original, apart from D2 of slot 0 while the
-       product of ``S[2][2]`` is in flight or after a reset, and
-       ``word_data`` outside a push and the factor writes. Both output
-       stages give the same outputs, and the same ``out_data`` with
-       ``out_valid``
-     - A step reads a pivot of 1 to 32767 with ``issue_valid``
+
+Each proof has a run that must end in a counterexample, listed by the
+runner with the suffix of its task. ``lane14_inverse_planted`` marks the
+entries that a mutant writing 1/D of tone steps only would leave stale, and
+fails at step 11 on a quotient step that reads one. ``top23_issue_bare``
+drops the assumption and fails at step 2 on a reset of one cycle, after
+which the extra pulse enters the recurrence as a step.
+``top109_store_planted`` sets ``enable_q`` to 0 for every read (the
+mutant stuck at 0) and fails on a factor word read without its macro read.
+All three proofs and their three failing runs passed in one run of the
+runner at two threads in 34 seconds. The read assertions of
+``top23_issue`` were also seen to fail, by BMC at step 10, with the mark
+of stage 0 never cleared.
 
 The scheduler and the recurrence of a lane share one reset, as both reset
-copies are registered from ``reset_pin_n``. That, and the wiring of the two
-in ``ldl_lane``, joins the proofs of each mutant into equivalence at the
-lane's outputs. This last step was argued from the RTL and was not proved as
-one model.
-
-For each of the four proofs with an assumption, the runner also runs it
-without the assumption (``_bare`` in the output), and that run must end in a
-counterexample. All eight proofs and the four ``_bare`` runs passed in one
-run of the runner at two threads, one proof at a time, in about 15 minutes.
-The longest proofs, ``lane14_scheduler`` and ``top24_scheduler``, took 188
-and 183 seconds.
-
-Each proof was also seen to fail on a planted error. These were a mutant of
-103 that does change the tone finish, mutant 9 with the unknown bit in every
-cycle, mutant 24 of the top with ``issue_valid`` set to 1 in reset,
-``product_use`` with the step results differing in the cycle after
-``ahead1_valid``, ``lane103_tags`` with quotient steps issued for column 3,
-``lane103_tag_pipeline`` without its assumption and ``top24_recurrence``
-with ``issue_valid`` unknown in every cycle, and for ``lane14_scheduler`` a
-variant that sets D2 to 1 at every read outside ``PIVOT_FIX``, which changes
-the stored factor through the quotient steps of column 2. The planted
-``product_use`` and ``lane14_scheduler`` ended undecided, as their induction
-failed, and the others ended with a counterexample. A BMC of the planted
-``lane14_scheduler`` at step 16, with its assumption, gave a counterexample
-(a tone step that reads a valid D2 of 16).
+copies are registered from ``reset_pin_n``. That, and the wiring of the
+lane, joins each proof to equivalence at the lane's outputs. This last step
+was argued from the RTL and was not proved as one model.
 
 4 Coverage
 ==========
