@@ -369,21 +369,23 @@ was argued from the RTL and was not proved as one model.
 ==========
 
 Line and branch coverage of all twelve runs together (``signoff run
---only coverage``, ``LANE_MULTS`` 1) is listed in the following table,
-before and after the bench changes of sections 2 and 3. No exclusion is
-needed at either level.
+--only coverage``, ``LANE_MULTS`` 1, commit 7178568 in CI) is listed in the
+following table. No exclusion is used at either level.
 
-==========  ==================  ==================  ==================
-Level       Measure             Before              After
-==========  ==================  ==================  ==================
-ldl_lane    lines               718 of 718          718 of 718
-ldl_lane    branches            269 of 269          269 of 269
-ldl_top     lines               1094 of 1094        1094 of 1094
-ldl_top     branches            422 of 423          423 of 423
-==========  ==================  ==================  ==================
+==========  ==================  ==================
+Level       Measure             Covered
+==========  ==================  ==================
+ldl_lane    lines               804 of 806
+ldl_lane    branches            304 of 306
+ldl_top     lines               1,256 of 1,258
+ldl_top     branches            486 of 488
+==========  ==================  ==================
 
-With the lane stages of the distributor and the merge the top has 1,156
-lines and 446 branches, all covered.
+The misses are the same at both levels. Lines 467 and 468 of the lane
+scheduler are the one-multiplier arm of the function that lists the row
+layouts, which is evaluated while the design elaborates. The other branch
+is the claim at the head of the plan (line 765), which only two
+multipliers make.
 
 The branch that was missing at the top level is an access to a
 ``clk``-domain register that starts while the acknowledge of the last one

@@ -755,8 +755,10 @@ setup figure.
 ============
 
 The RTL is frozen from the commit that adds this section. Coverage runs in
-CI from then on, at 100% of lines and branches on both levels without
-exclusions. An RTL change after the freeze needs a reason from a report, a
+CI from then on, without exclusions. It stood at 100% of lines and branches
+on both levels until the six-cycle column loop, whose scheduler leaves two
+lines and two branches that one multiplier does not reach (verification
+plan, section 4). An RTL change after the freeze needs a reason from a report, a
 review finding or a failing test, and is listed here.
 
 The RTL at the freeze holds two changes made for the reasons below:
