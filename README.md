@@ -177,7 +177,7 @@ the committed files.
 | `model/` | Bit-exact reference model and its accuracy check |
 | `rtl/` | SystemVerilog of both levels, one module per file |
 | `tb/` | Top-level testbench and the SRAM simulation model |
-| `tests/` | Vector generator and its vectors, the scan shift and four-state simulations, the mutant proofs |
+| `tests/` | Vector generator and its vectors, the scan shift and four-state simulations, the power-up and lane rate tests, the mutant proofs and the trace comparison of a mutant's lane outputs (`tests/mutants/trace.sh`) |
 | `constraints/` | SDC of both levels, both modes in one file each |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and settings per level |
 | `designs/`, `signoff/` | Design descriptions and `signoff` configurations, with the locked limits |
