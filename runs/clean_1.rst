@@ -75,3 +75,24 @@ stage report. Its detailed route was at 70% of its first pass.
 The run was still going when this record was written. Its top, its ECO
 revision, the top's own checks and the wall time of the whole run are not
 yet known.
+
+4 End of the run
+================
+
+After this record was first written the lane's ECO revision passed its own
+steps, and the top's detailed route ended. The session then stopped, which
+ended the run in the top's ECO stage:
+
+.. code-block:: text
+
+   PASS eco_lane_layout      1778 s
+   PASS ldl_lane_eco         5802 s   SIGNOFF PASS ldl_lane_eco: 29 passed
+   PASS scan_shift_lane_eco
+   ran  targets_lane_eco      159 s
+
+The top's detailed route took 5,349 s at 11 threads and left no violation.
+Its ECO stage added 43 cells and was routing all 50,568 nets again when the
+run was stopped, so no ``8_eco.odb`` was written. The top's sign-off, its
+own checks and its ECO revision were not run. The verdict of
+``targets_lane_eco`` was not read before the build folder was lost with the
+machine.
