@@ -740,6 +740,29 @@ produce.
      - \-
      - \-
      - `Trials L11, L12 and T14 <lane_place_3.rst>`_
+   * - R2 (clean)
+     - ldl_lane
+     - Clean ``make signoff`` of commit 8714a11, stopped after the tree
+       stage: die 241.9 x 123.4 um, over the die area goal
+     - +23.7 (tree stage)
+     - 0.00
+     - -3.1 (tree stage)
+     - \-
+     - \-
+     - \-
+     - \-
+     - `Clean runs R2 and R3 <clean_2.rst>`_
+   * - R3 (clean)
+     - ldl_lane
+     - Clean ``make signoff`` of commit 1a8abe6, lane to GDS and views
+     - +6.3 (flow, SS, after the swap stage)
+     - 0.00
+     - +4.7 (flow)
+     - 0 (global route)
+     - \-
+     - 56,363 (synthesis)
+     - 15,510 with the macros (58%)
+     - `Clean runs R2 and R3 <clean_2.rst>`_
 
 Before run C1, hold is read before the clock tree and before hold repair, so
 it is given only to show the size of the repair to come. Slack up to run G1,
