@@ -47,7 +47,12 @@ A clean `make signoff` of commit 8714a11 (run R2) was stopped after the
 lane's tree stage, because the lane's floorplan, sized from the netlist,
 came out over the die area goal. Run R3, of commit 1a8abe6, keeps the
 outline frozen at the RTL freeze. It started from an empty build folder at
-20:49 UTC on 2026-12-28 and had not ended when this status was written. The layout figures below come from runs of the earlier RTL:
+20:49 UTC on 2026-12-28. Its lane was laid out in 5,671 s at 14 threads,
+at 58% utilization and with setup +6.3 ps and hold +4.7 ps at SS in the
+flow's final timing ([runs/clean_2.rst](runs/clean_2.rst)). The lane's
+sign-off and the top's layout were running when this status was written,
+and the run's mutant proofs failed, since its commit still held the proofs
+of the old scheduler (they pass from commit 3f7dc22). The layout figures below come from runs of the earlier RTL:
 the clean run R1 (commit 8f978f0) for the lane, and runs built from stages
 of several commits for the top ([runs/runs.rst](runs/runs.rst)):
 
@@ -81,7 +86,7 @@ results. Each figure names the run that made it (see
 | Throughput, tone-interleaved order | at least 105 M tones/s | 134 tones per 1000 cycles, 128 M tones/s at 1.050 ns (testbench on the RTL of commit 8714a11); 126 with the earlier RTL | bench, T10 |
 | Cells per lane (planned 24,000, limit 48,000) | synthesized netlist at most 72,000 logic cells | 56,359 cells at synthesis, 52,223 of them logic cells (commit 8714a11, `signoff --only size`); 51,824 with the earlier RTL | synthesis, C2 |
 | Cells of the top (planned 12,000, limit 24,000) | synthesized netlist at most 36,000 cells | 27,210 cells at synthesis | T10 |
-| Lane outline | about 2:1 at 54% | core 231.2 x 116.1 um, die 235.5 x 120.4 um (1.956:1), frozen at the RTL freeze; 53.4% with the earlier RTL, about 57% expected with the current one (pending) | R2 |
+| Lane outline | about 2:1 at 54% | core 231.2 x 116.1 um, die 235.5 x 120.4 um (1.956:1), frozen at the RTL freeze; 53.4% with the earlier RTL (R2), 58% with the current one (flow report, R3; pending) | R2, R3 |
 | Die area | lane at most 28,450 um2, top at most 330,000 um2 | lane 28,358 um2; top 300.7 x 1058.4 um, 318,288 um2 | R2, T10 |
 | Channels between lanes | at most 12 um | 11.34 um (own check on the routed top) | T9 |
 | Pin edges | as planned | lane: 0 of 497 ports off their edge; top: 0 of 593, `clk` and `pclk` on the north edge | L9, T10 |
