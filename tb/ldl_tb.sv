@@ -30,7 +30,7 @@ module ldl_tb;
   localparam int LANE_TONES = 420;
   localparam int LANE_WARMUP_TONES = 20;
   localparam real MAX_LANE_CYCLES_PER_TONE = 49.0;
-  localparam int SWEEP_ROUNDS = 20;
+  localparam int SWEEP_ROUNDS = 35;
   localparam int SWEEP_TONES = 6;
   localparam int SWEEP_START = 40;
   localparam int SWEEP_STEP = 2;
@@ -108,24 +108,29 @@ module ldl_tb;
   // Case pool
   // ==========================================================================
 
-  logic [255:0] cov_data    [COVARIANCES];
-  logic [255:0] cov_factor  [COVARIANCES];
-  logic [3:0]   cov_flags   [COVARIANCES];
-  logic [255:0] tone_data   [2*COVARIANCES*TONES];
-  logic [255:0] tone_result [COVARIANCES*TONES];
-  logic [3:0]   tone_flags  [COVARIANCES*TONES];
+  logic [255:0] cov_data    [ENTRIES];
+  logic [255:0] cov_factor  [ENTRIES];
+  logic [3:0]   cov_flags   [ENTRIES];
+  logic [255:0] tone_data   [2*ENTRIES*TONES];
+  logic [255:0] tone_result [ENTRIES*TONES];
+  logic [3:0]   tone_flags  [ENTRIES*TONES];
 
   int clean_covs[$];
   int faulty_covs[$];
   int overflow_covs[$];
 
+  task automatic load_cases(string prefix, int first, int count);
+    $readmemh({"tests/cases/", prefix, "cov_data.hex"}, cov_data, first, first + count - 1);
+    $readmemh({"tests/cases/", prefix, "cov_factor.hex"}, cov_factor, first, first + count - 1);
+    $readmemh({"tests/cases/", prefix, "cov_flags.hex"}, cov_flags, first, first + count - 1);
+    $readmemh({"tests/cases/", prefix, "tone_data.hex"}, tone_data, 2 * TONES * first, 2 * TONES * (first + count) - 1);
+    $readmemh({"tests/cases/", prefix, "tone_result.hex"}, tone_result, TONES * first, TONES * (first + count) - 1);
+    $readmemh({"tests/cases/", prefix, "tone_flags.hex"}, tone_flags, TONES * first, TONES * (first + count) - 1);
+  endtask
+
   task automatic load_pool();
-    $readmemh("tests/cases/cov_data.hex", cov_data);
-    $readmemh("tests/cases/cov_factor.hex", cov_factor);
-    $readmemh("tests/cases/cov_flags.hex", cov_flags);
-    $readmemh("tests/cases/tone_data.hex", tone_data);
-    $readmemh("tests/cases/tone_result.hex", tone_result);
-    $readmemh("tests/cases/tone_flags.hex", tone_flags);
+    load_cases("", 0, COVARIANCES);
+    load_cases("probe_", PROBE_COV, 1);
 
     for (int c = 0; c < COVARIANCES; c++) begin
       int overflows = 0;
@@ -141,6 +146,7 @@ module ldl_tb;
     end
 
     if (cov_data[0] == '0 || tone_result[COVARIANCES*TONES-1] == '0 || clean_covs.size() < 8
+        || cov_data[PROBE_COV] == '0 || tone_result[(PROBE_COV+1)*TONES-1] == '0 || cov_flags[PROBE_COV] != 0
         || faulty_covs.size() == 0 || overflow_covs.size() == 0)
       abort("case files under tests/cases are missing or incomplete");
   endtask
@@ -1554,6 +1560,7 @@ module ldl_tb;
     int unloaded = 8 * ((base / 8 + 50) % (RBS / LANES));
     int faulty_base = 8 * ((base / 8 + 90) % (RBS / LANES));
     int overflow_base = 8 * ((base / 8 + 130) % (RBS / LANES));
+    int probe_base = 8 * ((base / 8 + 170) % (RBS / LANES));
 
     ready_percent = 100;
 
@@ -1609,6 +1616,17 @@ module ldl_tb;
       wait_idle("detector sweep", 2000);
     end
     check_counters("detector sweep");
+
+    // probe covariance in every lane
+    // Its quotient needs a carry into bit 8 of the quotient adder's imaginary part,
+    // which random cases almost never give. Tone 0 is all zero and returns the factor.
+    for (int lane = 0; lane < LANES; lane++)
+      push_cov(probe_base + lane, PROBE_COV);
+    for (int lane = 0; lane < LANES; lane++) begin
+      push_tone(probe_base + lane, 0);
+      push_tone(probe_base + lane, 1 + lane);
+    end
+    wait_idle("probe covariance");
 
     // tones of unloaded RBs
     for (int k = 0; k < 3; k++)

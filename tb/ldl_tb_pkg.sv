@@ -14,6 +14,13 @@ package ldl_tb_pkg;
   localparam int LANES       = 8;
   localparam int RBS         = 2048;
 
+  // The probe covariance follows the random pool and is drawn by no run.
+  // Arrays of the cases keep a power-of-two size, because Verilator adds a
+  // bounds check to every read of any other size, which doubles the bench's
+  // C++ and its compile time.
+  localparam int PROBE_COV   = COVARIANCES;
+  localparam int ENTRIES     = 2 * COVARIANCES;
+
   // --------------------------------------------------------------------------
   // Register map
   // --------------------------------------------------------------------------

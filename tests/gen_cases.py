@@ -14,7 +14,7 @@ sys.path.insert(0, os.path.join(HERE, '..', 'model'))
 
 from ldl_fixed import factor, update_tone, pack_triangle, pack_vector, LOWER  # noqa: E402
 
-COVARIANCES = 64
+COVARIANCES = 65
 TONES = 16
 CASES = os.path.join(HERE, 'cases')
 HEADER = '// Made by tests/gen_cases.py from the reference model; remake with: python3 tests/gen_cases.py\n'
@@ -24,6 +24,7 @@ CLEAN = range(0, 48)
 LARGE_TONES = range(48, 54)
 FAULTY = range(54, 60)
 EDGE = range(60, 64)
+PROBE = range(64, 65)
 
 
 # ----------------------------------------------------------------------------
@@ -101,6 +102,15 @@ def edge_covariance(rng, kind):
     return diag, off
 
 
+# The quotient -3086j / 16384 of L10 needs the carry into bit 8 of the
+# quotient adder's imaginary part, which random cases almost never do
+def probe_covariance():
+    diag = [16384, 16384, 16384, 16384]
+    off = {key: (0, 0) for key in LOWER}
+    off[(1, 0)] = (0, -3086)
+    return diag, off
+
+
 # ----------------------------------------------------------------------------
 # Tones
 # ----------------------------------------------------------------------------
@@ -111,7 +121,9 @@ def channel(rng, limit):
 
 
 def tone_vectors(rng, index, j, d, lb):
-    if index in CLEAN:
+    if index in PROBE and j == 0:
+        return channel(rng, 0)
+    if index in CLEAN or index in PROBE:
         while True:
             vectors = channel(rng, 2047)
             if not update_tone(d, lb, vectors)[2]:
@@ -156,6 +168,8 @@ def main():
             diag, off = faulty_covariance(rng, index - FAULTY.start)
         elif index in EDGE:
             diag, off = edge_covariance(rng, index - EDGE.start)
+        elif index in PROBE:
+            diag, off = probe_covariance()
         else:
             diag, off = clean_covariance(rng)
         d, lb, faulty = factor(diag, off)
@@ -174,13 +188,16 @@ def main():
             err = faulty or overflow
             tone_flags.append(int(err) | int(faulty) << 1 | int(overflow) << 2)
 
+    # The probe goes to files of its own, so that benches sized for the
+    # random pool still read theirs to the end
     os.makedirs(CASES, exist_ok=True)
-    write('cov_data.hex', cov_data, 64)
-    write('cov_factor.hex', cov_factor, 64)
-    write('cov_flags.hex', cov_flags, 1)
-    write('tone_data.hex', tone_data, 64)
-    write('tone_result.hex', tone_result, 64)
-    write('tone_flags.hex', tone_flags, 1)
+    for prefix, first, last in (('', 0, PROBE.start), ('probe_', PROBE.start, COVARIANCES)):
+        write(prefix + 'cov_data.hex', cov_data[first:last], 64)
+        write(prefix + 'cov_factor.hex', cov_factor[first:last], 64)
+        write(prefix + 'cov_flags.hex', cov_flags[first:last], 1)
+        write(prefix + 'tone_data.hex', tone_data[2 * TONES * first:2 * TONES * last], 64)
+        write(prefix + 'tone_result.hex', tone_result[TONES * first:TONES * last], 64)
+        write(prefix + 'tone_flags.hex', tone_flags[TONES * first:TONES * last], 1)
 
     overflows = sum(1 for flags in tone_flags if flags & 4)
     both = sum(1 for flags in tone_flags if flags & 6 == 6)
