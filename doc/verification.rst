@@ -50,9 +50,9 @@ backpressure      ``det_ready`` at 0 for 3,000 cycles under full traffic, then
                   random and bursty. No loss, duplicate or reordering
 covariance        A covariance replaced twice behind queued and in-flight tones
                   of its RB, covariances factored while finished tones of the
-                  lane wait for ``det_ready`` (released at 20 delays, 40 to 78
-                  cycles after the covariance), unloaded RBs, faulty
-                  covariances, overflow tones
+                  lane wait for ``det_ready`` (released at 35 delays, 40 to
+                  108 cycles after the covariance), the probe covariance in
+                  every lane, unloaded RBs, faulty covariances, overflow tones
 registers         Readback of all four stores in every lane, reads racing a
                   reload, counters during traffic, back-to-back accesses at
                   the run's ``clk`` and at 12 ns, ``CLEAR`` and ``HOLD`` in
@@ -102,6 +102,20 @@ that is started again after a refusal keeps its fields, so a request raised
 while the refusal is still in the synchronizer changes only the number of
 wait states, which the specification leaves free.
 
+The detector sweep of the ``covariance`` run releases ``det_ready`` from
+40 to 108 cycles after the covariance in steps of two. A factoring reaches
+its two store cycles about 99 cycles after it starts, so the later delays
+let held tone beats meet the store cycles and the earlier ones meet the
+column steps. The probe covariance has a diagonal of 16384 and
+``S[1][0]`` = -3086j, with all other entries 0. Its quotient ``L[1][0]``
+needs a carry into bit 8 of the imaginary part of the quotient adder, which
+random cases give for about 1 in 10,000 quotients. It is loaded into one RB
+of each lane and followed by an all-zero tone, which returns the factor
+(D1 = 15803), and one random tone. ``tests/gen_cases.py`` writes it to
+files of its own (``tests/cases/probe_*.hex``), so that no run draws it at
+random and benches sized for the pool of 64 still read their files. The
+covariance run now takes 36,100 cycles instead of 24,700.
+
 The frequency run prints 30 tones per 1000 cycles with ``LANE_MULTS`` at 1,
 as the interface specification, section 4.1, states. The run does not judge
 it, because the specification gives no bound for that order.
@@ -132,7 +146,10 @@ named.
        other than 0
      - registers, both seeds
    * - Factor word port free for tone beats in the two store cycles of
-       factoring
+       factoring (mutant 98 of the lane)
+     - covariance, both seeds
+   * - Group propagate of bits 7 and 6 inverted in the imaginary part of
+       the quotient adder, in every lane (mutant 1 of the top)
      - covariance, both seeds
    * - A lane that runs only two tones at a time
      - frequency (56.42 cycles per tone in one lane). The workload gives
@@ -224,11 +241,11 @@ module in all lanes, not only in the lane that was drawn.
      - 98
      - ``word_store`` stuck at 0, which lets a tone beat leave in the two
        store cycles of factoring
-     - Needs a test. A factoring now reaches ``STORE_LOW`` 99 cycles after
-       its start, and the detector sweep of the covariance run (section 2)
-       releases ``det_ready`` 40 to 78 cycles after the covariance, before
-       the store cycles. With the sweep starting at 70 cycles (70 to 108),
-       both covariance runs fail on the mutant and pass on the RTL.
+     - Caught by the covariance run. A factoring reaches ``STORE_LOW`` 99
+       cycles after its start, and the detector sweep (section 2) now
+       releases ``det_ready`` up to 108 cycles after the covariance, where
+       it ended at 78. Both covariance runs fail on the patched copy with
+       6 factor mismatches each.
    * - ldl_lane
      - 103, 107
      - Count of products left in a factoring column, one bit each
@@ -277,8 +294,8 @@ module in all lanes, not only in the lane that was drawn.
        mutant only adds a read of the macro in the first cycle of a reset,
        and that word is not used.
 
-Mutant 98 is the fault of the third row of the table in section 3.1, which
-the covariance runs no longer catch on this RTL. Mutants 16, 103 and 107
+Mutant 98 of the lane and mutant 1 of the top are the faults of the third
+and fourth rows of the table in section 3.1. Mutants 16, 103 and 107
 change only latency, so no test drawn from the interface specification can
 catch them. A factoring takes the same cycles for every covariance, so the
 bit-exact factors of the covariance runs also show that the moved end of a
