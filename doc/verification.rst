@@ -183,20 +183,22 @@ named.
 -----------
 
 The mutant draw of ``signoff`` (``signoff run --only mutants``, default
-seed, ``LANE_MULTS`` 1) was run on the RTL with the six-cycle column loop.
-It passes at both levels with the counts in the following table, and the
-top's draw of 30 is exactly at its bar.
+seed, ``LANE_MULTS`` 1) was run on the RTL with the six-cycle column loop
+and the bench with the widened detector sweep and the probe covariance of
+section 2. It passes at both levels with the counts in the following table.
+The draw before these bench changes is given for comparison.
 
-==========  ========  ==========  ===========
-Level       Draw      Caught      Bar
-==========  ========  ==========  ===========
-ldl_lane    all       27 of 30    26 of 30
-ldl_lane    control   17 of 20    14 of 20
-ldl_top     all       26 of 30    26 of 30
-ldl_top     control   19 of 20    14 of 20
-==========  ========  ==========  ===========
+==========  ========  ==========  ===========  ===========
+Level       Draw      Before      Caught       Bar
+==========  ========  ==========  ===========  ===========
+ldl_lane    all       27 of 30    27 of 30     26 of 30
+ldl_lane    control   17 of 20    18 of 20     14 of 20
+ldl_top     all       26 of 30    28 of 30     26 of 30
+ldl_top     control   19 of 20    19 of 20     14 of 20
+==========  ========  ==========  ===========  ===========
 
-The survivors are listed in the following table with the result for each.
+The survivors of both draws are listed in the following table with the
+result for each. Lane 98 and top 1 and 19 are caught in the present draw.
 The proofs named there are described in section 3.3. Each survivor is also
 a patch in ``tests/mutants/survivors``, and ``tests/mutants/trace.sh``
 compares every output of every lane, in every cycle of all twelve runs,
@@ -257,21 +259,18 @@ module in all lanes, not only in the lane that was drawn.
      - 1
      - Quotient adder of lane 6, imaginary part, group propagate of bits 7
        and 6 inverted
-     - Needs a test. The carry into bit 8 is wrong, which changes the last
-       bit of about 1 in 10,000 quotients of random entries and pivots in a
-       bit-level model of the quotient path.
-       A covariance of an RB of lane 6 with a diagonal of 16384 and
-       ``S[1][0]`` = -3086j, all else 0, exposes it: a tone of that RB then
-       returns D1 = 15802 against 15803 of the model.
+     - Caught by the covariance run. The carry into bit 8 is wrong, which
+       changes the last bit of about 1 in 10,000 quotients of random
+       entries and pivots. The probe covariance of section 2 gives D1 =
+       15802 against 15803 of the model, and both covariance runs fail on
+       the patched copy with 20 factor mismatches each.
    * - ldl_top
      - 19
      - ``handshake_idle`` of the APB side stuck at 1
-     - Needs a test. A ``clk``-domain access then starts while the last
-       acknowledge is still high, and it completes at once with the data of
-       the last access. The second registers run with ``clk_ns=10`` or
-       ``clk_ns=12``, a ``clk`` no faster than ``pclk``, fails on the mutant
-       (149 errors at 12 ns) and passes on the RTL. At 4 ns the acknowledge
-       falls in time.
+     - Caught by the second registers run (``clk_ns=4``). A
+       ``clk``-domain access then starts while the last acknowledge is
+       still high, and it completes at once with the data of the last
+       access. The back-to-back reads at 12 ns (section 2) show it.
    * - ldl_top
      - 21
      - Staging slot 4 of lane 0 clocked on the falling edge

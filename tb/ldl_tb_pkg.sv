@@ -15,9 +15,8 @@ package ldl_tb_pkg;
   localparam int RBS         = 2048;
 
   // The probe covariance follows the random pool and is drawn by no run.
-  // Arrays of the cases keep a power-of-two size, because Verilator adds a
-  // bounds check to every read of any other size, which doubles the bench's
-  // C++ and its compile time.
+  // The case arrays keep a power-of-two size. At 65 entries the C++ that
+  // Verilator writes for the bench, and its compile time, doubled.
   localparam int PROBE_COV   = COVARIANCES;
   localparam int ENTRIES     = 2 * COVARIANCES;
 

@@ -103,7 +103,7 @@ def edge_covariance(rng, kind):
 
 
 # The quotient -3086j / 16384 of L10 needs the carry into bit 8 of the
-# quotient adder's imaginary part, which random cases almost never do
+# quotient adder's imaginary part, which random cases almost never give
 def probe_covariance():
     diag = [16384, 16384, 16384, 16384]
     off = {key: (0, 0) for key in LOWER}
