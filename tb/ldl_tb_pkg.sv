@@ -15,8 +15,8 @@ package ldl_tb_pkg;
   localparam int RBS         = 2048;
 
   // The probe covariance follows the random pool and is drawn by no run.
-  // The case arrays keep a power-of-two size. At 65 entries the C++ that
-  // Verilator writes for the bench, and its compile time, doubled.
+  // The case arrays keep a power-of-two size. At 65 entries the bench's
+  // C++ from Verilator, and its compile time, doubled.
   localparam int PROBE_COV   = COVARIANCES;
   localparam int ENTRIES     = 2 * COVARIANCES;
 
