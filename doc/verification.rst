@@ -50,9 +50,9 @@ backpressure      ``det_ready`` at 0 for 3,000 cycles under full traffic, then
                   random and bursty. No loss, duplicate or reordering
 covariance        A covariance replaced twice behind queued and in-flight tones
                   of its RB, covariances factored while finished tones of the
-                  lane wait for ``det_ready`` (released at 20 delays, 40 to 78
-                  cycles after the covariance), unloaded RBs, faulty
-                  covariances, overflow tones
+                  lane wait for ``det_ready`` (released at 35 delays, 40 to
+                  108 cycles after the covariance), the probe covariance in
+                  every lane, unloaded RBs, faulty covariances, overflow tones
 registers         Readback of all four stores in every lane, reads racing a
                   reload, counters during traffic, back-to-back accesses at
                   the run's ``clk`` and at 12 ns, ``CLEAR`` and ``HOLD`` in
@@ -102,6 +102,20 @@ that is started again after a refusal keeps its fields, so a request raised
 while the refusal is still in the synchronizer changes only the number of
 wait states, which the specification leaves free.
 
+The detector sweep of the ``covariance`` run releases ``det_ready`` from
+40 to 108 cycles after the covariance in steps of two. A factoring reaches
+its two store cycles about 99 cycles after it starts, so the later delays
+let held tone beats meet the store cycles and the earlier ones meet the
+column steps. The probe covariance has a diagonal of 16384 and
+``S[1][0]`` = -3086j, with all other entries 0. Its quotient ``L[1][0]``
+needs a carry into bit 8 of the imaginary part of the quotient adder, which
+random cases give for about 1 in 10,000 quotients. It is loaded into one RB
+of each lane and followed by an all-zero tone, which returns the factor
+(D1 = 15803), and one random tone. ``tests/gen_cases.py`` writes it to
+files of its own (``tests/cases/probe_*.hex``), so that no run draws it at
+random and benches sized for the pool of 64 still read their files. The
+covariance run now takes 36,100 cycles instead of 24,700.
+
 The frequency run prints 30 tones per 1000 cycles with ``LANE_MULTS`` at 1,
 as the interface specification, section 4.1, states. The run does not judge
 it, because the specification gives no bound for that order.
@@ -132,7 +146,10 @@ named.
        other than 0
      - registers, both seeds
    * - Factor word port free for tone beats in the two store cycles of
-       factoring
+       factoring (mutant 98 of the lane)
+     - covariance, both seeds
+   * - Group propagate of bits 7 and 6 inverted in the imaginary part of
+       the quotient adder, in every lane (mutant 1 of the top)
      - covariance, both seeds
    * - A lane that runs only two tones at a time
      - frequency (56.42 cycles per tone in one lane). The workload gives
@@ -166,20 +183,22 @@ named.
 -----------
 
 The mutant draw of ``signoff`` (``signoff run --only mutants``, default
-seed, ``LANE_MULTS`` 1) was run on the RTL with the six-cycle column loop.
-It passes at both levels with the counts in the following table, and the
-top's draw of 30 is exactly at its bar.
+seed, ``LANE_MULTS`` 1) was run on the RTL with the six-cycle column loop
+and the bench with the widened detector sweep and the probe covariance of
+section 2. It passes at both levels with the counts in the following table.
+The draw before these bench changes is given for comparison.
 
-==========  ========  ==========  ===========
-Level       Draw      Caught      Bar
-==========  ========  ==========  ===========
-ldl_lane    all       27 of 30    26 of 30
-ldl_lane    control   17 of 20    14 of 20
-ldl_top     all       26 of 30    26 of 30
-ldl_top     control   19 of 20    14 of 20
-==========  ========  ==========  ===========
+==========  ========  ==========  ===========  ===========
+Level       Draw      Before      Caught       Bar
+==========  ========  ==========  ===========  ===========
+ldl_lane    all       27 of 30    27 of 30     26 of 30
+ldl_lane    control   17 of 20    18 of 20     14 of 20
+ldl_top     all       26 of 30    28 of 30     26 of 30
+ldl_top     control   19 of 20    19 of 20     14 of 20
+==========  ========  ==========  ===========  ===========
 
-The survivors are listed in the following table with the result for each.
+The survivors of both draws are listed in the following table with the
+result for each. Lane 98 and top 1 and 19 are caught in the present draw.
 The proofs named there are described in section 3.3. Each survivor is also
 a patch in ``tests/mutants/survivors``, and ``tests/mutants/trace.sh``
 compares every output of every lane, in every cycle of all twelve runs,
@@ -224,11 +243,11 @@ module in all lanes, not only in the lane that was drawn.
      - 98
      - ``word_store`` stuck at 0, which lets a tone beat leave in the two
        store cycles of factoring
-     - Needs a test. A factoring now reaches ``STORE_LOW`` 99 cycles after
-       its start, and the detector sweep of the covariance run (section 2)
-       releases ``det_ready`` 40 to 78 cycles after the covariance, before
-       the store cycles. With the sweep starting at 70 cycles (70 to 108),
-       both covariance runs fail on the mutant and pass on the RTL.
+     - Caught by the covariance run. A factoring reaches ``STORE_LOW`` 99
+       cycles after its start, and the detector sweep (section 2) now
+       releases ``det_ready`` up to 108 cycles after the covariance, where
+       it ended at 78. Both covariance runs fail on the patched copy with
+       6 factor mismatches each.
    * - ldl_lane
      - 103, 107
      - Count of products left in a factoring column, one bit each
@@ -240,21 +259,18 @@ module in all lanes, not only in the lane that was drawn.
      - 1
      - Quotient adder of lane 6, imaginary part, group propagate of bits 7
        and 6 inverted
-     - Needs a test. The carry into bit 8 is wrong, which changes the last
-       bit of about 1 in 10,000 quotients of random entries and pivots in a
-       bit-level model of the quotient path.
-       A covariance of an RB of lane 6 with a diagonal of 16384 and
-       ``S[1][0]`` = -3086j, all else 0, exposes it: a tone of that RB then
-       returns D1 = 15802 against 15803 of the model.
+     - Caught by the covariance run. The carry into bit 8 is wrong, which
+       changes the last bit of about 1 in 10,000 quotients of random
+       entries and pivots. The probe covariance of section 2 gives D1 =
+       15802 against 15803 of the model, and both covariance runs fail on
+       the patched copy with 20 factor mismatches each.
    * - ldl_top
      - 19
      - ``handshake_idle`` of the APB side stuck at 1
-     - Needs a test. A ``clk``-domain access then starts while the last
-       acknowledge is still high, and it completes at once with the data of
-       the last access. The second registers run with ``clk_ns=10`` or
-       ``clk_ns=12``, a ``clk`` no faster than ``pclk``, fails on the mutant
-       (149 errors at 12 ns) and passes on the RTL. At 4 ns the acknowledge
-       falls in time.
+     - Caught by the second registers run (``clk_ns=4``). A
+       ``clk``-domain access then starts while the last acknowledge is
+       still high, and it completes at once with the data of the last
+       access. The back-to-back reads at 12 ns (section 2) show it.
    * - ldl_top
      - 21
      - Staging slot 4 of lane 0 clocked on the falling edge
@@ -277,8 +293,8 @@ module in all lanes, not only in the lane that was drawn.
        mutant only adds a read of the macro in the first cycle of a reset,
        and that word is not used.
 
-Mutant 98 is the fault of the third row of the table in section 3.1, which
-the covariance runs no longer catch on this RTL. Mutants 16, 103 and 107
+Mutant 98 of the lane and mutant 1 of the top are the faults of the third
+and fourth rows of the table in section 3.1. Mutants 16, 103 and 107
 change only latency, so no test drawn from the interface specification can
 catch them. A factoring takes the same cycles for every covariance, so the
 bit-exact factors of the covariance runs also show that the moved end of a

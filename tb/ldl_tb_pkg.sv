@@ -14,6 +14,12 @@ package ldl_tb_pkg;
   localparam int LANES       = 8;
   localparam int RBS         = 2048;
 
+  // The probe covariance follows the random pool and is drawn by no run.
+  // The case arrays keep a power-of-two size. At 65 entries the bench's
+  // C++ from Verilator, and its compile time, doubled.
+  localparam int PROBE_COV   = COVARIANCES;
+  localparam int ENTRIES     = 2 * COVARIANCES;
+
   // --------------------------------------------------------------------------
   // Register map
   // --------------------------------------------------------------------------
