@@ -75,41 +75,45 @@ final:     $(BUILD_DIR)/9_final.odb
 gds:       $(BUILD_DIR)/9_final.gds
 views:     $(BUILD_DIR)/$(LEVEL)_ss.lib $(BUILD_DIR)/$(LEVEL)_tt.lib $(BUILD_DIR)/$(LEVEL)_ff.lib
 
-# A stage reruns when the content of its scripts, settings or sources changes
+# A stage reruns when the content of its scripts, settings or sources changes,
+# and at the top when the lane's abstract or timing views change, since every
+# stage from the floorplan on reads them. The views are built first where
+# they are missing.
 STAMPS = $(BUILD_DIR)/stamps
 STAMP  = flow/stamp.sh $@ $(SETTINGS)
+ldl_top_VIEWS = build/ldl_lane/ldl_lane_ss.lib build/ldl_lane/ldl_lane_tt.lib build/ldl_lane/ldl_lane_ff.lib
 
 $(STAMPS)/synth: FORCE
 	@$(STAMP) Floorplan flow/synth.tcl flow/libraries.tcl $(DESIGN_JSON) $(VERILOG_FILES)
 $(STAMPS)/floorplan: FORCE
-	@$(STAMP) "Power grid" $($(LEVEL)_FLOORPLAN) flow/scan.tcl flow/libraries.tcl $($(LEVEL)_LEFS)
+	@$(STAMP) "Power grid" $($(LEVEL)_FLOORPLAN) flow/scan.tcl flow/libraries.tcl $($(LEVEL)_LEFS) $($(LEVEL)_VIEWS)
 $(STAMPS)/pdn: FORCE
 	@$(STAMP) Placement $($(LEVEL)_PDN) flow/libraries.tcl
 $(STAMPS)/gplace: FORCE
-	@$(STAMP) "Clock tree and repair" flow/global_place.tcl flow/scan.tcl flow/libraries.tcl $(SDC_FILE)
+	@$(STAMP) "Clock tree and repair" flow/global_place.tcl flow/scan.tcl flow/libraries.tcl $(SDC_FILE) $($(LEVEL)_VIEWS)
 $(STAMPS)/place: FORCE
-	@$(STAMP) "Clock tree and repair" flow/place.tcl flow/libraries.tcl $(SDC_FILE)
+	@$(STAMP) "Clock tree and repair" flow/place.tcl flow/libraries.tcl $(SDC_FILE) $($(LEVEL)_VIEWS)
 $(STAMPS)/cts: FORCE
-	@$(STAMP) Routing flow/cts.tcl flow/clock_lib.tcl flow/eco_lib.tcl flow/netlist_lib.tcl flow/libraries.tcl $(SDC_FILE) $($(LEVEL)_TREE)
+	@$(STAMP) Routing flow/cts.tcl flow/clock_lib.tcl flow/eco_lib.tcl flow/netlist_lib.tcl flow/libraries.tcl $(SDC_FILE) $($(LEVEL)_TREE) $($(LEVEL)_VIEWS)
 $(STAMPS)/groute: FORCE
-	@$(STAMP) Finish flow/global_route.tcl flow/eco_lib.tcl flow/libraries.tcl $(SDC_FILE)
+	@$(STAMP) Finish flow/global_route.tcl flow/eco_lib.tcl flow/libraries.tcl $(SDC_FILE) $($(LEVEL)_VIEWS)
 $(STAMPS)/route: FORCE
 	@$(STAMP) Finish flow/detail_route.tcl flow/libraries.tcl
 $(STAMPS)/eco: FORCE
-	@$(STAMP) "Floorplan targets" flow/eco.tcl flow/eco_lib.tcl flow/eco_swaps.tcl flow/clock_lib.tcl flow/netlist_lib.tcl flow/scan.tcl flow/libraries.tcl $(SDC_FILE)
+	@$(STAMP) "Floorplan targets" flow/eco.tcl flow/eco_lib.tcl flow/eco_swaps.tcl flow/clock_lib.tcl flow/netlist_lib.tcl flow/scan.tcl flow/libraries.tcl $(SDC_FILE) $($(LEVEL)_VIEWS)
 $(STAMPS)/fix: FORCE
-	@$(STAMP) "Floorplan targets" flow/fix.sh flow/fix_extract.tcl flow/fix_timing.tcl flow/fix_pick.py flow/eco_lib.tcl flow/eco_swaps.tcl flow/libraries.tcl $(SDC_FILE)
+	@$(STAMP) "Floorplan targets" flow/fix.sh flow/fix_extract.tcl flow/fix_timing.tcl flow/fix_pick.py flow/eco_lib.tcl flow/eco_swaps.tcl flow/libraries.tcl $(SDC_FILE) $($(LEVEL)_VIEWS)
 $(STAMPS)/final: FORCE
-	@$(STAMP) "Floorplan targets" flow/finish.tcl flow/libraries.tcl
+	@$(STAMP) "Floorplan targets" flow/finish.tcl flow/libraries.tcl $($(LEVEL)_VIEWS)
 $(STAMPS)/views: FORCE
-	@$(STAMP) "Floorplan targets" flow/views.tcl flow/libraries.tcl $(SDC_FILE)
+	@$(STAMP) "Floorplan targets" flow/views.tcl flow/libraries.tcl $(SDC_FILE) $($(LEVEL)_VIEWS)
 
 FORCE:
 
 $(BUILD_DIR)/1_synth.v: $(STAMPS)/synth
 	$(call run,$(YOSYS) -c flow/synth.tcl,$(BUILD_DIR)/1_synth.log)
 
-$(BUILD_DIR)/2_floorplan.odb: $(STAMPS)/floorplan $(BUILD_DIR)/1_synth.v $($(LEVEL)_LEFS)
+$(BUILD_DIR)/2_floorplan.odb: $(STAMPS)/floorplan $(BUILD_DIR)/1_synth.v
 	$(call run,$(OPENROAD_RUN) $($(LEVEL)_FLOORPLAN),$(BUILD_DIR)/2_floorplan.log)
 
 $(BUILD_DIR)/3_pdn.odb: $(STAMPS)/pdn $(BUILD_DIR)/2_floorplan.odb
@@ -160,8 +164,9 @@ ldl_top_GDS  = build/ldl_lane/9_final.gds
 
 # The top reads the lane's views and GDS, which the lane's own run makes
 ifeq ($(LEVEL),ldl_top)
-$(ldl_top_LEFS) $(ldl_top_GDS) &:
+$(ldl_top_LEFS) $(ldl_top_GDS) $(ldl_top_VIEWS) &:
 	$(MAKE) gds views LEVEL=ldl_lane
+$(addprefix $(STAMPS)/,floorplan gplace place cts groute eco fix final views): $(ldl_top_LEFS) $(ldl_top_VIEWS)
 endif
 
 $(BUILD_DIR)/9_final.gds: $(BUILD_DIR)/9_final.odb $($(LEVEL)_GDS)

@@ -84,6 +84,7 @@ $(ECO_TOP_DIR)/eco_%: private export LANE_VIEWS = $(ECO_LANE_DIR)
 # The finish of each ECO level runs the base flow's swap stage with the clock
 # tree left as it is, since sign-off freezes it ([frozen] clock_tree).
 ECO_LANE_MACRO = ldl_top_LEFS=$(ECO_LANE_DIR)/ldl_lane.lef ldl_top_GDS=$(ECO_LANE_DIR)/9_final.gds \
+                 ldl_top_VIEWS="$(foreach corner,ss tt ff,$(ECO_LANE_DIR)/ldl_lane_$(corner).lib)" \
                  LANE_VIEWS=$(ECO_LANE_DIR)
 
 eco-lane: $(ECO_LANE_DIR)/8_eco.odb

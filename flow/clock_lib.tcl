@@ -47,10 +47,15 @@ proc chain_of {head} {
   }
   return $chain
 }
-proc clock_buffer {inst} { return [string match BUF* [[$inst getMaster] getName]] }
+# A clock gate passes the clock on to its own subtree. Its registers count as
+# behind the chain that feeds the gate: in run R3 the gated subtrees of the
+# lane's output and staging registers hung on repeater chains that the tree
+# stage did not see, and their port registers came out up to 106 ps behind
+# the mean at SS, against the port skew limit of 52.5 ps.
+proc clock_passes {inst} { return [regexp {^(BUF|ICG)} [[$inst getMaster] getName]] }
 proc registers_behind {net} {
   set found {}
-  foreach iterm [reached_pins $net clock_buffer] {
+  foreach iterm [reached_pins $net clock_passes] {
     if {[$iterm isClocked]} { lappend found [[$iterm getInst] getName] }
   }
   return $found

@@ -238,16 +238,17 @@ proc add_buffer {master name x y input output} {
   return $inst
 }
 
-proc tap_net {candidates target x y weight} {
+proc tap_net {candidates target x y weight {property arrival_min_rise}} {
   set best ""
   set best_score 1e9
   foreach name $candidates {
     set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} { continue }
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} { continue }
     set inst [$driver getInst]
     if {![string match BUF* [[$inst getMaster] getName]]} { continue }
-    set arrival [get_property [get_pins [$inst getName]/[[$driver getMTerm] getName]] arrival_min_rise]
+    set arrival [get_property [get_pins [$inst getName]/[[$driver getMTerm] getName]] $property]
     if {$arrival eq ""} { continue }
     lassign [$inst getLocation] net_x net_y
     set distance [ord::dbu_to_microns [expr {abs($net_x - $x) + abs($net_y - $y)}]]
@@ -383,6 +384,159 @@ if {[llength $macro_pins] && ![info exists cts_macros_done]} {
 }
 
 # ------------------------------------------------------------------------------
+# Late clock gates and repeater chains
+# ------------------------------------------------------------------------------
+# The tree builder balances a clock gate's subtree from the gate's own input,
+# but the slew repair then feeds far gates and far leaf groups through chains
+# of repeaters. In run R3 the gates of the lane's output and staging registers
+# sat behind two and three such repeaters, and their port registers came out
+# up to 106 ps behind the port registers' mean at SS after routing, against
+# the limit of 52.5 ps. A gate or a chain's head whose port registers' mean
+# lies more than the tolerance (cts_gate_tolerance_ps) off the mean of all
+# port registers at SS takes a new tap: a gate leaves the repeaters that fed
+# it alone, a chain keeps its repeaters, and the tap is the tree net nearest
+# the arrival that puts those port registers on the mean, with the distance
+# weighed as for the macros. The slew repair runs on each new tap, and the
+# tap moves again while the measured offset is off, four times at most.
+# Gates come first, since their registers are most of the mean.
+proc late_arrival_of {pins} {
+  set values {}
+  foreach iterm $pins {
+    set value [late_arrival $iterm]
+    if {$value ne ""} { lappend values $value }
+  }
+  return $values
+}
+
+# The repeaters that feed only this pin, from the pin up
+proc pin_feed {pin} {
+  set feed {}
+  set net [$pin getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { break }
+    set inst [$driver getInst]
+    if {![chain_repeater $inst] || [llength [net_sinks $net]] != 1} { break }
+    lappend feed $inst
+    set net [[$inst findITerm A] getNet]
+  }
+  return $feed
+}
+
+proc drop_feed {pin} {
+  set feed [pin_feed $pin]
+  $pin disconnect
+  foreach inst $feed {
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+}
+
+# Names of the clock nets from a net forward, through buffers and gates
+proc nets_from {net} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    lappend found [$net getName]
+    foreach iterm [net_sinks $net] {
+      set inst [$iterm getInst]
+      if {![clock_passes $inst]} { continue }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+      }
+    }
+  }
+  return $found
+}
+
+proc retap_feed {prefix inst pin output drops tolerance_ps port_clocks port_names candidates weight} {
+  global cts_branch_clock cts_slew_target_ps cts_slew_step_um cts_slew_rounds \
+    cts_slew_repeater cts_slew_gate_sizes cts_slew_buffer_sizes
+  set block [ord::get_db_block]
+  set group {}
+  foreach name [registers_behind $output] {
+    if {[dict exists $port_names $name]} { lappend group [clock_pin [$block findInst $name]] }
+  }
+  if {![llength $group]} { return 0 }
+  set offset [expr {[mean_of [late_arrival_of $group]] - [mean_of [late_arrival_of $port_clocks]]}]
+  if {abs($offset) <= $tolerance_ps} { return 0 }
+  set start $offset
+  set own [nets_from $output]
+  foreach feed [pin_feed $pin] { lappend own [[[$feed findITerm Y] getNet] getName] }
+  set taps {}
+  foreach name $candidates {
+    if {$name ni $own && ![string match clk_macro* $name]} { lappend taps $name }
+  }
+  set target [expr {[late_arrival $pin] - $offset}]
+  if {$drops} { drop_feed $pin } else { $pin disconnect }
+  lassign [iterm_center $pin] x y
+  set best_error 1e9
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    set tap [tap_net $taps $target $x $y $weight arrival_max_rise]
+    $pin connect $tap
+    repair_clock_slew $cts_branch_clock $cts_slew_target_ps $cts_slew_step_um $cts_slew_rounds \
+      $cts_slew_repeater $cts_slew_gate_sizes $cts_slew_buffer_sizes
+    estimate_parasitics -placement
+    set offset [expr {[mean_of [late_arrival_of $group]] - [mean_of [late_arrival_of $port_clocks]]}]
+    utl::report [format "%s: %s with %d port registers on %s, %.1f ps off the mean at SS" \
+      $prefix [$inst getName] [llength $group] [$tap getName] $offset]
+    if {abs($offset) < $best_error} {
+      set best_error [expr {abs($offset)}]
+      set best_tap $tap
+    }
+    if {$best_error <= $tolerance_ps} { break }
+    set target [expr {$target - $offset}]
+    # The slew repair may have hung the pin on repeaters of its own: they go
+    # before the next tap
+    drop_feed $pin
+  }
+  if {[$pin getNet] eq "NULL"} {
+    $pin connect $best_tap
+    repair_clock_slew $cts_branch_clock $cts_slew_target_ps $cts_slew_step_um $cts_slew_rounds \
+      $cts_slew_repeater $cts_slew_gate_sizes $cts_slew_buffer_sizes
+  }
+  utl::report [format "%s: %s moved from %.1f ps to %.1f ps off the mean at SS" \
+    $prefix [$inst getName] $start $best_error]
+  return 1
+}
+
+proc retap_late_feeds {prefix tolerance_ps skipped weight} {
+  global cts_branch_clock
+  set block [ord::get_db_block]
+  lassign [port_clock_pins $skipped] port_clocks port_names
+  set moved 0
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} { continue }
+    set pin [clock_pin $gate]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} { continue }
+    set candidates [tree_nets $cts_branch_clock]
+    if {[[$pin getNet] getName] ni $candidates} { continue }
+    incr moved [retap_feed $prefix $gate $pin [[$gate findITerm GCLK] getNet] 1 \
+      $tolerance_ps $port_clocks $port_names $candidates $weight]
+  }
+  foreach head [chain_heads] {
+    set pin [$head findITerm A]
+    set candidates [tree_nets $cts_branch_clock]
+    if {[[$pin getNet] getName] ni $candidates} { continue }
+    incr moved [retap_feed $prefix $head $pin [[$head findITerm Y] getNet] 0 \
+      $tolerance_ps $port_clocks $port_names $candidates $weight]
+  }
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+  return $moved
+}
+
+if {[info exists cts_gate_tolerance_ps]} {
+  estimate_parasitics -placement
+  set moved [retap_late_feeds cts $cts_gate_tolerance_ps $cts_chain_skipped_ports $cts_macro_distance_ps_per_um]
+  utl::report "cts: $moved clock gates and chains moved to new taps"
+}
+
+# ------------------------------------------------------------------------------
 # Late repeater chains
 # ------------------------------------------------------------------------------
 # Shortened here (clock_lib.tcl), where a level asks for it, so that hold is
@@ -392,6 +546,16 @@ if {[info exists cts_chain_late_ps]} {
   estimate_parasitics -placement
   set shortened [shorten_late_chains cts $cts_chain_late_ps $cts_chain_skipped_ports $cts_slew_step_um]
   utl::report "cts: $shortened late repeater chains shortened"
+  # A head moved up the tree drives a longer wire: the slew repair sees the
+  # shortened chains again before the arrivals are read
+  if {$shortened} {
+    global_connect
+    detailed_placement
+    repair_clock_slew $cts_branch_clock $cts_slew_target_ps $cts_slew_step_um $cts_slew_rounds \
+      $cts_slew_repeater $cts_slew_gate_sizes $cts_slew_buffer_sizes
+  }
+  estimate_parasitics -placement
+  port_skew_report cts [lindex [port_clock_pins $cts_chain_skipped_ports] 0] "after the gates and chains"
 }
 
 # ------------------------------------------------------------------------------

@@ -166,8 +166,13 @@ if {$repair_setup} {
   if {$setup_swaps} { routed_parasitics }
   set worst [worst_slack_ps ss max]
   utl::report [format "eco: setup at SS after %d flavor swaps %.1f ps" $setup_swaps $worst]
-  # A level may repair with a margin of its own here (eco_setup_margin)
+  # A level may repair with a margin of its own here (eco_setup_margin).
+  # The global routes are brought up to date first: run R3's top stopped
+  # here with GRT-0703 (a route that misses its pin) in the first move.
   if {$worst < 0.0} {
+    global_route -end_incremental
+    global_route -start_incremental
+    routed_parasitics
     repair_timing -setup -setup_margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin : $cts_setup_margin}]
   }
 }

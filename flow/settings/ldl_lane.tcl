@@ -150,6 +150,10 @@ set cts_hold_cells       {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_
 # behind the mean at sign-off, against the 52.5 ps limit.
 set cts_chain_late_ps    30.0
 set cts_chain_skipped_ports {rst_n scan_en scan_in}
+# A clock gate whose port registers' mean lies further than this off the
+# mean of all port registers at SS takes a new tap on the tree (cts.tcl).
+# Run R3's gates of the output and staging registers lay 80 to 100 ps late.
+set cts_gate_tolerance_ps 10.0
 
 # ------------------------------------------------------------------------------
 # Routing
