@@ -139,7 +139,8 @@ the skew of the port registers against that mean.
 A reading of the implementation after the first full sign-off (run T9) gave
 the findings C1 to C8, run T10's sign-off C9, runs T11g and T11h C10 and
 C11, trials T13c and E4 C12, run R1 C13, and a reading of the constraints,
-the reset handshake and the lane's tone rate C14 to C16. Each is listed in
+the reset handshake and the lane's tone rate C14 to C16, and run R3 C17 and
+C18. Each is listed in
 the following table with the run or test that shows it, its severity, the fix
 and the run that covers the fix. Figures after the clock tree come from
 trial runs of the top's tree on run T9's placement (runs/top_route_5.rst,
@@ -461,3 +462,30 @@ section 2).
        over the own target (signoff/pending).
      - ``tests/lane_rate`` and the bench's frequency run (both fail before
        the change); trial L11; run R2
+   * - C17
+     - Run R3's lane fails sign-off on port skew: 118.2 ps at SS against
+       52.5 ps, 195 of 3,605 port registers over. The clock gates of the
+       output registers (146 port registers) and of a group of staging
+       registers (34) hang on two to four repeaters of the clock slew
+       repair, which no step balanced, and their registers come out up to
+       106 ps behind the port registers' mean. The tree stage's chain
+       shortening counted only registers reached through buffers, so it
+       did not see them.
+     - Serious
+     - Fixed in the flow: the tree stage moves each clock gate, and each
+       repeater chain's head, whose port registers' mean lies more than 10
+       ps off the mean of all port registers at SS to the tree net that
+       puts them on it (a gate leaves its repeaters), with the slew repair
+       run on each new tap; chains count the registers behind a gate. On
+       run R3's placement the latest port register went from 128.8 ps to
+       44.8 ps over the mean at placement estimates.
+     - Run R3's lane sign-off (runs/clean_2.rst, section 4); run R4
+   * - C18
+     - Run R3's top stops in its ECO stage with GRT-0703 in the first move
+       of ``repair_timing``, after its flavor swaps.
+     - Moderate
+     - Fixed in the flow: the ECO stage ends and starts its incremental
+       global route again, and reads the extraction again, before
+       ``repair_timing``. On a copy of run R3's routed top the stage then
+       ran past the repair.
+     - Run R3 (runs/clean_2.rst, section 5); run R4

@@ -763,6 +763,29 @@ produce.
      - 56,363 (synthesis)
      - 15,510 with the macros (58%)
      - `Clean runs R2 and R3 <clean_2.rst>`_
+   * - R3 (sign-off)
+     - ldl_lane
+     - Sign-off of run R3's lane: SIGNOFF FAIL on port skew (118.2 ps at SS,
+       limit 52.5 ps), every other check passed
+     - +6.3 (sign-off, SS)
+     - 0.00
+     - +9.7 (sign-off, FF)
+     - \-
+     - 0
+     - 52,223 (final netlist, logic)
+     - 9,791 (58%)
+     - `Clean runs R2 and R3 <clean_2.rst>`_
+   * - R3 (top)
+     - ldl_top
+     - Run R3's top to its ECO stage, stopped there by GRT-0703
+     - -1.8 (ECO stage, SS, after its flavor swaps)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `Clean runs R2 and R3 <clean_2.rst>`_
 
 Before run C1, hold is read before the clock tree and before hold repair, so
 it is given only to show the size of the repair to come. Slack up to run G1,
