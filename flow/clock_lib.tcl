@@ -215,3 +215,61 @@ proc speed_late_chains {prefix late_ps skipped} {
   port_skew_report $prefix $port_clocks "after the swaps"
   return $swapped
 }
+
+# ------------------------------------------------------------------------------
+# Late port registers, sped up on the routed database
+# ------------------------------------------------------------------------------
+# A port register still more than late_ps behind the mean after the chains'
+# swaps gets faster buffers and gates (flavor SL) on its own clock path,
+# from its leaf up, as long as the port registers behind each cell lie on
+# average more than half of late_ps behind the mean, so that a cell that
+# serves registers on the mean keeps its flavor. No wire changes.
+proc clock_input {inst} {
+  foreach name {A CLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} { return $iterm }
+  }
+  return NULL
+}
+proc speed_late_registers {prefix late_ps skipped} {
+  lassign [port_clock_pins $skipped] port_clocks port_names
+  set block [ord::get_db_block]
+  set swapped 0
+  set moves {}
+  set order {}
+  foreach iterm $port_clocks {
+    set value [late_arrival $iterm]
+    if {$value ne ""} { lappend order [list $value $iterm] }
+  }
+  foreach entry [lsort -real -decreasing -index 0 $order] {
+    set iterm [lindex $entry 1]
+    set mean [mean_of [lmap pin $port_clocks {late_arrival $pin}]]
+    if {[late_arrival $iterm] - $mean <= $late_ps} { continue }
+    set net [$iterm getNet]
+    while {$net ne "NULL" && [late_arrival $iterm] - $mean > $late_ps} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} { break }
+      set inst [$driver getInst]
+      if {![clock_passes $inst]} { break }
+      set behind {}
+      foreach name [registers_behind $net] {
+        if {[dict exists $port_names $name]} { lappend behind [late_arrival [clock_pin [$block findInst $name]]] }
+      }
+      if {![llength $behind] || [mean_of $behind] - $mean <= $late_ps / 2.0} { break }
+      set master [[$inst getMaster] getName]
+      if {[flavor_of $master] ne "SL"} {
+        set faster [flavor_master $master SL]
+        if {$faster ne "NULL"} {
+          $inst swapMaster $faster
+          lappend moves "[$inst getName] to [$faster getName]"
+          incr swapped
+        }
+      }
+      set input [clock_input $inst]
+      set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+    }
+  }
+  if {[llength $moves]} { utl::report "$prefix: late port registers' clock cells to SLVT: [join $moves {, }]" }
+  port_skew_report $prefix $port_clocks "after the late registers"
+  return $swapped
+}

@@ -101,6 +101,8 @@ if {[info exists eco_chain_late_ps]} {
   routed_parasitics
   set chain_swaps [speed_late_chains eco $eco_chain_late_ps $eco_chain_skipped_ports]
   utl::report "eco: $chain_swaps chain repeaters swapped to SLVT"
+  set register_swaps [speed_late_registers eco $eco_chain_late_ps $eco_chain_skipped_ports]
+  utl::report "eco: $register_swaps clock cells of late port registers swapped to SLVT"
 }
 # ------------------------------------------------------------------------------
 # Electrical and timing repair
