@@ -61,11 +61,22 @@ proc registers_behind {net} {
   return $found
 }
 
-# Clock pins of the port registers, and their names
+# Clock pins of the port registers, and their names. A port register is one
+# on a path from or to a port through any logic, as sign-off counts them, and
+# the first flops of the scan chains count too: run R3's latest port
+# register at sign-off was a chain's first flop (u_store/faulty[187], 118 ps
+# behind the mean), which the buffers-only walk had left out.
 proc port_clock_pins {skipped} {
   set pins {}
   set names [dict create]
-  foreach inst [port_registers $skipped] {
+  set included {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [regsub {\[\d+\]$} [$bterm getName] {}]
+    if {$name ni $skipped && $name ni $included} { lappend included $name }
+  }
+  foreach inst [port_cone_registers $included 64] {
+    # A clock gate in the cone of an enable is not a port register
+    if {[string match ICG* [[$inst getMaster] getName]]} { continue }
     set iterm [clock_pin $inst]
     if {$iterm ne "NULL"} {
       lappend pins $iterm

@@ -32,46 +32,6 @@ proc reached_pins {net passes} {
   return $found
 }
 
-# Registers at the ports, through buffers and inverters, leaving out the
-# ports that are held constant or timed as resets. A list of patterns can
-# name the ports of one interface.
-proc port_registers {skipped {included *}} {
-  set found [dict create]
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} { continue }
-    set name [regsub {\[\d+\]$} [$bterm getName] {}]
-    if {$name in $skipped} { continue }
-    set wanted 0
-    foreach pattern $included {
-      if {[string match $pattern $name]} { set wanted 1 }
-    }
-    if {!$wanted} { continue }
-    if {[$bterm getIoType] eq "INPUT"} {
-      foreach iterm [reached_pins $net passes_through] {
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] isSequential]} { dict set found [$inst getName] $inst }
-      }
-    } else {
-      while {$net ne "NULL"} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} { break }
-        set inst [$driver getInst]
-        if {[[$inst getMaster] isSequential]} {
-          dict set found [$inst getName] $inst
-          break
-        }
-        if {![passes_through $inst]} { break }
-        set net NULL
-        foreach input [$inst getITerms] {
-          if {[$input isInputSignal] && [$input getNet] ne "NULL"} { set net [$input getNet] }
-        }
-      }
-    }
-  }
-  return [dict values $found]
-}
-
 # Registers in the logic cone of the ports that match the patterns: forward
 # from an input and back from an output through any combinational cell, up
 # to a number of cell levels

@@ -149,7 +149,9 @@ set cts_hold_cells       {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_
 # Shortened on the routed lane at 40 ps, run L7 left 2 port registers 54.2 ps
 # behind the mean at sign-off, against the 52.5 ps limit.
 set cts_chain_late_ps    30.0
-set cts_chain_skipped_ports {rst_n scan_en scan_in}
+# The reset and the scan enable are left out; the scan inputs count, as at
+# sign-off.
+set cts_chain_skipped_ports {rst_n scan_en}
 # A clock gate whose port registers' mean lies further than this off the
 # mean of all port registers at SS takes a new tap on the tree (cts.tcl).
 # Run R3's gates of the output and staging registers lay 80 to 100 ps late.
