@@ -425,8 +425,12 @@ section 2).
        halfway, so all four leaves keep one stage count. In trial L12 (run
        R1's RTL with the repeaters) the lead is 73.2 ps at FF and the
        clock slew check passes on sign-off's extraction, worst 49.6 ps at
-       SS with no pin over 60 ps.
-     - Run R1's own clock slew check; trial L12 (runs/lane_place_3.rst)
+       SS with no pin over 60 ps. Open at SS in run R4: no macro branch
+       pin is over, but the root buffer's input ``clkbuf_0_clk/A``, fed by
+       the clock port's driver through the pin's wire, reads 60.2 ps (59.8
+       ps in run R3); 46.4 ps at TT, where sign-off's limit applies.
+     - Run R1's own clock slew check; trial L12 (runs/lane_place_3.rst);
+       run R4's own check
    * - C14
      - In shift mode the pclk chain's ports (``scan_in[35]``,
        ``scan_out[35]``) were referenced to ``clk``, so the clock crossing
@@ -478,8 +482,14 @@ section 2).
        puts them on it (a gate leaves its repeaters), with the slew repair
        run on each new tap; chains count the registers behind a gate. On
        run R3's placement the latest port register went from 128.8 ps to
-       44.8 ps over the mean at placement estimates.
+       44.8 ps over the mean at placement estimates. Port registers are
+       counted as sign-off counts them, every register on a path from or
+       to a port through any logic with the scan chains' first flops (the
+       worst of run R3, ``u_store/faulty[187]``, is one), and the ECO stage
+       gives a port register still over 40 ps late SLVT clock cells. Run R4:
+       SIGNOFF PASS, port skew 41.6 ps at SS.
      - Run R3's lane sign-off (runs/clean_2.rst, section 4); run R4
+       (runs/clean_3.rst)
    * - C18
      - Run R3's top stops in its ECO stage with GRT-0703 in the first move
        of ``repair_timing``, after its flavor swaps.

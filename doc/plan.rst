@@ -226,6 +226,18 @@ the macros and a ``BUFx8`` at each macro's clock pin, because each pin loads
 25 fF. It taps the tree net whose early arrival comes nearest the registers'
 mean arrival less a lead of 75 ps at FF, which is 139 ps at SS.
 
+Port budgets count from the mean clock arrival at the port registers, and
+each port register must lie within 52.5 ps of that mean at every corner.
+The tree builder balances a clock gate's subtree from the gate's input, and
+the clock slew repair feeds far gates and far leaf groups through chains of
+repeaters that nothing balances. The tree stage therefore gives each clock
+gate, and each chain's head, whose port registers lie on average more than
+10 ps off the mean a new tap on the tree that puts them on it, and the ECO
+stage gives the clock cells of a port register still more than 40 ps late
+the SLVT flavor. Port registers are counted as sign-off counts them: every
+register on a path from or to a port through any logic, the scan chains'
+first flops included.
+
 The lane grid has M1 and M2 rails and M5 vertical and M6 horizontal straps,
 and its M6 straps are its supply pins. Lane signals route up to M6.
 

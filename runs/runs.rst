@@ -786,6 +786,18 @@ produce.
      - \-
      - \-
      - `Clean runs R2 and R3 <clean_2.rst>`_
+   * - R4 (sign-off)
+     - ldl_lane
+     - Run R4 (commit a571ce9, lane from the tree stage): SIGNOFF PASS, 28
+       checks; port skew 41.6 ps at SS
+     - +4.7 (sign-off, SS)
+     - 0.00
+     - +10.0 (sign-off, FF)
+     - 0 (global route)
+     - 0
+     - 52,223 (final netlist, logic)
+     - 9,859 (58.0%)
+     - `Run R4 <clean_3.rst>`_
 
 Before run C1, hold is read before the clock tree and before hold repair, so
 it is given only to show the size of the repair to come. Slack up to run G1,

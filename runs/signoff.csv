@@ -1,17 +1,17 @@
 name,figure,value
-ldl_lane,bench_tones_per_kcycle,126
-ldl_lane,cell_area_um2,8917.59
+ldl_lane,bench_tones_per_kcycle,134
+ldl_lane,cell_area_um2,9859.08
 ldl_lane,core_area_um2,26839.3
 ldl_lane,die_area_um2,28358.2
 ldl_lane,excepted_endpoints,0
 ldl_lane,exceptions,2
-ldl_lane,hold_slack_ns,0.002472
+ldl_lane,hold_slack_ns,0.010036
 ldl_lane,period_ns,1.05
-ldl_lane,power_mw,38.7631
-ldl_lane,setup_slack_ns,0.017733
-ldl_lane,synth_cells,51824
-ldl_lane,timed_endpoints,40118
-ldl_lane,wire_length_um,461300
+ldl_lane,power_mw,40.9062
+ldl_lane,setup_slack_ns,0.00466
+ldl_lane,synth_cells,56359
+ldl_lane,timed_endpoints,43928
+ldl_lane,wire_length_um,553140
 ldl_lane_eco,bench_tones_per_kcycle,126
 ldl_lane_eco,cell_area_um2,8917.59
 ldl_lane_eco,core_area_um2,26839.3

@@ -23,9 +23,9 @@ the pairs and the output stage at the east.
 
 ## Status
 
-The design is **not signed off**. The RTL of this commit has not yet been
-laid out as a whole. Since the last layout runs it has three repairs, each
-with a test that failed before it (design review, findings C14 to C16):
+The lane is **signed off** on the RTL of this commit; the top is not yet.
+Since the earlier layout runs the RTL has three repairs, each with a test
+that failed before it (design review, findings C14 to C16):
 
 - The lane's column loop closes in six cycles and each tone context holds
   two update vectors, so one lane finishes a tone every 47.97 cycles with
@@ -37,40 +37,31 @@ with a test that failed before it (design review, findings C14 to C16):
 - The pclk scan chain's ports are timed on `pclk` in shift mode, so
   sign-off checks their budget and hold.
 
-The flow has two fixes that no complete run has yet: the lane's macro clock
-branch has a repeater on each trunk edge (C13; trial L12 passes the clock
-slew check at 49.6 ps) and the top's scan chains run in 60 um slabs (C12).
-The bench passes on both levels (16 and 15 runs), with coverage and the
-mutant bars met.
+Run R3 (commit 1a8abe6, [runs/clean_2.rst](runs/clean_2.rst)) laid the
+lane out from this RTL, but its sign-off failed on port skew alone (118.2
+ps at SS against 52.5 ps): clock gates and scan chain heads hung on
+repeater chains of the clock slew repair (C17). Its top stopped in the ECO
+stage with GRT-0703 (C18). Both are fixed in the flow. Run R4 (`make
+signoff` of commit a571ce9 in a fresh clone, [runs/clean_3.rst](runs/clean_3.rst))
+gives:
 
-A clean `make signoff` of commit 8714a11 (run R2) was stopped after the
-lane's tree stage, because the lane's floorplan, sized from the netlist,
-came out over the die area goal. Run R3, of commit 1a8abe6, keeps the
-outline frozen at the RTL freeze. It started from an empty build folder at
-20:49 UTC on 2026-12-28. Its lane was laid out in 5,671 s at 14 threads,
-at 58% utilization and with setup +6.3 ps and hold +4.7 ps at SS in the
-flow's final timing ([runs/clean_2.rst](runs/clean_2.rst)). The lane's
-sign-off and the top's layout were running when this status was written,
-and the run's mutant proofs failed, since its commit still held the proofs
-of the old scheduler (they pass from commit 3f7dc22). The layout figures below come from runs of the earlier RTL:
-the clean run R1 (commit 8f978f0) for the lane, and runs built from stages
-of several commits for the top ([runs/runs.rst](runs/runs.rst)):
-
-- **Lane, run R1: SIGNOFF PASS** (28 checks): setup +31.2 ps at SS, hold
-  +7.4 ps at FF, 38.7 mW. The scan shift and the targets pass, and the own
-  clock slew check failed at SS (64.6 ps, finding C13). Layout 7,742 s at
-  14 threads, sign-off 4,273 s at 3.
-- **Lane ECO revision, run E2: SIGNOFF PASS** at 1.017 ns (29 checks, 3
-  flavor swaps, no new route).
-- **Top, run T11h: SIGNOFF PASS** (29 checks,
-  [runs/top_route_9.rst](runs/top_route_9.rst)): setup +1.4 ps at SS, hold
-  +1.9 ps at FF. Its own checks pass but the margin count (C4).
-- **Top ECO revision**: not signed off. Trial E4 on run T11h missed by 13.5
-  ps at SS, on the scan hop of finding C12, estimator inputs and merge
-  paths ([runs/top_route_9.rst](runs/top_route_9.rst), section 5).
+- **Lane, run R4: SIGNOFF PASS** (28 checks): setup +4.7 ps at SS, hold
+  +10.0 ps at FF, port skew 41.6 ps at SS, clock slew 34.3 ps at TT, 40.9
+  mW, static drop 0.39% (VDD). The scan shift simulation passes. Of the
+  own targets, utilization fails (58.0% against 54 +/- 2%, the outline
+  frozen under the die area goal; signoff/pending); the margin count
+  passes with 35 endpoints and 278 instances below 32 ps. The own clock
+  slew check fails at SS on one pin, the root buffer's input, at 60.2 ps
+  (46.4 ps at TT, where sign-off's limit applies). Layout from the
+  tree stage 5,747 s at 14 threads, sign-off 2,833 s at 3.
+- **Lane ECO revision, top and top ECO revision of run R4**: running when
+  this status was written ([runs/clean_3.rst](runs/clean_3.rst) holds what
+  had ended). The earlier signed-off top (run T11h, 29 checks, setup +1.4
+  ps, hold +1.9 ps) and lane ECO revision (run E2) are of the RTL before
+  the repairs, and no top of this RTL has been signed off.
 
 Every design-review finding
-of the implementation (C1 to C13) is listed in
+of the implementation (C1 to C18) is listed in
 [doc/design_review.rst](doc/design_review.rst), section 3, with its fix or
 what is open, and every open sign-off item stands in
 [signoff/pending](signoff/pending).
@@ -81,22 +72,23 @@ results. Each figure names the run that made it (see
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock, base revision | 1.050 ns (952.32 MHz) | lane: setup +31.2 ps, hold +7.4 ps, sign-off (R1); top: setup +1.4 ps at SS, hold +1.9 ps at FF, sign-off after the swap stage (T11h); -15.3 ps after the ECO stage (T11e), -41.9 ps before it (T11) | R1, T11h, T11e, T11 |
-| Main clock, ECO revision | 1.017 ns (983.04 MHz), at most 3% of each level's instances changed | lane: SIGNOFF PASS, setup +11.6 ps, hold +2.5 ps, 3 of 1,793 changes, no new route (E2); top: not signed off, -28.2 ps at SS on run T11h before its rounds, -12.4 ps after one round of 422 swaps (round's own timing), -13.5 ps after the swap stage with 116 hold buffers out and one route (swap stage's timing) (E4) | E2, E4 |
-| Throughput, tone-interleaved order | at least 105 M tones/s | 134 tones per 1000 cycles, 128 M tones/s at 1.050 ns (testbench on the RTL of commit 8714a11); 126 with the earlier RTL | bench, T10 |
-| Cells per lane (planned 24,000, limit 48,000) | synthesized netlist at most 72,000 logic cells | 56,359 cells at synthesis, 52,223 of them logic cells (commit 8714a11, `signoff --only size`); 51,824 with the earlier RTL | synthesis, C2 |
+| Main clock, base revision | 1.050 ns (952.32 MHz) | lane: setup +4.7 ps at SS, hold +10.0 ps at FF, sign-off (R4); top of the RTL before the repairs: setup +1.4 ps at SS, hold +1.9 ps at FF, sign-off (T11h); top of this RTL: not yet signed off | R4, T11h |
+| Main clock, ECO revision | 1.017 ns (983.04 MHz), at most 3% of each level's instances changed | this RTL: not yet signed off (R4 running). RTL before the repairs: lane SIGNOFF PASS, setup +11.6 ps, hold +2.5 ps, 3 of 1,793 changes, no new route (E2); top not signed off, -13.5 ps at SS after the swap stage (E4) | R4, E2, E4 |
+| Throughput, tone-interleaved order | at least 105 M tones/s | 134 tones per 1000 cycles, 128 M tones/s at 1.050 ns (testbench on the RTL of this commit, recorded by the lane's sign-off) | bench, R4 |
+| Cells per lane (planned 24,000, limit 48,000) | synthesized netlist at most 72,000 logic cells | 56,359 cells at synthesis, 52,223 of them logic cells (lane sign-off, size check) | R4 |
 | Cells of the top (planned 12,000, limit 24,000) | synthesized netlist at most 36,000 cells | 27,210 cells at synthesis | T10 |
-| Lane outline | about 2:1 at 54% | core 231.2 x 116.1 um, die 235.5 x 120.4 um (1.956:1), frozen at the RTL freeze; 53.4% with the earlier RTL (R2), 58% with the current one (flow report, R3; pending) | R2, R3 |
-| Die area | lane at most 28,450 um2, top at most 330,000 um2 | lane 28,358 um2; top 300.7 x 1058.4 um, 318,288 um2 | R2, T10 |
+| Lane outline | about 2:1 at 54% | core 231.2 x 116.1 um, die 235.5 x 120.4 um (1.956:1), frozen at the RTL freeze; 58.0% (own target check; pending) | R4 |
+| Die area | lane at most 28,450 um2, top at most 330,000 um2 | lane 28,358 um2 (R4); top 300.7 x 1058.4 um, 318,288 um2 (T10) | R4, T10 |
 | Channels between lanes | at most 12 um | 11.34 um (own check on the routed top) | T9 |
 | Pin edges | as planned | lane: 0 of 497 ports off their edge; top: 0 of 593, `clk` and `pclk` on the north edge | L9, T10 |
-| SLVT share | at most 28% (25% base) | lane 0.2%; top 13.6% | R1, T11h |
-| Endpoints below 32 ps of setup slack | at most 3% of instances | lane: 1 endpoint, 13 instances; top: 311 endpoints, 3,371 instances, over the 2,083 allowed | R1, T11h |
-| Clock slew | 60 ps | lane: worst 64.6 ps at SS, over the limit on 2 pins, 55.4 ps at TT (R1; 50.5 ps at SS in L9); top: 36.6 ps at TT (sign-off's figure), worst 54.4 ps at SS, 45.6 ps at TT (own check); extracted, both modes | R1, L9, T11h |
+| SLVT share | at most 28% (25% base) | lane 0.7% (R4); top 13.6% (T11h) | R4, T11h |
+| Endpoints below 32 ps of setup slack | at most 3% of instances | lane: 35 endpoints, 278 instances of 2,104 allowed (R4); top: 311 endpoints, 3,371 instances, over the 2,083 allowed (T11h) | R4, T11h |
+| Clock slew | 60 ps | lane: 34.3 ps at TT (sign-off); own check at every tree pin: 46.4 ps at TT, 43.2 ps at FF, and at SS 60.2 ps at the root buffer's input `clkbuf_0_clk/A`, 0.2 ps over on that one pin (a listed miss, R4); top: 36.6 ps at TT (sign-off), worst 54.4 ps at SS (own check) | R4, T11h |
+| Port skew | port registers within 5% of the period (52.5 ps) of their mean arrival, every corner | lane: 41.6 ps at SS, 31.9 ps at TT, 26.7 ps at FF, 0 of 3,605 over (sign-off); 118.2 ps at SS before the fix of finding C17 (R3) | R4, R3 |
 | Flat timing of the top with its eight lanes | setup at SS, hold at FF, functional mode | setup +3.6 ps (+15.1 ps across the lane boundary), hold +1.9 ps at FF (+7.1 ps across it), clean | T11h |
-| Static IR drop | 1.5% per level | lane 0.38%; top VDD 1.12%, VSS 1.05% | L1, T9 |
-| Power, sustained workload | none | lane 38.7 mW at TT, 39.7 mW at 1.017 ns; top with its lanes 332.0 mW | R1, E2, T11h |
-| Sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS, 28 checks (R1, clean build of commit 8f978f0); lane ECO revision: SIGNOFF PASS, 29 checks (E2); top: SIGNOFF PASS, 29 checks (T11h); top ECO revision: not signed off | R1, E2, T11h |
+| Static IR drop | 1.5% per level | lane VDD 0.39%, VSS 0.33% (R4); top VDD 1.12%, VSS 1.05% (T9) | R4, T9 |
+| Power, sustained workload | none | lane 40.9 mW at TT (R4); top with its lanes 332.0 mW on the RTL before the repairs (T11h) | R4, T11h |
+| Sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS, 28 checks (R4, commit a571ce9); lane ECO revision, top and top ECO revision of this RTL: not yet signed off | R4 |
 
 ## Building and testing
 
