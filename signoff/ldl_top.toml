@@ -1,5 +1,5 @@
 # ldl_top: the engine top level with eight lane partitions
-include = "signoff/ldl_top.limits.toml"
+include = ["signoff/ldl_top.limits.toml", "signoff/top_crossings.toml"]
 design = "designs/ldl_top.json"
 # The top holds eight lanes, so every tool gets four times its time-out
 patience = 4
@@ -51,31 +51,3 @@ name = ["scan_en", "scan_in*", "scan_out*"]
 modes = ["func"]
 input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
-
-# Clock-domain crossings between clk and pclk, and the reset inputs
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_clk_reset_sync.sync_first_n"]
-reason = "asserted asynchronously, released through the two-stage reset synchronizer of the clk domain"
-
-[[crossing]]
-scheme = "reset"
-from = ["presetn"]
-to = ["u_pclk_reset_sync.sync_first_n"]
-reason = "asserted asynchronously, released through the two-stage reset synchronizer of the pclk domain"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb.request", "u_regs.acknowledge", "u_regs.refused", "regs_reset_n"]
-reason = "request, acknowledge and refusal levels of the four-phase handshake, and the clk domain's reset state read by the APB file"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb.request_index", "u_apb.request_write", "u_apb.request_wdata", "u_apb.request_rb", "u_apb.request_store"]
-reason = "held while request is high and taken in clk only after the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.read_data"]
-reason = "held while acknowledge is high and taken in pclk only after the synchronized acknowledge"
