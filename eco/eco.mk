@@ -33,7 +33,11 @@ ifeq ($(filter $(BUILD_DIR),$(ECO_LANE_DIR) $(ECO_TOP_DIR)),)
 # The ECO SDC is the base SDC with the new period and setup uncertainty.
 # eco_0.odb is the copy of the base, and round N reads eco_N-1.odb. The last
 # round's database is the folder's 8_eco.odb, from which the base flow's
-# finish, GDS and views steps go on.
+# finish, GDS and views steps go on. The round reports are written after
+# their database, so they are order-only here: as plain prerequisites they
+# made every later call finish the level again and rewrite a GDS that its
+# sign-off had judged. The finish's make runs with 8_eco.odb taken as old,
+# so its swap stage and final database are removed with each new copy.
 define eco_level
 # private, so that the base levels that a copy depends on keep their own.
 # A private variable is not exported, so the rounds' commands set them.
@@ -51,9 +55,9 @@ $(1)/eco_0.odb: $(2)/9_final.odb
 
 $(foreach round,$(shell seq 1 $(4)),$(eval $(call eco_round,$(1),$(3),$(round))))
 
-$(1)/8_eco.odb: $(1)/eco_$(4).odb $(foreach round,$(shell seq 1 $(4)),$(1)/eco_$(round)_summary.csv)
-	ln -f $$< $$@
-	rm -f $(1)/9_final.odb
+$(1)/8_eco.odb: $(1)/eco_$(4).odb | $(foreach round,$(shell seq 1 $(4)),$(1)/eco_$(round)_summary.csv)
+	cp $$< $$@
+	rm -f $(1)/8_fix.odb $(1)/9_final.odb
 endef
 
 # Each round's timing is read again in a session of its own
