@@ -139,8 +139,8 @@ the skew of the port registers against that mean.
 A reading of the implementation after the first full sign-off (run T9) gave
 the findings C1 to C8, run T10's sign-off C9, runs T11g and T11h C10 and
 C11, trials T13c and E4 C12, run R1 C13, and a reading of the constraints,
-the reset handshake and the lane's tone rate C14 to C16, and run R3 C17 and
-C18. Each is listed in
+the reset handshake and the lane's tone rate C14 to C16, run R3 C17 and
+C18, and run R4 C19 to C21. Each is listed in
 the following table with the run or test that shows it, its severity, the fix
 and the run that covers the fix. Figures after the clock tree come from
 trial runs of the top's tree on run T9's placement (runs/top_route_5.rst,
@@ -214,7 +214,8 @@ section 2).
        from commit 8f978f0: after the tree stage of trial T13c the inputs'
        window at SS is 22.0 to 39.7 ps (median 34.4) with placement
        parasitics, against -16.1 to 1.0 ps (median -2.4) after run T11's.
-       Open for the ECO revision.
+       In run R4's ECO revision the inputs meet at 1.017 ns after the
+       flavor swaps, and the misses left lie elsewhere (C20).
      - Trials A3 to A6, run T10 at sign-off; run T11's trials 1 to 3 and
        global route (runs/top_route_7.rst); run T11e at sign-off
        (runs/top_route_8.rst); run T11h at sign-off
@@ -251,9 +252,9 @@ section 2).
        endpoints below 32 ps are port paths: 285 estimator inputs and 110
        output entries behind ``det_ready``. They close at the window of C2,
        which the tree's SLVT buffers widen (trial T13c).
-     - Open: runs T11e and T11h count 311 endpoints and 3,371 instances
-       below 32 ps at SS, against 2,083 (own target check). The count of
-       commit 8f978f0 is not yet measured.
+     - Run R4's own target check: 78 endpoints and 788 instances below
+       32 ps at SS, against 2,103 allowed (runs T11e and T11h: 311 and
+       3,371)
    * - C5
      - 3 pins over 320 ps of slew at SS (run T9).
      - Minor
@@ -287,8 +288,9 @@ section 2).
        (runs/clean_1.rst). The ``make signoff`` target had passed the
        single-stage default of 4 threads to ``flow/signoff.sh``, which left
        the top's layout one thread; it now passes ``SIGNOFF_THREADS``.
-     - Open: run R1's lane passes sign-off (28 checks) and its own checks;
-       its top had not ended at the stop
+     - Run R4 (runs/clean_3.rst), one ``make signoff`` of commit a571ce9
+       from an empty build folder: SIGNOFF PASS for the lane, the lane's
+       ECO revision and the top
    * - C7
      - ``make signoff`` took longer than a working session: the ECO rounds
        routed every net again (77 and 57 minutes).
@@ -338,8 +340,14 @@ section 2).
        about ten hours: the lane's layout (2.2), the top's (about five, of
        which the ECO stage's route is about 1.5) and the top ECO
        revision's rounds and sign-off (about 2.5), since the top's tree
-       needs the lane's views and the ECO revision the routed top.
-     - Runs L8, L9, T10, T11, E1 and R1
+       needs the lane's views and the ECO revision the routed top. Run R4,
+       restarted once from the lane's tree stage, took 5,747 s for the
+       lane from that stage, 8,167 s for the top's layout at 11 threads,
+       3,388 s for the top's sign-off and 5,091 s for the top's ECO
+       revision (of which the swap stage's one route took about an hour),
+       so the run from the restart to the end of the top ECO revision's
+       sign-off took about 6.2 hours.
+     - Runs L8, L9, T10, T11, E1, R1 and R4
    * - C8
      - Nine mutant survivors rested on reading alone.
      - Minor
@@ -400,17 +408,16 @@ section 2).
        -2.3 ps at global route in trial T13c, its worst path, and the worst
        path of trial E4 at 1.017 ns (-13.5 ps).
      - Moderate
-     - Fixed in the flow, not yet in a run. On run T11's placement the
+     - Fixed in the flow. On run T11's placement the
        top's three clk chains have 9, 2 and 8 hops over 100 um, up to 494
        um. Counting only the columns that hold flops cut the third chain's
        long hops from 8 to 4 but left its longest at 485 um. Each band now
        runs in slabs of 60 um from its top, each slab in 5 um columns, east
        and west in turn, so that a chain crosses the lane column once a
        slab at one height: no hop over 289 um on the same placement, and
-       6,307 to 7,816 um a chain against 6,396 to 7,273 um. Run R2
-       (commit 8714a11) is the first layout run with it.
+       6,307 to 7,816 um a chain against 6,396 to 7,273 um.
      - Trial T13c's global route report; the stitching order computed on
-       run T11's placement
+       run T11's placement; run R4's top at sign-off (setup +3.2 ps at SS)
    * - C13
      - Run R1's lane fails the own clock slew check at SS: 64.6 ps at
        ``clk_macro_leaf0/A`` and one more pin over 60 ps, in both modes
@@ -439,8 +446,10 @@ section 2).
        outside.
      - Moderate
      - Fixed in the constraints: both ports are timed on ``pclk`` in both
-       modes. Not yet in a layout run.
-     - The top's early check on the synthesized netlist; run R2
+       modes. In run R4's top sign-off the port of ``scan_out[35]`` meets
+       hold in shift mode by 146.4 ps at SS and 53.1 ps or more at FF.
+     - The top's early check on the synthesized netlist; run R4's top
+       sign-off
    * - C15
      - With both resets at their minimum length, a request left set on the
        APB side by power-up was carried out once the ``clk`` domain left
@@ -499,3 +508,47 @@ section 2).
        ``repair_timing``. On a copy of run R3's routed top the stage then
        ran past the repair.
      - Run R3 (runs/clean_2.rst, section 5); run R4
+   * - C19
+     - Run R4's top fails the own clock slew check at SS: 66.7 ps at
+       ``clk_repeater5/A``, one of 10,297 tree pins over 60 ps, in both
+       modes (57.0 ps at TT, 52.5 ps at FF). ``clk_repeater4`` (34.2,
+       992.3 um) drives that one repeater 92 um away, on an edge of the
+       top's own tree near the clock pin.
+     - Minor
+     - Open. Sign-off's clock slew limit applies at TT, where its own
+       figure is 31.7 ps and the own check reads 57.0 ps. A shorter
+       repeater spacing on the tree's edges would mend it, and needs a new
+       layout of the top.
+     - Run R4's own clock slew check (runs/clean_3.rst, section 5)
+   * - C20
+     - Run R4's top ECO revision fails sign-off (its levels check too, C21).
+       Its crossing table lacked
+       the refusal level ``u_regs.refused`` of the power-up repair (C15),
+       which the base's table has. Setup misses by 28.5 ps at SS on 7
+       endpoints: five start at the merge's lane select register
+       ``u_merge/stage_lane[0]``, an RVT flop whose output crosses the
+       die's height, and two at the lane output ``u_lane7/dbg_ack`` on its
+       way to the register file (-12.8 ps). Hold misses by 2.4 ps at FF
+       from ``det_ready`` to ``u_merge/u_output/valid[0]``. The round
+       keeps to flavor swaps, which pass over a miss's launching register,
+       and nearly every cell on these paths is SLVT already.
+     - Serious
+     - The crossing table is fixed: both top configurations read one file.
+       Made SLVT in a session on the signed-off database, the select
+       register takes its five paths to +12.3 ps. Open for the timing.
+     - Run R4's top ECO sign-off (runs/clean_3.rst, section 6)
+   * - C21
+     - Run R4's top ECO sign-off fails its levels check: the ECO lane's
+       GDS was written again after the lane's ECO sign-off. An ECO level's
+       ``8_eco.odb`` was a link to its last round's database, which is older
+       than that round's report, and the report was a plain prerequisite, so
+       every later make call copied it again, removed the final database
+       and finished the level anew.
+     - Serious
+     - Fixed in the make rules: the reports are order-only prerequisites,
+       ``8_eco.odb`` is a copy, and each new copy removes the level's swap
+       stage and final database, since the finish's make takes
+       ``8_eco.odb`` as old.
+     - Run R4's top ECO sign-off (runs/clean_3.rst, section 6); ``make -n``
+       of the lane's ``8_eco.odb`` on run R4's folder, which no longer
+       copies it again

@@ -98,8 +98,132 @@ input, which the clock port's driver feeds through the pin's wire: 60.2 ps
 at SS, against 59.8 ps in run R3 (design review, C13). Sign-off's clock
 slew limit applies at TT, where the same check reads 46.4 ps.
 
-4 Not known
-===========
+4 Lane ECO revision
+===================
 
-The lane's ECO revision, the top's layout and sign-off, and the top's ECO
-revision were running or had not started when this record was written.
+The lane's ECO round at 1.017 ns started from the routed lane of section 2.
+It made 23 flavor swaps and changed no wire, and the swap stage found
+nothing left to mend:
+
+.. code-block:: text
+
+   eco: before round 1, setup at SS -27.3 ps, TNS -378.1 ps, 30 endpoints failing; hold at FF 10.0 ps, not read here in shift mode
+   eco: round 1 repair touched 23 instances (0 added, 0 removed, 0 resized, 23 Vt swaps, 0 moved), 23 changes
+   fix: pass 1: SS func worst setup 8.53 ps, hold 28.29 ps
+   fix: ended with status met after pass 1
+
+.. code-block:: text
+
+   PASS eco_lane_layout       1382 s
+   PASS ldl_lane_eco          2915 s   SIGNOFF PASS ldl_lane_eco: 29 passed; not applicable: antenna,
+                                       rebuilt, levels, faults, record
+   PASS scan_shift_lane_eco     95 s
+   FAIL targets_lane_eco        74 s   utilization 58.0% (as the base); SLVT 0.7% of 28%
+   FAIL clock_slew_lane_eco    174 s   SS: 60.2 ps at clkbuf_0_clk/A (as the base)
+
+Sign-off's figures: setup +8.5 ps at SS, hold +10.0 ps at FF, 41.9 mW on
+the workload at 1.017 ns, 0.034% of the base's instances changed.
+
+5 Top
+=====
+
+The top was laid out on the lane views of section 2. Its stage times at 11
+threads, and the figures of the flow's stage reports, are listed in the
+following table.
+
+========================  ===========  =====================================
+Stage                     Time         Figures
+========================  ===========  =====================================
+Synthesis                 12 s         27,065 cells
+Floorplan and grid        19 s         die 300.7 x 1058.4 um
+Global placement          324 s        \-
+Placement                 209 s        \-
+Clock tree and repair     443 s        setup -15.7 ps, hold +7.4 ps
+Global route and repair   1,455 s      setup +3.2 ps, hold +10.5 ps
+Detailed route            2,450 s      \-
+ECO stage                 2,767 s      945 flavor swaps, 13 cells added,
+                                       every net routed again on its guides
+Swap stage                79 s         no swap (worst hold +0.9 ps at FF)
+Finish                    29 s         setup +5.1 ps, hold +0.9 ps
+========================  ===========  =====================================
+
+The ECO stage ran past its repair, with the global routes ended and
+started again before it (design review, C18):
+
+.. code-block:: text
+
+   eco: setup at SS after 737 flavor swaps 7.4 ps
+   eco: hold in func mode after 359 flavor swaps 1.2 ps at FF, 11.6 ps at SS
+   eco: 14 routed nets changed, 13 cells added (wire37725 wire37726 wire37727 wire37728 wire37729 wire37730 wire37731 wire37732 wire37733 wire37734), 1 removed, 70093 cells before
+   eco: detailed route ended in round 1
+
+.. code-block:: text
+
+   PASS ldl_top               3388 s   SIGNOFF PASS ldl_top: 29 passed; not applicable: frozen, antenna,
+                                       rebuilt, faults, record
+   PASS four_state              43 s
+   PASS targets_top             61 s   channels 11.34 um, pins 0 of 593 off, SLVT 13.1%, eco_margin 78
+                                       endpoints and 788 instances below 32 ps, limit 2103
+   FAIL clock_slew_top         130 s   SS: 66.7 ps at clk_repeater5/A, 1 of 10297 pins over 60 ps;
+                                       TT 57.0 ps, FF 52.5 ps; both modes alike
+   PASS flat_timing            712 s   SS setup +4.9 ps (+12.0 ps across the lane boundary),
+                                       FF hold +0.9 ps (+4.7 ps across it)
+   PASS scan_shift_top        1045 s
+
+Sign-off's figures: setup +3.2 ps at SS (``est_data[174]`` to
+``u_distributor/pin_beat[174]``), hold +0.9 ps at FF (inside the
+distributor's skid buffer), port skew 20.1 ps at SS on ``clk`` (0 of 875
+port registers over) and 4.2 ps on ``pclk``, clock slew 31.7 ps at TT,
+349.6 mW on the workload at TT, static drop 1.17% on VDD and 1.11% on VSS.
+The shift-mode checks of the ``pclk`` chain's ports pass: hold +146.4 ps at
+SS from ``u_apb/pready`` to ``scan_out[35]``.
+
+The own clock slew check's one pin over its limit at SS is a repeater input
+of the top's own tree: ``clk_repeater4`` (34.2, 992.3 um) drives
+``clk_repeater5`` (73.1, 1046.3 um) alone, 92 um away (design review, C19).
+Sign-off's clock slew limit applies at TT, where the same check reads 57.0
+ps.
+
+6 Top ECO revision
+==================
+
+The top's ECO round at 1.017 ns keeps to flavor swaps. Nearly every cell on
+the worst paths is SLVT already, so its 290 swaps gained nothing, and the
+swap stage took 9 hold buffers out and routed once:
+
+.. code-block:: text
+
+   eco: before round 1, setup at SS -26.9 ps, TNS -206.2 ps, 35 endpoints failing; hold at FF 0.9 ps, not read here in shift mode
+   eco: setup at SS after the flavor swaps -26.8 ps
+   fix: left u_merge\/capture\[65\]$_DFF_P_: setup -28.52 ps: the clock tree is frozen: no move
+   fix: left u_merge\/u_output\/valid\[0\]$_SDFF_PN0_: hold -2.38 ps, setup 247.61 ps: no chain cells to slow
+
+Its sign-off fails on crossings, slack and levels:
+
+.. code-block:: text
+
+   FAIL  crossings    6 of 7 items passed
+         fail unlisted/func: 1 crossings with no [[crossing]] entry: u_regs.refused (clk) to u_apb.u_refused_sync.sync_first (pclk)
+   FAIL  slack        27 of 30 items passed
+         fail setup/func/SS: -0.028523 ns (at least 0), u_merge/stage_lane[0]$_DFF_P_/QN to u_merge/capture[65]$_DFF_P_/D; 7 of 18770 endpoints miss
+         fail hold/func/FF: -0.002378 ns (at least 0), det_ready to u_merge/u_output/valid[0]$_SDFF_PN0_/D; 1 of 18764 endpoints miss
+   FAIL  levels       0 of 1 items passed
+         fail ldl_lane: no run of its own has judged this GDS; see 'signoff help levels'
+
+The crossing failure is a fault of the ECO revision's configuration alone:
+its crossing table had not been given the refusal level of the power-up
+repair (design review, C15), which the base's has. Both top configurations
+now read one table. Of the seven setup misses, five start at the merge's
+lane select register ``u_merge/stage_lane[0]``, an RVT scan flop whose
+output crosses the whole height of the die, and two at the lane output
+``u_lane7/dbg_ack`` on its way to the register file. In a session on the
+signed-off database and extraction at SS, that one register made SLVT
+takes its five paths from -28.5 ps to +12.3 ps. The swap rules pass over
+the launching register of a miss, and no swap is left on the ``dbg_ack``
+paths (-12.8 and -1.2 ps) or on the port hold miss (design review, C20).
+
+The levels failure comes from the ECO make rules. The ECO lane's
+``8_eco.odb`` is a link to its last round's database, which is older than
+the round's report, so ``make eco-top`` finished the ECO lane again at
+08:02 and wrote its GDS anew, 8 minutes after the lane's ECO sign-off had
+judged the earlier one (design review, C21).

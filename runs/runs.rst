@@ -798,6 +798,43 @@ produce.
      - 52,223 (final netlist, logic)
      - 9,859 (58.0%)
      - `Run R4 <clean_3.rst>`_
+   * - R4 (lane ECO)
+     - ldl_lane_eco
+     - Run R4's lane ECO revision at 1.017 ns (23 flavor swaps, no route):
+       SIGNOFF PASS, 29 checks
+     - +8.5 (sign-off, SS)
+     - 0.00
+     - +10.0 (sign-off, FF)
+     - \-
+     - 0
+     - 66,694 (placed)
+     - 9,859 (58.0%)
+     - `Run R4 <clean_3.rst>`_
+   * - R4 (top)
+     - ldl_top
+     - Run R4's top on the lane views of R4: SIGNOFF PASS, 29 checks; port
+       skew 20.1 ps at SS
+     - +3.2 (sign-off, SS)
+     - 0.00
+     - +0.9 (sign-off, FF)
+     - 0 (global route)
+     - 0
+     - 51,613 (placed)
+     - 7,009
+     - `Run R4 <clean_3.rst>`_
+   * - R4 (top ECO)
+     - ldl_top_eco
+     - Run R4's top ECO revision at 1.017 ns (290 flavor swaps, 9 hold
+       buffers out, one route): SIGNOFF FAIL on crossings (configuration)
+       and slack
+     - -28.5 (sign-off, SS)
+     - -0.09
+     - -2.4 (sign-off, FF)
+     - \-
+     - 0
+     - \-
+     - \-
+     - `Run R4 <clean_3.rst>`_
 
 Before run C1, hold is read before the clock tree and before hold repair, so
 it is given only to show the size of the repair to come. Slack up to run G1,
