@@ -16,49 +16,56 @@ hardened lane partition `ldl_lane`, each with four `fakeram_256x128` macros.
 
 ![ldl_lane after its ECO round](runs/ldl_lane.png)
 
-The picture shows `ldl_lane` after its ECO stage, before fill (run L9 in
+The picture shows `ldl_lane` after its ECO stage, before fill (run R4 in
 [runs/runs.rst](runs/runs.rst)): the two macro pairs flush with the south
 edge, the staging buffer at the west, the multiplier and recurrence between
-the pairs and the output stage at the east.
+the pairs and the output stage at the east. The top's picture
+([runs/ldl_top.png](runs/ldl_top.png), run R4) shows the column of eight
+lanes with the distributor, merge and register file in the strips beside
+it.
 
 ## Status
 
-The lane is **signed off** on the RTL of this commit; the top is not yet.
-Since the earlier layout runs the RTL has three repairs, each with a test
-that failed before it (design review, findings C14 to C16):
+The lane, its ECO revision and the top are **signed off** on the RTL of
+this commit; the top's ECO revision is not. The RTL has three repairs since
+the earlier layout runs, each with a test that failed before it (design
+review, findings C14 to C16):
 
 - The lane's column loop closes in six cycles and each tone context holds
   two update vectors, so one lane finishes a tone every 47.97 cycles with
-  one multiplier and every 26.00 with two (`tests/lane_rate`, limits 49
-  and 26), where it took 53.5 and 38.6.
+  one multiplier and every 26.00 with two (`tests/lane_rate`), where it
+  took 53.5 and 38.6.
 - The register file refuses an APB request that is still set as its reset
   ends, and the APB side starts the access again, so a request left by
   power-up is never carried out (`tests/power_up`).
 - The pclk scan chain's ports are timed on `pclk` in shift mode, so
   sign-off checks their budget and hold.
 
-Run R3 (commit 1a8abe6, [runs/clean_2.rst](runs/clean_2.rst)) laid the
-lane out from this RTL, but its sign-off failed on port skew alone (118.2
-ps at SS against 52.5 ps): clock gates and scan chain heads hung on
-repeater chains of the clock slew repair (C17). Its top stopped in the ECO
-stage with GRT-0703 (C18). Both are fixed in the flow. Run R4 (`make
-signoff` of commit a571ce9 in a fresh clone, [runs/clean_3.rst](runs/clean_3.rst))
-gives:
+Run R4 (`make signoff` of commit a571ce9 in a fresh clone,
+[runs/clean_3.rst](runs/clean_3.rst)) gives:
 
-- **Lane, run R4: SIGNOFF PASS** (28 checks): setup +4.7 ps at SS, hold
-  +10.0 ps at FF, port skew 41.6 ps at SS, clock slew 34.3 ps at TT, 40.9
-  mW, static drop 0.39% (VDD). The scan shift simulation passes. Of the
-  own targets, utilization fails (58.0% against 54 +/- 2%, the outline
-  frozen under the die area goal; signoff/pending); the margin count
-  passes with 35 endpoints and 278 instances below 32 ps. The own clock
-  slew check fails at SS on one pin, the root buffer's input, at 60.2 ps
-  (46.4 ps at TT, where sign-off's limit applies). Layout from the
-  tree stage 5,747 s at 14 threads, sign-off 2,833 s at 3.
-- **Lane ECO revision, top and top ECO revision of run R4**: running when
-  this status was written ([runs/clean_3.rst](runs/clean_3.rst) holds what
-  had ended). The earlier signed-off top (run T11h, 29 checks, setup +1.4
-  ps, hold +1.9 ps) and lane ECO revision (run E2) are of the RTL before
-  the repairs, and no top of this RTL has been signed off.
+- **Lane: SIGNOFF PASS** (28 checks): setup +4.7 ps at SS, hold +10.0 ps
+  at FF, port skew 41.6 ps at SS, clock slew 34.3 ps at TT, 40.9 mW,
+  static drop 0.39% (VDD). The scan shift simulation passes.
+- **Lane ECO revision at 1.017 ns: SIGNOFF PASS** (29 checks): setup +8.5
+  ps, hold +10.0 ps, 23 flavor swaps and no new route.
+- **Top: SIGNOFF PASS** (29 checks): setup +3.2 ps at SS, hold +0.9 ps at
+  FF, port skew 20.1 ps at SS, clock slew 31.7 ps at TT, 349.6 mW with its
+  lanes, static drop 1.17% (VDD). The four-state and scan shift
+  simulations, flat timing (setup +4.9 ps, hold +0.9 ps) and the own
+  target checks pass.
+- **Top ECO revision: SIGNOFF FAIL**. Setup misses by 28.5 ps at SS on 7
+  endpoints and hold by 2.4 ps at FF, since its round keeps to flavor swaps
+  and the cells on those paths are SLVT already (C20). Its crossing table
+  lacked one entry and its levels check read a lane GDS written after the
+  lane's ECO sign-off; both faults are fixed in this commit (C20, C21).
+
+Own checks that fail, each in [signoff/pending](signoff/pending): the
+lane's utilization (58.0% against 54 +/- 2%, the outline frozen under the
+die area goal), and the own clock slew check at SS on one pin of each
+level, the lane's root buffer input at 60.2 ps and a repeater of the top's
+tree at 66.7 ps (C13, C19), both under 60 ps at TT, where sign-off's limit
+applies.
 
 Every design-review finding
 of the implementation (C1 to C18) is listed in
@@ -72,23 +79,23 @@ results. Each figure names the run that made it (see
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock, base revision | 1.050 ns (952.32 MHz) | lane: setup +4.7 ps at SS, hold +10.0 ps at FF, sign-off (R4); top of the RTL before the repairs: setup +1.4 ps at SS, hold +1.9 ps at FF, sign-off (T11h); top of this RTL: not yet signed off | R4, T11h |
-| Main clock, ECO revision | 1.017 ns (983.04 MHz), at most 3% of each level's instances changed | this RTL: not yet signed off (R4 running). RTL before the repairs: lane SIGNOFF PASS, setup +11.6 ps, hold +2.5 ps, 3 of 1,793 changes, no new route (E2); top not signed off, -13.5 ps at SS after the swap stage (E4) | R4, E2, E4 |
-| Throughput, tone-interleaved order | at least 105 M tones/s | 134 tones per 1000 cycles, 128 M tones/s at 1.050 ns (testbench on the RTL of this commit, recorded by the lane's sign-off) | bench, R4 |
+| Main clock, base revision | 1.050 ns (952.32 MHz) | lane: setup +4.7 ps at SS, hold +10.0 ps at FF; top: setup +3.2 ps at SS, hold +0.9 ps at FF (sign-off) | R4 |
+| Main clock, ECO revision | 1.017 ns (983.04 MHz), at most 3% of each level's instances changed | lane: SIGNOFF PASS, setup +8.5 ps, hold +10.0 ps, 0.03% of instances changed, no new route; top: setup -28.5 ps at SS on 7 endpoints, hold -2.4 ps at FF, 0.58% changed (sign-off fails, pending) | R4 |
+| Throughput, tone-interleaved order | at least 105 M tones/s | 134 tones per 1000 cycles, 128 M tones/s at 1.050 ns and 132 M tones/s at 1.017 ns (testbench, recorded by the top's sign-off of each revision) | R4 |
 | Cells per lane (planned 24,000, limit 48,000) | synthesized netlist at most 72,000 logic cells | 56,359 cells at synthesis, 52,223 of them logic cells (lane sign-off, size check) | R4 |
-| Cells of the top (planned 12,000, limit 24,000) | synthesized netlist at most 36,000 cells | 27,210 cells at synthesis | T10 |
+| Cells of the top (planned 12,000, limit 24,000) | synthesized netlist at most 36,000 cells | 27,065 cells at synthesis | R4 |
 | Lane outline | about 2:1 at 54% | core 231.2 x 116.1 um, die 235.5 x 120.4 um (1.956:1), frozen at the RTL freeze; 58.0% (own target check; pending) | R4 |
-| Die area | lane at most 28,450 um2, top at most 330,000 um2 | lane 28,358 um2 (R4); top 300.7 x 1058.4 um, 318,288 um2 (T10) | R4, T10 |
-| Channels between lanes | at most 12 um | 11.34 um (own check on the routed top) | T9 |
-| Pin edges | as planned | lane: 0 of 497 ports off their edge; top: 0 of 593, `clk` and `pclk` on the north edge | L9, T10 |
-| SLVT share | at most 28% (25% base) | lane 0.7% (R4); top 13.6% (T11h) | R4, T11h |
-| Endpoints below 32 ps of setup slack | at most 3% of instances | lane: 35 endpoints, 278 instances of 2,104 allowed (R4); top: 311 endpoints, 3,371 instances, over the 2,083 allowed (T11h) | R4, T11h |
-| Clock slew | 60 ps | lane: 34.3 ps at TT (sign-off); own check at every tree pin: 46.4 ps at TT, 43.2 ps at FF, and at SS 60.2 ps at the root buffer's input `clkbuf_0_clk/A`, 0.2 ps over on that one pin (a listed miss, R4); top: 36.6 ps at TT (sign-off), worst 54.4 ps at SS (own check) | R4, T11h |
-| Port skew | port registers within 5% of the period (52.5 ps) of their mean arrival, every corner | lane: 41.6 ps at SS, 31.9 ps at TT, 26.7 ps at FF, 0 of 3,605 over (sign-off); 118.2 ps at SS before the fix of finding C17 (R3) | R4, R3 |
-| Flat timing of the top with its eight lanes | setup at SS, hold at FF, functional mode | setup +3.6 ps (+15.1 ps across the lane boundary), hold +1.9 ps at FF (+7.1 ps across it), clean | T11h |
-| Static IR drop | 1.5% per level | lane VDD 0.39%, VSS 0.33% (R4); top VDD 1.12%, VSS 1.05% (T9) | R4, T9 |
-| Power, sustained workload | none | lane 40.9 mW at TT (R4); top with its lanes 332.0 mW on the RTL before the repairs (T11h) | R4, T11h |
-| Sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS, 28 checks (R4, commit a571ce9); lane ECO revision, top and top ECO revision of this RTL: not yet signed off | R4 |
+| Die area | lane at most 28,450 um2, top at most 330,000 um2 | lane 28,358 um2; top 300.7 x 1058.4 um, 318,288 um2 | R4 |
+| Channels between lanes | at most 12 um | 11.34 um (own check on the routed top) | R4 |
+| Pin edges | as planned | lane: 0 of 497 ports off their edge; top: 0 of 593, `clk` and `pclk` on the north edge | R4 |
+| SLVT share | at most 28% (25% base) | lane 0.7%, 0.7% in its ECO revision; top 13.1% | R4 |
+| Endpoints below 32 ps of setup slack | at most 3% of instances | lane: 35 endpoints, 278 instances of 2,104 allowed; top: 78 endpoints, 788 instances of 2,103 allowed | R4 |
+| Clock slew | 60 ps | lane 34.3 ps and top 31.7 ps at TT (sign-off). Own check at every tree pin: lane 46.4 ps at TT and 60.2 ps at SS on the root buffer's input `clkbuf_0_clk/A`; top 57.0 ps at TT and 66.7 ps at SS on `clk_repeater5/A`; one pin over at SS on each level (listed misses) | R4 |
+| Port skew | port registers within 5% of the period (52.5 ps) of their mean arrival, every corner | lane: 41.6 ps at SS, 31.9 ps at TT, 26.7 ps at FF, 0 of 3,605 over; top: 20.1 ps at SS, 18.4 ps at TT, 22.5 ps at FF, 0 of 875 over (sign-off) | R4 |
+| Flat timing of the top with its eight lanes | setup at SS, hold at FF, functional mode | setup +4.9 ps (+12.0 ps across the lane boundary), hold +0.9 ps at FF (+4.7 ps across it), clean | R4 |
+| Static IR drop | 1.5% per level | lane VDD 0.39%, VSS 0.33%; top VDD 1.17%, VSS 1.11% | R4 |
+| Power, sustained workload | none | lane 40.9 mW at TT; top with its lanes 349.6 mW at TT | R4 |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS: lane (28 checks), lane ECO revision (29), top (29), commit a571ce9; top ECO revision: SIGNOFF FAIL (slack, and two faults of the configuration and make rules fixed since) | R4 |
 
 ## Building and testing
 
