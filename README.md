@@ -21,8 +21,8 @@ The picture shows `ldl_lane` after its ECO stage, before fill (run R4 in
 edge, the staging buffer at the west, the multiplier and recurrence between
 the pairs and the output stage at the east. The top's picture
 ([runs/ldl_top.png](runs/ldl_top.png), run R4) shows the column of eight
-lanes with the distributor, merge and register file in the strips beside
-it.
+lanes with the distributor in the west strip, the merge in the east strip
+and the APB register file in a band at the north end.
 
 ## Status
 
