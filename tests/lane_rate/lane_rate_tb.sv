@@ -22,7 +22,7 @@ module lane_rate_tb #(
   int  rbs    = 4;
   int  warmup = 3000;
   int  window = 20000;
-  real limit  = LANE_MULTS == 1 ? 49.0 : LANE_MULTS == 2 ? 26.0 : 17.0;
+  real limit  = LANE_MULTS == 1 ? 49.0 : LANE_MULTS == 2 ? 25.5 : 17.0;
 
   // --------------------------------------------------------------------------
   // Lane
