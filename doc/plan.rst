@@ -129,11 +129,12 @@ where the entries of the next steps wait for the array). Its first factor
 beat leaves the lane 90 cycles after its second beat arrives with one
 multiplier and 72 with two. Four tone contexts keep enough steps and row
 operations ready to cover that time. The lane rate test measures 47.97
-cycles per tone with one multiplier, with the array busy in every cycle, and
-26.00 with two, where 3.96 of the four contexts are held on average and only
-22 of every 26 cycles issue two products. A tone also takes four reciprocal
-steps for 1/D of its stored pivots, so the recurrence is busy in 42% and 77%
-of cycles.
+cycles per tone with one multiplier and 24.00 with two, with the array busy
+in every cycle in both. With two multipliers this needs the row operations
+of a step j = 0 spread up to seven cycles after its grant, and a claimed
+cycle that its own step does not take in time is given to another tone. A
+tone also takes four reciprocal steps for 1/D of its stored pivots, so the
+recurrence is busy in 42% and 83% of cycles.
 
 Eight lanes give at most 0.167 tones per cycle, and the tone-interleaved
 order without covariance refresh reaches 166 tones per 1000 cycles. The

@@ -505,19 +505,19 @@ and about every 25 with two, and the four tones in flight are sized for a
 weight recurrence of six cycles per column (plan, section 3.2). With one
 multiplier the array alone is busy for 48 cycles a tone (plan, section 4),
 so the limit is the stated 49, one cycle above that bound. The figure for
-two multipliers is approximate, and its limit adds one cycle (4%) to it.
+two multipliers is approximate, and its limit adds half a cycle (2%) to it.
 The limits and the present figures are listed in the following table.
 
 ==========  ===========  ===================
 LANE_MULTS  Limit        Present RTL
 ==========  ===========  ===================
 1           49.0 cycles  47.97 cycles, PASS
-2           26.0 cycles  26.00 cycles, PASS
+2           25.5 cycles  24.00 cycles, PASS
 ==========  ===========  ===================
 
 The plusargs ``+rbs`` (1 to 8), ``+warmup``, ``+window`` and ``+limit``
 change a run and are passed on by the script. With 1, 2 and 8 RBs the
-present RTL gives 48.00 cycles with one multiplier and 26.00 with two, and
+present RTL gives 48.00 cycles with one multiplier and 24.00 with two, and
 with ``+limit=40`` the run with one multiplier fails. A
 planted fault that inverts bit 0 of ``out_data`` on some second beats was
 caught by the factor comparison, and a window of 20 cycles fails for want

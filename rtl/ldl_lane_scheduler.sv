@@ -458,9 +458,10 @@ module ldl_lane_scheduler #(
   // index 3 to 8: {second, row - j} with row - j = 0 for no job. Job 0 of
   // row j+1 is planned when Q leaves the recurrence and, with one lane, its
   // job 1 when U does or one cycle later. The other rows take the free
-  // cycles in which w(j+2) is written before the next step reads it, and
-  // each job 1 within three cycles of its job 0, as both read what the
-  // other writes. The first layout that fits is taken.
+  // cycles in which w(r) is written before the next step reads it, and each
+  // job 1 within three cycles of its job 0, as both read what the other
+  // writes. With two lanes a step j = 1 reads w(3) from index 5, so that a
+  // step j = 0 can write it from index 7. The first layout that fits is taken.
   typedef logic [8:3][2:0] layout_t;
 
   function automatic layout_t layout(logic [1:0] step, int option);
@@ -479,11 +480,10 @@ module ldl_lane_scheduler #(
       endcase
     end else begin
       case ({step, 2'(option)})
-        4'b00_00: return {3'd0, 3'd0, 3'd0, 3'd3, 3'd2, 3'd1};
-        4'b00_01: return {3'd0, 3'd0, 3'd3, 3'd0, 3'd2, 3'd1};
-        4'b00_10: return {3'd0, 3'd0, 3'd3, 3'd2, 3'd0, 3'd1};
-        4'b01_00: return {3'd0, 3'd0, 3'd0, 3'd0, 3'd2, 3'd1};
-        4'b01_01: return {3'd0, 3'd0, 3'd0, 3'd2, 3'd0, 3'd1};
+        4'b00_00: return {3'd0, 3'd0, 3'd3, 3'd0, 3'd2, 3'd1};
+        4'b00_01: return {3'd0, 3'd3, 3'd0, 3'd2, 3'd0, 3'd1};
+        4'b00_10: return {3'd0, 3'd0, 3'd0, 3'd3, 3'd2, 3'd1};
+        4'b01_00: return {3'd0, 3'd0, 3'd0, 3'd2, 3'd0, 3'd1};
         4'b10_00: return {3'd0, 3'd0, 3'd0, 3'd0, 3'd0, 3'd1};
         default:  return '0;
       endcase
@@ -668,8 +668,8 @@ module ldl_lane_scheduler #(
 
   // A granted step adds its jobs to the plan, which moves one place a cycle.
   // The jobs of each bank are formed ahead of the grant, which only selects
-  // them. A new job lands on a free cycle or on its own slot's claim, so the
-  // plan takes it by an OR, and the claim is dropped.
+  // them. A new job lands on a free cycle or on its own slot's claim, taken
+  // by an OR. A claim is dropped on reaching index 3, where its step goes first.
   job_t [PLAN-1:0] offered [8];
   job_t [PLAN-1:0] plan_new;
   job_t [PLAN-2:0] plan_next;
@@ -722,7 +722,7 @@ module ldl_lane_scheduler #(
       job_t merged;
       planned = plan[d+1];
       added = plan_new[d+1];
-      merged = added | planned;
+      merged = (CLAIM && d == 3 && planned.claim && !added.valid) ? job_t'('0) : added | planned;
       merged.claim = added.claim || (planned.claim && !added.valid);
       plan_next[d] = merged;
     end

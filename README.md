@@ -29,8 +29,8 @@ that failed before it (design review, findings C14 to C16):
 
 - The lane's column loop closes in six cycles and each tone context holds
   two update vectors, so one lane finishes a tone every 47.97 cycles with
-  one multiplier and every 26.00 with two (`tests/lane_rate`, limits 49
-  and 26), where it took 53.5 and 38.6.
+  one multiplier and every 24.00 with two (`tests/lane_rate`, limits 49
+  and 25.5), where it took 53.5 and 38.6.
 - The register file refuses an APB request that is still set as its reset
   ends, and the APB side starts the access again, so a request left by
   power-up is never carried out (`tests/power_up`).
