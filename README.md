@@ -27,9 +27,9 @@ and the APB register file in a band at the north end.
 ## Status
 
 The lane, its ECO revision and the top are **signed off** on the RTL of
-this commit; the top's ECO revision is not. The RTL has three repairs since
+this commit; the top's ECO revision is not. The RTL has four repairs since
 the earlier layout runs, each with a test that failed before it (design
-review, findings C14 to C16):
+review, findings C14 to C16 and C22):
 
 - The lane's column loop closes in six cycles and each tone context holds
   two update vectors, so one lane finishes a tone every 47.97 cycles with
@@ -40,6 +40,13 @@ review, findings C14 to C16):
   power-up is never carried out (`tests/power_up`).
 - The pclk scan chain's ports are timed on `pclk` in shift mode, so
   sign-off checks their budget and hold.
+- With two multipliers the row operations of a column step spread over
+  more cycles, and an array cycle that a step has claimed is given to
+  another tone when that step is not ready for it, so the two-multiplier
+  lane finishes a tone every 24.00 cycles instead of 26.00 (limit 25.5,
+  C22). The change lies in the two-multiplier branches alone, and the
+  synthesized netlist of the delivered lane (`LANE_MULTS` 1) is the same
+  byte for byte, so its layout stands.
 
 Run R4 (`make signoff` of commit a571ce9 in a fresh clone,
 [runs/clean_3.rst](runs/clean_3.rst)) gives:
