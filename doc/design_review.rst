@@ -140,7 +140,8 @@ A reading of the implementation after the first full sign-off (run T9) gave
 the findings C1 to C8, run T10's sign-off C9, runs T11g and T11h C10 and
 C11, trials T13c and E4 C12, run R1 C13, and a reading of the constraints,
 the reset handshake and the lane's tone rate C14 to C16, run R3 C17 and
-C18, and run R4 C19 to C21. Each is listed in
+C18, run R4 C19 to C21, and a measurement of the two-multiplier lane C22.
+Each is listed in
 the following table with the run or test that shows it, its severity, the fix
 and the run that covers the fix. Figures after the clock tree come from
 trial runs of the top's tree on run T9's placement (runs/top_route_5.rst,
@@ -552,3 +553,22 @@ section 2).
      - Run R4's top ECO sign-off (runs/clean_3.rst, section 6); ``make -n``
        of the lane's ``8_eco.odb`` on run R4's folder, which no longer
        copies it again
+   * - C22
+     - With two multipliers a lane finished a tone every 26.00 cycles in
+       the lane rate test, against about every 25 (at most 25.5). The array
+       issued two products in only 22 of every 26 cycles: a step j = 0
+       could take only layouts that left its row operations within five
+       cycles of its grant, and a cycle that a slot had claimed for its next
+       step on the carry stayed unused when that step was not ready. A new
+       tone's first step then waited about 26 cycles for a layout that fit.
+       A cycle model of the grant gave the same rate with five or more
+       contexts, so the four contexts were not the bound.
+     - Moderate
+     - Fixed in the RTL's two-multiplier branches: a step j = 0 takes the
+       layouts {3, 4, 6}, {3, 5, 7} and {3, 4, 5} in that order and a step
+       j = 1 reads w(3) from index 5 only, so that the write from index 7
+       comes first, and a claim gives up its cycle on reaching index 3. The
+       lane takes 24.00 cycles a tone with two multipliers and still 47.97
+       with one, whose synthesized netlist is unchanged byte for byte.
+     - ``tests/lane_rate`` (two-multiplier limit 25.5: fails before the
+       change, passes after); the netlist compared with run R4's

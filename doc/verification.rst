@@ -504,8 +504,9 @@ The customer's requirements give a tone every 49 cycles with one multiplier
 and about every 25 with two, and the four tones in flight are sized for a
 weight recurrence of six cycles per column (plan, section 3.2). With one
 multiplier the array alone is busy for 48 cycles a tone (plan, section 4),
-so the limit is the stated 49, one cycle above that bound. The figure for
-two multipliers is approximate, and its limit adds half a cycle (2%) to it.
+so the limit is the stated 49, one cycle above that bound. With two the
+array is busy for 24 cycles a tone, and "about every 25" is taken as at
+most 25.5 cycles on average.
 The limits and the present figures are listed in the following table.
 
 ==========  ===========  ===================
