@@ -557,8 +557,8 @@ section 2).
      - With two multipliers a lane finished a tone every 26.00 cycles in
        the lane rate test, against about every 25 (at most 25.5). The array
        issued two products in only 22 of every 26 cycles: a step j = 0
-       could take only layouts that left its row operations within five
-       cycles of its grant, and a cycle that a slot had claimed for its next
+       could place its row operations only at plan indices 3 to 6, and a
+       cycle that a slot had claimed for its next
        step on the carry stayed unused when that step was not ready. A new
        tone's first step then waited about 26 cycles for a layout that fit.
        A cycle model of the grant gave the same rate with five or more
