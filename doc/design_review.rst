@@ -536,7 +536,13 @@ section 2).
      - Serious
      - The crossing table is fixed: both top configurations read one file.
        Made SLVT in a session on the signed-off database, the select
-       register takes its five paths to +12.3 ps. Open for the timing.
+       register takes its five paths to +12.3 ps. A round with sizing and
+       buffering as well (``ECO_TOP_SWAPS_ONLY=0``, trial T1 on run R4's
+       routed top) reached +10.1 ps at SS in its own timing, with 71 cells
+       resized, 60 swapped and 43 moved, and every net to be routed again
+       on its guides. Its route was killed once for want of memory beside
+       two sign-off runs and stopped the second time to leave room for
+       one, so it is not known after routing. Open for the timing.
      - Run R4's top ECO sign-off (runs/clean_3.rst, section 6)
    * - C21
      - Run R4's top ECO sign-off fails its levels check: the ECO lane's

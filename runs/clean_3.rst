@@ -227,3 +227,20 @@ The levels failure comes from the ECO make rules. The ECO lane's
 the round's report, so ``make eco-top`` finished the ECO lane again at
 08:02 and wrote its GDS anew, 8 minutes after the lane's ECO sign-off had
 judged the earlier one (design review, C21).
+
+7 Trial T1
+==========
+
+Trial T1 ran the top's ECO round with sizing and buffering as well
+(``ECO_TOP_SWAPS_ONLY=0``) on this run's routed top, in a folder of its
+own:
+
+.. code-block:: text
+
+   eco: setup at SS after the flavor swaps 10.1 ps
+   eco: round 1 repair touched 131 instances (0 added, 0 removed, 71 resized, 60 Vt swaps, 43 moved), 174 changes
+   eco: 0 routed nets changed, 53190 more routed again on their own guides
+
+Its detailed route (24 GB) was killed by the kernel at its third pass
+beside the sign-off of run R5's lanes, and was stopped in its second start
+to leave memory for the top's sign-off. Its routed timing is not known.

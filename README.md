@@ -32,9 +32,8 @@ the earlier layout runs, each with a test that failed before it (design
 review, findings C14 to C16 and C22):
 
 - The lane's column loop closes in six cycles and each tone context holds
-  two update vectors, so one lane finishes a tone every 47.97 cycles with
-  one multiplier and every 26.00 with two (`tests/lane_rate`), where it
-  took 53.5 and 38.6.
+  two update vectors, so the delivered lane finishes a tone every 47.97
+  cycles (`tests/lane_rate`, limit 49).
 - The register file refuses an APB request that is still set as its reset
   ends, and the APB side starts the access again, so a request left by
   power-up is never carried out (`tests/power_up`).
@@ -42,14 +41,18 @@ review, findings C14 to C16 and C22):
   sign-off checks their budget and hold.
 - With two multipliers the row operations of a column step spread over
   more cycles, and an array cycle that a step has claimed is given to
-  another tone when that step is not ready for it, so the two-multiplier
-  lane finishes a tone every 24.00 cycles instead of 26.00 (limit 25.5,
-  C22). The change lies in the two-multiplier branches alone, and the
-  synthesized netlist of the delivered lane (`LANE_MULTS` 1) is the same
-  byte for byte, so its layout stands.
+  another tone when that step is not ready for it, so a lane with two
+  multipliers finishes a tone every 24.00 cycles (limit 25.5). The change
+  lies in the two-multiplier branches alone, and the synthesized netlists
+  of both levels as delivered (`LANE_MULTS` 1) are the same byte for byte
+  as before it, so their layouts stand.
 
 Run R4 (`make signoff` of commit a571ce9 in a fresh clone,
-[runs/clean_3.rst](runs/clean_3.rst)) gives:
+[runs/clean_3.rst](runs/clean_3.rst)) laid out both levels and both
+revisions. Run R5 ([runs/clean_4.rst](runs/clean_4.rst)) signed the lane,
+its ECO revision and the top off again on run R4's databases and the RTL of
+commit 37e414c, whose netlists equal run R4's, with the same figures. Later
+commits change documents only.
 
 - **Lane: SIGNOFF PASS** (28 checks): setup +4.7 ps at SS, hold +10.0 ps
   at FF, port skew 41.6 ps at SS, clock slew 34.3 ps at TT, 40.9 mW,
