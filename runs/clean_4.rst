@@ -44,7 +44,14 @@ steps.
                                  rebuilt, levels, faults, record
    PASS ldl_lane_eco    2837 s   SIGNOFF PASS ldl_lane_eco: 29 passed; not applicable: antenna,
                                  rebuilt, levels, faults, record
+   PASS ldl_top         4787 s   SIGNOFF PASS ldl_top: 29 passed; not applicable: frozen, antenna,
+                                 rebuilt, faults, record
 
-Sign-off's figures equal run R4's: lane setup +4.7 ps at SS and hold +10.0
-ps at FF, lane ECO revision setup +8.5 ps and hold +10.0 ps at 1.017 ns,
-90% of mutants killed and 99.75% of lines covered on the lane's bench.
+Sign-off's figures equal run R4's, and the recorded figures in
+runs/signoff.csv are unchanged: lane setup +4.7 ps at SS and hold +10.0 ps
+at FF, lane ECO revision setup +8.5 ps and hold +10.0 ps at 1.017 ns, top
+setup +3.2 ps at SS and hold +0.9 ps at FF. The lane's bench kills 90% of
+its mutants and covers 99.75% of lines, the top's 93.3% and 99.84%.
+
+The top's ECO revision was not signed off again, since run R4's fails
+(design review, C20).

@@ -835,6 +835,18 @@ produce.
      - \-
      - \-
      - `Run R4 <clean_3.rst>`_
+   * - R5 (sign-off)
+     - ldl_lane, ldl_lane_eco, ldl_top
+     - Sign-off of commit 37e414c on run R4's databases (synthesized
+       netlists equal to R4's): SIGNOFF PASS at all three, figures as R4
+     - +4.7, +8.5, +3.2 (sign-off, SS)
+     - 0.00
+     - +10.0, +10.0, +0.9 (sign-off, FF)
+     - \-
+     - 0
+     - \-
+     - \-
+     - `Run R5 <clean_4.rst>`_
 
 Before run C1, hold is read before the clock tree and before hold repair, so
 it is given only to show the size of the repair to come. Slack up to run G1,

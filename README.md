@@ -105,7 +105,7 @@ results. Each figure names the run that made it (see
 | Flat timing of the top with its eight lanes | setup at SS, hold at FF, functional mode | setup +4.9 ps (+12.0 ps across the lane boundary), hold +0.9 ps at FF (+4.7 ps across it), clean | R4 |
 | Static IR drop | 1.5% per level | lane VDD 0.39%, VSS 0.33%; top VDD 1.17%, VSS 1.11% | R4 |
 | Power, sustained workload | none | lane 40.9 mW at TT; top with its lanes 349.6 mW at TT | R4 |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS: lane (28 checks), lane ECO revision (29), top (29), commit a571ce9; top ECO revision: SIGNOFF FAIL (slack, and two faults of the configuration and make rules fixed since) | R4 |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS: lane (28 checks), lane ECO revision (29) and top (29), of commit a571ce9 (R4) and again of commit 37e414c on the same databases (R5); top ECO revision: SIGNOFF FAIL (slack; two faults of its configuration and make rules fixed since) | R4, R5 |
 
 ## Building and testing
 
