@@ -540,9 +540,9 @@ section 2).
        buffering as well (``ECO_TOP_SWAPS_ONLY=0``, trial T1 on run R4's
        routed top) reached +10.1 ps at SS in its own timing, with 71 cells
        resized, 60 swapped and 43 moved, and every net to be routed again
-       on its guides. Its route was killed once for want of memory beside
-       two sign-off runs and stopped the second time to leave room for
-       one, so it is not known after routing. Open for the timing.
+       on its guides. Routed again (5,601 s at 4 threads), it read -37.0
+       ps at SS on 43 endpoints, worse than before the round, so the top's
+       round keeps to flavor swaps. Open for the timing.
      - Run R4's top ECO sign-off (runs/clean_3.rst, section 6)
    * - C21
      - Run R4's top ECO sign-off fails its levels check: the ECO lane's

@@ -243,4 +243,17 @@ own:
 
 Its detailed route (24 GB) was killed by the kernel at its third pass
 beside the sign-off of run R5's lanes, and was stopped in its second start
-to leave memory for the top's sign-off. Its routed timing is not known.
+to leave memory for the top's sign-off. The third start routed every net
+again in 5,601 s at 4 threads, and the routed top came out worse than
+before the round:
+
+.. code-block:: text
+
+   eco: before round 1, setup at SS -26.9 ps, TNS -206.2 ps, 35 endpoints failing
+   round 1 routed: setup at SS -37.0 ps, TNS -349.9 ps, 43 endpoints failing, hold at FF +1.4 ps
+   fix: pass 2: SS func worst setup -36.96 ps, hold 14.85 ps
+
+The round's repair was judged on the routed wires' old extraction, and the
+new route of every net undid its gain, as in run T11's ECO stage (design
+review, C4). The trial was stopped in the swap stage's route, and the
+top's ECO round keeps to flavor swaps.

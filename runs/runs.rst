@@ -835,6 +835,18 @@ produce.
      - \-
      - \-
      - `Run R4 <clean_3.rst>`_
+   * - T1 (trial)
+     - ldl_top_eco
+     - Top ECO round with sizing and buffering on run R4's routed top,
+       every net routed again; stopped in the swap stage's route
+     - -37.0 (round report after routing, SS)
+     - -0.35
+     - +1.4 (round report, FF)
+     - \-
+     - \-
+     - \-
+     - \-
+     - `Run R4 <clean_3.rst>`_
    * - R5 (sign-off)
      - ldl_lane, ldl_lane_eco, ldl_top
      - Sign-off of commit 37e414c on run R4's databases (synthesized
