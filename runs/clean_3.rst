@@ -3,9 +3,9 @@
 .. Record of run R4: make signoff after the port skew repairs
 .. ============================================================================
 
-======================================
+=======================================
 Run R4 of the repaired RTL and its flow
-======================================
+=======================================
 
 1 Setup
 =======
