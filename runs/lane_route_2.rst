@@ -24,7 +24,7 @@ is byte for byte the one of run C2's synthesis (``cmp``), so the later stages we
 kept and their content stamps renewed.
 
 2 Clock tree (C2)
-================
+=================
 
 .. code-block:: text
 

@@ -185,8 +185,9 @@ the boundary):
 
    check flat_SS_setup_func: PASS worst 3.6 ps, u_merge/stage_lane[1]$_DFF_P_/QN to u_merge/capture[236]$_DFF_P_/D
    check flat_SS_setup_func_crossing: PASS worst 15.1 ps, u_lane7/u_staging/in_credit$_SDFF_PN0_/QN to u_distributor/credit_return[7]$_SDFF_PN0_/D
-   trace: 36 passed, 0 failed The SLVT share rose from 3.2%
-(run T10) with the stage's flavor swaps.
+   trace: 36 passed, 0 failed
+
+The SLVT share rose from 3.2% (run T10) with the stage's flavor swaps.
 
 7 Not run
 =========
